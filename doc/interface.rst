@@ -1,0 +1,150 @@
+ossett-sge interface
+====================
+
+The engine has one clock, one synchronous reset, a 256-bit packet stream in
+at west and two 128-bit streams out at east. Packet formats, the arithmetic
+and the internal timing are in the specification (``doc/spec.rst``).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 875 MHz in ``func``, 100 MHz in ``shift``
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low
+   * - ``scan_en``
+     - in
+     - 1
+     - scan enable, 0 in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 22 each
+     - scan chains
+   * - ``w_valid``, ``w_ready``, ``w_data``
+     - in, out, in
+     - 1, 1, 256
+     - west packet stream
+   * - ``e_rg_valid``, ``e_rg_data``
+     - out
+     - 1, 128
+     - row gradient, four FP32 a beat
+   * - ``e_rg_credit``
+     - in
+     - 1
+     - one pulse returns one beat of receiver space
+   * - ``e_cg_valid``, ``e_cg_data``
+     - out
+     - 1, 128
+     - column-gradient drain, no backpressure
+
+Every input is registered at its pin and every output comes from a
+register, with no logic between pin and register.
+
+West stream
+-----------
+
+A beat moves at a clock edge at which ``w_valid`` and ``w_ready`` are both
+high. Once ``w_valid`` is raised, it and ``w_data`` must hold until the
+beat has moved. ``w_ready`` does not depend on ``w_valid`` in the same
+cycle. The first beat of every packet is held for at least two cycles
+while its type is decoded and its barrier is checked (the specification's
+barriers), so a packet is accepted or waits as a whole.
+
+During a row pass the engine takes a row beat at most every other cycle.
+A row packet at ``D = 1,024`` (65 beats) therefore needs at most 132 of the
+256 cycles of a pass, and a source that keeps ``w_valid`` high sustains one
+row every 256 cycles.
+
+Row-gradient stream
+-------------------
+
+Each row's ``D / 4`` beats leave in order of local dimension ``m``. Beat
+``m`` carries ``dI[4m + k]`` in bits ``32k + 31`` to ``32k``. Rows leave in
+the order in which they arrived. ``e_rg_data`` is zero when ``e_rg_valid``
+is low.
+
+The receiver grants credits by pulsing ``e_rg_credit`` high for one cycle
+per free beat of its buffer. The engine sends a beat only against a credit.
+The receiver must grant at least two credits, because the engine issues
+phase-B cycles in pairs, and at most 255. With fewer credits than the round
+trip the engine stalls in pairs of cycles, and every beat still leaves
+exactly once.
+
+Drain stream
+------------
+
+A drain packet empties the column-gradient accumulator. Its ``C D / 4``
+beats leave back to back, in the order of local dimension ``m``, then
+column ``j``. Beat ``(m, j)`` carries ``dT[j][4m + k]`` in bits ``32k + 31``
+to ``32k``. The first beat is on the port exactly 8 cycles after the cycle
+in which the drain beat was transferred at west. There is no backpressure.
+``e_cg_data`` is zero when ``e_cg_valid`` is low.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a drain after rows
+     - the drain beat is held until every earlier row has finished phase B
+       and its accumulator writes have landed; the drain then carries
+       every earlier row's contribution and nothing of later rows
+   * - rows after a drain
+     - they may start phase A during the drain; phase B waits for the
+       drain's last zero write, so their contributions appear in the next
+       drain only
+   * - two drains in a row
+     - the second waits until the first has finished, and sends zeros
+       unless rows came between
+   * - a block while rows of the previous block are in flight
+     - the block loads into the idle buffer while the current block
+       computes; the first row after it waits until every earlier row has
+       finished phase B, then swaps the buffers
+   * - a block after a loaded block that no row has followed
+     - the newer block replaces the older one in the idle buffer
+   * - a block after a loaded block that a row has followed
+     - held until that row's pass has swapped the buffers
+   * - a config while anything is in flight
+     - held until no row, block load or drain is in flight
+   * - a stream that stops without a drain
+     - the engine runs phase-B-only passes for the last two rows once their
+       coefficients are ready, so every row's gradient leaves
+   * - credits during reset
+     - the engine's count restarts at zero; see below
+
+Reset
+-----
+
+``rst_n`` is sampled at every clock edge. Call the first edge that samples
+it low edge ``e``, and the first edge that samples it high again edge ``R``.
+The minimum length is 8 edges sampled low.
+
+* ``w_ready`` is low from cycle ``e + 1`` and stays low through reset and
+  the accumulator clearing that follows. It first rises in cycle
+  ``R + 140`` or later, and no later than cycle ``R + 160``.
+* The source shares the reset: it drops ``w_valid`` from cycle ``e`` and
+  restarts at a packet boundary, with a config packet and a block packet,
+  once reset has ended.
+* ``e_rg_valid`` and ``e_cg_valid`` are low from cycle ``e + 8`` until new
+  work arrives after reset. A row or drain in flight when reset starts is
+  cut off, and its beats up to then are as they would have been.
+* The engine's credit count is zero after reset. The receiver shares the
+  reset, empties its buffer, and grants its credits afresh by pulses from
+  cycle ``R + 16`` on. Pulses before cycle ``R + 16`` are not counted.
+* The configuration returns to its reset values, and the stationary
+  buffers and row staging keep stale data, so the stream must start with a
+  config and a block.
