@@ -1,0 +1,194 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, in
+three passes that each hunted one kind of fault across the whole design:
+ordinary operation (O), limits, errors and mode changes (L), and budgets
+(B). A second reading of the plan added the cases R1 to R5. Every fault
+below was shown with a concrete failing case, and its fix is in the
+specification. The last column names the bench run or flow run that covers
+it. Bench runs are the ``+test=`` entries of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - L1
+     - critical
+     - Lane units are clock-gated on activity, and the gate cell has no
+       reset. Under a synchronous reset the enables drop, the gated units
+       see no edge while ``rst_n`` is low, and they leave reset with
+       unknown or stale valids.
+     - Every clock gate is forced open while its unit's reset is asserted.
+       The minimum reset length (8 cycles) covers the reset stages, the
+       gate's latch and the first gated edge.
+     - Four-state reset run from unknown state at the minimum length,
+       checking every control output at release; assertion in each lane
+       unit that the gate enable is 1 during reset.
+   * - O1
+     - major
+     - With ``w_ready`` loaded before a drain's type is known, a drain is
+       accepted behind 1,500 cycles of pending passes and its first beat
+       comes about 1,555 cycles later.
+     - ``w_data`` is registered every cycle, each first beat is held two
+       cycles while its type is decoded, and a drain is refused until its
+       barrier clears. The latency counts from the transfer.
+     - Workload run (rows at full rate, drain; rows, block, drain):
+       latency of every drain, rows still at 256 cycles.
+   * - O2
+     - major
+     - The kit's SRAM models OR a write into the old word: a block load
+       over unknown data stays unknown, and a staging row written over an
+       older one turns 1.0 into +Inf.
+     - The project's own models for all three macros: a write replaces
+       the word, read data is valid only in the cycle after a read. Every
+       sign-off configuration names them.
+     - Workload run (more than six rows, two block loads into the same
+       buffer) on RTL and netlists.
+   * - L2
+     - major
+     - A second drain behind a first passes a barrier that only covers
+       rows and re-sends the first drain's sums.
+     - The drain barrier also waits for any earlier drain's last zero
+       write.
+     - Drain run: drain, drain and drain, block, drain at D = 64 and
+       1,024, exact beat count, second drain all +0.
+   * - L3
+     - major
+     - ``rst_n`` falls at beat 20 of a row, ``w_ready`` stays high while
+       reset travels the pipeline, and beats 20 to 23 are taken and lost;
+       the source resumes with image data that is parsed as a header.
+     - ``w_ready`` is cleared from the first reset stage. The source
+       shares the reset and restarts at a packet boundary.
+     - Reset run: resets at beats 1, 20 and 64 of a row and inside a
+       block, no beat taken while the logic behind the port is in reset.
+   * - L4
+     - major
+     - A config packet accepted right behind a drain shortens it from
+       1,024 to 512 beats and leaves stale words in every bank.
+     - A config waits until no row, block load or drain is in flight.
+     - Width-change run: 1,024 to 512 and back with drains between, beat
+       counts and no residue.
+   * - L5
+     - minor
+     - A one-row block followed by another block: the second loads the
+       idle buffer before the first has been swapped in.
+     - A block waits while the idle buffer holds a block that an accepted
+       row still needs.
+     - Block run: a one-row block followed at once by another, with rows
+       in flight and after a drain.
+   * - L6
+     - note
+     - A receiver that grants one credit never lets a pair of phase-B
+       cycles issue, and a later drain then never clears its barrier.
+     - The receiver grants at least two credits (interface).
+     - Credit run with exactly two credits and random returns.
+   * - O3
+     - minor
+     - With a block change every R rows the average row time is
+       256 + 1,040 / R cycles, so one throughput figure is ambiguous.
+     - ``bench_row_cycles`` is the steady state of one block, and
+       ``block_change_cycles`` is reported on its own.
+     - Workload run prints both.
+   * - O4
+     - minor
+     - All four lanes drain a bank pair a cycle, 512 bits a cycle into a
+       128-bit port without backpressure.
+     - A drain beat carries one column and one local dimension from all
+       four lanes; each lane reads a word every two cycles.
+     - Drain run checks beat count and order, then a drain of zeros.
+   * - O5
+     - minor
+     - Row ``p + 4`` refills row ``p``'s staging slot before the
+       probability unit needs row ``p``'s LSE, and coefficients of row
+       ``p - 2`` arrive while pass ``p - 1`` still needs those of row
+       ``p - 3``.
+     - The row LSE and index are copied out of staging at pass start. The
+       lanes keep pending coefficient sets apart from the current one.
+     - Workload run with a different LSE in every row at full rate.
+   * - B1
+     - major
+     - A path closed at 40 ps of slack at 875 MHz is at -1.9 ps at
+       910 MHz, and the hard classes reach the ECO near -42 ps.
+     - Repair with a 50 ps setup margin on every path class, and time
+       every routed run with the 910 MHz constraints.
+     - 910 MHz timing pass on each routed run, in the runs table.
+   * - B2
+     - major
+     - With the chip's budgets on partition ports, a lane-to-ingress path
+       gets 592.8 ps in the sender and 537.8 ps in the receiver, over the
+       period before any wire.
+     - Each partition segment gets at most 40% of the period, leaving 20%
+       for channel, skew and OCV. Port flops sit next to their pins.
+     - Flat timing across the hierarchy, worst path through each
+       partition boundary at 875 and 910 MHz.
+   * - B3
+     - minor
+     - The SRAMs are timed at SS from typical views plus 10%, while the
+       kit's cells slow by 1.45 from TT to SS, so logic after an
+       unregistered macro output would be about 77 ps short.
+     - Every macro input and output is registered next to the macro. An
+       SS pass with a 1.45 late derate on the macro arcs is recorded as an
+       estimate.
+     - That derated timing pass, per partition, in the runs table.
+   * - R1
+     - major
+     - Rows following a long drain finish phase A, the second row's
+       coefficients arrive while no pass has switched sets, and they
+       replace the first row's pending set; both gradients are wrong. A
+       gap or credit stall longer than the coefficient latency does the
+       same.
+     - Each lane queues two pending coefficient sets besides the current
+       one; a pass with phase B takes the oldest. At most two rows are
+       ever pending, so the queue cannot overflow.
+     - Drain-gap run: a drain of about 1,000 cycles followed by rows, and
+       gaps and credit stalls longer than the coefficient latency.
+   * - R2
+     - major
+     - The source sends ten rows and waits for the last row's gradient
+       before sending a drain; the engine waits for another packet before
+       running phase B of the last two rows, so both sides hang.
+     - The scheduler runs phase-B-only passes whenever the oldest pending
+       row has its coefficients and no row is staged or being received.
+     - Flush run: a stream that ends without a drain, the bench waiting
+       for every gradient before sending the drain.
+   * - R3
+     - major
+     - Block A, block B, then rows: block B waits for block A's swap,
+       which only a row behind block B can cause, and ``w_ready`` stays
+       low for good.
+     - A loaded block that no row has followed is overwritten by the next
+       block; a block waits only when an accepted row still needs the
+       loaded one.
+     - Block run: two block packets with no row between them, rows
+       computed with the second.
+   * - R4
+     - major
+     - Counting every boundary and macro register, the drain's first beat
+       leaves 11 cycles after the accepting edge, over the limit of 10.
+     - The ingress starts the lanes' drain in the cycle after the one in
+       which it raises ``w_ready`` for the held drain beat, so acceptance
+       and drain start are one decision; the first beat then leaves 8
+       cycles after the transfer (specification, Drain).
+     - Every run with a drain asserts the latency of exactly 8 cycles.
+   * - R5
+     - major
+     - The receiver has granted all its credits when the engine is reset;
+       the engine's count clears but the empty receiver has nothing to
+       return, so the first phase-B pass waits for ever.
+     - The receiver shares the reset, empties its buffer and grants its
+       credits afresh from cycle ``R + 16``; the engine's count restarts
+       at zero (interface, Reset).
+     - Reset run with credits outstanding.
+
+The review also worked the normal stream, the access patterns of every
+memory, the rotation under paired stalls, the drain count, the FP32 add
+depth, the outline and the pin counts, and found them sound. Two questions
+were left to the first full layout: the top-level IR drop, which rests on
+the M8 and M9 resistance and the strap pitch, and hold between the egress
+clock branch and the lanes at FF, which needs the built clock tree.
