@@ -1,0 +1,546 @@
+#!/usr/bin/env python3
+"""Write the top-level testbench's stimulus and expected beats to tests/cases/."""
+
+import argparse
+import random
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+
+from sge_fp import bf16_from_float, f32_from_float  # noqa: E402
+from sge_model import (  # noqa: E402
+    COLS,
+    SgeEngine,
+    block_packet,
+    config_packet,
+    drain_packet,
+    row_packet,
+)
+
+# West entry kinds, in bits 287:284 of a west.hex line
+BEAT, DRAIN_BEAT, WAIT_ROWS, SEGMENT_END, STREAM_END = range(5)
+
+# Reset triggers
+AFTER_BEATS, AFTER_RG_BEATS, AFTER_CG_BEATS, WHEN_IDLE = range(4)
+
+MIN_RESET = 8
+
+
+def as_bits(value):
+    """FP32 pattern of a Python float, or the pattern itself when given an int."""
+    return f32_from_float(value) if isinstance(value, float) else value
+
+
+class Case:
+    def __init__(self, name, credits, seed, garbage=True):
+        self.name = name
+        self.credits = credits
+        self.random = random.Random(seed)
+        self.garbage = garbage
+        self.entries = []
+        self.segments = []
+        self.resets = []
+        self.credit_delays = [4]
+        self.measure = None
+        self.changes = []
+        self.row_starts = []
+        self._new_segment()
+
+    def _new_segment(self):
+        self.engine = SgeEngine()
+        self.segments.append(self.engine)
+        self.row_starts.append([])
+
+    # Stimulus
+
+    def filler(self):
+        return self.random.getrandbits(256) if self.garbage else 0
+
+    def send(self, beats, gap=0, inner_gaps=None, drain=False):
+        for index, beat in enumerate(beats):
+            if index == 0:
+                wait = gap
+            elif inner_gaps:
+                wait = inner_gaps()
+            else:
+                wait = 0
+            kind = DRAIN_BEAT if drain and index == 0 else BEAT
+            self.entries.append((kind, wait, beat))
+            self.engine.feed(beat)
+
+    def config(self, dims, batch, scale, row_base=0, col_base=0, gap=0):
+        beats = config_packet(dims // 64 - 1, batch, as_bits(scale), row_base, col_base, self.filler())
+        self.send(beats, gap)
+
+    def block(self, columns, lse, gap=0, inner_gaps=None):
+        dims = len(columns[0])
+        lse_bits = [as_bits(value) for value in lse]
+        self.send(block_packet(lse_bits, columns, dims, self.filler()), gap, inner_gaps)
+
+    def row(self, elements, lse, gap=0, inner_gaps=None):
+        self.row_starts[-1].append(len(self.engine.rg_beats))
+        self.send(row_packet(as_bits(lse), elements, self.filler()), gap, inner_gaps)
+
+    def drain(self, gap=0):
+        self.send(drain_packet(self.filler()), gap, drain=True)
+
+    def ignored(self, kind, gap=0):
+        beat = (self.filler() & ~0xF) | kind
+        self.send([beat], gap)
+
+    def wait_for_rows(self):
+        self.entries.append((WAIT_ROWS, len(self.engine.rg_beats), 0))
+
+    def reset(self, trigger, count=0, delay=0, length=MIN_RESET):
+        self.entries.append((SEGMENT_END, 0, 0))
+        self.resets.append((trigger, count, delay, length))
+        self._new_segment()
+
+    # Random data
+
+    def elements(self, dims, spread=0.1):
+        return [bf16_from_float(self.random.gauss(0.0, spread)) for _ in range(dims)]
+
+    def columns(self, dims, spread=0.1):
+        return [self.elements(dims, spread) for _ in range(COLS)]
+
+    def lse(self, low=1.0, high=6.0):
+        return self.random.uniform(low, high)
+
+    def lse_set(self, low=1.0, high=6.0):
+        return [self.lse(low, high) for _ in range(COLS)]
+
+    def random_gaps(self, probability, longest):
+        def gap():
+            if self.random.random() < probability:
+                return self.random.randint(1, longest)
+            return 0
+        return gap
+
+    def random_delays(self, count, shortest, longest):
+        self.credit_delays = [self.random.randint(shortest, longest) for _ in range(count)]
+
+    # Figures
+
+    def measure_rows(self, first, last):
+        starts = self.row_starts[0]
+        self.measure = (starts[first], starts[last], last - first)
+
+    def block_change(self, before, after):
+        starts = self.row_starts[0]
+        self.changes.append((starts[before], starts[after]))
+
+    # Output
+
+    def write(self, folder):
+        folder.mkdir(parents=True, exist_ok=True)
+        self.entries.append((STREAM_END, 0, 0))
+
+        with open(folder / "west.hex", "w") as west:
+            for kind, argument, data in self.entries:
+                west.write(f"{kind:01x}{argument:07x}{data:064x}\n")
+
+        rg_total = 0
+        cg_total = 0
+        with open(folder / "rg.hex", "w") as rg, open(folder / "cg.hex", "w") as cg:
+            for engine in self.segments:
+                for beat in engine.rg_beats:
+                    rg.write(f"{beat:032x}\n")
+                for drain in engine.drains:
+                    for beat in drain:
+                        cg.write(f"{beat:032x}\n")
+                rg_total += len(engine.rg_beats)
+                cg_total += sum(len(drain) for drain in engine.drains)
+            # Keep both files readable when a run has no beats of one kind
+            rg.write(f"{0:032x}\n")
+            cg.write(f"{0:032x}\n")
+
+        with open(folder / "credit.hex", "w") as credit:
+            for delay in self.credit_delays:
+                credit.write(f"{delay:04x}\n")
+
+        gap_total = sum(argument for kind, argument, _ in self.entries if kind in (BEAT, DRAIN_BEAT))
+        limit = 40 * (len(self.entries) + gap_total + rg_total + cg_total)
+        limit += 4000 * len(self.segments) + 20000
+        if self.credits < 8:
+            limit += 40 * rg_total * max(self.credit_delays) // self.credits
+
+        meta = [len(self.segments), self.credits, len(self.credit_delays), limit]
+        meta += list(self.measure) if self.measure else [0, 0, 0]
+        meta.append(len(self.changes))
+        for before, after in self.changes:
+            meta += [before, after]
+        for engine in self.segments:
+            meta += [len(engine.rg_beats), sum(len(d) for d in engine.drains), len(engine.drains)]
+            meta += [len(drain) for drain in engine.drains]
+        for reset in self.resets:
+            meta += list(reset)
+        with open(folder / "meta.hex", "w") as handle:
+            for word in meta:
+                handle.write(f"{word:08x}\n")
+
+        return rg_total, cg_total
+
+
+# Runs
+
+def workload():
+    case = Case("workload", credits=64, seed=101)
+    dims = 1024
+    case.config(dims, batch=4096, scale=14.25, row_base=0, col_base=0)
+
+    # Rows, drain, block
+    case.block(case.columns(dims), case.lse_set())
+    for _ in range(8):
+        case.row(case.elements(dims), case.lse())
+    case.drain()
+
+    # Rows, block, drain, so the third block lands in the first one's buffer
+    case.block(case.columns(dims), case.lse_set())
+    for _ in range(8):
+        case.row(case.elements(dims), case.lse())
+    case.block(case.columns(dims), case.lse_set())
+    case.drain()
+    for _ in range(8):
+        case.row(case.elements(dims), case.lse())
+    case.drain()
+    case.measure_rows(2, 6)
+    case.block_change(7, 8)
+    case.block_change(15, 16)
+    return case
+
+
+def narrow():
+    case = Case("narrow", credits=8, seed=102)
+    dims = 64
+    case.random_delays(97, 1, 12)
+    gaps = case.random_gaps(0.15, 5)
+    case.config(dims, batch=3, scale=2.5, row_base=0xFFFFFFFE, col_base=0xFFFFFFFF)
+    case.block(case.columns(dims, 0.5), case.lse_set(), inner_gaps=gaps)
+    for index in range(12):
+        case.row(case.elements(dims, 0.5), case.lse(), gap=gaps(), inner_gaps=gaps)
+        if index == 5:
+            case.ignored(0)
+            case.ignored(9)
+    case.drain()
+    case.config(dims, batch=1, scale=-1.0, row_base=7, col_base=5, gap=3)
+    case.block(case.columns(dims, 0.5), case.lse_set())
+    for _ in range(10):
+        case.row(case.elements(dims, 0.5), case.lse())
+    case.ignored(15)
+    case.drain()
+    for _ in range(16):
+        case.row(case.elements(dims, 0.5), case.lse())
+    case.drain()
+    return case
+
+
+def drain():
+    case = Case("drain", credits=16, seed=103)
+    case.random_delays(61, 2, 20)
+    for dims in (1024, 64):
+        case.config(dims, batch=16, scale=4.0, row_base=1, col_base=0)
+        case.block(case.columns(dims), case.lse_set())
+        for _ in range(3):
+            case.row(case.elements(dims), case.lse())
+        case.drain()
+        case.drain()
+        case.block(case.columns(dims), case.lse_set())
+        for _ in range(2):
+            case.row(case.elements(dims), case.lse())
+        case.drain()
+        case.block(case.columns(dims), case.lse_set())
+        case.drain()
+        case.ignored(6)
+        case.drain()
+    return case
+
+
+def width():
+    case = Case("width", credits=24, seed=104)
+    case.random_delays(31, 2, 10)
+
+    # Widen with a drain between
+    case.config(1024, batch=8, scale=8.0)
+    case.block(case.columns(1024), case.lse_set())
+    for _ in range(3):
+        case.row(case.elements(1024), case.lse())
+    case.drain()
+    case.config(512, batch=8, scale=8.0)
+    case.block(case.columns(512), case.lse_set())
+    for _ in range(3):
+        case.row(case.elements(512), case.lse())
+    case.drain()
+    case.config(1024, batch=8, scale=8.0)
+    case.block(case.columns(1024), case.lse_set())
+    for _ in range(3):
+        case.row(case.elements(1024), case.lse())
+    case.drain()
+
+    # Narrow without a drain, so the wide words keep their sums
+    for _ in range(2):
+        case.row(case.elements(1024), case.lse())
+    case.config(512, batch=2, scale=3.0, row_base=9, col_base=11)
+    case.block(case.columns(512), case.lse_set())
+    for _ in range(2):
+        case.row(case.elements(512), case.lse())
+    case.drain()
+    case.config(1024, batch=2, scale=3.0)
+    case.block(case.columns(1024), case.lse_set())
+    for _ in range(2):
+        case.row(case.elements(1024), case.lse())
+    case.drain()
+    return case
+
+
+def block():
+    case = Case("block", credits=16, seed=105)
+    dims = 256
+    case.random_delays(41, 2, 14)
+    gaps = case.random_gaps(0.1, 3)
+    case.config(dims, batch=32, scale=10.0, row_base=0, col_base=1)
+
+    # Two blocks with no row between: the second replaces the first
+    case.block(case.columns(dims), case.lse_set())
+    case.block(case.columns(dims), case.lse_set())
+    for _ in range(3):
+        case.row(case.elements(dims), case.lse())
+
+    # A one-row block followed at once by another, rows in flight
+    case.block(case.columns(dims), case.lse_set())
+    case.row(case.elements(dims), case.lse())
+    case.block(case.columns(dims), case.lse_set())
+    for _ in range(3):
+        case.row(case.elements(dims), case.lse(), inner_gaps=gaps)
+    case.drain()
+
+    # The same after a drain
+    case.block(case.columns(dims), case.lse_set())
+    case.row(case.elements(dims), case.lse())
+    case.block(case.columns(dims), case.lse_set(), inner_gaps=gaps)
+    case.block(case.columns(dims), case.lse_set())
+    for _ in range(2):
+        case.row(case.elements(dims), case.lse())
+    case.drain()
+    return case
+
+
+def credit():
+    case = Case("credit", credits=2, seed=106)
+    dims = 256
+    case.random_delays(53, 1, 30)
+    case.config(dims, batch=64, scale=5.0, row_base=2, col_base=0)
+    case.block(case.columns(dims), case.lse_set())
+    for _ in range(5):
+        case.row(case.elements(dims), case.lse())
+    case.drain()
+    for _ in range(2):
+        case.row(case.elements(dims), case.lse())
+    case.block(case.columns(dims), case.lse_set())
+    for _ in range(2):
+        case.row(case.elements(dims), case.lse())
+    case.drain()
+    return case
+
+
+def reset():
+    case = Case("reset", credits=32, seed=107)
+    case.random_delays(43, 2, 40)
+
+    def start(dims=1024, configure=True):
+        if configure:
+            case.config(dims, batch=128, scale=12.0, row_base=case.random.randint(0, 3))
+        case.block(case.columns(dims), case.lse_set())
+
+    def beats_so_far():
+        return sum(1 for kind, _, _ in case.entries[case.segment_start:] if kind in (BEAT, DRAIN_BEAT))
+
+    case.segment_start = 0
+
+    def next_segment(trigger, count=0, delay=0):
+        case.reset(trigger, count, delay)
+        case.segment_start = len(case.entries)
+
+    # Rows cut at beats 1, 20 and 64, then a block cut in the middle
+    for beat, configure in ((1, True), (20, True), (64, False)):
+        start(configure=configure)
+        for _ in range(3):
+            case.row(case.elements(1024), case.lse())
+        cut = beats_so_far() + beat
+        for _ in range(2):
+            case.row(case.elements(1024), case.lse())
+        next_segment(AFTER_BEATS, cut)
+    start()
+    for _ in range(2):
+        case.row(case.elements(1024), case.lse())
+    cut = beats_so_far() + 100
+    case.block(case.columns(1024), case.lse_set())
+    case.row(case.elements(1024), case.lse())
+    next_segment(AFTER_BEATS, cut)
+
+    # Mid-pass, then mid-drain
+    start()
+    for _ in range(4):
+        case.row(case.elements(1024), case.lse())
+    next_segment(AFTER_RG_BEATS, 300)
+    start()
+    for _ in range(3):
+        case.row(case.elements(1024), case.lse())
+    case.drain()
+    for _ in range(2):
+        case.row(case.elements(1024), case.lse())
+    next_segment(AFTER_CG_BEATS, 400)
+
+    # Idle with every credit back in the engine
+    start(256)
+    for _ in range(3):
+        case.row(case.elements(256), case.lse())
+    case.wait_for_rows()
+    case.drain()
+    next_segment(WHEN_IDLE, 0, 21)
+
+    # Receiver still holding beats and the engine holding credits
+    start(256)
+    for _ in range(3):
+        case.row(case.elements(256), case.lse())
+    case.wait_for_rows()
+    next_segment(AFTER_RG_BEATS, 3 * 64, 3)
+
+    start()
+    for _ in range(3):
+        case.row(case.elements(1024), case.lse())
+    case.drain()
+    return case
+
+
+def gap():
+    case = Case("gap", credits=24, seed=108)
+    dims = 1024
+    delays = [3] * 400
+    for index in range(150, 174):
+        delays[index] = 600
+    for index in range(300, 324):
+        delays[index] = 450
+    case.credit_delays = delays
+    case.config(dims, batch=256, scale=16.0, row_base=3)
+    case.block(case.columns(dims), case.lse_set())
+    for _ in range(3):
+        case.row(case.elements(dims), case.lse())
+    case.drain()
+    for _ in range(2):
+        case.row(case.elements(dims), case.lse())
+    case.drain()
+    for _ in range(3):
+        case.row(case.elements(dims), case.lse(), gap=600)
+    case.drain()
+    return case
+
+
+def flush():
+    case = Case("flush", credits=16, seed=109)
+    case.random_delays(29, 2, 16)
+
+    # Reset configuration at power-on: 1,024 wide, N = 1, s = 1.0
+    case.block(case.columns(1024), case.lse_set())
+    for _ in range(10):
+        case.row(case.elements(1024), case.lse())
+    case.wait_for_rows()
+    case.drain()
+    for _ in range(3):
+        case.row(case.elements(1024), case.lse())
+    case.wait_for_rows()
+    case.block(case.columns(1024), case.lse_set())
+    for _ in range(2):
+        case.row(case.elements(1024), case.lse())
+    case.wait_for_rows()
+    case.drain()
+    return case
+
+
+def special():
+    case = Case("special", credits=8, seed=110)
+    dims = 128
+    case.random_delays(37, 1, 10)
+    rng = case.random
+
+    def pick(choices, spread):
+        value = rng.random()
+        for probability, bits in choices:
+            if value < probability:
+                return bits
+            value -= probability
+        return bf16_from_float(rng.gauss(0.0, spread))
+
+    zeros = [(0.15, 0x0000), (0.1, 0x8000), (0.1, 0x0001), (0.05, 0x807F), (0.05, 0x0040)]
+
+    # Zeros, negative zeros and subnormals; matching indices
+    case.config(dims, batch=2, scale=1.0, row_base=5, col_base=3)
+    columns = [[pick(zeros, 0.3) for _ in range(dims)] for _ in range(COLS)]
+    case.block(columns, case.lse_set())
+    for _ in range(6):
+        case.row([pick(zeros, 0.3) for _ in range(dims)], case.lse())
+    case.row([0] * dims, case.lse())
+    case.row([0x8000] * dims, 0.0)
+    case.drain()
+
+    # Large and tiny magnitudes: product overflow and underflow, exponent limits
+    case.config(dims, batch=1, scale=64.0, row_base=0, col_base=0)
+    big = [(0.1, 0x7F7F), (0.1, 0xFF7F), (0.1, 0x0080), (0.1, 0x2000)]
+    columns = [[pick(big, 1.0) for _ in range(dims)] for _ in range(COLS)]
+    case.block(columns, [1.0, 80.0, -80.0, 0.0])
+    for _ in range(3):
+        case.row(case.elements(dims, 1.0), case.lse(0.0, 200.0))
+    case.row([pick(big, 1.0) for _ in range(dims)], 1.0)
+    case.ignored(0)
+    case.drain()
+
+    # Infinite and NaN LSE values and elements
+    case.config(dims, batch=5, scale=2.0, row_base=0, col_base=2)
+    columns = case.columns(dims, 0.3)
+    case.block(columns, [0x7F800000, 0xFF800000, 0x7FC00000, 0xFFA00001])
+    case.row(case.elements(dims, 0.3), 0x7F800000)
+    case.row(case.elements(dims, 0.3), 0xFF800000)
+    case.row(case.elements(dims, 0.3), 0x7FC12345)
+    case.row(case.elements(dims, 0.3), 0x00000001)
+    case.block(case.columns(dims, 0.3), case.lse_set())
+    with_inf = case.elements(dims, 0.3)
+    with_inf[17] = 0x7F80
+    case.row(with_inf, 1.0)
+    with_nan = case.elements(dims, 0.3)
+    with_nan[100] = 0xFFC1
+    case.row(with_nan, 1.0)
+    case.row(case.elements(dims, 0.3), 2.0)
+    case.drain()
+
+    # Scale limits: N = 0 gives an infinite or NaN scale, negative and subnormal s
+    for batch, scale in ((0, 1.0), (0, 0.0), (3, -2.0), (7, 0x00400000), (0xFFFFFFFF, 1e30)):
+        case.config(dims, batch=batch, scale=scale)
+        case.block(case.columns(dims, 0.3), case.lse_set())
+        for _ in range(2):
+            case.row(case.elements(dims, 0.3), case.lse())
+        case.drain()
+    return case
+
+
+RUNS = [workload, narrow, drain, width, block, credit, reset, gap, flush, special]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
+    parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")
+    arguments = parser.parse_args()
+
+    for build in RUNS:
+        if arguments.runs and build.__name__ not in arguments.runs:
+            continue
+        case = build()
+        rg_total, cg_total = case.write(arguments.out / case.name)
+        print(f"{case.name}: {len(case.entries)} west entries, {rg_total} row-gradient beats, "
+              f"{cg_total} drain beats, {len(case.segments)} segments")
+
+
+if __name__ == "__main__":
+    main()
