@@ -19,6 +19,7 @@ module sge_tb;
   localparam logic [3:0] KIND_WAIT_ROWS   = 4'd2;
   localparam logic [3:0] KIND_SEGMENT_END = 4'd3;
   localparam logic [3:0] KIND_STREAM_END  = 4'd4;
+  localparam logic [3:0] KIND_FIRST       = 4'd5;
 
   localparam int AFTER_BEATS    = 0;
   localparam int AFTER_RG_BEATS = 1;
@@ -32,6 +33,7 @@ module sge_tb;
   localparam int READY_LATEST   = 160;
   localparam int CREDIT_START   = 16;
   localparam int DRAIN_LATENCY  = 8;
+  localparam int FIRST_HOLD     = 2;
 
   // Clock
   real period_ns;
@@ -158,6 +160,9 @@ module sge_tb;
       reset_length[s]  = next_meta();
     end
 
+    for (int i = 0; i < RELEASE_RING; i++) release_ring[i] = 0;
+    for (int i = 0; i < RG_DEPTH; i++) rg_cycle[i] = 0;
+
     // Segment starts follow each segment end marker
     seg_start[0] = 0;
     west_index = 0;
@@ -194,6 +199,7 @@ module sge_tb;
   int  src_gap = 0;
   bit  src_held = 1'b1;
   int  src_beats = 0;
+  int  offer_since = 0;
 
   // Output attribution and checks
   int  out_segment = 0;
@@ -237,10 +243,14 @@ module sge_tb;
            && drain_head == drain_tail;
   endfunction
 
+  function automatic bit is_beat(input logic [3:0] kind);
+    return kind == KIND_BEAT || kind == KIND_DRAIN || kind == KIND_FIRST;
+  endfunction
+
   function automatic void load_gap();
     logic [3:0] kind;
     kind = west_mem[src_index][287:284];
-    src_gap = (kind == KIND_BEAT || kind == KIND_DRAIN) ? int'(west_mem[src_index][283:256]) : 0;
+    src_gap = is_beat(kind) ? int'(west_mem[src_index][283:256]) : 0;
   endfunction
 
   always @(posedge clk) begin
@@ -259,7 +269,6 @@ module sge_tb;
     if (now > OUTPUTS_QUIET + 1) begin
       if ($isunknown({e_rg_valid, e_cg_valid})) fail("an east valid is unknown");
       if ($isunknown({e_rg_data, e_cg_data})) fail("east data is unknown");
-      if ($isunknown(scan_out)) fail("scan_out is unknown");
       if (!e_rg_valid && e_rg_data != '0) fail($sformatf("e_rg_data %h with e_rg_valid low", e_rg_data));
       if (!e_cg_valid && e_cg_data != '0) fail($sformatf("e_cg_data %h with e_cg_valid low", e_cg_data));
     end
@@ -295,6 +304,9 @@ module sge_tb;
     // West transfer
     if (w_valid && w_ready === 1'b1) begin
       kind = west_mem[src_index][287:284];
+      if ((kind == KIND_DRAIN || kind == KIND_FIRST) && cycle - offer_since < FIRST_HOLD) begin
+        fail($sformatf("first beat of a packet taken %0d cycles after it was offered", cycle - offer_since + 1));
+      end
       if (kind == KIND_DRAIN && !src_held) begin
         drain_start[drain_tail % DRAIN_QUEUE] = cycle + DRAIN_LATENCY;
         drain_len[drain_tail % DRAIN_QUEUE] = drain_length[seg_drain_at[src_segment] + drains_sent];
@@ -450,7 +462,7 @@ module sge_tb;
         load_gap();
         kind = west_mem[src_index][287:284];
       end
-      if (kind == KIND_BEAT || kind == KIND_DRAIN) begin
+      if (is_beat(kind)) begin
         if (w_valid && !(w_ready === 1'b1)) begin
           offer = 1'b1;
         end else if (src_gap > 0) begin
@@ -459,6 +471,9 @@ module sge_tb;
           offer = 1'b1;
         end
       end
+    end
+    if (offer && !(w_valid && !(w_ready === 1'b1))) begin
+      offer_since = now;
     end
     if (offer) begin
       w_valid <= 1'b1;

@@ -20,7 +20,7 @@ from sge_model import (  # noqa: E402
 )
 
 # West entry kinds, in bits 287:284 of a west.hex line
-BEAT, DRAIN_BEAT, WAIT_ROWS, SEGMENT_END, STREAM_END = range(5)
+BEAT, DRAIN_BEAT, WAIT_ROWS, SEGMENT_END, STREAM_END, FIRST_BEAT = range(6)
 
 # Reset triggers
 AFTER_BEATS, AFTER_RG_BEATS, AFTER_CG_BEATS, WHEN_IDLE = range(4)
@@ -66,7 +66,10 @@ class Case:
                 wait = inner_gaps()
             else:
                 wait = 0
-            kind = DRAIN_BEAT if drain and index == 0 else BEAT
+            if index == 0:
+                kind = DRAIN_BEAT if drain else FIRST_BEAT
+            else:
+                kind = BEAT
             self.entries.append((kind, wait, beat))
             self.engine.feed(beat)
 
@@ -161,7 +164,7 @@ class Case:
             for delay in self.credit_delays:
                 credit.write(f"{delay:04x}\n")
 
-        gap_total = sum(argument for kind, argument, _ in self.entries if kind in (BEAT, DRAIN_BEAT))
+        gap_total = sum(argument for kind, argument, _ in self.entries if kind in (BEAT, DRAIN_BEAT, FIRST_BEAT))
         limit = 40 * (len(self.entries) + gap_total + rg_total + cg_total)
         limit += 4000 * len(self.segments) + 20000
         if self.credits < 8:
@@ -355,7 +358,7 @@ def reset():
         case.block(case.columns(dims), case.lse_set())
 
     def beats_so_far():
-        return sum(1 for kind, _, _ in case.entries[case.segment_start:] if kind in (BEAT, DRAIN_BEAT))
+        return sum(1 for kind, _, _ in case.entries[case.segment_start:] if kind in (BEAT, DRAIN_BEAT, FIRST_BEAT))
 
     case.segment_start = 0
 
