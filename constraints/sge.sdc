@@ -1,0 +1,64 @@
+# ossett-sge top level: layout constraints, and the body of the sign-off modes
+
+# The layout reads this file as it is (sdc_mode unset): the functional clock
+# with scan_en left free, so shift paths get hold repair as well.
+if {![info exists ::sdc_mode]} {
+  set ::sdc_mode flow
+}
+set shift [expr {$::sdc_mode eq "shift"}]
+
+# Clock
+set period [expr {$shift ? 10000.0 : 1142.8}]
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Scan enable
+if {$::sdc_mode eq "func"} {
+  # Functional mode holds scan_en low, so the scan muxes and the clock gates'
+  # test enables are timed in shift mode only.
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Port budgets count from the mean clock arrival at the port registers.
+# Shift mode gives the tester 5 ns each way on every port.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Reset
+set_input_delay {*}$outside -max [expr {$shift ? 5000 : 570}] [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+# West packet stream
+set west_inputs [get_ports {w_valid w_data[*]}]
+set_input_delay {*}$outside -max [expr {$shift ? 5000 : 570}] $west_inputs
+set_input_delay {*}$outside -min 0 $west_inputs
+set_output_delay {*}$outside -max [expr {$shift ? 5000 : 515}] [get_ports w_ready]
+set_output_delay {*}$outside -min 0 [get_ports w_ready]
+
+# East row-gradient stream and its credits
+set row_gradient [get_ports {e_rg_valid e_rg_data[*]}]
+set_output_delay {*}$outside -max [expr {$shift ? 5000 : 515}] $row_gradient
+set_output_delay {*}$outside -min 0 $row_gradient
+set_input_delay {*}$outside -max [expr {$shift ? 5000 : 515}] [get_ports e_rg_credit]
+set_input_delay {*}$outside -min 0 [get_ports e_rg_credit]
+
+# East drain stream
+set drain [get_ports {e_cg_valid e_cg_data[*]}]
+set_output_delay {*}$outside -max [expr {$shift ? 5000 : 455}] $drain
+set_output_delay {*}$outside -min 0 $drain
+
+# Scan
+set scan_inputs [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -max [expr {$shift ? 5000 : 570}] $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max [expr {$shift ? 5000 : 515}] [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -1,0 +1,3 @@
+# ossett-sge top level: func mode for sign-off
+set ::sdc_mode func
+source constraints/sge.sdc

@@ -1,0 +1,80 @@
+# Ingress partition: layout constraints, and the body of the sign-off modes
+
+# The layout reads this file as it is (sdc_mode unset): the functional clock
+# with scan_en left free, so shift paths get hold repair as well.
+if {![info exists ::sdc_mode]} {
+  set ::sdc_mode flow
+}
+set shift [expr {$::sdc_mode eq "shift"}]
+
+# Clock
+set period [expr {$shift ? 10000.0 : 1142.8}]
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAM Liberty is typical only, so the macros take 10% each way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# Scan enable
+if {$::sdc_mode eq "func"} {
+  # Functional mode holds scan_en low, so the scan muxes and the clock gates'
+  # test enables are timed in shift mode only.
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Port drivers and loads
+# Partition views are written with sdc_views set: the timing model would
+# count the clock port's driver into every arc.
+if {![info exists ::sdc_views]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+# Port budgets count from the mean clock arrival at the port registers. A
+# pin-to-flop or flop-to-pin segment inside a partition gets at most 40% of
+# the period and the channel, skew and OCV 20%, so every port has 60% of the
+# period outside it (685.7 ps in func, 6 ns in shift). The west stream and
+# w_ready run straight to the chip pins, whose budgets (570 and 515 ps) this
+# covers.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set external [expr {0.6 * $period}]
+
+# Resets
+set resets [get_ports {rst_n w_rst_n}]
+set_input_delay {*}$outside -max $external $resets
+set_input_delay {*}$outside -min 0 $resets
+
+# West packet stream
+set west_inputs [get_ports {w_valid w_data[*]}]
+set_input_delay {*}$outside -max $external $west_inputs
+set_input_delay {*}$outside -min 0 $west_inputs
+set_output_delay {*}$outside -max $external [get_ports w_ready]
+set_output_delay {*}$outside -min 0 [get_ports w_ready]
+
+# Ingress to lanes
+set to_lanes [get_ports {row_* blk_* coef_*}]
+set_output_delay {*}$outside -max $external $to_lanes
+set_output_delay {*}$outside -min 0 $to_lanes
+
+# Lanes to ingress
+set from_lanes [get_ports {part_valid[*] part_data[*]}]
+set_input_delay {*}$outside -max $external $from_lanes
+set_input_delay {*}$outside -min 0 $from_lanes
+
+# Credits from the egress
+set_input_delay {*}$outside -max $external [get_ports crd_valid]
+set_input_delay {*}$outside -min 0 [get_ports crd_valid]
+
+# Scan
+set scan_inputs [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -max $external $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max $external [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -1,0 +1,3 @@
+# Ingress partition: shift mode for sign-off
+set ::sdc_mode shift
+source constraints/sge_ingress.sdc

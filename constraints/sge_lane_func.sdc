@@ -1,0 +1,3 @@
+# Lane partition: func mode for sign-off
+set ::sdc_mode func
+source constraints/sge_lane.sdc

@@ -1,0 +1,3 @@
+# Lane partition: shift mode for sign-off
+set ::sdc_mode shift
+source constraints/sge_lane.sdc
