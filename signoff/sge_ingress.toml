@@ -1,0 +1,36 @@
+# Ingress partition: sign-off configuration
+include = "signoff/sge_ingress.limits.toml"
+design = "designs/sge_ingress.json"
+
+[files]
+synth = "build/sge_ingress/synth/sge_ingress.v"
+def = "build/sge_ingress/layout/results/asap7/sge_ingress/base/6_final.def"
+gds = "build/sge_ingress/layout/results/asap7/sge_ingress/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sge_ingress_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sge_ingress_shift.sdc"]
+
+# Partition ports: at most 40% of the period inside, so 60% outside
+[[timing.port]]
+name = "*"
+input_pct = [0, 60]
+output_pct = [0, 60]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[macro]]
+name = "fakeram_256x128"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib"
+model = ["rtl/macros/fakeram_256x128.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for scan flops after the floorplan and the chains are stitched after global placement"
