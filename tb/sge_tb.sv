@@ -107,6 +107,52 @@ module sge_tb;
   int reset_delay   [16];
   int reset_length  [16];
 
+  // Bench state
+  int now = 0;
+  int errors = 0;
+  int last_progress = 0;
+  bit finishing = 1'b0;
+  int finish_at = 0;
+
+  // Reset control, edges e and R of the latest reset
+  int  reset_index = 0;
+  bit  reset_armed = 1'b0;
+  int  reset_fire = 0;
+  int  edge_e = 1;
+  int  edge_r = 1 + 8;
+  bit  ready_risen = 1'b0;
+  int  out_next = 0;
+
+  // Source
+  int  src_segment = 0;
+  int  src_index = 0;
+  int  src_gap = 0;
+  bit  src_held = 1'b1;
+  int  src_beats = 0;
+  int  offer_since = 0;
+
+  // Output attribution and checks
+  int  out_segment = 0;
+  int  rg_seen = 0;
+  int  cg_seen = 0;
+  int  rg_cycle [RG_DEPTH];
+  int  drain_start  [DRAIN_QUEUE];
+  int  drain_len    [DRAIN_QUEUE];
+  int  drain_head = 0;
+  int  drain_tail = 0;
+  int  drains_sent = 0;
+  int  drain_pos = 0;
+  bit  drain_started = 1'b0;
+  int  latency_max = -1;
+
+  // Receiver
+  int  ungranted = 0;
+  int  granted = 0;
+  int  held_beats = 0;
+  int  received = 0;
+  int  grant_from = 0;
+  int  release_ring [RELEASE_RING];
+
   function automatic int next_meta();
     next_meta = int'(meta_mem[meta_pointer]);
     meta_pointer++;
@@ -177,52 +223,6 @@ module sge_tb;
              seg_cg_base[segments-1] + seg_cg_count[segments-1]);
   end
 
-  // Bench state
-  int now = 0;
-  int errors = 0;
-  int last_progress = 0;
-  bit finishing = 1'b0;
-  int finish_at = 0;
-
-  // Reset control, edges e and R of the latest reset
-  int  reset_index = 0;
-  bit  reset_armed = 1'b0;
-  int  reset_fire = 0;
-  int  edge_e = 1;
-  int  edge_r = 1 + 8;
-  bit  ready_risen = 1'b0;
-  int  out_next = 0;
-
-  // Source
-  int  src_segment = 0;
-  int  src_index = 0;
-  int  src_gap = 0;
-  bit  src_held = 1'b1;
-  int  src_beats = 0;
-  int  offer_since = 0;
-
-  // Output attribution and checks
-  int  out_segment = 0;
-  int  rg_seen = 0;
-  int  cg_seen = 0;
-  int  rg_cycle [RG_DEPTH];
-  int  drain_start  [DRAIN_QUEUE];
-  int  drain_len    [DRAIN_QUEUE];
-  int  drain_head = 0;
-  int  drain_tail = 0;
-  int  drains_sent = 0;
-  int  drain_pos = 0;
-  bit  drain_started = 1'b0;
-  int  latency_max = -1;
-
-  // Receiver
-  int  ungranted = 0;
-  int  granted = 0;
-  int  held_beats = 0;
-  int  received = 0;
-  int  grant_from = 0;
-  int  release_ring [RELEASE_RING];
-
   task automatic fail(input string message);
     $display("BENCH FAIL: cycle %0d: %s", now - 1, message);
     errors++;
@@ -258,6 +258,7 @@ module sge_tb;
     logic [3:0] kind;
     bit offer;
     bit cut;
+    bit watch;
 
     now++;
     cycle = now - 1;
@@ -319,8 +320,11 @@ module sge_tb;
       last_progress = now;
     end
 
+    // Nothing at east is judged before the power-on reset has acted
+    watch = cycle >= 1 + OUTPUTS_QUIET;
+
     // Row-gradient beats
-    if (e_rg_valid === 1'b1) begin
+    if (watch && e_rg_valid === 1'b1) begin
       last_progress = now;
       if (rg_seen >= seg_rg_count[out_segment]) begin
         fail($sformatf("unexpected e_rg beat %h, segment %0d", e_rg_data, out_segment));
@@ -351,7 +355,7 @@ module sge_tb;
         && e_cg_valid !== 1'b1 && !cut) begin
       fail($sformatf("no drain beat %0d cycles after the drain transfer", DRAIN_LATENCY));
     end
-    if (e_cg_valid === 1'b1) begin
+    if (watch && e_cg_valid === 1'b1) begin
       last_progress = now;
       if (drain_head == drain_tail) begin
         fail($sformatf("unexpected e_cg beat %h, segment %0d", e_cg_data, out_segment));
