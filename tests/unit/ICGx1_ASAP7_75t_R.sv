@@ -11,7 +11,7 @@ module ICGx1_ASAP7_75t_R (
 
   always_latch begin
     if (!CLK) begin
-      enable_latched <= ENA | SE;
+      enable_latched = ENA | SE;
     end
   end
 
