@@ -1,0 +1,50 @@
+#!/bin/bash
+# CI steps: the model's tests, the testbench at every level, the lane through
+# global placement with its equivalence proof, early sign-off of every level
+# and the floorplan check. Each step logs to build/ci/NAME.log.
+
+threads=${THREADS:-3}
+signoff_jobs=${SIGNOFF_JOBS:-$threads}
+logs=build/ci
+rm -rf "$logs"
+mkdir -p "$logs"
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$logs/$name.log" 2>&1; then
+    echo "PASS $name ($((SECONDS - start)) s)" | tee "$logs/$name.result"
+  else
+    echo "FAIL $name ($((SECONDS - start)) s), see $logs/$name.log" | tee "$logs/$name.result"
+    tail -15 "$logs/$name.log" | sed 's/^/    /'
+  fi
+}
+
+step libraries make libs
+
+# The lane's layout chain runs beside the other steps.
+layout_chain() {
+  step gpl_sge_lane make gpl LEVEL=sge_lane THREADS="$threads"
+  step equiv_synth_sge_lane make equiv-synth LEVEL=sge_lane THREADS="$threads"
+  step equiv_placed_sge_lane make equiv LEVEL=sge_lane THREADS="$threads"
+  step early_sge_lane make early LEVEL=sge_lane THREADS="$threads"
+  step floorplan_sge_lane make check-floorplan LEVEL=sge_lane THREADS="$threads"
+}
+layout_chain &
+chain=$!
+
+step model /usr/bin/python3 -m pytest -q tests/test_model.py
+for level in sge sge_ingress sge_lane; do
+  step "bench_$level" signoff run "signoff/$level.toml" --only lock,design,bench \
+    --out "build/signoff/$level.bench" -j "$signoff_jobs"
+done
+for level in sge sge_ingress; do
+  step "early_$level" make early LEVEL="$level" THREADS="$threads"
+done
+wait $chain
+
+passed=$(cat "$logs"/*.result | grep -c '^PASS')
+failed=$(cat "$logs"/*.result | grep -c '^FAIL')
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
