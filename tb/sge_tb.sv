@@ -43,7 +43,9 @@ module sge_tb;
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 1.1428;
     end
+    // verilator lint_off ZERODLY
     forever #(period_ns / 2.0) clk = ~clk;
+    // verilator lint_on ZERODLY
   end
 
   // Design under test
