@@ -180,15 +180,16 @@ module ing_parse (
       scale       <= 32'h3F800000;
       row_base    <= 32'd0;
       column_base <= 32'd0;
-      row_dims    <= 8'hFF;
     end else if (divider_start) begin
       width_code  <= data_q[11:8];
       scale       <= data_q[95:64];
       row_base    <= data_q[127:96];
       column_base <= data_q[159:128];
-      row_dims    <= {data_q[11:8], 4'hF};
     end
   end
+
+  // D / 4 - 1 is a multiple of 16 less one
+  assign row_dims = {width_code, 4'hF};
 
   sge_fp32_div u_scale_divider (
     .clk      (clk),

@@ -89,12 +89,15 @@ module ing_top_tb;
   int rg_latency;
   int max_cycles;
   int seed;
+  int reset_at;
 
   // Run state
   int cycle = 0;
   int errors = 0;
   int checks = 0;
-  int reset_release;
+  int reset_edge = 1;
+  int reset_release = 11;
+  int resets = 0;
   int ready_first_rise = -1;
   int source_index = 0;
   int header_hold = 0;
@@ -172,7 +175,7 @@ module ing_top_tb;
       folder = ".";
     end
     if (!$value$plusargs("credits=%d", credits_granted)) begin
-      credits_granted = 8;
+      credits_granted = 5;
     end
     if (!$value$plusargs("gap=%d", gap_percent)) begin
       gap_percent = 20;
@@ -185,6 +188,9 @@ module ing_top_tb;
     end
     if (!$value$plusargs("max_cycles=%d", max_cycles)) begin
       max_cycles = 200000;
+    end
+    if (!$value$plusargs("reset_at=%d", reset_at)) begin
+      reset_at = -1;
     end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
@@ -240,17 +246,31 @@ module ing_top_tb;
   always @(posedge clk) begin
     bit transfer;
 
-    // Reset at the chip pin for cycles 0 to 9, so edge R is 11
+    // Reset at the chip pin for cycles 0 to 9, so edge e is 1 and edge R is
+    // 11. A second reset of the minimum length may be given in mid-traffic.
     if (cycle == 9) begin
       chip_rst_n <= 1'b1;
-      reset_release = 11;
+    end
+    if (reset_at > 0 && cycle == reset_at) begin
+      chip_rst_n <= 1'b0;
+      reset_edge = cycle + 2;
+      reset_release = cycle + 10;
+      ready_first_rise = -1;
+      resets++;
+      $display("reset at the chip pin, edge e = %0d, edge R = %0d", reset_edge, reset_release);
+    end
+    if (reset_at > 0 && cycle == reset_at + 8) begin
+      chip_rst_n <= 1'b1;
+    end
+    if (cycle == reset_release - 1) begin
+      restart_scoreboard();
     end
 
     // Port closed from the cycle after the first low sample
-    if (cycle >= 2 && cycle < 11 + 140) begin
+    if (cycle >= reset_edge + 1 && cycle < reset_release + 140) begin
       check(w_ready === 1'b0, "w_ready high during reset or accumulator clear");
     end
-    if (cycle >= 2 && w_ready === 1'b1 && ready_first_rise < 0) begin
+    if (cycle > reset_edge && w_ready === 1'b1 && ready_first_rise < 0) begin
       ready_first_rise = cycle;
       $display("w_ready first rises in cycle R + %0d", cycle - reset_release);
       check(cycle - reset_release >= 140 && cycle - reset_release <= 160, "first w_ready outside R + 140 to R + 160");
@@ -307,9 +327,11 @@ module ing_top_tb;
     end
 
     // Source: hold a waiting beat, otherwise maybe pause, never before reset ends
-    if (w_valid === 1'b1 && !transfer) begin
+    if (cycle + 1 >= reset_edge && cycle + 1 < reset_release + 10) begin
+      w_valid <= 1'b0;
+    end else if (w_valid === 1'b1 && !transfer) begin
       w_valid <= 1'b1;
-    end else if (cycle >= 20 && source_index < beat_total && ($urandom % 100) >= gap_percent) begin
+    end else if (source_index < beat_total && ($urandom % 100) >= gap_percent) begin
       w_valid <= 1'b1;
       w_data  <= beat_word[source_index];
     end else begin
@@ -318,7 +340,7 @@ module ing_top_tb;
     end
 
     // Drain start
-    if (cycle > 11) begin
+    if (!in_reset(cycle)) begin
       if (row_drain === 1'b1) begin
         check(cycle == drain_pending_cycle, "row_drain not in the cycle after the drain beat moved");
         drain_last = cycle;
@@ -332,7 +354,7 @@ module ing_top_tb;
     end
 
     // Block words
-    if (cycle > 14 && blk_valid === 1'b1) begin
+    if (!in_reset(cycle) && blk_valid === 1'b1) begin
       if (block_beat_expected.size() == 0) begin
         fail("unexpected blk_valid");
       end else begin
@@ -346,7 +368,7 @@ module ing_top_tb;
     // Passes at the lane port
     // Internal invariants: a staging read and a row write never meet, the
     // row context queue never overflows, and all lanes send partials together
-    if (cycle > 14) begin
+    if (!in_reset(cycle)) begin
       check(!(dut.u_stage.row_beat && dut.u_stage.read_any), "staging read and write in one cycle");
       check(!(dut.u_prob.context_push && !dut.u_prob.queue_pop && dut.u_prob.queue_count == 2'd2),
             "row context queue overflow");
@@ -360,7 +382,7 @@ module ing_top_tb;
       check(!$isunknown({w_ready, row_valid, row_first, row_last, row_phase_a, row_phase_b, row_swap,
                          row_drain, row_dims, blk_valid, coef_valid, scan_out}), "control output unknown");
     end
-    if (cycle > 14 && row_valid === 1'b1) begin
+    if (!in_reset(cycle) && row_valid === 1'b1) begin
       if (row_first) begin
         check(!in_pass, "row_first inside a pass");
         in_pass = 1'b1;
@@ -431,12 +453,12 @@ module ing_top_tb;
         end
       end
       last_pass_cycle = cycle;
-    end else if (in_pass) begin
+    end else if (in_pass && !in_reset(cycle)) begin
       check(pass_dim % 2 == 1, "stall after the first cycle of a pair");
     end
 
     // Coefficients
-    if (cycle > 14 && coef_valid === 1'b1) begin
+    if (!in_reset(cycle) && coef_valid === 1'b1) begin
       check(count_coef < count_a, "coefficients for a row without phase A");
       check(coef_data == row_coef[count_coef],
             $sformatf("row %0d coefficients %h, expected %h", count_coef, coef_data, row_coef[count_coef]));
@@ -477,7 +499,7 @@ module ing_top_tb;
         counted = 1'b1;
       end else if (credit_due.size() != 0 && credit_due[0] <= cycle + 1) begin
         if (round_trip < 0) begin
-          round_trip = credit_due[0] - (first_phase_b_port);
+          round_trip = credit_due[0] - first_phase_b_port;
         end
         void'(credit_due.pop_front());
         pulse = 1'b1;
@@ -491,7 +513,7 @@ module ing_top_tb;
     end
 
     cycle++;
-    if (cycle > 200 && source_index == beat_total && count_coef == row_total && count_b == row_total
+    if (cycle > reset_release + 200 && source_index == beat_total && count_coef == row_total && count_b == row_total
         && !in_pass && drain_pending_cycle < 0 && cycle > drain_last + drain_width + 40) begin
       finish_run();
     end
@@ -500,6 +522,41 @@ module ing_top_tb;
       finish_run();
     end
   end
+
+  // Outputs from the first low sample until the partition reset has been
+  // released are not compared, since a pass in flight is cut off.
+  function automatic bit in_reset(input int at);
+    return at < 15 || (at >= reset_edge && at < reset_release + 4);
+  endfunction
+
+  task automatic restart_scoreboard();
+    source_index = 0;
+    header_hold = 0;
+    beat_in_packet = 0;
+    packet_kind = 0;
+    current_width = 1024;
+    rows_sent = 0;
+    swaps_sent = 0;
+    swaps_seen = 0;
+    block_beat_expected.delete();
+    block_word_expected.delete();
+    drain_pending_cycle = -1;
+    drain_last = -100000;
+    drain_width = 0;
+    last_phase_b = -100000;
+    in_pass = 1'b0;
+    count_a = 0;
+    count_b = 0;
+    count_coef = 0;
+    part_start.delete();
+    part_row.delete();
+    part_step = -1;
+    credit_due.delete();
+    credits_valid_total = 0;
+    phase_b_total = 0;
+    credits_history.delete();
+    parity_reference = -1;
+  endtask
 
   task automatic finish_run();
     int interval_min;
