@@ -45,6 +45,10 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
+# Paths between registers are built 5% longer than the SDC's derate makes
+# them, as room for what placement and repair lose.
+set_layout_estimate -figures {derate 0.05}
+
 synthesize -effort $env(SYNTH_EFFORT) -stages $out/stages
 
 report_results > $out/reports/results.txt
