@@ -72,7 +72,7 @@ module sge_fp32_add #(
   // Stage 1 registers
   logic        s1_sign;
   logic [7:0]  s1_exponent;
-  logic [26:0] s1_big;
+  logic [23:0] s1_big;
   logic [26:0] s1_small;
   logic        s1_subtract;
   logic        s1_nan;
@@ -83,7 +83,7 @@ module sge_fp32_add #(
   always_ff @(posedge clk) begin
     s1_sign      <= sign_big;
     s1_exponent  <= exponent_big;
-    s1_big       <= {mantissa_big, 3'b000};
+    s1_big       <= mantissa_big;
     s1_small     <= aligned;
     s1_subtract  <= sign_a ^ sign_b;
     s1_nan       <= nan_a || nan_b || (inf_a && inf_b && (sign_a != sign_b));
@@ -96,7 +96,7 @@ module sge_fp32_add #(
   logic [27:0] total;
   logic [4:0]  leading_zeros;
 
-  assign total = s1_subtract ? ({1'b0, s1_big} - {1'b0, s1_small}) : ({1'b0, s1_big} + {1'b0, s1_small});
+  assign total = s1_subtract ? ({1'b0, s1_big, 3'b000} - {1'b0, s1_small}) : ({1'b0, s1_big, 3'b000} + {1'b0, s1_small});
 
   always_comb begin
     leading_zeros = 5'd28;

@@ -11,10 +11,8 @@ module lane_cgrad #(
   input  logic               rst_n,
   input  logic               scan_en,
 
-  input  logic               port_row_valid,
-  input  logic               port_row_phase_b,
-  input  logic               port_row_drain,
-
+  input  logic               pass_valid,
+  input  logic               pass_phase_b,
   input  logic               drain,
   input  logic [7:0]         dims,
   input  logic               stage2_valid,
@@ -53,17 +51,20 @@ module lane_cgrad #(
   // Clock gate
   // A drain holds the gate open for its four words a dimension plus the
   // access line and the output register.
+  logic        activity;
   logic [10:0] linger;
   logic [10:0] linger_load;
   logic        gate_enable;
   logic        gated_clk;
 
+  assign activity = (pass_valid && pass_phase_b) || drain || clearing;
+
   always_comb begin
     linger_load = '0;
-    if (port_row_drain) begin
-      linger_load = {1'b0, dims, 2'b00} + 11'(4 + PASS_HOLD);
-    end else if ((port_row_valid && port_row_phase_b) || clearing) begin
-      linger_load = 11'(PASS_HOLD);
+    if (drain) begin
+      linger_load = {1'b0, dims, 2'b00} + 11'(3 + PASS_HOLD);
+    end else if (activity) begin
+      linger_load = 11'(PASS_HOLD - 1);
     end
   end
 
@@ -77,7 +78,7 @@ module lane_cgrad #(
     end
   end
 
-  assign gate_enable = !rst_n || (linger != '0);
+  assign gate_enable = !rst_n || activity || (linger != '0);
 
   sge_clock_gate u_gate (
     .clk       (clk),

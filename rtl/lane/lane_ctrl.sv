@@ -11,9 +11,6 @@ module lane_ctrl #(
   input  logic                 rst_n,
   input  logic                 scan_en,
 
-  input  logic                 port_row_valid,
-  input  logic                 port_coef_valid,
-
   input  logic                 pass_valid,
   input  logic                 pass_first,
   input  logic                 pass_last,
@@ -41,21 +38,26 @@ module lane_ctrl #(
   localparam int HOLD = 6;
 
   // Clock gate
+  // The port registers start the gate in the cycle they load, and the count
+  // keeps it open while the pipeline behind them drains.
+  logic       activity;
   logic [2:0] linger;
   logic       gate_enable;
   logic       gated_clk;
 
+  assign activity = pass_valid || coef_valid;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       linger <= '0;
-    end else if (port_row_valid || port_coef_valid) begin
-      linger <= 3'(HOLD);
+    end else if (activity) begin
+      linger <= 3'(HOLD - 1);
     end else if (linger != '0) begin
       linger <= linger - 3'd1;
     end
   end
 
-  assign gate_enable = !rst_n || (linger != '0);
+  assign gate_enable = !rst_n || activity || (linger != '0);
 
   sge_clock_gate u_gate (
     .clk       (clk),

@@ -7,8 +7,6 @@ module lane_hist (
   input  logic        rst_n,
   input  logic        scan_en,
 
-  input  logic        port_row_valid,
-
   input  logic        pass_valid,
   input  logic        pass_phase_a,
   input  logic [1:0]  residue,
@@ -24,21 +22,24 @@ module lane_hist (
   localparam int HOLD = 5;
 
   // Clock gate
+  logic       activity;
   logic [2:0] linger;
   logic       gate_enable;
   logic       gated_clk;
 
+  assign activity = pass_valid;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       linger <= '0;
-    end else if (port_row_valid) begin
-      linger <= 3'(HOLD);
+    end else if (activity) begin
+      linger <= 3'(HOLD - 1);
     end else if (linger != '0) begin
       linger <= linger - 3'd1;
     end
   end
 
-  assign gate_enable = !rst_n || (linger != '0);
+  assign gate_enable = !rst_n || activity || (linger != '0);
 
   sge_clock_gate u_gate (
     .clk       (clk),

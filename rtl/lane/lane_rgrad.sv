@@ -9,9 +9,8 @@ module lane_rgrad #(
   input  logic               rst_n,
   input  logic               scan_en,
 
-  input  logic               port_row_valid,
-  input  logic               port_row_phase_b,
-
+  input  logic               pass_valid,
+  input  logic               pass_phase_b,
   input  logic               stage4_valid,
   input  logic               stage4_phase_b,
   input  logic [16*COLS-1:0] columns,
@@ -25,21 +24,24 @@ module lane_rgrad #(
   localparam int DEPTH = 7;
 
   // Clock gate
+  logic       activity;
   logic [3:0] linger;
   logic       gate_enable;
   logic       gated_clk;
 
+  assign activity = pass_valid && pass_phase_b;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       linger <= '0;
-    end else if (port_row_valid && port_row_phase_b) begin
-      linger <= 4'(HOLD);
+    end else if (activity) begin
+      linger <= 4'(HOLD - 1);
     end else if (linger != '0) begin
       linger <= linger - 4'd1;
     end
   end
 
-  assign gate_enable = !rst_n || (linger != '0);
+  assign gate_enable = !rst_n || activity || (linger != '0);
 
   sge_clock_gate u_gate (
     .clk       (clk),

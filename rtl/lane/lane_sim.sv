@@ -11,9 +11,8 @@ module lane_sim #(
   input  logic               rst_n,
   input  logic               scan_en,
 
-  input  logic               port_row_valid,
-  input  logic               port_row_phase_a,
-
+  input  logic               pass_valid,
+  input  logic               pass_phase_a,
   input  logic [15:0]        element,
   input  logic               stage4_valid,
   input  logic               stage4_phase_a,
@@ -29,21 +28,24 @@ module lane_sim #(
   localparam int STEPS = 13;
 
   // Clock gate
+  logic       activity;
   logic [4:0] linger;
   logic       gate_enable;
   logic       gated_clk;
 
+  assign activity = pass_valid && pass_phase_a;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       linger <= '0;
-    end else if (port_row_valid && port_row_phase_a) begin
-      linger <= 5'(HOLD);
+    end else if (activity) begin
+      linger <= 5'(HOLD - 1);
     end else if (linger != '0) begin
       linger <= linger - 5'd1;
     end
   end
 
-  assign gate_enable = !rst_n || (linger != '0);
+  assign gate_enable = !rst_n || activity || (linger != '0);
 
   sge_clock_gate u_gate (
     .clk       (clk),

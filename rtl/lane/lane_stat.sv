@@ -8,9 +8,6 @@ module lane_stat (
   input  logic        rst_n,
   input  logic        scan_en,
 
-  input  logic        port_row_valid,
-  input  logic        port_blk_valid,
-
   input  logic        pass_valid,
   input  logic        pass_first,
   input  logic        pass_swap,
@@ -25,21 +22,24 @@ module lane_stat (
   localparam int HOLD = 5;
 
   // Clock gate
+  logic       activity;
   logic [2:0] linger;
   logic       gate_enable;
   logic       gated_clk;
 
+  assign activity = pass_valid || blk_valid;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       linger <= '0;
-    end else if (port_row_valid || port_blk_valid) begin
-      linger <= 3'(HOLD);
+    end else if (activity) begin
+      linger <= 3'(HOLD - 1);
     end else if (linger != '0) begin
       linger <= linger - 3'd1;
     end
   end
 
-  assign gate_enable = !rst_n || (linger != '0);
+  assign gate_enable = !rst_n || activity || (linger != '0);
 
   sge_clock_gate u_gate (
     .clk       (clk),
