@@ -2,6 +2,7 @@
 """Write the top-level testbench's stimulus and expected beats to tests/cases/."""
 
 import argparse
+import math
 import random
 import sys
 from pathlib import Path
@@ -9,7 +10,14 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
-from sge_fp import bf16_from_float, f32_from_float  # noqa: E402
+from sge_fp import (  # noqa: E402
+    LOG2_E,
+    bf16_from_float,
+    f32_from_float,
+    f32_mul,
+    f32_neg,
+    f32_to_float,
+)
 from sge_model import (  # noqa: E402
     COLS,
     SgeEngine,
@@ -517,14 +525,41 @@ def special():
     case.row(case.elements(dims, 0.3), 2.0)
     case.drain()
 
-    # Scale limits: N = 0 gives an infinite or NaN scale, negative and subnormal s
-    for batch, scale in ((0, 1.0), (0, 0.0), (3, -2.0), (7, 0x00400000), (0xFFFFFFFF, 1e30)):
+    # Scale limits: N = 0 gives an infinite or NaN scale, negative and subnormal s,
+    # a scale that flushes to zero and one whose logits overflow
+    scales = ((0, 1.0), (0, 0.0), (3, -2.0), (7, 0x00400000), (0xFFFFFFFF, 1e30),
+              (1 << 31, 0x0D800000), (1, 3.0e38))
+    for batch, scale in scales:
         case.config(dims, batch=batch, scale=scale)
         case.block(case.columns(dims, 0.3), case.lse_set())
         for _ in range(2):
-            case.row(case.elements(dims, 0.3), case.lse())
+            case.row(case.elements(dims, 1.0), case.lse())
         case.drain()
+
+    # Similarity sums that cancel below the normal range
+    case.config(dims, batch=4, scale=1.0)
+    tiny = [0x2000] * dims
+    case.block([tiny, tiny, case.elements(dims, 0.3), case.elements(dims, 0.3)], case.lse_set())
+    case.row([0x2040 if (d // 16) % 2 == 0 else 0xA020 for d in range(dims)], 1.0)
+
+    # Zero rows put exp(-lse) on chosen entries of the exponential's table
+    lse_col = case.lse_set()
+    lse_col[0] = lse_for_table_entry(201)
+    case.block(case.columns(dims, 0.3), lse_col)
+    case.row([0] * dims, lse_for_table_entry(5))
+    case.row([0] * dims, lse_for_table_entry(250))
+    case.drain()
     return case
+
+
+def lse_for_table_entry(entry):
+    """A row or column LSE that sends exp(0 - lse) to the given table entry."""
+    lse = 3.0
+    while True:
+        y = f32_to_float(f32_mul(f32_neg(f32_from_float(lse)), LOG2_E))
+        if math.floor(y * 256) % 256 == entry:
+            return lse
+        lse += 1.0 / 4096
 
 
 RUNS = [workload, narrow, drain, width, block, credit, reset, gap, flush, special]
