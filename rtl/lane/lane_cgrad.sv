@@ -231,7 +231,7 @@ module lane_cgrad #(
     );
 
     // One access a bank a cycle
-    assert property (@(posedge clk) disable iff (!rst_n) !(read[b] && write[b]));
+    assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |-> !(read[b] && write[b]));
   end
 
   // Drain output

@@ -84,4 +84,7 @@ module lane_hist (
     endcase
   end
 
+  // Gate open in reset
+  assert property (@(posedge clk) !rst_n |-> gate_enable);
+
 endmodule

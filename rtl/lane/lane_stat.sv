@@ -92,4 +92,7 @@ module lane_stat (
 
   assign columns = select_pipe[2] ? read_data[1] : read_data[0];
 
+  // Gate open in reset
+  assert property (@(posedge clk) !rst_n |-> gate_enable);
+
 endmodule
