@@ -108,14 +108,12 @@ module ing_parse (
 
   // Body beats
   logic       body_fire;
-  logic [8:0] body_left;
   logic       body_open;
   logic       body_next;
 
   assign body_fire = valid_q && ready_body_q;
-  assign body_left = outstanding - {8'd0, body_fire} - {8'd0, ready_body};
   assign body_open = !body_is_row || !pass_busy || toggle;
-  assign body_next = in_body && (body_left != 9'd0) && body_open;
+  assign body_next = in_body && (outstanding > ({8'd0, body_fire} + {8'd0, ready_body})) && body_open;
 
   assign row_beat = body_fire && body_is_row;
   assign row_beat_last = row_beat && (outstanding == 9'd1);

@@ -31,7 +31,7 @@ module ing_prob (
   localparam int MUL_LATENCY = 3;
   localparam int EXP_LATENCY = 9;
   localparam int TERM_LATENCY = ADD_LATENCY + EXP_LATENCY;
-  localparam int TAIL_LATENCY = 2 * ADD_LATENCY + MUL_LATENCY;
+  localparam int TAIL_LATENCY = ADD_LATENCY + MUL_LATENCY;
   localparam logic [31:0] MINUS_TWO = 32'hC0000000;
   localparam logic [31:0] MINUS_ZERO = 32'h80000000;
 
@@ -240,8 +240,10 @@ module ing_prob (
   assign {power_match, power_column, power_kind} = power_tag[TERM_LATENCY-1];
 
   // u = e_r + e_c, then v = u - 2 on the matching column
-  // The other columns add -0, which returns u unchanged under the rounding
-  // rules and keeps the latency the same for every column.
+  // One adder takes both steps. A row's column terms leave the exponential
+  // every other cycle, so each u comes out three cycles after its operands,
+  // in a cycle that no pair uses, and goes straight back in. The columns
+  // that do not match add -0, which returns u unchanged.
   logic [31:0] power_row;
 
   always_ff @(posedge clk) begin
@@ -250,39 +252,50 @@ module ing_prob (
     end
   end
 
-  logic [31:0] pair_sum;
-  logic [31:0] shifted;
-  logic [31:0] offset;
-  logic        offset_match;
-  logic [31:0] weighted;
+  logic                   pair_issue;
+  logic [ADD_LATENCY-1:0] pair_valid;
+  logic [ADD_LATENCY-1:0] pair_match;
+  logic [1:0]             pair_column [ADD_LATENCY];
+  logic                   offset_issue;
+  logic [31:0]            combined;
+  logic [31:0]            combine_a;
+  logic [31:0]            combine_b;
 
-  sge_fp32_add u_pair (
-    .clk (clk),
-    .a   (power_row),
-    .b   (power),
-    .sum (pair_sum)
-  );
-
-  logic [ADD_LATENCY-1:0] match_delay;
+  assign pair_issue = power_last_valid && power_kind;
+  assign offset_issue = pair_valid[ADD_LATENCY-1];
+  assign combine_a = offset_issue ? combined : power_row;
+  assign combine_b = offset_issue ? (pair_match[ADD_LATENCY-1] ? MINUS_TWO : MINUS_ZERO) : power;
 
   always_ff @(posedge clk) begin
-    match_delay <= {match_delay[ADD_LATENCY-2:0], power_match};
+    if (!rst_n) begin
+      pair_valid <= '0;
+    end else begin
+      pair_valid <= {pair_valid[ADD_LATENCY-2:0], pair_issue};
+    end
   end
 
-  assign offset_match = match_delay[ADD_LATENCY-1];
-  assign offset = offset_match ? MINUS_TWO : MINUS_ZERO;
+  always_ff @(posedge clk) begin
+    pair_match     <= {pair_match[ADD_LATENCY-2:0], power_match};
+    pair_column[0] <= power_column;
+    for (int stage = 1; stage < ADD_LATENCY; stage++) begin
+      pair_column[stage] <= pair_column[stage - 1];
+    end
+  end
 
-  sge_fp32_add u_one_hot (
+  sge_fp32_add u_combine (
     .clk (clk),
-    .a   (pair_sum),
-    .b   (offset),
-    .sum (shifted)
+    .a   (combine_a),
+    .b   (combine_b),
+    .sum (combined)
   );
+
+  // w = c * v
+  logic [31:0] weighted;
 
   sge_fp32_mul u_weight (
     .clk     (clk),
     .a       (coefficient_scale),
-    .b       (shifted),
+    .b       (combined),
     .product (weighted)
   );
 
@@ -293,12 +306,12 @@ module ing_prob (
     if (!rst_n) begin
       weight_valid <= '0;
     end else begin
-      weight_valid <= {weight_valid[TAIL_LATENCY-2:0], power_last_valid && power_kind};
+      weight_valid <= {weight_valid[TAIL_LATENCY-2:0], offset_issue};
     end
   end
 
   always_ff @(posedge clk) begin
-    weight_column[0] <= power_column;
+    weight_column[0] <= pair_column[ADD_LATENCY-1];
     for (int stage = 1; stage < TAIL_LATENCY; stage++) begin
       weight_column[stage] <= weight_column[stage - 1];
     end
