@@ -1,0 +1,87 @@
+# Layout stages on the open flow scripts, included from the root Makefile
+
+.PHONY: floorplan gpl place views check-floorplan layout-picture
+
+LAYOUT_DIR = $(BUILD)/$(LEVEL)/layout
+LAYOUT_RESULTS = $(LAYOUT_DIR)/results/asap7/$(LEVEL)/base
+LAYOUT_LOGS = $(LAYOUT_DIR)/logs/asap7/$(LEVEL)/base
+LAYOUT_REPORTS = $(LAYOUT_DIR)/reports/asap7/$(LEVEL)/base
+LAYOUT_STAMPS = $(LAYOUT_DIR)/stamps
+LAYOUT_SYNTH_DIR ?= $(SYNTH_DIR)
+LAYOUT_THREADS ?= 4
+
+# The open flow's make, on the layout tool, from the synthesized netlist.
+# Its synthesis step is never run: the netlist is copied in by the synth
+# stamp below, and -o keeps make from rebuilding it.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/$(LEVEL)/config.mk) \
+  WORK_HOME=$(abspath $(LAYOUT_DIR)) \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(LAYOUT_THREADS) \
+  LAYOUT_SYNTH_DIR=$(abspath $(LAYOUT_SYNTH_DIR)) \
+  LAYOUT_VIEWS=$(abspath $(BUILD)) \
+  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*' \
+  -o $(abspath $(LAYOUT_RESULTS))/1_2_yosys.v \
+  -o $(abspath $(LAYOUT_RESULTS))/1_2_yosys.sdc
+
+# Stage stamps
+# A stamp holds the hash of a stage's inputs. When it changes, the stage's
+# first result is removed, so the flow reruns from that stage on.
+define stage_stamp
+	@mkdir -p $(LAYOUT_STAMPS)
+	@sha256sum $(2) > $(LAYOUT_STAMPS)/$(1).new
+	@if cmp -s $(LAYOUT_STAMPS)/$(1).new $(LAYOUT_STAMPS)/$(1); then \
+	  rm $(LAYOUT_STAMPS)/$(1).new; \
+	else \
+	  echo "$(1) inputs changed, rerunning from there"; \
+	  rm -f $(3); mv $(LAYOUT_STAMPS)/$(1).new $(LAYOUT_STAMPS)/$(1); \
+	fi
+endef
+
+FLOORPLAN_INPUTS = flow/flow.mk flow/common.mk flow/$(LEVEL)/config.mk \
+  flow/$(LEVEL)/pins.tcl flow/$(LEVEL)/macros.tcl flow/flow_util.tcl \
+  flow/scan_swap.tcl flow/macro_check.tcl flow/stage_def.tcl flow/pdn_check.tcl \
+  $(wildcard flow/pdn_*.tcl) $(LEVEL_VIEWS_$(LEVEL))
+PLACE_INPUTS = flow/$(LEVEL)/place.mk flow/scan_stitch.tcl flow/resize_check.tcl \
+  flow/place_report.tcl
+
+layout-synth-stamp: FORCE
+	@test -f $(LAYOUT_SYNTH_DIR)/$(LEVEL).v -a -f $(LAYOUT_SYNTH_DIR)/$(LEVEL).sdc \
+	  || { echo "no netlist in $(LAYOUT_SYNTH_DIR): run make synth LEVEL=$(LEVEL)"; exit 1; }
+	$(call stage_stamp,synth,$(LAYOUT_SYNTH_DIR)/$(LEVEL).v $(LAYOUT_SYNTH_DIR)/$(LEVEL).sdc,$(LAYOUT_RESULTS)/1_2_yosys.v)
+	@mkdir -p $(LAYOUT_RESULTS)
+	@if [ ! -f $(LAYOUT_RESULTS)/1_2_yosys.v ]; then \
+	  cp $(LAYOUT_SYNTH_DIR)/$(LEVEL).v $(LAYOUT_RESULTS)/1_2_yosys.v; \
+	  cp $(LAYOUT_SYNTH_DIR)/$(LEVEL).sdc $(LAYOUT_RESULTS)/1_2_yosys.sdc; \
+	  rm -f $(LAYOUT_RESULTS)/1_synth.odb; \
+	fi
+
+layout-floorplan-stamp: layout-synth-stamp
+	$(call stage_stamp,floorplan,$(FLOORPLAN_INPUTS),$(LAYOUT_RESULTS)/2_1_floorplan.odb)
+
+layout-place-stamp: layout-floorplan-stamp
+	$(call stage_stamp,place,$(PLACE_INPUTS),$(LAYOUT_RESULTS)/3_1_place_gp_skip_io.odb)
+
+# Flow log faults
+# The flow only warns on constraints that match nothing, unconstrained
+# endpoints and ports without a delay; these stop the build here.
+LOG_FAULTS = STA-[0-9]+\] .*(not found|does nothing)|unconstrained endpoints|missing set_(input|output)_delay
+define check_logs
+	@if grep -HE '$(LOG_FAULTS)' $(addprefix $(LAYOUT_LOGS)/,$(1)); then \
+	  echo "constraint faults in the flow logs"; exit 1; \
+	fi
+endef
+
+floorplan: layout-floorplan-stamp
+	$(ORFS) $(abspath $(LAYOUT_RESULTS))/2_floorplan.odb
+	cp $(LAYOUT_RESULTS)/2_4_floorplan_pdn.def $(LAYOUT_RESULTS)/2_floorplan.def
+	$(call check_logs,2_1_floorplan.log)
+
+gpl: floorplan layout-place-stamp
+	$(ORFS) $(abspath $(LAYOUT_RESULTS))/3_3_place_gp.odb
+	$(call check_logs,2_1_floorplan.log 3_3_place_gp.log)
+
+place: gpl
+	$(ORFS) $(abspath $(LAYOUT_RESULTS))/3_place.odb $(abspath $(LAYOUT_RESULTS))/3_place.sdc
+	cp $(LAYOUT_RESULTS)/3_5_place_dp.def $(LAYOUT_RESULTS)/3_place.def
+	$(call check_logs,2_1_floorplan.log 3_3_place_gp.log 3_4_place_resized.log 3_5_place_dp.log)
+	@cat $(LAYOUT_REPORTS)/3_place_paths.rpt | head -12
