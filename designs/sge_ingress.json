@@ -46,6 +46,14 @@
   "model": "model/sge_model.py",
   "macros": [
     {
+      "name": "fakeram_256x64",
+      "model": "rtl/macros/fakeram_256x64.v"
+    },
+    {
+      "name": "fakeram7_128x64",
+      "model": "rtl/macros/fakeram7_128x64.v"
+    },
+    {
       "name": "fakeram_256x128",
       "model": "rtl/macros/fakeram_256x128.v"
     }

@@ -52,6 +52,10 @@
     {
       "name": "fakeram7_128x64",
       "model": "rtl/macros/fakeram7_128x64.v"
+    },
+    {
+      "name": "fakeram_256x128",
+      "model": "rtl/macros/fakeram_256x128.v"
     }
   ],
   "platform": "asap7",

@@ -29,6 +29,15 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
 lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib"
 model = ["rtl/macros/fakeram_256x128.v"]
 
+# SRAMs of the other partition, which the top-level testbench simulates too
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/macros/fakeram7_128x64.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -35,6 +35,11 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_128x64.lef"
 lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib"
 model = ["rtl/macros/fakeram7_128x64.v"]
 
+# SRAMs of the other partition, which the top-level testbench simulates too
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
