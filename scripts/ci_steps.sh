@@ -25,7 +25,8 @@ step libraries make libs
 
 # The lane's layout chain runs beside the other steps.
 layout_chain() {
-  step gpl_sge_lane make gpl LEVEL=sge_lane THREADS="$threads"
+  step synth_sge_lane make synth LEVEL=sge_lane THREADS="$threads"
+  step gpl_sge_lane make gpl LEVEL=sge_lane THREADS="$threads" LAYOUT_THREADS="$threads"
   step equiv_synth_sge_lane make equiv-synth LEVEL=sge_lane THREADS="$threads"
   step equiv_placed_sge_lane make equiv LEVEL=sge_lane THREADS="$threads"
   step early_sge_lane make early LEVEL=sge_lane THREADS="$threads"
