@@ -1,0 +1,87 @@
+Runs
+====
+
+One row for each level of each run. Slack is in ps, area in um2 of standard
+cells (SRAMs and partitions left out), and cells count every instance of the
+netlist, macros and black boxes included. Synthesis slack is the timer's, with
+ideal clocks and wire loads by fan-out, before any repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC count
+     - area
+     - cells
+   * - synth-1 lane
+     - d33e6f8
+     - synthesis
+     - -52.3
+     - -3,834.8
+     - n/a
+     - n/a
+     - n/a
+     - 3,318
+     - 24,320
+   * - synth-1 ingress
+     - d33e6f8
+     - synthesis
+     - -114.6
+     - -13,177.7
+     - n/a
+     - n/a
+     - n/a
+     - 3,275
+     - 23,041
+   * - synth-1 top
+     - d33e6f8
+     - synthesis
+     - 437.3
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 191
+     - 1,082
+   * - synth-2 lane
+     - decac49
+     - synthesis
+     - -120.7
+     - -1,083.9
+     - n/a
+     - n/a
+     - n/a
+     - 3,321
+     - 24,297
+   * - synth-2 ingress
+     - decac49
+     - synthesis
+     - -11.3
+     - -28.5
+     - n/a
+     - n/a
+     - n/a
+     - 3,284
+     - 22,837
+   * - synth-2 top
+     - decac49
+     - synthesis
+     - 437.3
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 191
+     - 1,082
+
+Records
+-------
+
+- ``synth_first.rst``: the first synthesis of every level, and the cell
+  counts at ``COLS = 4``.
