@@ -108,12 +108,14 @@ module sge_fp32_exp (
   end
 
   // Stage 4: correction partial products
+  // The low sixteen bits of the low product cannot carry into bit 40 of the
+  // sum, so they are dropped here.
   logic        s4_nan;
   logic        s4_overflow;
   logic        s4_underflow;
   logic [7:0]  s4_integer;
   logic [22:0] s4_entry;
-  logic [39:0] s4_low;
+  logic [23:0] s4_low;
   logic [39:0] s4_high;
 
   always_ff @(posedge clk) begin
@@ -122,17 +124,11 @@ module sge_fp32_exp (
     s4_underflow <= s3_underflow;
     s4_integer   <= s3_integer;
     s4_entry     <= s3_entry[22:0];
-    s4_low       <= s3_entry * s3_slope[15:0];
+    s4_low       <= 24'(({16'd0, s3_entry} * {24'd0, s3_slope[15:0]}) >> 16);
     s4_high      <= s3_entry * s3_slope[31:16];
   end
 
   // Stage 5: correction, the product over 2^40
-  // verilator lint_off UNUSEDSIGNAL
-  logic [55:0] correction_product;
-  // verilator lint_on UNUSEDSIGNAL
-
-  assign correction_product = {s4_high, 16'd0} + {16'd0, s4_low};
-
   logic        s5_nan;
   logic        s5_overflow;
   logic        s5_underflow;
@@ -146,7 +142,7 @@ module sge_fp32_exp (
     s5_underflow  <= s4_underflow;
     s5_integer    <= s4_integer;
     s5_entry      <= s4_entry;
-    s5_correction <= correction_product[55:40];
+    s5_correction <= 16'((s4_high + {16'd0, s4_low}) >> 24);
   end
 
   // Stage 6: significand and result
