@@ -85,3 +85,35 @@ place: gpl
 	cp $(LAYOUT_RESULTS)/3_5_place_dp.def $(LAYOUT_RESULTS)/3_place.def
 	$(call check_logs,2_1_floorplan.log 3_3_place_gp.log 3_4_place_resized.log 3_5_place_dp.log)
 	@cat $(LAYOUT_REPORTS)/3_place_paths.rpt | head -12
+
+# Partition views
+# LEF and per-corner Liberty of a partition, written from its placed layout
+# for the top to place and time it as a block.
+VIEW_DIR = $(LAYOUT_DIR)/views
+VIEW_MACROS = $(shell sed -n 's/^LAYOUT_MACROS = //p' flow/$(LEVEL)/config.mk)
+VIEW_CELL_LIBS_slow = $(foreach vt,RVT LVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2201*.lib* \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_211120.lib.gz))
+VIEW_CELL_LIBS_fast = $(foreach vt,RVT LVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_FF_nldm_2201*.lib* \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_FF_nldm_211120.lib.gz))
+
+views: place
+	@mkdir -p $(VIEW_DIR)
+	for corner in slow fast; do \
+	  VIEW_DESIGN=$(LEVEL) VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) \
+	  VIEW_ODB=$(LAYOUT_RESULTS)/3_place.odb VIEW_SDC=$(LAYOUT_SYNTH_DIR)/$(LEVEL).sdc \
+	  PLATFORM_DIR=$(PLATFORM_DIR) \
+	  VIEW_LIBS="$$(if [ $$corner = slow ]; then echo '$(VIEW_CELL_LIBS_slow)'; else echo '$(VIEW_CELL_LIBS_fast)'; fi) \
+	    $(foreach macro,$(VIEW_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)" \
+	  $(PNR_EXE) -exit -no_init -threads $(LAYOUT_THREADS) flow/abstract.tcl \
+	    > $(VIEW_DIR)/$$corner.log 2>&1 || { tail -20 $(VIEW_DIR)/$$corner.log; exit 1; }; \
+	done
+	ls -l $(VIEW_DIR)
+
+# Floorplan and scan targets, on the placed DEF and the settings
+CHECK_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_[RL]_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram*.lef \
+  $(BUILD)/sge_lane/layout/views/sge_lane.lef $(BUILD)/sge_ingress/layout/views/sge_ingress.lef
+
+check-floorplan:
+	python3 scripts/check_floorplan.py --level $(LEVEL) --def $(LAYOUT_RESULTS)/3_place.def \
+	  --settings flow/common.mk flow/$(LEVEL)/config.mk --chains $(LAYOUT_RESULTS)/scan_chains.txt \
+	  --lef $(CHECK_LEFS)

@@ -21,7 +21,8 @@ proc path_line {path} {
 # Paths from scan_en are listed apart, since the functional mode holds it low.
 set functional {}
 set scan {}
-foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
+set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack]
+foreach path $paths {
   if {[get_full_name [get_property $path startpoint]] eq "scan_en"} {
     lappend scan $path
   } else {
@@ -30,8 +31,9 @@ foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint
 }
 
 set report [open $::env(REPORTS_DIR)/3_place_paths.rpt w]
-puts $report [format "placed wns %.1f ps, tns %.1f ps, setup at the slow corner" \
-  [expr {min(0.0, [sta::worst_slack_cmd max])}] [sta::total_negative_slack_cmd max]]
+sta::with_output_to_variable tns_line { report_tns -digits 1 }
+set worst [expr {[llength $paths] ? min(0.0, [get_property [lindex $paths 0] slack]) : 0.0}]
+puts $report [format "placed wns %.1f ps, %s ps, setup at the slow corner" $worst [string trim $tns_line]]
 puts $report [format "%9s %6s  %-56s %s" slack depth startpoint endpoint]
 foreach path [lrange $functional 0 19] {
   puts $report [path_line $path]

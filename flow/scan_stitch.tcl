@@ -19,8 +19,9 @@ if {[llength $flops] < $chain_count} {
 
 # Order
 # The flops are cut into vertical slices of equal count, west to east, one
-# chain a slice. Within a slice the chain snakes through bands of 10 rows
-# from south to north, so each link stays short.
+# chain a slice. Within a slice the chain runs north through the even bands
+# of 10 rows and back south through the odd ones, so it starts and ends at
+# the south edge, where the scan ports are.
 set band 2.7
 set flops [lsort -real -index 1 $flops]
 set total [llength $flops]
@@ -32,10 +33,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   foreach flop [lrange $flops $first $last] {
     lassign $flop inst x y
     set row [expr {int($y / $band)}]
-    set along [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $inst $row $along]
+    if {$row % 2} {
+      lappend keyed [list $inst 1 [expr {-$row}] [expr {-$x}]]
+    } else {
+      lappend keyed [list $inst 0 $row $x]
+    }
   }
-  lappend chains [lsort -integer -index 1 [lsort -real -index 2 $keyed]]
+  lappend chains [lsort -integer -index 1 [lsort -integer -index 2 [lsort -real -index 3 $keyed]]]
 }
 
 # Drivers left on a port net once the port moves off it

@@ -1,0 +1,23 @@
+# Partition views from the placed layout, one corner a session
+# With several corners loaded, the fast view would take the slow corner's
+# clock-to-output, so each corner is written by a session of its own. The
+# SDC is read with sdc_views set, which leaves out the port drivers that the
+# timing model would count into every arc.
+
+set design $::env(VIEW_DESIGN)
+set corner $::env(VIEW_CORNER)
+foreach library $::env(VIEW_LIBS) {
+  read_liberty $library
+}
+read_db $::env(VIEW_ODB)
+
+set ::sdc_views 1
+read_sdc $::env(VIEW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+
+write_timing_model -library_name ${design}_$corner $::env(VIEW_DIR)/${design}_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$design.lef
+}

@@ -1,0 +1,38 @@
+# Top level: the partitions as blocks, the egress and the credit pipeline
+
+export DESIGN_NAME = sge
+export DESIGN_NICKNAME = sge
+LAYOUT_MACROS =
+LEVEL_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+include $(LEVEL_DIR)/../common.mk
+
+# Partition views
+# Written from each partition's placed layout by make views.
+PARTITIONS = sge_ingress sge_lane
+export ADDITIONAL_LEFS += $(foreach part,$(PARTITIONS),$(LAYOUT_VIEWS)/$(part)/layout/views/$(part).lef)
+export ADDITIONAL_LIBS += $(foreach part,$(PARTITIONS),$(LAYOUT_VIEWS)/$(part)/layout/views/$(part)_slow.lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) \
+  $(foreach part,$(PARTITIONS),$(LAYOUT_VIEWS)/$(part)/layout/views/$(part)_slow.lib)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
+  $(foreach part,$(PARTITIONS),$(LAYOUT_VIEWS)/$(part)/layout/views/$(part)_fast.lib)
+
+# Outline
+# Ingress column, channel, lane stack, channel and egress column between
+# margins of 2.16 um, derived in doc/floorplan.rst.
+export DIE_AREA = 0 0 353.376 239.76
+export CORE_AREA = 2.16 2.16 351.216 237.6
+
+# Rows come within 1.08 um of the partitions, so each 6.48 um channel keeps
+# 16 rows for the reset stages, the credit pipeline and repeaters.
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+
+# Power grid up to M9, signals up to M7
+export PDN_TCL = $(FLOW_DIR)/pdn_top.tcl
+export MAX_ROUTING_LAYER = M7
+
+# Scan
+export SCAN_CHAINS = 2
+
+include $(LEVEL_DIR)/place.mk

@@ -1,0 +1,3 @@
+# Top placement settings
+
+export PLACE_DENSITY = 0.55
