@@ -113,7 +113,22 @@ views: place
 CHECK_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_[RL]_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram*.lef \
   $(BUILD)/sge_lane/layout/views/sge_lane.lef $(BUILD)/sge_ingress/layout/views/sge_ingress.lef
 
+# The newer of the placed and the globally placed DEF, so the check follows
+# make gpl in CI as well as make place.
+CHECK_DEF = $(shell ls -t $(LAYOUT_RESULTS)/3_place.def $(LAYOUT_RESULTS)/3_3_place_gp.def 2>/dev/null | head -1)
+
 check-floorplan:
-	python3 scripts/check_floorplan.py --level $(LEVEL) --def $(LAYOUT_RESULTS)/3_place.def \
+	@test -n "$(CHECK_DEF)" || { echo "no placed DEF for $(LEVEL): run make gpl or make place"; exit 1; }
+	python3 scripts/check_floorplan.py --level $(LEVEL) --def $(CHECK_DEF) \
 	  --settings flow/common.mk flow/$(LEVEL)/config.mk --chains $(LAYOUT_RESULTS)/scan_chains.txt \
-	  --lef $(CHECK_LEFS)
+	  --lef $(CHECK_LEFS) $(if $(findstring 3_3_place_gp,$(CHECK_DEF)),--global-placement)
+
+# Layout picture of the placed level, drawn by the open tools
+PICTURE_PNG ?= $(LAYOUT_DIR)/$(LEVEL)_placed.png
+
+layout-picture:
+	PICTURE_DEF=$(abspath $(LAYOUT_RESULTS)/3_place.def) PICTURE_PNG=$(abspath $(PICTURE_PNG)) \
+	PICTURE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(CHECK_LEFS))" \
+	QT_QPA_PLATFORM=offscreen openroad -gui -no_init scripts/layout_picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
+	ls -l $(PICTURE_PNG)

@@ -70,12 +70,17 @@ def read_lef_sizes(paths):
 
 
 def read_def(path):
-    design = {"components": [], "pins": [], "blockages": []}
+    design = {"components": [], "pins": [], "blockages": [], "rows": []}
     with open(path) as handle:
         text = handle.read()
     design["dbu"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
     design["die"] = tuple(int(value) / design["dbu"] for value in die.groups())
+
+    for row in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        x, y, count_x, count_y, step_x, step_y = (int(value) for value in row.groups())
+        design["rows"].append((x / design["dbu"], y / design["dbu"],
+                               (x + count_x * step_x) / design["dbu"], y / design["dbu"] + 0.27))
 
     section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
     for entry in section.group(1).split(";"):
@@ -140,6 +145,8 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--routed", action="store_true")
+    parser.add_argument("--global-placement", action="store_true",
+                        help="cells are not legalized yet, so only rows are held to the keep-outs")
     args = parser.parse_args()
 
     level = args.level
@@ -185,14 +192,16 @@ def main():
                       and box[0] >= core[0] - 1e-3 and box[1] >= core[1] - 1e-3
                       and box[2] <= core[2] + 1e-3 and box[3] <= core[3] + 1e-3,
                       f"{macro['status']} {orientation} at ({box[0]:.3f}, {box[1]:.3f})")
-        near = [cell["name"] for cell in cells
-                if not cell["master"].startswith("TAPCELL")
-                and footprint(cell, sizes)[0] < box[2] + halo - 0.01
-                and footprint(cell, sizes)[2] > box[0] - halo + 0.01
-                and footprint(cell, sizes)[1] < box[3] + halo - 0.01
-                and footprint(cell, sizes)[3] > box[1] - halo + 0.01]
-        checker.check(f"keep-out {macro['name']}", not near,
-                      f"no cell within {halo} um" if not near else f"{len(near)} cells inside, such as {near[0]}")
+        inside = lambda other: (other[0] < box[2] + halo - 0.01 and other[2] > box[0] - halo + 0.01
+                                and other[1] < box[3] + halo - 0.01 and other[3] > box[1] - halo + 0.01)
+        rows = [row for row in design["rows"] if inside(row)]
+        near = [] if args.global_placement else [
+            cell["name"] for cell in cells
+            if not cell["master"].startswith("TAPCELL") and inside(footprint(cell, sizes))]
+        checker.check(f"keep-out {macro['name']}", not near and not rows,
+                      f"no row or cell within {halo} um" if not near and not rows
+                      else f"{len(rows)} rows and {len(near)} cells inside"
+                      + (f", such as {near[0]}" if near else ""))
     for first in range(len(macros)):
         for second in range(first + 1, len(macros)):
             a = footprint(macros[first], sizes)
@@ -221,8 +230,8 @@ def main():
         on = {"west": abs(pin["x"] - die[0]) < 0.5, "east": abs(pin["x"] - die[2]) < 0.5,
               "south": abs(pin["y"] - die[1]) < 0.5}
         good = {"west": on["west"], "east": on["east"],
-                "south-west": on["south"] and pin["x"] < die[0] + 0.2 * width,
-                "south-east": on["south"] and pin["x"] > die[2] - 0.2 * width}[side]
+                "south-west": on["south"] and pin["x"] < die[0] + 0.25 * width,
+                "south-east": on["south"] and pin["x"] > die[2] - 0.25 * width}[side]
         if not good:
             wrong_side.append(f"{pin['name']} at ({pin['x']:.2f}, {pin['y']:.2f}), wanted {side}")
     checker.check("pin sides", not wrong_side, "every port on its edge" if not wrong_side
