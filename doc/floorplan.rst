@@ -240,7 +240,6 @@ the uncertainty, before the clock tree (ideal clocks).
 At the top the worst path runs from ``scan_en`` into ``u_lane0`` (-41.1 ps),
 and the worst functional paths are the lanes' scan outputs to the chip's
 scan ports, which cross up to 180 um of the die against a 515 ps output
-budget. The top was placed with the log check relaxed (see the open points
-in the run notes), because the lane's view leaves ``row_dims[3:0]``
-unconstrained. The placement report of each level is
+budget. The top was placed with the log check relaxed, because the lane's
+view leaves ``row_dims[3:0]`` unconstrained (run record First placement). The placement report of each level is
 ``build/<level>/layout/reports/asap7/<level>/base/3_place_paths.rpt``.
