@@ -37,6 +37,10 @@ define stage_stamp
 	fi
 endef
 
+# The top's floorplan also follows the partitions' views.
+LEVEL_VIEWS_sge = $(foreach part,sge_ingress sge_lane,$(foreach view,$(part).lef $(part)_slow.lib $(part)_fast.lib,\
+  $(BUILD)/$(part)/layout/views/$(view)))
+
 FLOORPLAN_INPUTS = flow/flow.mk flow/common.mk flow/$(LEVEL)/config.mk \
   flow/$(LEVEL)/pins.tcl flow/$(LEVEL)/macros.tcl flow/flow_util.tcl \
   flow/scan_swap.tcl flow/macro_check.tcl flow/stage_def.tcl flow/pdn_check.tcl \
