@@ -406,9 +406,10 @@ Ingress to lanes
    * - ``row_drain``
      - 1
      - one-cycle pulse that starts a drain
-   * - ``row_dims``
-     - 8
-     - ``D / 4 - 1``, static between config packets
+   * - ``row_width``
+     - 4
+     - the width code ``w`` of the config packet (``D = 64 (w + 1)``),
+       static between config packets
    * - ``blk_valid``, ``blk_addr``, ``blk_data``
      - 1, 8, 64 per lane
      - one stationary word for the idle buffer

@@ -54,7 +54,7 @@ set middle [concat \
   [ports_in_order {part_valid[*] part_data[*]}] \
   [ports_in_order {crd_valid}] \
   [ports_in_order {coef_valid coef_data[*]}] \
-  [ports_in_order {row_valid row_first row_last row_phase_a row_phase_b row_swap row_drain row_dims[*]}] \
+  [ports_in_order {row_valid row_first row_last row_phase_a row_phase_b row_swap row_drain row_width[*]}] \
   [ports_in_order {blk_valid blk_addr[*]}]]
 place_edge_pins $middle east M4 [expr {$lane_pitch + 34.0}] [expr {2 * $lane_pitch + 20.0}]
 

@@ -10,7 +10,7 @@ set height [um [$die yMax]]
 # the partials, in the order the ingress presents them.
 set west [concat \
   [ports_in_order {blk_valid blk_addr[*] blk_data[*]}] \
-  [ports_in_order {row_valid row_first row_last row_phase_a row_phase_b row_swap row_drain row_dims[*] row_elem[*]}] \
+  [ports_in_order {row_valid row_first row_last row_phase_a row_phase_b row_swap row_drain row_width[*] row_elem[*]}] \
   [ports_in_order {coef_valid coef_data[*]}] \
   [ports_in_order {part_valid part_data[*]}]]
 place_edge_pins [lreverse $west] west M4 1.0 [expr {$height - 1.0}]

@@ -21,7 +21,7 @@ module sge_ingress #(
   output logic         row_phase_b,
   output logic         row_swap,
   output logic         row_drain,
-  output logic [7:0]   row_dims,
+  output logic [3:0]   row_width,
   output logic [63:0]  row_elem,
 
   output logic         blk_valid,
@@ -53,6 +53,7 @@ module sge_ingress #(
   logic         config_clear;
   logic         drain_go;
   logic [255:0] beat_data;
+  logic [7:0]   row_dims;
   logic         row_header;
   logic [31:0]  row_lse;
   logic [31:0]  row_index;
@@ -238,5 +239,9 @@ module sge_ingress #(
 
   assign unused_scan = scan_en ^ (^scan_in) ^ (^part_valid[3:1]);
   assign scan_out = 4'b0000;
+
+  // Width code to the lanes
+  // The lanes rebuild D/4 - 1 from the code, whose low four bits are always set.
+  assign row_width = row_dims[7:4];
 
 endmodule

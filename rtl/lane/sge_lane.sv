@@ -21,7 +21,7 @@ module sge_lane #(
   input  logic         row_phase_b,
   input  logic         row_swap,
   input  logic         row_drain,
-  input  logic [7:0]   row_dims,
+  input  logic [3:0]   row_width,
   input  logic [15:0]  row_elem,
 
   input  logic         blk_valid,
@@ -60,6 +60,7 @@ module sge_lane #(
   logic               pass_phase_b;
   logic               pass_swap;
   logic               drain;
+  logic [3:0]         width;
   logic [7:0]         dims;
   logic [15:0]        element;
   logic               block_valid;
@@ -88,12 +89,15 @@ module sge_lane #(
     pass_phase_a     <= row_phase_a;
     pass_phase_b     <= row_phase_b;
     pass_swap        <= row_swap;
-    dims             <= row_dims;
+    width            <= row_width;
     element          <= row_elem;
     block_address    <= blk_addr;
     block_data       <= blk_data;
     coefficient_data <= coef_data;
   end
+
+  // D / 4 - 1, whose low four bits are always set
+  assign dims = {width, 4'hF};
 
   // Control
   logic [7:0]         dim;

@@ -46,7 +46,7 @@ module sge #(
   logic                  row_phase_b;
   logic                  row_swap;
   logic                  row_drain;
-  logic [7:0]            row_dims;
+  logic [3:0]            row_width;
   logic [16*LANES-1:0]   row_elem;
   logic                  blk_valid;
   logic [7:0]            blk_addr;
@@ -79,7 +79,7 @@ module sge #(
     .row_phase_b (row_phase_b),
     .row_swap    (row_swap),
     .row_drain   (row_drain),
-    .row_dims    (row_dims),
+    .row_width   (row_width),
     .row_elem    (row_elem),
     .blk_valid   (blk_valid),
     .blk_addr    (blk_addr),
@@ -104,7 +104,7 @@ module sge #(
     .row_phase_b (row_phase_b),
     .row_swap    (row_swap),
     .row_drain   (row_drain),
-    .row_dims    (row_dims),
+    .row_width   (row_width),
     .row_elem    (row_elem[15:0]),
     .blk_valid   (blk_valid),
     .blk_addr    (blk_addr),
@@ -132,7 +132,7 @@ module sge #(
     .row_phase_b (row_phase_b),
     .row_swap    (row_swap),
     .row_drain   (row_drain),
-    .row_dims    (row_dims),
+    .row_width   (row_width),
     .row_elem    (row_elem[31:16]),
     .blk_valid   (blk_valid),
     .blk_addr    (blk_addr),
@@ -160,7 +160,7 @@ module sge #(
     .row_phase_b (row_phase_b),
     .row_swap    (row_swap),
     .row_drain   (row_drain),
-    .row_dims    (row_dims),
+    .row_width   (row_width),
     .row_elem    (row_elem[47:32]),
     .blk_valid   (blk_valid),
     .blk_addr    (blk_addr),
@@ -188,7 +188,7 @@ module sge #(
     .row_phase_b (row_phase_b),
     .row_swap    (row_swap),
     .row_drain   (row_drain),
-    .row_dims    (row_dims),
+    .row_width   (row_width),
     .row_elem    (row_elem[63:48]),
     .blk_valid   (blk_valid),
     .blk_addr    (blk_addr),
@@ -234,6 +234,10 @@ module sge #(
   assign ingress_crd_valid = credit_pipe[CREDIT_STAGES-1];
 
   // Top-level scan chains
+  // The chains are stitched in the layout, so the RTL only ties them off.
+  logic unused_scan;
+
+  assign unused_scan = ^scan_in[1:0];
   assign scan_out[1:0] = 2'b00;
 
 endmodule

@@ -20,7 +20,10 @@ module ing_top_tb;
   logic         row_phase_b;
   logic         row_swap;
   logic         row_drain;
+  logic [3:0]   row_width;
   logic [7:0]   row_dims;
+
+  assign row_dims = {row_width, 4'hF};
   logic [63:0]  row_elem;
   logic         blk_valid;
   logic [7:0]   blk_addr;
@@ -49,7 +52,7 @@ module ing_top_tb;
     .row_phase_b (row_phase_b),
     .row_swap    (row_swap),
     .row_drain   (row_drain),
-    .row_dims    (row_dims),
+    .row_width   (row_width),
     .row_elem    (row_elem),
     .blk_valid   (blk_valid),
     .blk_addr    (blk_addr),

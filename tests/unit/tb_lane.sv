@@ -19,7 +19,7 @@ module tb_lane;
   logic               row_phase_b;
   logic               row_swap;
   logic               row_drain;
-  logic [7:0]         row_dims;
+  logic [3:0]         row_width;
   logic [15:0]        row_elem;
   logic               blk_valid;
   logic [7:0]         blk_addr;
@@ -47,7 +47,7 @@ module tb_lane;
     .row_phase_b (row_phase_b),
     .row_swap    (row_swap),
     .row_drain   (row_drain),
-    .row_dims    (row_dims),
+    .row_width   (row_width),
     .row_elem    (row_elem),
     .blk_valid   (blk_valid),
     .blk_addr    (blk_addr),
@@ -247,7 +247,7 @@ module tb_lane;
     row_phase_b = 1'b0;
     row_swap    = 1'b0;
     row_drain   = 1'b0;
-    row_dims    = 8'(LOCAL - 1);
+    row_width   = 4'(LOCAL / 16 - 1);
     row_elem    = '0;
     blk_valid   = 1'b0;
     blk_addr    = '0;
