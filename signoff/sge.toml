@@ -17,15 +17,15 @@ sdc = ["constraints/sge_shift.sdc"]
 
 [[macro]]
 name = "sge_ingress"
-lef = "build/sge_ingress/layout/results/asap7/sge_ingress/base/sge_ingress.lef"
+lef = "build/sge_ingress/layout/views/sge_ingress.lef"
 gds = "build/sge_ingress/layout/results/asap7/sge_ingress/base/6_final.gds"
-lib = { slow = "build/sge_ingress/layout/results/asap7/sge_ingress/base/sge_ingress_slow.lib", typical = "build/sge_ingress/layout/results/asap7/sge_ingress/base/sge_ingress_typ.lib", fast = "build/sge_ingress/layout/results/asap7/sge_ingress/base/sge_ingress_fast.lib" }
+lib = { slow = "build/sge_ingress/layout/views/sge_ingress_slow.lib", typical = "build/sge_ingress/layout/views/sge_ingress_typical.lib", fast = "build/sge_ingress/layout/views/sge_ingress_fast.lib" }
 
 [[macro]]
 name = "sge_lane"
-lef = "build/sge_lane/layout/results/asap7/sge_lane/base/sge_lane.lef"
+lef = "build/sge_lane/layout/views/sge_lane.lef"
 gds = "build/sge_lane/layout/results/asap7/sge_lane/base/6_final.gds"
-lib = { slow = "build/sge_lane/layout/results/asap7/sge_lane/base/sge_lane_slow.lib", typical = "build/sge_lane/layout/results/asap7/sge_lane/base/sge_lane_typ.lib", fast = "build/sge_lane/layout/results/asap7/sge_lane/base/sge_lane_fast.lib" }
+lib = { slow = "build/sge_lane/layout/views/sge_lane_slow.lib", typical = "build/sge_lane/layout/views/sge_lane_typical.lib", fast = "build/sge_lane/layout/views/sge_lane_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
