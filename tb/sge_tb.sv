@@ -442,6 +442,7 @@ module sge_tb;
     end
     if (now == edge_r) begin
       if (reset_armed) begin
+        $display("reset %0d sampled low at edges %0d to %0d", reset_index + 1, edge_e, edge_r - 1);
         reset_armed = 1'b0;
         reset_index++;
         src_segment = reset_index;

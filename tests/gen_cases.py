@@ -419,6 +419,10 @@ def reset():
     case.wait_for_rows()
     next_segment(AFTER_RG_BEATS, 3 * 64, 3)
 
+    # Again while the accumulator is still being cleared, before w_ready rises
+    start()
+    next_segment(AFTER_BEATS, 0, 60)
+
     start()
     for _ in range(3):
         case.row(case.elements(1024), case.lse())
