@@ -57,6 +57,7 @@ set_output_delay {*}$outside -max [expr {$shift ? 5000 : 455}] $drain
 set_output_delay {*}$outside -min 0 $drain
 
 # Scan
+# The stitched chains run in func mode too, so their ports keep budgets there.
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -max [expr {$shift ? 5000 : 570}] $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs

@@ -73,6 +73,7 @@ set_input_delay {*}$outside -max $external [get_ports crd_valid]
 set_input_delay {*}$outside -min 0 [get_ports crd_valid]
 
 # Scan
+# The stitched chains run in func mode too, so their ports keep budgets there.
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -max $external $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs

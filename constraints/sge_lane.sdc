@@ -64,6 +64,7 @@ set_output_delay {*}$outside -max $external $to_egress
 set_output_delay {*}$outside -min 0 $to_egress
 
 # Scan
+# The stitched chains run in func mode too, so their ports keep budgets there.
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -max $external $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
