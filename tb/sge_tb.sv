@@ -96,13 +96,13 @@ module sge_tb;
   int change_count;
   int change_before [8];
   int change_after  [8];
-  int seg_rg_count  [16];
-  int seg_cg_count  [16];
-  int seg_rg_base   [16];
-  int seg_cg_base   [16];
-  int seg_drains    [16];
-  int seg_drain_at  [16];
-  int seg_start     [16];
+  int segment_rg_count  [16];
+  int segment_cg_count  [16];
+  int segment_rg_base   [16];
+  int segment_cg_base   [16];
+  int segment_drains    [16];
+  int segment_drain_at  [16];
+  int segment_start     [16];
   int drain_length  [256];
   int reset_trigger [16];
   int reset_count   [16];
@@ -126,11 +126,11 @@ module sge_tb;
   int  out_next = 0;
 
   // Source
-  int  src_segment = 0;
-  int  src_index = 0;
-  int  src_gap = 0;
-  bit  src_held = 1'b1;
-  int  src_beats = 0;
+  int  source_segment = 0;
+  int  source_index = 0;
+  int  source_gap = 0;
+  bit  source_held = 1'b1;
+  int  source_beats = 0;
   int  offer_since = 0;
 
   // Output attribution and checks
@@ -139,18 +139,17 @@ module sge_tb;
   int  cg_seen = 0;
   int  rg_cycle [RG_DEPTH];
   int  drain_start  [DRAIN_QUEUE];
-  int  drain_len    [DRAIN_QUEUE];
+  int  drain_size    [DRAIN_QUEUE];
   int  drain_head = 0;
   int  drain_tail = 0;
   int  drains_sent = 0;
-  int  drain_pos = 0;
+  int  drain_beat = 0;
   bit  drain_started = 1'b0;
   int  latency_max = -1;
 
   // Receiver
   int  ungranted = 0;
   int  granted = 0;
-  int  held_beats = 0;
   int  received = 0;
   int  grant_from = 0;
   int  release_ring [RELEASE_RING];
@@ -190,13 +189,13 @@ module sge_tb;
 
     drain_total = 0;
     for (int s = 0; s < segments; s++) begin
-      seg_rg_count[s] = next_meta();
-      seg_cg_count[s] = next_meta();
-      seg_drains[s]   = next_meta();
-      seg_rg_base[s]  = (s == 0) ? 0 : seg_rg_base[s-1] + seg_rg_count[s-1];
-      seg_cg_base[s]  = (s == 0) ? 0 : seg_cg_base[s-1] + seg_cg_count[s-1];
-      seg_drain_at[s] = drain_total;
-      for (int d = 0; d < seg_drains[s]; d++) begin
+      segment_rg_count[s] = next_meta();
+      segment_cg_count[s] = next_meta();
+      segment_drains[s]   = next_meta();
+      segment_rg_base[s]  = (s == 0) ? 0 : segment_rg_base[s-1] + segment_rg_count[s-1];
+      segment_cg_base[s]  = (s == 0) ? 0 : segment_cg_base[s-1] + segment_cg_count[s-1];
+      segment_drain_at[s] = drain_total;
+      for (int d = 0; d < segment_drains[s]; d++) begin
         drain_length[drain_total] = next_meta();
         drain_total++;
       end
@@ -212,17 +211,17 @@ module sge_tb;
     for (int i = 0; i < RG_DEPTH; i++) rg_cycle[i] = 0;
 
     // Segment starts follow each segment end marker
-    seg_start[0] = 0;
+    segment_start[0] = 0;
     west_index = 0;
     for (int s = 1; s < segments; s++) begin
       while (west_mem[west_index][287:284] != KIND_SEGMENT_END) west_index++;
       west_index++;
-      seg_start[s] = west_index;
+      segment_start[s] = west_index;
     end
 
     $display("case %s: %0d segments, %0d credits, %0d row-gradient beats, %0d drain beats",
-             test_name, segments, credits, seg_rg_base[segments-1] + seg_rg_count[segments-1],
-             seg_cg_base[segments-1] + seg_cg_count[segments-1]);
+             test_name, segments, credits, segment_rg_base[segments-1] + segment_rg_count[segments-1],
+             segment_cg_base[segments-1] + segment_cg_count[segments-1]);
   end
 
   task automatic fail(input string message);
@@ -236,12 +235,12 @@ module sge_tb;
 
   function automatic bit source_idle();
     logic [3:0] kind;
-    kind = west_mem[src_index][287:284];
+    kind = west_mem[source_index][287:284];
     return kind == KIND_SEGMENT_END || kind == KIND_STREAM_END;
   endfunction
 
   function automatic bit segment_done(input int segment);
-    return rg_seen == seg_rg_count[segment] && cg_seen == seg_cg_count[segment]
+    return rg_seen == segment_rg_count[segment] && cg_seen == segment_cg_count[segment]
            && drain_head == drain_tail;
   endfunction
 
@@ -251,8 +250,8 @@ module sge_tb;
 
   function automatic void load_gap();
     logic [3:0] kind;
-    kind = west_mem[src_index][287:284];
-    src_gap = is_beat(kind) ? int'(west_mem[src_index][283:256]) : 0;
+    kind = west_mem[source_index][287:284];
+    source_gap = is_beat(kind) ? int'(west_mem[source_index][283:256]) : 0;
   endfunction
 
   always @(posedge clk) begin
@@ -300,24 +299,24 @@ module sge_tb;
       cg_seen = 0;
       drain_head = 0;
       drain_tail = 0;
-      drain_pos = 0;
+      drain_beat = 0;
       drain_started = 1'b0;
     end
 
     // West transfer
     if (w_valid && w_ready === 1'b1) begin
-      kind = west_mem[src_index][287:284];
+      kind = west_mem[source_index][287:284];
       if ((kind == KIND_DRAIN || kind == KIND_FIRST) && cycle - offer_since < FIRST_HOLD) begin
         fail($sformatf("first beat of a packet taken %0d cycles after it was offered", cycle - offer_since + 1));
       end
-      if (kind == KIND_DRAIN && !src_held) begin
+      if (kind == KIND_DRAIN && !source_held) begin
         drain_start[drain_tail % DRAIN_QUEUE] = cycle + DRAIN_LATENCY;
-        drain_len[drain_tail % DRAIN_QUEUE] = drain_length[seg_drain_at[src_segment] + drains_sent];
+        drain_size[drain_tail % DRAIN_QUEUE] = drain_length[segment_drain_at[source_segment] + drains_sent];
         drain_tail++;
         drains_sent++;
       end
-      src_index++;
-      src_beats++;
+      source_index++;
+      source_beats++;
       load_gap();
       last_progress = now;
     end
@@ -328,14 +327,14 @@ module sge_tb;
     // Row-gradient beats
     if (watch && e_rg_valid === 1'b1) begin
       last_progress = now;
-      if (rg_seen >= seg_rg_count[out_segment]) begin
+      if (rg_seen >= segment_rg_count[out_segment]) begin
         fail($sformatf("unexpected e_rg beat %h, segment %0d", e_rg_data, out_segment));
       end else begin
-        if (e_rg_data !== rg_mem[seg_rg_base[out_segment] + rg_seen]) begin
+        if (e_rg_data !== rg_mem[segment_rg_base[out_segment] + rg_seen]) begin
           fail($sformatf("e_rg beat %0d of segment %0d: expected %h, seen %h", rg_seen, out_segment,
-                         rg_mem[seg_rg_base[out_segment] + rg_seen], e_rg_data));
+                         rg_mem[segment_rg_base[out_segment] + rg_seen], e_rg_data));
         end
-        rg_cycle[seg_rg_base[out_segment] + rg_seen] = cycle;
+        rg_cycle[segment_rg_base[out_segment] + rg_seen] = cycle;
       end
       rg_seen++;
 
@@ -346,7 +345,6 @@ module sge_tb;
         end else begin
           granted--;
         end
-        held_beats++;
         release_ring[(cycle + int'(delay_mem[received % delay_count])) % RELEASE_RING]++;
         received++;
       end
@@ -371,34 +369,33 @@ module sge_tb;
           end
           drain_start[drain_head % DRAIN_QUEUE] = cycle;
           drain_started = 1'b1;
-          drain_pos = 0;
+          drain_beat = 0;
         end
-        if (cycle != drain_start[drain_head % DRAIN_QUEUE] + drain_pos) begin
-          fail($sformatf("drain beat %0d after a gap", drain_pos));
+        if (cycle != drain_start[drain_head % DRAIN_QUEUE] + drain_beat) begin
+          fail($sformatf("drain beat %0d after a gap", drain_beat));
         end
-        if (cg_seen >= seg_cg_count[out_segment]) begin
+        if (cg_seen >= segment_cg_count[out_segment]) begin
           fail($sformatf("unexpected e_cg beat %h", e_cg_data));
-        end else if (e_cg_data !== cg_mem[seg_cg_base[out_segment] + cg_seen]) begin
+        end else if (e_cg_data !== cg_mem[segment_cg_base[out_segment] + cg_seen]) begin
           fail($sformatf("e_cg beat %0d of segment %0d (drain %0d, beat %0d): expected %h, seen %h",
-                         cg_seen, out_segment, drains_done(), drain_pos,
-                         cg_mem[seg_cg_base[out_segment] + cg_seen], e_cg_data));
+                         cg_seen, out_segment, drain_head, drain_beat,
+                         cg_mem[segment_cg_base[out_segment] + cg_seen], e_cg_data));
         end
         cg_seen++;
-        drain_pos++;
-        if (drain_pos == drain_len[drain_head % DRAIN_QUEUE]) begin
+        drain_beat++;
+        if (drain_beat == drain_size[drain_head % DRAIN_QUEUE]) begin
           drain_head++;
           drain_started = 1'b0;
         end
       end
     end else if (drain_started && !cut) begin
-      fail($sformatf("drain beat %0d missing, drain cut short or gapped", drain_pos));
+      fail($sformatf("drain beat %0d missing, drain cut short or gapped", drain_beat));
       drain_head++;
       drain_started = 1'b0;
     end
 
     // Receiver frees slots and grants credits
     if (cycle >= edge_r) begin
-      held_beats -= release_ring[now % RELEASE_RING];
       ungranted += release_ring[now % RELEASE_RING];
     end
     release_ring[now % RELEASE_RING] = 0;
@@ -411,9 +408,9 @@ module sge_tb;
     end
 
     // Reset trigger
-    if (!reset_armed && reset_index + 1 < segments && src_segment == reset_index && now > edge_r) begin
+    if (!reset_armed && reset_index + 1 < segments && source_segment == reset_index && now > edge_r) begin
       case (reset_trigger[reset_index])
-        AFTER_BEATS:    reset_armed = src_beats >= reset_count[reset_index];
+        AFTER_BEATS:    reset_armed = source_beats >= reset_count[reset_index];
         AFTER_RG_BEATS: reset_armed = rg_seen >= reset_count[reset_index];
         AFTER_CG_BEATS: reset_armed = cg_seen >= reset_count[reset_index];
         default:        reset_armed = source_idle() && segment_done(out_segment);
@@ -432,10 +429,9 @@ module sge_tb;
 
     // Source and receiver share the reset
     if (reset_armed && now == edge_e) begin
-      src_held = 1'b1;
+      source_held = 1'b1;
       ungranted = 0;
       granted = 0;
-      held_beats = 0;
       received = 0;
       for (int i = 0; i < RELEASE_RING; i++) release_ring[i] = 0;
       e_rg_credit <= 1'b0;
@@ -445,15 +441,15 @@ module sge_tb;
         $display("reset %0d sampled low at edges %0d to %0d", reset_index + 1, edge_e, edge_r - 1);
         reset_armed = 1'b0;
         reset_index++;
-        src_segment = reset_index;
-        src_index = seg_start[src_segment];
-        src_beats = 0;
+        source_segment = reset_index;
+        source_index = segment_start[source_segment];
+        source_beats = 0;
         drains_sent = 0;
-        src_gap = 0;
+        source_gap = 0;
       end else begin
-        src_gap = int'(west_mem[0][283:256]);
+        source_gap = int'(west_mem[0][283:256]);
       end
-      src_held = 1'b0;
+      source_held = 1'b0;
       ready_risen = 1'b0;
       ungranted = credits;
       grant_from = edge_r + CREDIT_START;
@@ -461,19 +457,19 @@ module sge_tb;
 
     // Offer the next beat
     offer = 1'b0;
-    if (!src_held) begin
-      kind = west_mem[src_index][287:284];
-      while (kind == KIND_WAIT_ROWS && rg_seen >= int'(west_mem[src_index][283:256])
-             && out_segment == src_segment) begin
-        src_index++;
+    if (!source_held) begin
+      kind = west_mem[source_index][287:284];
+      while (kind == KIND_WAIT_ROWS && rg_seen >= int'(west_mem[source_index][283:256])
+             && out_segment == source_segment) begin
+        source_index++;
         load_gap();
-        kind = west_mem[src_index][287:284];
+        kind = west_mem[source_index][287:284];
       end
       if (is_beat(kind)) begin
         if (w_valid && !(w_ready === 1'b1)) begin
           offer = 1'b1;
-        end else if (src_gap > 0) begin
-          src_gap--;
+        end else if (source_gap > 0) begin
+          source_gap--;
         end else begin
           offer = 1'b1;
         end
@@ -484,15 +480,15 @@ module sge_tb;
     end
     if (offer) begin
       w_valid <= 1'b1;
-      w_data  <= west_mem[src_index][255:0];
+      w_data  <= west_mem[source_index][255:0];
     end else begin
       w_valid <= 1'b0;
-      w_data  <= ~west_mem[src_index][255:0];
+      w_data  <= ~west_mem[source_index][255:0];
     end
 
     // Finish and watchdogs
-    if (!finishing && src_segment == segments - 1 && out_segment == segments - 1
-        && west_mem[src_index][287:284] == KIND_STREAM_END && segment_done(out_segment)) begin
+    if (!finishing && source_segment == segments - 1 && out_segment == segments - 1
+        && west_mem[source_index][287:284] == KIND_STREAM_END && segment_done(out_segment)) begin
       finishing = 1'b1;
       finish_at = now + 300;
     end
@@ -505,15 +501,11 @@ module sge_tb;
     end
     if (now - last_progress > STALL_LIMIT && !finishing) begin
       fail($sformatf("watchdog: no progress for %0d cycles, segment %0d, west entry %0d, %0d of %0d e_rg beats, %0d of %0d e_cg beats",
-                     STALL_LIMIT, src_segment, src_index, rg_seen, seg_rg_count[out_segment],
-                     cg_seen, seg_cg_count[out_segment]));
+                     STALL_LIMIT, source_segment, source_index, rg_seen, segment_rg_count[out_segment],
+                     cg_seen, segment_cg_count[out_segment]));
       report();
     end
   end
-
-  function automatic int drains_done();
-    return drain_head;
-  endfunction
 
   task automatic report();
     int row_cycles;

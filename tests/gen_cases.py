@@ -35,6 +35,15 @@ AFTER_BEATS, AFTER_RG_BEATS, AFTER_CG_BEATS, WHEN_IDLE = range(4)
 
 MIN_RESET = 8
 
+# Array depths of the testbench
+WEST_DEPTH = 16384
+RG_DEPTH = 16384
+CG_DEPTH = 8192
+META_DEPTH = 1024
+DELAY_DEPTH = 1024
+MAX_SEGMENTS = 16
+MAX_DRAINS = 256
+
 
 def as_bits(value):
     """FP32 pattern of a Python float, or the pattern itself when given an int."""
@@ -188,6 +197,11 @@ class Case:
             meta += [len(drain) for drain in engine.drains]
         for reset in self.resets:
             meta += list(reset)
+        drain_count = sum(len(engine.drains) for engine in self.segments)
+        assert len(self.entries) <= WEST_DEPTH and rg_total < RG_DEPTH and cg_total < CG_DEPTH
+        assert len(meta) <= META_DEPTH and len(self.credit_delays) <= DELAY_DEPTH
+        assert len(self.segments) <= MAX_SEGMENTS and drain_count <= MAX_DRAINS
+        assert len(self.changes) <= 8 and max(self.credit_delays) < 4096
         with open(folder / "meta.hex", "w") as handle:
             for word in meta:
                 handle.write(f"{word:08x}\n")
