@@ -1,7 +1,8 @@
 #!/bin/bash
-# CI steps: the model's tests, the testbench at every level, the lane through
-# global placement with its equivalence proof, early sign-off of every level
-# and the floorplan check. Each step logs to build/ci/NAME.log.
+# CI steps: the model's tests, the testbench and its mutants at every level,
+# the lane through global placement with its equivalence proofs, early
+# sign-off of every level and the floorplan check. Each step logs to
+# build/ci/NAME.log.
 
 threads=${THREADS:-3}
 signoff_jobs=${SIGNOFF_JOBS:-$threads}
@@ -37,7 +38,7 @@ chain=$!
 
 step model /usr/bin/python3 -m pytest -q tests/test_model.py
 for level in sge sge_ingress sge_lane; do
-  step "bench_$level" signoff run "signoff/$level.toml" --only lock,design,bench \
+  step "bench_$level" signoff run "signoff/$level.toml" --only lock,design,bench,mutants \
     --out "build/signoff/$level.bench" -j "$signoff_jobs"
 done
 for level in sge sge_ingress; do
