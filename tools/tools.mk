@@ -34,7 +34,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256 $(CELL_LIBS)
 EQUIV_LIBS = $(CELL_LIBS) $(MACRO_LIBS)
 EQUIV_PLACED_NETLIST = $(BUILD)/equiv/$(LEVEL)/$(LEVEL)_placed.v
 EQUIV_LEFS = $(LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-EQUIV_RUN = SYNTH_EXE='$(SYNTH_EXE)' EQUIV_EXE='$(EQUIV_EXE)' tools/equiv/prove.sh
+EQUIV_RUN = SYNTH_EXE='$(SYNTH_EXE)' EQUIV_EXE='$(EQUIV_EXE)' BLACKBOXES='$(BLACKBOXES_$(LEVEL))' tools/equiv/prove.sh
 
 equiv-synth: $(SYNTH_NETLIST)
 	@echo 'eqcheck $(LEVEL) synthesized netlist'

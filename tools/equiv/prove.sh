@@ -1,6 +1,7 @@
 #!/bin/bash
 # Proves a netlist equal to the RTL with eqcheck, guided by the synthesis stages.
-# Run from tools.mk, which sets SYNTH_EXE and EQUIV_EXE.
+# Run from tools.mk, which sets SYNTH_EXE, EQUIV_EXE and BLACKBOXES (the
+# hardened partitions at the top).
 # Usage: prove.sh LEVEL JOB NETLIST STAGES THREADS "LIBS" "REMOVED_PORTS" RTL...
 # JOB is synth or placed (scan stitched: scan_en held at 0, scan outputs off).
 set -euo pipefail
@@ -22,6 +23,7 @@ done
 lib_args=() remove_args=()
 for lib in "$work"/in/lib/*.lib; do lib_args+=(--lib "$lib"); done
 for port in $removed; do remove_args+=(--remove-port "$port"); done
+for module in ${BLACKBOXES:-}; do remove_args+=(--blackbox "$module"); done
 "$SYNTH_EXE" ref --top "$level" "${lib_args[@]}" "${remove_args[@]}" \
   -o "$work/in/ref.v" --findings "$work/in/ref.findings" "$@" > "$work/ref.log" 2>&1
 
