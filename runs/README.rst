@@ -85,3 +85,5 @@ Records
 
 - ``synth_first.rst``: the first synthesis of every level, and the cell
   counts at ``COLS = 4``.
+- ``logic_lane_gpl.rst``: the sign-off logic checks on the lane after
+  global placement, with scan stitched.
