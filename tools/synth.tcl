@@ -46,8 +46,9 @@ if {[llength $gates]} {
 }
 
 # Paths between registers are built 5% longer than the SDC's derate makes
-# them, as room for what placement and repair lose.
-set_layout_estimate -figures {derate 0.05}
+# them, as room for what placement and repair lose, and to 95% of the period,
+# which keeps about 57 ps of setup for the 910 MHz revision's ECO.
+set_layout_estimate -figures {derate 0.05 aim 0.95}
 
 synthesize -effort $env(SYNTH_EFFORT) -stages $out/stages
 
