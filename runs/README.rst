@@ -79,11 +79,42 @@ ideal clocks and wire loads by fan-out, before any repair.
      - n/a
      - 191
      - 1,082
+   * - synth-3 lane
+     - e13cfe8
+     - synthesis
+     - 39.5
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 3,309
+     - 24,417
+   * - synth-3 ingress
+     - e13cfe8
+     - synthesis
+     - 19.9
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 3,198
+     - 22,328
+   * - synth-3 top
+     - e13cfe8
+     - synthesis
+     - 437.3
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 191
+     - 1,082
 
 Records
 -------
 
 - ``synth_first.rst``: the first synthesis of every level, and the cell
-  counts at ``COLS = 4``.
+  counts at ``COLS = 4``. Run synth-3 aims at 95% of the period, which
+  leaves about 60 ps of estimated setup on the partitions for 1% more area.
 - ``logic_lane_gpl.rst``: the sign-off logic checks on the lane after
   global placement, with scan stitched.
