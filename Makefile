@@ -86,3 +86,4 @@ ci:
 
 include tools/tools.mk
 -include flow/flow.mk
+-include scripts/checks.mk
