@@ -29,7 +29,7 @@ more settings. They do not.
 The points left to random cycles are the partial products of
 ``lane_cgrad`` (``u_cgrad.product5``), which synthesis builds as radix-4
 digits. The same placed netlist is proved equal to the RTL by ``make equiv``
-(eqcheck, 6 s), and the synthesized one by ``make equiv-synth``.
+(6 s), and the synthesized one by ``make equiv-synth``.
 
 Not run: gatesim, crossings and the layout and timing groups, which need
 the routed lane.

@@ -46,7 +46,7 @@ registers; the repeaters of its long nets come in the layout, which is why
 its plan is so much larger.
 
 The estimated slack is synthesis's own figure after its model of placement
-and repair (note FLOW-040). The timer's slack in the table is before repair
+and repair. The timer's slack in the table is before repair
 and is not a sign-off figure. The lane's tightest estimated paths are the
 drain outputs (``cg_data``), whose budget synthesis counts from the edge at
 the clock source, and inside the lane the FP32 adders of ``lane_rgrad``
