@@ -13,6 +13,8 @@ sys.path.insert(0, str(ROOT / "model"))
 from sge_fp import (  # noqa: E402
     LOG2_E,
     bf16_from_float,
+    exp_f32,
+    f32_add,
     f32_from_float,
     f32_mul,
     f32_neg,
@@ -349,6 +351,17 @@ def block():
     for _ in range(2):
         case.row(case.elements(dims), case.lse())
     case.drain()
+
+    # A config between a block and its rows leaves the block's column indices
+    case.config(dims, batch=32, scale=10.0, row_base=0, col_base=0)
+    case.block(case.columns(dims), case.lse_set())
+    case.config(dims, batch=32, scale=10.0, row_base=0, col_base=2)
+    for _ in range(4):
+        case.row(case.elements(dims), case.lse())
+    case.block(case.columns(dims), case.lse_set())
+    for _ in range(4):
+        case.row(case.elements(dims), case.lse())
+    case.drain()
     return case
 
 
@@ -567,7 +580,63 @@ def special():
     case.row([0] * dims, lse_for_table_entry(5))
     case.row([0] * dims, lse_for_table_entry(250))
     case.drain()
+
+    # Infinite and NaN elements in every lane and every interleaved sum
+    positive = [[bf16_from_float(rng.uniform(0.25, 2.0)) for _ in range(dims)] for _ in range(COLS)]
+    case.block(positive, case.lse_set())
+    for first, value in ((0, 0x7F80), (16, 0xFFC0), (0, 0xFF80)):
+        elements = case.elements(dims, 0.3)
+        elements[first:first + 16] = [value] * 16
+        if value == 0xFF80:
+            elements[16:32] = [0x7F80] * 16
+        case.row(elements, 1.0)
+    holes = [column[:] for column in positive]
+    for column in holes:
+        column[0:16] = [0] * 16
+    case.block(holes, case.lse_set())
+    elements = case.elements(dims, 0.3)
+    elements[0:16] = [0x7F80] * 16
+    case.row(elements, 1.0)
+    case.drain()
+
+    # LSE values and scales whose exponents are one bit short of all ones
+    near_top = [3.0e38, 1.0e38, 2.5e37, 1.6e36, 6.0e33, 9.0e28, 2.0e19, 1.5]
+    case.config(dims, batch=1, scale=1.0)
+    case.block(case.columns(dims, 0.3), [-value for value in near_top[:4]])
+    for value in near_top:
+        case.row([0] * dims, value)
+        case.row([0] * dims, -value)
+    case.block(case.columns(dims, 0.3), near_top[4:])
+    case.row([0] * dims, 50.0)
+    for value in near_top[1:]:
+        case.config(dims, batch=1, scale=value)
+        case.block(case.columns(dims, 0.3), case.lse_set())
+        case.row([0] * dims, 1.0)
+        case.row(case.elements(dims, 0.3), 1.0)
+    case.drain()
+
+    # Coefficients that fall close to a BF16 rounding tie, the most sensitive
+    # to any error in the exponential, over its whole input range
+    case.config(64, batch=1, scale=1.0)
+    far = f32_from_float(100.0)
+    case.block(case.columns(64, 0.3), [far] * COLS)
+    for _ in range(32):
+        case.row([0] * 64, lse_near_tie(rng, far))
+    for _ in range(4):
+        case.block(case.columns(64, 0.3), [lse_near_tie(rng, far) for _ in range(COLS)])
+        case.row([0] * 64, far)
+    case.drain()
     return case
+
+
+def lse_near_tie(rng, other):
+    """An LSE whose zero-row coefficient, with c = 0.5, lies near a BF16 tie."""
+    while True:
+        lse = f32_from_float(rng.uniform(-88.0, 88.0))
+        total = f32_add(exp_f32(f32_neg(lse)), exp_f32(f32_neg(other)))
+        weighted = f32_mul(0x3F000000, total)
+        if abs((weighted & 0xFFFF) - 0x8000) < 0x400:
+            return lse
 
 
 def lse_for_table_entry(entry):
