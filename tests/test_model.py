@@ -341,3 +341,19 @@ def test_engine_barrier_outcomes():
     first.reset()
     with pytest.raises(StaleData):
         first.feed_all(row_packet(lse[0], row * 16))
+
+
+# Generated cases
+
+def test_committed_cases_match_the_model(tmp_path):
+    root = Path(__file__).resolve().parent
+    sys.path.insert(0, str(root))
+    import gen_cases
+
+    for build in gen_cases.RUNS:
+        case = build()
+        case.write(tmp_path / case.name)
+        for name in ("west.hex", "rg.hex", "cg.hex", "credit.hex", "meta.hex"):
+            fresh = (tmp_path / case.name / name).read_text()
+            committed = (root / "cases" / case.name / name).read_text()
+            assert fresh == committed, f"{case.name}/{name} is stale: run tests/gen_cases.py"
