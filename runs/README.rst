@@ -118,3 +118,5 @@ Records
   leaves about 60 ps of estimated setup on the partitions for 1% more area.
 - ``logic_lane_gpl.rst``: the sign-off logic checks on the lane after
   global placement, with scan stitched.
+- ``gates_first.rst``: the synthesized netlists through every testbench
+  run.
