@@ -79,3 +79,16 @@ set_input_delay {*}$outside -max $external $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max $external [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+if {$::sdc_mode eq "flow"} {
+  # The layout times the scan ports at the functional period, because scan_en
+  # is free there, and scan_en also reaches the clock gates, which sit a
+  # branch early on the clock tree. These ports only move at the 10 ns shift
+  # clock, so setup gets eight functional periods (9.1 ns, inside the shift
+  # period) and hold stays on the launching edge, so shift hold is still
+  # repaired.
+  set_multicycle_path -setup 8 -from [get_ports {scan_en scan_in[*]}]
+  set_multicycle_path -hold 7 -from [get_ports {scan_en scan_in[*]}]
+  set_multicycle_path -setup 8 -to [get_ports {scan_out[*]}]
+  set_multicycle_path -hold 7 -to [get_ports {scan_out[*]}]
+}
