@@ -1,0 +1,224 @@
+#!/usr/bin/env python3
+"""Timing checks that sign-off leaves out, each as sessions of scripts/check_timing.tcl.
+
+flat   the top linked with its partitions' netlists and parasitics, per corner
+       and mode, at 875 MHz and with the 910 MHz constraints, with the worst
+       path through every input and output of each partition instance. Fails
+       on any negative slack. Seen to fail on tests/cases/timing/, a two-level
+       design whose path across the partition boundary misses setup.
+910    each level alone: WNS and TNS at 910 MHz, endpoints under 42 ps of
+       setup slack at 875 MHz, and a pass with a 1.45 late derate on the SRAM
+       macros. Both passes are estimates and fail on negative setup slack.
+       Seen to fail on the same test case.
+clock  clock arrival at the register and SRAM clock pins of each level. Fails
+       without a built tree or where a register clock pin has no arrival. Seen
+       to fail on the placed lane, whose clock is still ideal.
+"""
+
+import argparse
+import glob
+import os
+import re
+import shlex
+import subprocess
+import sys
+import time
+
+# 910 MHz: period, setup uncertainty and chip I/O budgets, as the SDC writes them
+FAST_CONSTRAINTS = [(r"\b1142\.8\b", "1098.9"), (r"-setup 35\b", "-setup 33"),
+                    (r"\b570\b", "550"), (r"\b515\b", "495"), (r"\b455\b", "440")]
+MARGIN_PS = 42
+MACRO_LATE = {"nominal": "1.10", "derated": "1.45"}
+
+
+def corner_libs(corner, macros):
+    platform = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/lib/NLDM")
+    libs = []
+    for vt in ("RVT", "LVT", "SLVT"):
+        found = sorted(path for path in glob.glob(f"{platform}/asap7sc7p5t_*_{vt}_{corner}_nldm_*.lib*")
+                       if "FAKE" not in path)
+        libs += found
+    return libs + [f"{platform}/{macro}.lib" for macro in macros]
+
+
+def fast_sdc(body, out_path, required):
+    """A copy of the SDC body with the 910 MHz figures in place of the 875 MHz ones."""
+    with open(body) as handle:
+        text = handle.read()
+    for pattern, value in FAST_CONSTRAINTS:
+        text, count = re.subn(pattern, value, text)
+        if count == 0 and pattern in required:
+            sys.exit(f"{body}: no '{pattern}' to change for 910 MHz")
+    with open(out_path, "w") as handle:
+        handle.write(text)
+    return out_path
+
+
+def run_session(name, out_dir, settings):
+    log = os.path.join(out_dir, f"{name}.log")
+    env = dict(os.environ)
+    env.update({key: " ".join(value) if isinstance(value, list) else str(value)
+                for key, value in settings.items()})
+    command = shlex.split(os.environ.get("CHECK_PNR", "openroad -exit -no_init")) + ["scripts/check_timing.tcl"]
+    started = time.time()
+    with open(log, "w") as handle:
+        result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, env=env)
+    figures = {}
+    with open(log) as handle:
+        for line in handle:
+            if line.startswith("FIGURE "):
+                words = line.split(None, 2)
+                figures[words[1]] = words[2].strip()
+    figures["_seconds"] = time.time() - started
+    figures["_log"] = log
+    if result.returncode != 0 or "setup_wns" not in figures:
+        with open(log) as handle:
+            tail = [line.rstrip() for line in handle.readlines()[-8:]]
+        figures["_error"] = f"session ended with status {result.returncode}: " + " | ".join(tail)
+    return figures
+
+
+def number(value):
+    return float("inf") if value in ("INF", "none", "-") else float(value)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("check", choices=["flat", "910", "clock"])
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--netlists", nargs="*", default=[])
+    parser.add_argument("--db", help="a placed database, timed with placement parasitics (estimate)")
+    parser.add_argument("--spef", nargs="*", default=[], metavar="INSTANCE=FILE")
+    parser.add_argument("--sdc", required=True, help="the level's SDC body, which reads ::sdc_mode")
+    parser.add_argument("--macros", nargs="*", default=[])
+    parser.add_argument("--boundary", nargs="*", default=[])
+    parser.add_argument("--tree-built", action="store_true")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    os.makedirs(args.out, exist_ok=True)
+    passed = failed = 0
+
+    def check(good, text):
+        nonlocal passed, failed
+        print(("PASS " if good else "FAIL ") + text)
+        passed += good
+        failed += not good
+
+    for path in args.netlists + [item.split("=", 1)[1] for item in args.spef] + [args.sdc] + ([args.db] if args.db else []):
+        if not os.path.exists(path):
+            check(False, f"missing {path}: the check reads the routed layout (CHECK_STAGE=place gives an estimate on the placed one)")
+    if failed:
+        print(f"{passed} passed, {failed} failed")
+        return 1
+
+    base = {"TIMING_TOP": args.level, "TIMING_NETLISTS": args.netlists, "TIMING_DB": args.db or "",
+            "TIMING_SPEF": args.spef, "TIMING_TREE_BUILT": int(args.tree_built),
+            "PLATFORM_DIR": os.path.join(os.environ["FLOW_HOME"], "platforms/asap7")}
+    sdc_875 = os.path.abspath(args.sdc)
+    required = [pattern for pattern, value in FAST_CONSTRAINTS[:2]]
+    if args.level == "sge":
+        required = [pattern for pattern, value in FAST_CONSTRAINTS]
+    sdc_910 = fast_sdc(args.sdc, os.path.join(args.out, f"{args.level}_910.sdc"), required)
+    parasitics = "SPEF" if args.spef else "placement estimate" if args.db else "no parasitics (estimate)"
+    print(f"{args.level}: {' '.join(args.netlists) or args.db}, {parasitics}, "
+          f"clock tree {'built' if args.tree_built else 'ideal'}")
+
+    def session(name, **settings):
+        figures = run_session(name, args.out, {**base, **settings})
+        if "_error" in figures:
+            check(False, f"{name}: {figures['_error']}")
+        return figures
+
+    if args.check == "flat":
+        print(f"{'constraints':<8} {'mode':<6} {'corner':<6} {'setup WNS':>10} {'TNS':>10} {'hold WNS':>10} {'TNS':>10} {'time':>6}")
+        boundary_rows = []
+        for frequency, sdc in (("875", sdc_875), ("910", sdc_910)):
+            for mode in ("func", "shift"):
+                for corner in ("SS", "FF"):
+                    figures = session(f"flat_{frequency}_{mode}_{corner}", TIMING_LIBS=corner_libs(corner, args.macros),
+                                      TIMING_SDC=sdc, TIMING_MODE=mode, TIMING_MACRO_LATE=MACRO_LATE["nominal"],
+                                      TIMING_BOUNDARY=args.boundary)
+                    if "_error" in figures:
+                        continue
+                    setup = corner == "SS"
+                    print(f"{frequency:<8} {mode:<6} {corner:<6} "
+                          f"{figures['setup_wns'] if setup else '-':>10} {figures['setup_tns'] if setup else '-':>10} "
+                          f"{figures['hold_wns']:>10} {figures['hold_tns']:>10} {figures['_seconds']:>5.0f}s")
+                    label = f"{frequency} MHz {mode} {corner}"
+                    if setup:
+                        check(number(figures["setup_wns"]) >= 0, f"{label} setup WNS {figures['setup_wns']} ps")
+                    check(number(figures["hold_wns"]) >= 0, f"{label} hold WNS {figures['hold_wns']} ps")
+                    for key, value in figures.items():
+                        if key.startswith("boundary/"):
+                            instance, direction, kind = key.split("/")[1:]
+                            if kind == "setup" and not setup:
+                                continue
+                            slack, start, end = value.split(" ", 2)
+                            boundary_rows.append((frequency, mode, corner, instance, direction, kind, slack, start, end))
+        if boundary_rows:
+            print()
+            print("Worst slack through each partition boundary (ps), with the worst setup path")
+            print(f"{'MHz':<4} {'mode':<6} {'instance':<10} {'pins':<7} {'setup SS':>9} {'hold SS':>8} {'hold FF':>8}  setup path")
+            table = {}
+            for frequency, mode, corner, instance, direction, kind, slack, start, end in boundary_rows:
+                row = table.setdefault((frequency, mode, instance, direction), {})
+                row[f"{kind} {corner}"] = slack
+                if kind == "setup":
+                    row["path"] = f"{start} -> {end}"
+                if slack != "none" and number(slack) < 0:
+                    check(False, f"{frequency} MHz {mode} {corner}: {kind} through the {direction}s of {instance} at {slack} ps")
+            for (frequency, mode, instance, direction), row in table.items():
+                print(f"{frequency:<4} {mode:<6} {instance:<10} {direction:<7} {row.get('setup SS', '-'):>9} "
+                      f"{row.get('hold SS', '-'):>8} {row.get('hold FF', '-'):>8}  {row.get('path', '')}")
+        for instance in args.boundary:
+            seen = [row for row in boundary_rows if row[3] == instance and row[6] != "none"]
+            check(bool(seen), f"{instance}: {len(seen)} timed boundary paths")
+
+    elif args.check == "910":
+        libs = corner_libs("SS", args.macros)
+        rows = []
+        nominal = session("ss_875", TIMING_LIBS=libs, TIMING_SDC=sdc_875, TIMING_MODE="func",
+                          TIMING_MARGIN=MARGIN_PS, TIMING_MACRO_LATE="")
+        fast = session("ss_910", TIMING_LIBS=libs, TIMING_SDC=sdc_910, TIMING_MODE="func", TIMING_MACRO_LATE="")
+        derated = session("ss_875_macro_145", TIMING_LIBS=libs, TIMING_SDC=sdc_875, TIMING_MODE="func",
+                          TIMING_MACRO_LATE=MACRO_LATE["derated"] if args.macros else "")
+        print(f"{'pass':<30} {'setup WNS':>10} {'TNS':>10} {'from SRAM':>10} {'to SRAM':>8} {'under 42 ps':>12} {'time':>6}")
+        for label, figures in (("875 MHz", nominal), ("910 MHz (estimate)", fast),
+                               ("875 MHz, SRAM x1.45 (estimate)", derated)):
+            if "_error" in figures:
+                continue
+            under = figures.get(f"endpoints_under_{MARGIN_PS}", "-")
+            print(f"{label:<30} {figures['setup_wns']:>10} {figures['setup_tns']:>10} "
+                  f"{figures.get('sram_out_setup_wns', '-'):>10} {figures.get('sram_in_setup_wns', '-'):>8} "
+                  f"{under:>12} {figures['_seconds']:>5.0f}s")
+        if "_error" not in fast:
+            check(number(fast["setup_wns"]) >= 0, f"{args.level} at 910 MHz: setup WNS {fast['setup_wns']} ps")
+        if "_error" not in derated:
+            if not args.macros:
+                print(f"note: {args.level} has no SRAM macros, so the derated pass equals the nominal one")
+            check(number(derated["setup_wns"]) >= 0,
+                  f"{args.level} with SRAM arcs x1.45: setup WNS {derated['setup_wns']} ps")
+
+    else:
+        print(f"{'corner':<6} {'pins':<9} {'count':>6} {'earliest':>9} {'latest':>9} {'mean':>8} {'skew':>8}")
+        for corner in ("SS", "FF"):
+            figures = session(f"clock_{corner}", TIMING_LIBS=corner_libs(corner, args.macros), TIMING_SDC=sdc_875,
+                              TIMING_MODE="func", TIMING_CLOCKS=1, TIMING_MACRO_LATE="")
+            if "_error" in figures:
+                continue
+            for kind in ("register", "sram"):
+                count, earliest, latest, mean, skew = (figures.get(f"clock/{kind}", "0 - - - -").split() + ["-"] * 5)[:5]
+                print(f"{corner:<6} {kind:<9} {count:>6} {earliest:>9} {latest:>9} {mean:>8} {skew:>8}")
+            check(figures.get("clock_tree") != "none" and args.tree_built,
+                  f"{corner}: clock tree {'built' if args.tree_built else 'not built, so clocks are ideal'}")
+            pins = int(figures.get("clock_pins/register", "0") or 0)
+            count = int(figures.get("clock/register", "0").split()[0])
+            check(count > 0 and count == pins, f"{corner}: {count} of {pins} register clock pins reached by the clock")
+
+    print(f"{passed} passed, {failed} failed")
+    return 0 if failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

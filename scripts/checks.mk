@@ -1,0 +1,143 @@
+# The project's own checks, beside sign-off. Reports go to build/checks/.
+
+.PHONY: checks check-scan check-reset check-flat check-910 check-slvt check-clock check-channels
+
+CHECKS_DIR := $(BUILD)/checks
+CHECK_THREADS ?= 3
+CHECK_LEVELS := sge_lane sge_ingress sge
+PARTITION_INSTANCES := u_ingress u_lane0 u_lane1 u_lane2 u_lane3
+
+-include tools/checks.mk
+
+# Inputs
+# The checks read the routed layout. CHECK_STAGE=place reads the newest
+# placed DEF instead, for an estimate before routing.
+CHECK_STAGE ?= final
+check_results = $(BUILD)/$(1)/layout/results/asap7/$(1)/base
+check_placed_def = $(firstword $(shell ls -t $(call check_results,$(1))/3_place.def $(call check_results,$(1))/3_3_place_gp.def 2>/dev/null))
+ifeq ($(CHECK_STAGE),final)
+check_netlist = $(call check_results,$(1))/6_final.v
+check_def = $(call check_results,$(1))/6_final.def
+check_db = $(call check_results,$(1))/6_final.odb
+else
+check_netlist = $(CHECKS_DIR)/netlist/$(1).v
+check_def = $(call check_placed_def,$(1))
+check_db = $(call check_results,$(1))/3_place.odb
+endif
+check_chains = $(call check_results,$(1))/scan_chains.txt
+
+CHECK_MACROS_sge_lane := fakeram_256x64 fakeram7_128x64
+CHECK_MACROS_sge_ingress := fakeram_256x128
+CHECK_MACROS_sge :=
+CHECK_VIEW_LEFS := $(BUILD)/sge_lane/layout/views/sge_lane.lef $(BUILD)/sge_ingress/layout/views/sge_ingress.lef
+check_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(CHECK_MACROS_$(1)),$(PLATFORM_DIR)/lef/$(macro).lef) \
+  $(if $(filter sge,$(1)),$(CHECK_VIEW_LEFS))
+
+# Netlists of the placed layouts, with every port kept
+$(CHECKS_DIR)/netlist/%.v: FORCE
+	@mkdir -p $(@D)
+	@test -n "$(call check_placed_def,$*)" || { echo "no placed DEF for $*"; exit 1; }
+	@NETLIST_LEFS='$(call check_lefs,$*)' NETLIST_DEF='$(call check_placed_def,$*)' NETLIST_OUT='$@' \
+	  $(CHECK_PNR) scripts/def_netlist.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+CHECK_NETLISTS = $(if $(filter final,$(CHECK_STAGE)),,$(foreach level,$(CHECK_LEVELS),$(CHECKS_DIR)/netlist/$(level).v))
+
+# Sums the reports' last lines into one
+CHECK_TOTAL = python3 scripts/check_total.py
+
+# Scan shift simulation
+# The top runs with its partitions' netlists, so their chains are shifted
+# through the top's own scan ports.
+SCAN_MODELS_sge_lane = $(foreach macro,$(CHECK_MACROS_sge_lane),rtl/macros/$(macro).v)
+SCAN_MODELS_sge_ingress = $(foreach macro,$(CHECK_MACROS_sge_ingress),rtl/macros/$(macro).v)
+SCAN_MODELS_sge = $(SCAN_MODELS_sge_lane) $(SCAN_MODELS_sge_ingress) $(call check_netlist,sge_ingress) $(call check_netlist,sge_lane)
+SCAN_PARTS_sge = u_ingress=$(call check_chains,sge_ingress) \
+  $(foreach lane,0 1 2 3,u_lane$(lane)=$(call check_chains,sge_lane))
+
+define scan_level
+	@mkdir -p $(CHECKS_DIR)/scan
+	@$(CHECK_SIM_ENV) python3 scripts/check_scan.py --level $(1) --netlist $(call check_netlist,$(1)) \
+	  --chains $(call check_chains,$(1)) --models $(SCAN_MODELS_$(1)) \
+	  $(if $(SCAN_PARTS_$(1)),--partition $(SCAN_PARTS_$(1))) --out $(CHECKS_DIR)/scan/$(1) \
+	  | tee $(CHECKS_DIR)/scan/$(1).rpt
+
+endef
+
+check-scan: $(CHECK_NETLISTS)
+	$(foreach level,$(CHECK_LEVELS),$(call scan_level,$(level)))
+	@$(CHECK_TOTAL) $(foreach level,$(CHECK_LEVELS),$(CHECKS_DIR)/scan/$(level).rpt)
+
+# Four-state reset run of the testbench's reset case
+RESET_NETLISTS_synth = $(BUILD)/sge/synth/sge.v,$(BUILD)/sge_ingress/synth/sge_ingress.v,$(BUILD)/sge_lane/synth/sge_lane.v
+RESET_NETLISTS_final = $(call check_results,sge)/6_final.v,$(call check_results,sge_ingress)/6_final.v,$(call check_results,sge_lane)/6_final.v
+RESET_FINAL = $(if $(wildcard $(call check_results,sge)/6_final.v),--netlist final=$(RESET_NETLISTS_final))
+
+check-reset:
+	@mkdir -p $(CHECKS_DIR)/reset
+	@$(CHECK_SIM_ENV) python3 scripts/check_reset.py --out $(CHECKS_DIR)/reset \
+	  $(if $(wildcard $(BUILD)/sge/synth/sge.v),--netlist synth=$(RESET_NETLISTS_synth)) $(RESET_FINAL) \
+	  | tee $(CHECKS_DIR)/reset.rpt; $(CHECK_TOTAL) $(CHECKS_DIR)/reset.rpt
+
+# Timing inputs of each level: the routed netlist with its parasitics, or
+# the placed database with placement parasitics
+check_spef = $(firstword $(wildcard $(call check_results,$(1))/6_final.spef $(BUILD)/signoff/$(1)/parasitics/slow.spef) $(call check_results,$(1))/6_final.spef)
+ifeq ($(CHECK_STAGE),final)
+TIMING_INPUTS_LEVEL = --netlists $(call check_netlist,$(1)) --spef =$(call check_spef,$(1)) --tree-built
+else
+TIMING_INPUTS_LEVEL = --db $(call check_db,$(1))
+endif
+FLAT_SPEF = =$(call check_spef,sge) u_ingress=$(call check_spef,sge_ingress) \
+  $(foreach lane,0 1 2 3,u_lane$(lane)=$(call check_spef,sge_lane))
+TIMING_INPUTS_FLAT = --netlists $(foreach level,$(CHECK_LEVELS),$(call check_netlist,$(level))) \
+  $(if $(filter final,$(CHECK_STAGE)),--spef $(FLAT_SPEF) --tree-built)
+TIMING_RUN = $(if $(CHECK_PNR),CHECK_PNR='$(CHECK_PNR)') python3 scripts/check_timing.py
+
+# Flat timing across the hierarchy
+check-flat: $(CHECK_NETLISTS)
+	@mkdir -p $(CHECKS_DIR)/flat
+	@$(TIMING_RUN) flat --level sge $(TIMING_INPUTS_FLAT) --sdc constraints/sge.sdc \
+	  --macros $(CHECK_MACROS_sge_lane) $(CHECK_MACROS_sge_ingress) --boundary $(PARTITION_INSTANCES) --out $(CHECKS_DIR)/flat \
+	  | tee $(CHECKS_DIR)/flat.rpt; $(CHECK_TOTAL) $(CHECKS_DIR)/flat.rpt
+
+# 910 MHz and derated-SRAM estimates, and clock arrival, each level by itself
+define level_timing
+	@mkdir -p $(CHECKS_DIR)/$(1)
+	@$(TIMING_RUN) $(1) --level $(2) $(call TIMING_INPUTS_LEVEL,$(2)) --sdc constraints/$(2).sdc \
+	  --macros $(CHECK_MACROS_$(2)) --out $(CHECKS_DIR)/$(1)/$(2) | tee $(CHECKS_DIR)/$(1)/$(2).rpt
+
+endef
+
+check-910:
+	$(foreach level,$(CHECK_LEVELS),$(call level_timing,910,$(level)))
+	@$(CHECK_TOTAL) $(foreach level,$(CHECK_LEVELS),$(CHECKS_DIR)/910/$(level).rpt)
+
+check-clock:
+	$(foreach level,$(CHECK_LEVELS),$(call level_timing,clock,$(level)))
+	@$(CHECK_TOTAL) $(foreach level,$(CHECK_LEVELS),$(CHECKS_DIR)/clock/$(level).rpt)
+
+# SLVT share of the standard cells
+check-slvt:
+	@mkdir -p $(CHECKS_DIR)
+	@python3 scripts/check_slvt.py $(foreach level,$(CHECK_LEVELS),$(level)=$(or $(call check_def,$(level)),$(call check_results,$(level))/3_place.def)) \
+	  | tee $(CHECKS_DIR)/slvt.rpt; $(CHECK_TOTAL) $(CHECKS_DIR)/slvt.rpt
+
+# Partition utilization (from the floorplan check) and channel widths at the top
+check-channels:
+	@mkdir -p $(CHECKS_DIR)
+	@{ for level in sge_lane sge_ingress; do $(MAKE) --no-print-directory check-floorplan LEVEL=$$level | grep -E 'utilization|passed'; done; \
+	  python3 scripts/check_channels.py --def $(or $(call check_def,sge),$(call check_results,sge)/3_place.def) --lef $(CHECK_VIEW_LEFS); } \
+	  | tee $(CHECKS_DIR)/channels.rpt; $(CHECK_TOTAL) $(CHECKS_DIR)/channels.rpt
+
+# Every check, each to its own report, then one count
+CHECK_TARGETS := check-scan check-reset check-flat check-910 check-slvt check-clock check-channels
+
+checks:
+	@mkdir -p $(CHECKS_DIR)
+	@for target in $(CHECK_TARGETS); do \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $$target > $(CHECKS_DIR)/$$target.log 2>&1; \
+	  echo "$$target: $$(tail -1 $(CHECKS_DIR)/$$target.log) ($$(( $$(date +%s) - start )) s)"; \
+	done | tee $(CHECKS_DIR)/checks.rpt
+	@$(CHECK_TOTAL) --targets $(CHECKS_DIR)/checks.rpt
