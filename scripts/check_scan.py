@@ -7,9 +7,9 @@ chain's length and inverted once for every flop (the kit's SDFH has only QN).
 After the last shift the QN of every flop is read, so a chain that is as long
 as the file says but runs through other flops fails too.
 
-Seen to fail on tests/cases/scan/short_chain.txt, an order file with one flop
-dropped from chain 1 of the lane, and on tests/cases/scan/crossed.v, a small
-netlist whose second chain is stitched out of order.
+Seen to fail on the order files tests/cases/scan/short.txt (chain 0 one flop
+short of tiny.v) and crossed.txt (chain 1 listed in the wrong order), and on
+the top's placed netlist, whose lane blocks still had an older port list.
 """
 
 import argparse

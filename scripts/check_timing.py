@@ -12,7 +12,8 @@ flat   the top linked with its partitions' netlists and parasitics, per corner
        Seen to fail on the same test case.
 clock  clock arrival at the register and SRAM clock pins of each level. Fails
        without a built tree or where a register clock pin has no arrival. Seen
-       to fail on the placed lane, whose clock is still ideal.
+       to fail on the placed lane and on tests/cases/timing/, whose clocks are
+       ideal.
 """
 
 import argparse

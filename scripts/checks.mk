@@ -1,6 +1,6 @@
 # The project's own checks, beside sign-off. Reports go to build/checks/.
 
-.PHONY: checks check-scan check-reset check-flat check-910 check-slvt check-clock check-channels
+.PHONY: checks check-scan check-reset check-flat check-910 check-slvt check-clock check-channels check-env
 
 CHECKS_DIR := $(BUILD)/checks
 CHECK_THREADS ?= 3
@@ -141,3 +141,7 @@ checks:
 	  echo "$$target: $$(tail -1 $(CHECKS_DIR)/$$target.log) ($$(( $$(date +%s) - start )) s)"; \
 	done | tee $(CHECKS_DIR)/checks.rpt
 	@$(CHECK_TOTAL) --targets $(CHECKS_DIR)/checks.rpt
+
+# Commands of the checks as environment settings, for their tests
+check-env:
+	@echo "$(CHECK_SIM_ENV) CHECK_PNR='$(CHECK_PNR)'"

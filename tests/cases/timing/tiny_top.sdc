@@ -1,0 +1,10 @@
+# Two-level test design: the project's period, uncertainty and chip budgets
+set shift [expr {$::sdc_mode eq "shift"}]
+set period [expr {$shift ? 10000.0 : 1142.8}]
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+set_input_delay -clock clk -max [expr {$shift ? 5000 : 570}] [get_ports d]
+set_input_delay -clock clk -min 0 [get_ports d]
+set_output_delay -clock clk -max [expr {$shift ? 5000 : 515}] [get_ports q]
+set_output_delay -clock clk -min 0 [get_ports q]
