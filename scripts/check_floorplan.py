@@ -18,6 +18,12 @@ PIN_LAYERS = {"sge_lane": {"M4", "M5"}, "sge_ingress": {"M4", "M5"}, "sge": {"M4
 SUPPLY_PIN_LAYER = {"sge_lane": "M6", "sge_ingress": "M6", "sge": "M9"}
 SCAN_CHAINS = {"sge_lane": 4, "sge_ingress": 4, "sge": 2}
 
+# The die is a 1.5:1 rectangle, and partitions face each other across
+# channels of at most 12 um
+ASPECT_RATIO = {"sge": 1.5}
+ASPECT_TOLERANCE = 0.005
+CHANNEL_LIMIT = 12.0
+
 # Edge of each port group, first match wins; "south-west" keeps the pins in
 # the west fifth of the south edge, "south-east" in the east fifth
 PIN_SIDES = {
@@ -181,6 +187,26 @@ def main():
         checker.check("utilization", low <= utilization <= high,
                       f"{utilization:.1f}% against {low:.1f}% to {high:.1f}% "
                       f"({'routed' if args.routed else 'placed'}, target {target:.0f}%)")
+
+    # Outline and channels
+    if level in ASPECT_RATIO:
+        ratio = (die[2] - die[0]) / (die[3] - die[1])
+        wanted = ASPECT_RATIO[level]
+        checker.check("aspect ratio", abs(ratio / wanted - 1.0) <= ASPECT_TOLERANCE,
+                      f"{die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um is {ratio:.4f}:1, "
+                      f"wanted {wanted}:1 within {100 * ASPECT_TOLERANCE:.1f}%")
+        wide = []
+        boxes = [(macro["name"], footprint(macro, sizes)) for macro in macros]
+        for name, box in boxes:
+            east = [other[0] - box[2] for _, other in boxes
+                    if other[0] >= box[2] - 1e-3 and other[1] < box[3] and box[1] < other[3]]
+            north = [other[1] - box[3] for _, other in boxes
+                     if other[1] >= box[3] - 1e-3 and other[0] < box[2] and box[0] < other[2]]
+            for side, gaps in (("east", east), ("north", north)):
+                if gaps and min(gaps) > CHANNEL_LIMIT + 1e-3:
+                    wide.append(f"{min(gaps):.3f} um {side} of {name}")
+        checker.check("channels", not wide, f"every channel between partitions at most {CHANNEL_LIMIT:.0f} um"
+                      if not wide else f"{len(wide)} wider, such as {wide[0]}")
 
     # Macros: fixed, R0 or MY, inside the core, apart, and kept clear of cells
     halo = float(settings.get("MACRO_ROWS_HALO_X", "0"))

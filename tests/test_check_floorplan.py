@@ -1,4 +1,5 @@
-"""The floorplan check must fail on a rotated macro and on a wrong routing layer."""
+"""The floorplan check must fail on a rotated macro, a wrong routing layer, a
+wrong outline and a wide channel."""
 
 import os
 import subprocess
@@ -29,3 +30,16 @@ def test_wrong_routing_layer_fails():
     result = run_check("lane_wrong_layer.mk")
     assert result.returncode == 1
     assert "FAIL top routing layer: MAX_ROUTING_LAYER M7, wanted M6" in result.stdout
+
+
+def test_top_outline_and_channel_fail():
+    command = [sys.executable, os.path.join(ROOT, "scripts", "check_floorplan.py"),
+               "--level", "sge", "--def", os.path.join(CASES, "top_wide_channel.def"),
+               "--settings", os.path.join(CASES, "top_settings.mk"),
+               "--chains", os.path.join(CASES, "lane_chains.txt"),
+               "--lef", os.path.join(CASES, "partitions.lef")]
+    result = subprocess.run(command, capture_output=True, text=True)
+    assert result.returncode == 1
+    assert "FAIL aspect ratio: 353.376 x 239.760 um is 1.4739:1" in result.stdout
+    assert "FAIL channels: 1 wider, such as 20.520 um east of u_ingress" in result.stdout
+    assert "PASS macro u_lane0" in result.stdout
