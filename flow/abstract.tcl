@@ -1,4 +1,4 @@
-# Partition views from the placed layout, one corner a session
+# Partition views from the routed layout, one corner a session
 # With several corners loaded, the fast view would take the slow corner's
 # clock-to-output, so each corner is written by a session of its own. The
 # SDC is read with sdc_views set, which leaves out the port drivers that the
@@ -12,10 +12,10 @@ foreach library $::env(VIEW_LIBS) {
 read_db $::env(VIEW_ODB)
 
 set ::sdc_views 1
+set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
-set_clock_latency -source 0 [all_clocks]
+set_propagated_clock [all_clocks]
+read_spef $::env(VIEW_SPEF)
 
 write_timing_model -library_name ${design}_$corner $::env(VIEW_DIR)/${design}_$corner.lib
 if {$corner eq "slow"} {

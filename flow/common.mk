@@ -43,3 +43,6 @@ export SKIP_REPORT_METRICS = 1
 export MIN_ROUTING_LAYER = M2
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
+
+# Clock tree, routing and finish
+include $(FLOW_DIR)/route.mk

@@ -1,6 +1,6 @@
 # Layout stages on the open flow scripts, included from the root Makefile
 
-.PHONY: floorplan gpl place views check-floorplan layout-picture
+.PHONY: floorplan gpl place cts route gds layout views check-floorplan layout-picture
 
 LAYOUT_DIR = $(BUILD)/$(LEVEL)/layout
 LAYOUT_RESULTS = $(LAYOUT_DIR)/results/asap7/$(LEVEL)/base
@@ -47,6 +47,10 @@ FLOORPLAN_INPUTS = flow/flow.mk flow/common.mk flow/$(LEVEL)/config.mk \
   $(wildcard flow/pdn_*.tcl) $(LEVEL_VIEWS_$(LEVEL))
 PLACE_INPUTS = flow/$(LEVEL)/place.mk flow/scan_stitch.tcl flow/resize_check.tcl \
   flow/place_report.tcl
+CTS_INPUTS = flow/route.mk flow/cts_pre.tcl flow/cts_post.tcl flow/stage_report.tcl flow/scan_ports.sdc
+ROUTE_INPUTS = flow/grt_pre.tcl flow/grt_post.tcl
+DETAIL_ROUTE_INPUTS = flow/route_post.tcl
+FINISH_INPUTS = flow/final_post.tcl
 
 layout-synth-stamp: FORCE
 	@test -f $(LAYOUT_SYNTH_DIR)/$(LEVEL).v -a -f $(LAYOUT_SYNTH_DIR)/$(LEVEL).sdc \
@@ -64,6 +68,16 @@ layout-floorplan-stamp: layout-synth-stamp
 
 layout-place-stamp: layout-floorplan-stamp
 	$(call stage_stamp,place,$(PLACE_INPUTS),$(LAYOUT_RESULTS)/3_1_place_gp_skip_io.odb)
+
+layout-cts-stamp: layout-place-stamp
+	$(call stage_stamp,cts,$(CTS_INPUTS),$(LAYOUT_RESULTS)/4_1_cts.odb)
+
+layout-route-stamp: layout-cts-stamp
+	$(call stage_stamp,grt,$(ROUTE_INPUTS),$(LAYOUT_RESULTS)/5_1_grt.odb)
+	$(call stage_stamp,drt,$(DETAIL_ROUTE_INPUTS),$(LAYOUT_RESULTS)/5_2_route.odb)
+
+layout-finish-stamp: layout-route-stamp
+	$(call stage_stamp,finish,$(FINISH_INPUTS),$(LAYOUT_RESULTS)/6_1_fill.odb)
 
 # Flow log faults
 # The flow only warns on constraints that match nothing, unconstrained
@@ -90,8 +104,30 @@ place: gpl
 	$(call check_logs,2_1_floorplan.log 3_3_place_gp.log 3_4_place_resized.log 3_5_place_dp.log)
 	@cat $(LAYOUT_REPORTS)/3_place_paths.rpt | head -12
 
+cts: place layout-cts-stamp
+	$(ORFS) $(abspath $(LAYOUT_RESULTS))/4_cts.odb $(abspath $(LAYOUT_RESULTS))/4_cts.sdc
+	$(call check_logs,4_1_cts.log)
+	@cat $(LAYOUT_REPORTS)/4_cts_summary.rpt
+
+# Global route must end without overflow before the detailed route starts,
+# and the detailed route with no violation.
+route: cts layout-route-stamp
+	$(ORFS) $(abspath $(LAYOUT_RESULTS))/5_1_grt.odb
+	$(call check_logs,5_1_grt.log)
+	@cat $(LAYOUT_REPORTS)/5_1_grt_summary.rpt
+	$(ORFS) $(abspath $(LAYOUT_RESULTS))/5_route.odb $(abspath $(LAYOUT_RESULTS))/5_route.sdc
+	@violations=$$(grep -o 'Number of violations = [0-9]*' $(LAYOUT_LOGS)/5_2_route.log | tail -1 | grep -o '[0-9]*$$'); \
+	  echo "detailed route: $${violations:-unknown} violations"; \
+	  test "$$violations" = 0
+
+gds: route layout-finish-stamp
+	$(ORFS) $(abspath $(LAYOUT_RESULTS))/6_final.gds $(abspath $(LAYOUT_RESULTS))/6_final.sdc
+	@cat $(LAYOUT_REPORTS)/6_final_summary.rpt
+
+layout: gds
+
 # Partition views
-# LEF and per-corner Liberty of a partition, written from its placed layout
+# LEF and per-corner Liberty of a partition, written from its routed layout
 # for the top to place and time it as a block.
 VIEW_DIR = $(LAYOUT_DIR)/views
 VIEW_MACROS = $(shell sed -n 's/^LAYOUT_MACROS = //p' flow/$(LEVEL)/config.mk)
@@ -99,15 +135,17 @@ VIEW_CELL_LIBS_slow = $(foreach vt,RVT LVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/a
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_211120.lib.gz))
 VIEW_CELL_LIBS_fast = $(foreach vt,RVT LVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_FF_nldm_2201*.lib* \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_FF_nldm_211120.lib.gz))
+VIEW_CELL_LIBS_typical = $(foreach vt,RVT LVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_TT_nldm_2201*.lib* \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_TT_nldm_211120.lib.gz))
 
-views: place
+views: gds
 	@mkdir -p $(VIEW_DIR)
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  VIEW_DESIGN=$(LEVEL) VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) \
-	  VIEW_ODB=$(LAYOUT_RESULTS)/3_place.odb VIEW_SDC=$(LAYOUT_SYNTH_DIR)/$(LEVEL).sdc \
-	  PLATFORM_DIR=$(PLATFORM_DIR) \
-	  VIEW_LIBS="$$(if [ $$corner = slow ]; then echo '$(VIEW_CELL_LIBS_slow)'; else echo '$(VIEW_CELL_LIBS_fast)'; fi) \
-	    $(foreach macro,$(VIEW_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)" \
+	  VIEW_ODB=$(LAYOUT_RESULTS)/6_final.odb VIEW_SPEF=$(LAYOUT_RESULTS)/6_final.spef \
+	  VIEW_SDC=$(LAYOUT_SYNTH_DIR)/$(LEVEL).sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	  VIEW_LIBS="$$(case $$corner in slow) echo '$(VIEW_CELL_LIBS_slow)';; typical) echo '$(VIEW_CELL_LIBS_typical)';; \
+	    *) echo '$(VIEW_CELL_LIBS_fast)';; esac) $(foreach macro,$(VIEW_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)" \
 	  $(PNR_EXE) -exit -no_init -threads $(LAYOUT_THREADS) flow/abstract.tcl \
 	    > $(VIEW_DIR)/$$corner.log 2>&1 || { tail -20 $(VIEW_DIR)/$$corner.log; exit 1; }; \
 	done
