@@ -19,9 +19,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
 
 # Outline
 # Ingress column, channel, lane stack, channel and egress column between
-# margins of 2.16 um, derived in doc/floorplan.rst.
-export DIE_AREA = 0 0 353.376 239.76
-export CORE_AREA = 2.16 2.16 351.216 237.6
+# margins of 2.16 um, a 1.5:1 rectangle as derived in doc/floorplan.rst.
+export DIE_AREA = 0 0 359.424 239.76
+export CORE_AREA = 2.16 2.16 357.264 237.6
 
 # Rows come within 1.08 um of the partitions, so each 6.48 um channel keeps
 # 16 rows for the reset stages, the credit pipeline and repeaters.

@@ -11,8 +11,8 @@ include $(LEVEL_DIR)/../common.mk
 # A full-height column west of the lane stack: four lanes of 54 um and three
 # channels of 6.48 um. The width comes from the cell area, as derived in
 # doc/floorplan.rst.
-export DIE_AREA = 0 0 57.456 235.44
-export CORE_AREA = 0 0 57.456 235.44
+export DIE_AREA = 0 0 54.864 235.44
+export CORE_AREA = 0 0 54.864 235.44
 
 # Power grid, signals and pins up to M6
 export PDN_TCL = $(FLOW_DIR)/pdn_partition.tcl

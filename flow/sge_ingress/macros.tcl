@@ -16,7 +16,11 @@ set high [lindex [lsearch -all -inline -not -exact $staging $low] 0]
 # Stack
 # Both macros stand flush with the west edge, in the middle of the height,
 # with their pins facing east to the staging logic (MY). The low half takes
-# w_data[127:0], which enters at the north, so it stands on top.
+# w_data[127:0], which enters at the north, so it stands on top. The two
+# stand 0.432 um apart (nine M4 tracks): the upper macro's lowest pin lies
+# 0.048 um above its edge, and its wire broke the spacing to the lower
+# macro's obstruction where the two abutted.
 set bottom [snap [expr {($height - 168.0) / 2}] 0.048]
+set gap 0.432
 place_fixed_macro $high 0 $bottom MY
-place_fixed_macro $low 0 [expr {$bottom + 84.0}] MY
+place_fixed_macro $low 0 [expr {$bottom + 84.0 + $gap}] MY

@@ -11,8 +11,8 @@ include $(LEVEL_DIR)/../common.mk
 # One strip of the lane stack, derived in doc/floorplan.rst. The height is
 # 200 rows, so the macros stand flush with the north edge with their M4 pins
 # on track.
-export DIE_AREA = 0 0 264.384 54.0
-export CORE_AREA = 0 0 264.384 54.0
+export DIE_AREA = 0 0 257.04 54.0
+export CORE_AREA = 0 0 257.04 54.0
 
 # Power grid, signals and pins up to M6
 export PDN_TCL = $(FLOW_DIR)/pdn_partition.tcl

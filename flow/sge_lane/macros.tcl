@@ -68,9 +68,13 @@ place_fixed_macro [lindex $stationary 1] $x [expr {$top - 42.0}] MY
 set x [expr {$x + $macro_width + $channel}]
 place_fixed_macro [lindex $history 0] $x [expr {$top - 42.0}] MY
 set x [expr {$x + $macro_width + $channel}]
+# The banks of a pair stand 0.432 um apart (nine M4 tracks): the upper
+# bank's lowest pin lies 0.048 um above its edge, and its wire broke the
+# spacing to the lower bank's obstruction where the two abutted.
+set bank_gap 0.432
 foreach {upper lower} $banks {
   place_fixed_macro $upper $x [expr {$top - 21.6}] MY
-  place_fixed_macro $lower $x [expr {$top - 43.2}] MY
+  place_fixed_macro $lower $x [expr {$top - 43.2 - $bank_gap}] MY
   set x [expr {$x + $macro_width + $channel}]
 }
 
