@@ -50,6 +50,7 @@ def main():
         print(f"FAIL {len(blocks)} partition blocks in {args.def_file}")
         print("0 passed, 1 failed")
         return 1
+    print(f"Partition blocks of {args.def_file}")
     print(f"{'block':<10} {'neighbour':<10} {'side':<6} {'channel um':>10}")
     for first, second, side, width in channels(blocks):
         print(f"{first:<10} {second:<10} {side:<6} {width:>10.3f}")

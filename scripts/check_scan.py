@@ -290,7 +290,7 @@ def main():
                 for chain, bit in zip(chains, words[1:]):
                     streams[chain["index"]] += bit.lower()
             elif words[0] == "flop":
-                flops[(int(words[1]), int(words[2]))] = words[3].lower()
+                flops[(words[1], int(words[2]))] = words[3].lower()
 
     print(f"{'chain':>10} {'ports':<24} {'file':>6} {'measured':>8} {'inverts':>8} {'wanted':>7} {'flops wrong':>12}")
     for chain in chains:
@@ -300,7 +300,7 @@ def main():
         wanted = (chain["length"] + chain.get("inversions", 0)) % 2
         wrong = []
         for position in range(len(chain["flops"])):
-            value = flops.get((index, position), "x")
+            value = flops.get((str(index), position), "x")
             expected = pattern[shifts - 1 - position] ^ ((position + 1) % 2)
             if value != str(expected):
                 wrong.append(chain["flops"][position])

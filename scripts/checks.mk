@@ -123,11 +123,13 @@ check-slvt:
 	@python3 scripts/check_slvt.py $(foreach level,$(CHECK_LEVELS),$(level)=$(or $(call check_def,$(level)),$(call check_results,$(level))/3_place.def)) \
 	  | tee $(CHECKS_DIR)/slvt.rpt; $(CHECK_TOTAL) $(CHECKS_DIR)/slvt.rpt
 
-# Partition utilization (from the floorplan check) and channel widths at the top
+# Partition utilization (from the floorplan check) and channel widths at the
+# top. The partitions are fixed from the floorplan on, so the top's placed
+# DEF serves until it is routed.
 check-channels:
 	@mkdir -p $(CHECKS_DIR)
 	@{ for level in sge_lane sge_ingress; do $(MAKE) --no-print-directory check-floorplan LEVEL=$$level | grep -E 'utilization|passed'; done; \
-	  python3 scripts/check_channels.py --def $(or $(call check_def,sge),$(call check_results,sge)/3_place.def) --lef $(CHECK_VIEW_LEFS); } \
+	  python3 scripts/check_channels.py --def $(or $(wildcard $(call check_results,sge)/6_final.def),$(call check_placed_def,sge)) --lef $(CHECK_VIEW_LEFS); } \
 	  | tee $(CHECKS_DIR)/channels.rpt; $(CHECK_TOTAL) $(CHECKS_DIR)/channels.rpt
 
 # Every check, each to its own report, then one count
@@ -138,7 +140,7 @@ checks:
 	@for target in $(CHECK_TARGETS); do \
 	  start=$$(date +%s); \
 	  $(MAKE) --no-print-directory $$target > $(CHECKS_DIR)/$$target.log 2>&1; \
-	  echo "$$target: $$(tail -1 $(CHECKS_DIR)/$$target.log) ($$(( $$(date +%s) - start )) s)"; \
+	  echo "$$target: $$(grep -E '^[0-9]+ passed, [0-9]+ failed' $(CHECKS_DIR)/$$target.log | tail -1) ($$(( $$(date +%s) - start )) s)"; \
 	done | tee $(CHECKS_DIR)/checks.rpt
 	@$(CHECK_TOTAL) --targets $(CHECKS_DIR)/checks.rpt
 
