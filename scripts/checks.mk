@@ -123,14 +123,16 @@ check-slvt:
 	@python3 scripts/check_slvt.py $(foreach level,$(CHECK_LEVELS),$(level)=$(or $(call check_def,$(level)),$(call check_results,$(level))/3_place.def)) \
 	  | tee $(CHECKS_DIR)/slvt.rpt; $(CHECK_TOTAL) $(CHECKS_DIR)/slvt.rpt
 
-# Partition utilization (from the floorplan check) and channel widths at the
-# top. The partitions are fixed from the floorplan on, so the top's placed
-# DEF serves until it is routed.
+# Partition utilization and the channels at the top, from the floorplan check
 check-channels:
 	@mkdir -p $(CHECKS_DIR)
-	@{ for level in sge_lane sge_ingress; do $(MAKE) --no-print-directory check-floorplan LEVEL=$$level | grep -E 'utilization|passed'; done; \
-	  python3 scripts/check_channels.py --def $(or $(wildcard $(call check_results,sge)/6_final.def),$(call check_placed_def,sge)) --lef $(CHECK_VIEW_LEFS); } \
-	  | tee $(CHECKS_DIR)/channels.rpt; $(CHECK_TOTAL) $(CHECKS_DIR)/channels.rpt
+	@for level in $(CHECK_LEVELS); do \
+	  echo "== $$level"; $(MAKE) --no-print-directory check-floorplan LEVEL=$$level > $(CHECKS_DIR)/floorplan_$$level.log 2>&1; \
+	  grep -E 'utilization|channels|outline|passed' $(CHECKS_DIR)/floorplan_$$level.log; \
+	done | tee $(CHECKS_DIR)/channels.rpt
+	@python3 -c 'import re, sys; counts = [tuple(map(int, m)) for m in re.findall(r"(\d+) passed, (\d+) failed", open(sys.argv[1]).read())]; \
+	  print(f"{sum(p for p, f in counts)} passed, {sum(f for p, f in counts) + 3 - len(counts)} failed"); sys.exit(1 if any(f for p, f in counts) or len(counts) < 3 else 0)' \
+	  $(CHECKS_DIR)/channels.rpt
 
 # Every check, each to its own report, then one count
 CHECK_TARGETS := check-scan check-reset check-flat check-910 check-slvt check-clock check-channels

@@ -18,17 +18,3 @@ def test_slvt_over_limit_fails():
 def test_slvt_missing_def_fails():
     status, output = check(["scripts/check_slvt.py", "absent=tests/cases/slvt/absent.def"])
     assert status == 1 and "FAIL absent: missing" in output
-
-
-def test_overlapping_partitions_fail():
-    status, output = check(["scripts/check_channels.py", "--def", "tests/cases/channels/overlap.def",
-                            "--lef", "tests/cases/channels/blocks.lef"])
-    assert status == 1, output
-    assert "FAIL u_lane0 to u_lane1: -6.160 um" in output
-
-
-def test_planned_channels_pass():
-    status, output = check(["scripts/check_channels.py", "--def", "tests/cases/channels/apart.def",
-                            "--lef", "tests/cases/channels/blocks.lef"])
-    assert status == 0, output
-    assert "6.480 um" in output
