@@ -168,7 +168,14 @@ module ing_prob (
   assign item_column = sequence_step[2:1];
   assign item_kind = sequence_step[0];
   assign lse_columns = row_buffer ? lse_column_1 : lse_column_0;
-  assign lse_column = lse_columns[32*item_column +: 32];
+  always_comb begin
+    case (item_column)
+      2'd0:    lse_column = lse_columns[31:0];
+      2'd1:    lse_column = lse_columns[63:32];
+      2'd2:    lse_column = lse_columns[95:64];
+      default: lse_column = lse_columns[127:96];
+    endcase
+  end
 
   // Exponent arguments, x - lse
   logic [31:0] term_logit;
@@ -339,9 +346,13 @@ module ing_prob (
   assign weight_last_valid = weight_valid[TAIL_LATENCY-1];
   assign weight_last_column = weight_column[TAIL_LATENCY-1];
 
+  // Each column's slot is written under its own constant index, since the
+  // RTL reader used for mutation testing drops a variable part-select here.
   always_ff @(posedge clk) begin
-    if (weight_last_valid && (weight_last_column != 2'd3)) begin
-      gathered[16*weight_last_column +: 16] <= rounded;
+    for (int column = 0; column < 3; column++) begin
+      if (weight_last_valid && (weight_last_column == 2'(column))) begin
+        gathered[16*column +: 16] <= rounded;
+      end
     end
   end
 

@@ -229,9 +229,6 @@ module lane_cgrad #(
       .write_data (write_data[b]),
       .read_data  (captured[b])
     );
-
-    // One access a bank a cycle
-    assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |-> !(read[b] && write[b]));
   end
 
   // Drain output

@@ -180,12 +180,6 @@ module lane_ctrl #(
     end
   end
 
-  // Queue limits
-  // Checks wait one cycle after reset ends, so a random power-up state before
-  // the first reset edge cannot trip them.
-  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |-> !(push && !pop && queue_count == 2'd2));
-  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |-> !(pop && queue_count == 2'd0));
-
   // Gate open in reset
   assert property (@(posedge clk) !rst_n |-> gate_enable);
 

@@ -2,6 +2,8 @@
 // reset stages, the credit pipeline and the egress, and wires the ingress
 // partition to the four lane partitions.
 module sge #(
+  // The partitions are hardened with their own COLS default, which must
+  // equal this one.
   parameter int COLS = 4
 ) (
   input  logic         clk,
@@ -62,7 +64,7 @@ module sge #(
   logic                  egress_crd_valid;
   logic                  ingress_crd_valid;
 
-  sge_ingress #(.COLS(COLS)) u_ingress (
+  sge_ingress u_ingress (
     .clk         (clk),
     .rst_n       (rst_stage3_n[0]),
     .w_rst_n     (rst_stage1_n),
@@ -91,7 +93,7 @@ module sge #(
     .crd_valid   (ingress_crd_valid)
   );
 
-  sge_lane #(.COLS(COLS)) u_lane0 (
+  sge_lane u_lane0 (
     .clk         (clk),
     .rst_n       (rst_stage3_n[1]),
     .scan_en     (scan_en),
@@ -119,7 +121,7 @@ module sge #(
     .cg_data     (cg_data[31:0])
   );
 
-  sge_lane #(.COLS(COLS)) u_lane1 (
+  sge_lane u_lane1 (
     .clk         (clk),
     .rst_n       (rst_stage3_n[2]),
     .scan_en     (scan_en),
@@ -147,7 +149,7 @@ module sge #(
     .cg_data     (cg_data[63:32])
   );
 
-  sge_lane #(.COLS(COLS)) u_lane2 (
+  sge_lane u_lane2 (
     .clk         (clk),
     .rst_n       (rst_stage3_n[3]),
     .scan_en     (scan_en),
@@ -175,7 +177,7 @@ module sge #(
     .cg_data     (cg_data[95:64])
   );
 
-  sge_lane #(.COLS(COLS)) u_lane3 (
+  sge_lane u_lane3 (
     .clk         (clk),
     .rst_n       (rst_stage3_n[4]),
     .scan_en     (scan_en),

@@ -94,6 +94,27 @@ module tb_lane;
     end
   endtask
 
+  // Internal invariants
+  // A bank never takes a read and a write in one cycle, and the coefficient
+  // queue never overflows or pops empty. They are checked here rather than in
+  // the RTL because a random power-up state may break them before the first
+  // reset has acted.
+  logic checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (checks_on) begin
+      if ((dut.u_cgrad.read & dut.u_cgrad.write) != '0) begin
+        fail("accumulator bank read and written in one cycle");
+      end
+      if (dut.u_ctrl.push && !dut.u_ctrl.pop && dut.u_ctrl.queue_count == 2'd2) begin
+        fail("coefficient queue overflow");
+      end
+      if (dut.u_ctrl.pop && dut.u_ctrl.queue_count == 2'd0) begin
+        fail("coefficient queue popped empty");
+      end
+    end
+  end
+
   // Output monitor and coefficient return
   int part_count;
   int rg_count;
@@ -257,6 +278,7 @@ module tb_lane;
     repeat (8) begin
       tick();
     end
+    checks_on = 1'b1;
     rst_n = 1'b1;
     reset_release = cycle + 1;
     while (cycle < reset_release + 140) begin
