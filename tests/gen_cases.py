@@ -581,15 +581,19 @@ def special():
     case.row([0] * dims, lse_for_table_entry(250))
     case.drain()
 
-    # Infinite and NaN elements in every lane and every interleaved sum
+    # Infinite and NaN elements in every lane and every interleaved sum, at the
+    # start and at the end of the sums. A drain follows each row because one
+    # NaN coefficient would hide the next row's column gradient.
     positive = [[bf16_from_float(rng.uniform(0.25, 2.0)) for _ in range(dims)] for _ in range(COLS)]
     case.block(positive, case.lse_set())
-    for first, value in ((0, 0x7F80), (16, 0xFFC0), (0, 0xFF80)):
+    tail = dims - 16
+    for first, value in ((0, 0x7F80), (tail, 0x7F80), (0, 0xFFC0), (tail, 0xFFC0), (0, 0xFF80)):
         elements = case.elements(dims, 0.3)
         elements[first:first + 16] = [value] * 16
         if value == 0xFF80:
-            elements[16:32] = [0x7F80] * 16
+            elements[tail:] = [0x7F80] * 16
         case.row(elements, 1.0)
+        case.drain()
     holes = [column[:] for column in positive]
     for column in holes:
         column[0:16] = [0] * 16
@@ -613,6 +617,20 @@ def special():
         case.block(case.columns(dims, 0.3), case.lse_set())
         case.row([0] * dims, 1.0)
         case.row(case.elements(dims, 0.3), 1.0)
+    case.drain()
+
+    # Zero rows give every column the same coefficient, and column pairs that
+    # nearly cancel drive the row-gradient sums through deep normalization
+    case.config(64, batch=1, scale=1.0)
+    pairs = [[0] * 64 for _ in range(COLS)]
+    for d in range(64):
+        for first in (0, 2):
+            base = bf16_from_float(rng.choice([-1.0, 1.0]) * rng.uniform(0.5, 4.0))
+            pairs[first][d] = base
+            pairs[first + 1][d] = (base ^ 0x8000) + rng.randint(-12, 12)
+    case.block(pairs, [2.0] * COLS)
+    for _ in range(4):
+        case.row([0] * 64, case.lse(-3.0, 3.0))
     case.drain()
 
     # Coefficients that fall close to a BF16 rounding tie, the most sensitive
