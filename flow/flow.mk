@@ -50,7 +50,7 @@ PLACE_INPUTS = flow/$(LEVEL)/place.mk flow/scan_stitch.tcl flow/resize_check.tcl
 CTS_INPUTS = flow/route.mk flow/cts_pre.tcl flow/cts_post.tcl flow/stage_report.tcl flow/scan_ports.sdc
 ROUTE_INPUTS = flow/grt_pre.tcl flow/grt_post.tcl
 DETAIL_ROUTE_INPUTS = flow/route_post.tcl
-FINISH_INPUTS = flow/final_post.tcl
+FINISH_INPUTS = flow/final_post.tcl $(wildcard flow/$(LEVEL)/final_pre.tcl)
 
 layout-synth-stamp: FORCE
 	@test -f $(LAYOUT_SYNTH_DIR)/$(LEVEL).v -a -f $(LAYOUT_SYNTH_DIR)/$(LEVEL).sdc \

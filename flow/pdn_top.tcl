@@ -22,13 +22,13 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# The kit's deck wants wider via spacing than pdngen's default arrays
-# between M6 and M7 and between M8 and M9.
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+# The kit's deck wants wider via spacing than pdngen's default arrays,
+# between M6 and M7 in both directions and between M8 and M9.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Partitions
 # Their grids end in M6 pins, which the M7 straps cross and join.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {sge_ingress sge_lane}
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}

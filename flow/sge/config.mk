@@ -16,6 +16,7 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) \
   $(foreach part,$(PARTITIONS),$(LAYOUT_VIEWS)/$(part)/layout/views/$(part)_slow.lib)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
   $(foreach part,$(PARTITIONS),$(LAYOUT_VIEWS)/$(part)/layout/views/$(part)_fast.lib)
+export ADDITIONAL_GDS = $(foreach part,$(PARTITIONS),$(LAYOUT_VIEWS)/$(part)/layout/results/asap7/$(part)/base/6_final.gds)
 
 # Outline
 # Ingress column, channel, lane stack, channel and egress column between
@@ -29,8 +30,11 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 
 # Power grid up to M9, signals up to M7
+# The platform gives M8 and M9 no resistance, which stops the drop analysis
+# of the final report, so they get the extraction rules' values first.
 export PDN_TCL = $(FLOW_DIR)/pdn_top.tcl
 export MAX_ROUTING_LAYER = M7
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/sge/final_pre.tcl
 
 # Scan
 export SCAN_CHAINS = 2
