@@ -106,6 +106,20 @@ foreach entry $::sram_clocks {
 }
 detailed_placement
 
+# Scan output buffers
+# The stitch hangs the last flop of a chain straight on its scan_out port,
+# after the flow has buffered the ports, and sign-off wants a buffer at
+# every port that switches.
+foreach port [get_ports -quiet {scan_out[*]}] {
+  set net [[$block findBTerm [get_name $port]] getNet]
+  set driver [net_driver $net]
+  if {$driver ne "NULL" && ![regexp {^BUF} [[$driver getMaster] getName]]} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_name [get_nets -of_objects $port]] \
+      -buffer_name scan_out_buffer -net_name scan_out_net
+  }
+}
+detailed_placement
+
 # Constraints again
 # Port delays count from the registers' mean clock arrival, which exists
 # only now. The clocks are created anew, so they are propagated again.

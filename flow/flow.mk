@@ -165,11 +165,12 @@ check-floorplan:
 	  --settings flow/common.mk flow/$(LEVEL)/config.mk --chains $(LAYOUT_RESULTS)/scan_chains.txt \
 	  --lef $(CHECK_LEFS) $(if $(findstring 3_3_place_gp,$(CHECK_DEF)),--global-placement)
 
-# Layout picture of the placed level, drawn by the open tools
-PICTURE_PNG ?= $(LAYOUT_DIR)/$(LEVEL)_placed.png
+# Layout picture of a level at a saved stage, drawn by the open tools
+PICTURE_STAGE ?= 3_place
+PICTURE_PNG ?= $(LAYOUT_DIR)/$(LEVEL)_$(PICTURE_STAGE).png
 
 layout-picture:
-	PICTURE_DEF=$(abspath $(LAYOUT_RESULTS)/3_place.def) PICTURE_PNG=$(abspath $(PICTURE_PNG)) \
+	PICTURE_DEF=$(abspath $(LAYOUT_RESULTS)/$(PICTURE_STAGE).def) PICTURE_PNG=$(abspath $(PICTURE_PNG)) \
 	PICTURE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(CHECK_LEFS))" \
 	QT_QPA_PLATFORM=offscreen openroad -gui -no_init scripts/layout_picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }

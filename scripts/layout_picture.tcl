@@ -1,4 +1,4 @@
-# Picture of a placed level, read from its DEF
+# Picture of a level, read from its DEF
 foreach lef $::env(PICTURE_LEFS) {
   read_lef $lef
 }
@@ -20,5 +20,6 @@ gui::set_display_controls "Misc/Detailed view" visible true
 # Without -area the offscreen view writes no file.
 set die [[ord::get_db_block] getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]
-save_image -area $area -resolution [expr {[ord::dbu_to_microns [$die dx]] / 900.0}] $::env(PICTURE_PNG)
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 900}]
+save_image -area $area -resolution [expr {[ord::dbu_to_microns [$die dx]] / double($width)}] $::env(PICTURE_PNG)
 exit
