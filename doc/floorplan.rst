@@ -9,12 +9,13 @@ the east edge. Data enters at the west, crosses the lanes and leaves at the
 east, so every partition sees its inputs on its west side and its outputs
 on its east side.
 
-.. image:: layout_placed.png
+.. image:: layout.png
    :width: 100%
 
-The picture is the placed top (``make place LEVEL=sge``, then
-``make layout-picture LEVEL=sge PICTURE_PNG=doc/layout_placed.png``), with
-the partitions drawn as their abstracts.
+The picture is the routed top of run route-1 (``make route LEVEL=sge``,
+then ``make layout-picture LEVEL=sge PICTURE_STAGE=5_route
+PICTURE_WIDTH=600 PICTURE_PNG=doc/layout.png``), with the partitions drawn
+as their abstracts.
 
 Outline
 -------
@@ -31,27 +32,33 @@ grids.
      - size (um)
      - lower left at the top (um)
    * - top die
-     - 353.376 x 239.76
+     - 359.424 x 239.76
      - 0, 0
    * - top core (margin 2.16)
-     - 349.056 x 235.44
+     - 355.104 x 235.44
      - 2.16, 2.16
    * - ``u_ingress``
-     - 57.456 x 235.44
+     - 54.864 x 235.44
      - 2.16, 2.16
    * - ``u_lane0`` to ``u_lane3``
-     - 264.384 x 54.0 each
-     - 66.096, 183.6 / 123.12 / 62.64 / 2.16
+     - 257.04 x 54.0 each
+     - 63.504, 183.6 / 123.12 / 62.64 / 2.16
    * - egress column (top rows)
-     - about 14 east of a 6.48 channel
-     - 336.96, 2.16
+     - 30.24 east of a 6.48 channel
+     - 327.024, 2.16
 
-The lane height is 200 rows. Four lanes and three 6.48 um channels give
-4 x 54 + 3 x 6.48 = 235.44 um, which is also the ingress height. The width
-adds the ingress, a 6.48 um channel, the lanes, a 6.48 um channel and the
-egress column, so 2.16 + 57.456 + 6.48 + 264.384 + 6.48 + 14.256 + 2.16 =
-353.376 um, a ratio of 1.47. Every channel between partitions is 6.48 um,
-under the 12 um limit.
+The height is set by the lanes. A lane is 200 rows high, and four lanes
+with three 6.48 um channels give 4 x 54 + 3 x 6.48 = 235.44 um, which is
+also the ingress height, so the die is 239.76 um high with its margins.
+The die must be a 1.5:1 rectangle, which asks for 1.5 x 239.76 = 359.64 um
+of width. The nearest multiple of 0.432 um is 359.424 um (832 sites), a
+ratio of 1.4991, 0.06% under 1.5.
+
+The partition widths come from their routed utilization (below), so the
+egress column takes what is left of the width: 359.424 - 2 x 2.16 -
+54.864 - 6.48 - 257.04 - 6.48 = 30.24 um. Every channel between partitions
+is 6.48 um, under the 12 um limit. The floorplan check holds the top to
+1.5:1 within 0.5% and every channel between partitions to 12 um.
 
 Utilization
 -----------
@@ -68,12 +75,15 @@ synthesized area plus what layout adds:
 * The clock tree, timing repair and the hold buffers of the scan chains
   are expected to add about 6% of the cell area, 3 points of utilization.
 
-For the lane: 3,551 um2 of macros plus 3,769 um2 of placed cells give
-51.3% of 264.384 x 54 um, and 3 more points give 54%. For the ingress:
-2,809 um2 of macros plus 3,739 um2 placed give 48.4% of 57.456 x 235.44 um,
-and the routed design is expected near 52%. The floorplan check
-(``make check-floorplan``) holds placed layouts to the target minus 5 and
-plus 2 points, and routed ones to 2 points either way.
+At 264.384 um the first lane came out of routing at 52.5%, and the first
+ingress, at 57.456 um, at 49.8%, so both were narrowed. The lane's routed
+design holds 7,494 um2 (macros, cells and taps, without fillers), and
+7,494 / (257.04 x 54) = 54.0%. The ingress holds 6,756 um2, and
+6,756 / (54.864 x 235.44) = 52.3%. Placement to routing added about 2.5
+points on the lane and 3.5 on the ingress, most of it hold buffers for the
+scan chains. The floorplan check (``make check-floorplan``) holds placed
+layouts to the target minus 5 and plus 2 points, and routed ones to 2
+points either way.
 
 Lane
 ----
@@ -101,11 +111,11 @@ short rows are left above them. From west to east:
      - MY
      - east, pin channel 2
    * - 4
-     - accumulator banks 0 and 1, stacked
+     - accumulator banks 0 and 1, stacked 0.432 um apart
      - MY
      - east, pin channel 3
    * - 5
-     - accumulator banks 2 and 3, stacked
+     - accumulator banks 2 and 3, stacked 0.432 um apart
      - MY
      - east, the accumulator logic
 
@@ -121,13 +131,20 @@ under the macros is 9 um of full-width rows that both sides share.
 The ingress interface (``blk_*``, ``row_*``, ``coef_*``, ``part_*``, north
 to south) is on the west edge on M4, the egress interface (``rg_*``,
 ``cg_*``) on the east edge, and ``clk``, ``rst_n``, ``scan_en`` and the
-scan ports on the south edge within 8 um of the west end, on M5.
+scan ports on the south edge between 1.2 and 5.2 um from the west end, on
+M5. That span lies between the first two pairs of M5 supply straps, since
+the top's router found no access to a pin beside a strap's end.
+
+A bank pair stands 0.432 um apart (nine M4 tracks). The upper bank's
+lowest pin lies 0.048 um above its edge, and where the banks abutted its
+wire broke the spacing to the lower bank's obstruction.
 
 Ingress
 -------
 
-The two staging macros (16.72 x 84 um) stand one above the other, flush
-with the west edge in the middle of the height (``u_stage_low`` on top),
+The two staging macros (16.72 x 84 um) stand one above the other, 0.432 um
+apart for the same reason as the lane's banks, flush with the west edge in
+the middle of the height (``u_stage_low`` on top),
 mirrored so their pins face east to the staging logic. The west stream
 enters above and below them: ``w_data[127:0]`` at the north, which feeds
 lanes 0 and 1 and the low staging macro, and ``w_data[255:128]``,
@@ -163,8 +180,9 @@ pitch) over the whole die that land on the partitions' M6 pins, and M8 and
 M9 straps (1.6 um, 21.6 um pitch) for power only, with the top's supply
 pins on M9. The M6 to M7 and M8 to M9 vias are given cut pitches of 0.078
 and 0.114 um, because the kit's deck wants more via spacing than pdngen's
-default arrays. M8 and M9 have no resistance in the platform, so the final
-report needs a ``set_layer_rc`` for them before any drop analysis.
+default arrays. M8 and M9 have no resistance in the platform, so the top's
+final report sets them to 8.4e-3 and 8.9e-3 ohm a square first
+(``flow/sge/final_pre.tcl``).
 
 Signals route on M2 to M6 in the partitions and on M2 to M7 at the top.
 
@@ -201,45 +219,53 @@ loads.
      - 2
      - 267, 268
 
-Placement results
------------------
+Clock tree
+----------
 
-From ``make place`` at each level, with the flow of commit 9fd29e7 and the
-netlists that ``make synth`` gave from the RTL of that commit. Setup is
-at the slow corner with scan flops, clock gates, 5% OCV, the SRAM derate and
-the uncertainty, before the clock tree (ideal clocks).
+Each partition's tree is built after placement on M5 wire values, with
+skew bounded at 25 ps. The SRAMs are taken off the clock before the tree is
+built. Each then gets a buffer of its own, fed two stages above the
+register leaves of its branch (in the lane, below its unit's clock gate), so
+it is clocked about 60 ps ahead of the registers that write it and needs
+fewer hold buffers on its inputs. After the tree the flow SDC is read again,
+so the port delays count from the registers' mean clock arrival, and
+timing is repaired with 50 ps of setup and 15 ps of hold margin.
+
+The top uses the stock tree for now. Its partitions' clock pins are reached
+at about 160 ps and its own registers at up to 530 ps at SS, and the
+partitions' views carry their own insertion delay (about 300 ps in the
+lane, 230 ps in the ingress).
+
+Layout results
+--------------
+
+From run route-1 (run record First routing), with the flow of commit
+a257b23. Slack is from the final extraction at each corner, in ps.
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - core (um)
-     - utilization
-     - cells placed
-     - WNS / TNS (ps)
-     - worst functional path
+     - routed utilization
+     - cells
+     - setup SS
+     - hold SS / FF
+     - router violations
    * - ``sge_lane``
-     - 264.384 x 54.0
-     - 51.3%
-     - 25,734
-     - +25.7 / 0
-     - ``u_stat.select_pipe[2]`` to ``u_rgrad.product5[1][22]``, 22 cells, +35.7
+     - 54.0%
+     - 28,666
+     - +67.2
+     - +11.8 / +8.6
+     - 0
    * - ``sge_ingress``
-     - 57.456 x 235.44
-     - 48.4%
-     - 23,853
-     - +18.6 / 0
-     - ``u_reduce.u_add_total.sum[16]`` to ``u_prob.u_logit.s1_high[32]``, 19 cells, +18.6
+     - 52.3%
+     - 28,662
+     - +59.3
+     - +34.1 / +10.5
+     - 0
    * - ``sge``
-     - 349.056 x 235.44
      - blocks
-     - 3,617
-     - -41.1 / -215.9
-     - ``u_lane0/scan_out[3]`` to ``scan_out[9]``, -22.7
-
-At the top the worst path runs from ``scan_en`` into ``u_lane0`` (-41.1 ps),
-and the worst functional paths are the lanes' scan outputs to the chip's
-scan ports, which cross up to 180 um of the die against a 515 ps output
-budget. The top was placed with the log check relaxed, because the lane's
-view leaves ``row_dims[3:0]`` unconstrained (run record First placement). The placement report of each level is
-``build/<level>/layout/reports/asap7/<level>/base/3_place_paths.rpt``.
+     - 9,434
+     - +95.9 (global route)
+     - +35.8 / +16.1 (global route)
+     - 37
