@@ -109,6 +109,36 @@ ideal clocks and wire loads by fan-out, before any repair.
      - n/a
      - 191
      - 1,082
+   * - route-1 lane
+     - a257b23
+     - GDS
+     - 67.2
+     - 0
+     - 8.6
+     - 0
+     - 0
+     - 3,946
+     - 28,666
+   * - route-1 ingress
+     - a257b23
+     - GDS
+     - 59.3
+     - 0
+     - 10.5
+     - 0
+     - 0
+     - 3,954
+     - 28,662
+   * - route-1 top
+     - 8839664
+     - detailed route
+     - 95.9
+     - 0
+     - 16.1
+     - 0
+     - 37
+     - 774
+     - 9,434
 
 Records
 -------
@@ -120,3 +150,7 @@ Records
   global placement, with scan stitched.
 - ``gates_first.rst``: the synthesized netlists through every testbench
   run.
+- ``route_first.rst``: the first clock tree, routing, GDS and routed views
+  of the partitions, and the first routed top, which still has 37 router
+  violations. Slack there is from the final extraction for the partitions
+  and from global route for the top.
