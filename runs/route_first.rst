@@ -88,6 +88,16 @@ Faults found and fixed
 * Sign-off's electrical check found ``scan_out[0]`` of the lane driven
   straight by a flop. The post-tree hook buffers such scan outputs.
 
+Sign-off timing
+---------------
+
+``signoff run signoff/LEVEL.toml --only slack,electrical`` on the final
+DEF of each partition passed both groups, in both modes and at every
+corner, within 10 ps of the flow's setup and hold::
+
+    sge_lane     setup +70.7 ps, hold +13.6 ps, electrical 13 of 13
+    sge_ingress  setup +72.1 ps, hold +9.3 ps, electrical 13 of 13
+
 Top router violations
 ---------------------
 
@@ -108,5 +118,6 @@ Not checked
 
 The top was routed on views written before the scan output buffers, and
 its tree is the stock one, with the partitions' clock pins at 161 ps and
-the egress registers at up to 534 ps. Only the partitions went through
-``signoff run --only slack,electrical``. No full sign-off was run.
+the egress registers at up to 534 ps. The top did not go through
+``signoff run --only slack,electrical``, and no full sign-off was run at
+any level.
