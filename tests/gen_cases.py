@@ -582,16 +582,19 @@ def special():
     case.drain()
 
     # Infinite and NaN elements in every lane and every interleaved sum, at the
-    # start and at the end of the sums. A drain follows each row because one
-    # NaN coefficient would hide the next row's column gradient.
+    # start and at the end of the sums. NaNs come two to a sum, so that a NaN
+    # meets a NaN. A drain follows each row because one NaN coefficient would
+    # hide the next row's column gradient.
     positive = [[bf16_from_float(rng.uniform(0.25, 2.0)) for _ in range(dims)] for _ in range(COLS)]
     case.block(positive, case.lse_set())
-    tail = dims - 16
-    for first, value in ((0, 0x7F80), (tail, 0x7F80), (0, 0xFFC0), (tail, 0xFFC0), (0, 0xFF80)):
+    tail = dims - 32
+    specials = ((0, 16, 0x7F80), (tail, 32, 0x7F80), (0, 16, 0xFF80), (0, 32, 0xFFC0),
+                (tail, 32, 0xFFC0), (0, 16, 0xFF80))
+    for index, (first, count, value) in enumerate(specials):
         elements = case.elements(dims, 0.3)
-        elements[first:first + 16] = [value] * 16
-        if value == 0xFF80:
-            elements[tail:] = [0x7F80] * 16
+        elements[first:first + count] = [value] * count
+        if index == len(specials) - 1:
+            elements[tail:] = [0x7F80] * 32
         case.row(elements, 1.0)
         case.drain()
     holes = [column[:] for column in positive]
