@@ -68,6 +68,7 @@ class Case:
         self._new_segment()
 
     def _new_segment(self):
+        self.segment_start = len(self.entries)
         self.engine = SgeEngine()
         self.segments.append(self.engine)
         self.row_starts.append([])
@@ -111,6 +112,10 @@ class Case:
     def ignored(self, kind, gap=0):
         beat = (self.filler() & ~0xF) | kind
         self.send([beat], gap)
+
+    def beats_in_segment(self):
+        beat_kinds = (BEAT, DRAIN_BEAT, FIRST_BEAT)
+        return sum(1 for kind, _, _ in self.entries[self.segment_start:] if kind in beat_kinds)
 
     def wait_for_rows(self):
         self.entries.append((WAIT_ROWS, len(self.engine.rg_beats), 0))
@@ -392,44 +397,36 @@ def reset():
             case.config(dims, batch=128, scale=12.0, row_base=case.random.randint(0, 3))
         case.block(case.columns(dims), case.lse_set())
 
-    def beats_so_far():
-        return sum(1 for kind, _, _ in case.entries[case.segment_start:] if kind in (BEAT, DRAIN_BEAT, FIRST_BEAT))
-
-    case.segment_start = 0
-
-    def next_segment(trigger, count=0, delay=0):
-        case.reset(trigger, count, delay)
-        case.segment_start = len(case.entries)
 
     # Rows cut at beats 1, 20 and 64, then a block cut in the middle
     for beat, configure in ((1, True), (20, True), (64, False)):
         start(configure=configure)
         for _ in range(3):
             case.row(case.elements(1024), case.lse())
-        cut = beats_so_far() + beat
+        cut = case.beats_in_segment() + beat
         for _ in range(2):
             case.row(case.elements(1024), case.lse())
-        next_segment(AFTER_BEATS, cut)
+        case.reset(AFTER_BEATS, cut)
     start()
     for _ in range(2):
         case.row(case.elements(1024), case.lse())
-    cut = beats_so_far() + 100
+    cut = case.beats_in_segment() + 100
     case.block(case.columns(1024), case.lse_set())
     case.row(case.elements(1024), case.lse())
-    next_segment(AFTER_BEATS, cut)
+    case.reset(AFTER_BEATS, cut)
 
     # Mid-pass, then mid-drain
     start()
     for _ in range(4):
         case.row(case.elements(1024), case.lse())
-    next_segment(AFTER_RG_BEATS, 300)
+    case.reset(AFTER_RG_BEATS, 300)
     start()
     for _ in range(3):
         case.row(case.elements(1024), case.lse())
     case.drain()
     for _ in range(2):
         case.row(case.elements(1024), case.lse())
-    next_segment(AFTER_CG_BEATS, 400)
+    case.reset(AFTER_CG_BEATS, 400)
 
     # Idle with every credit back in the engine
     start(256)
@@ -437,18 +434,18 @@ def reset():
         case.row(case.elements(256), case.lse())
     case.wait_for_rows()
     case.drain()
-    next_segment(WHEN_IDLE, 0, 21)
+    case.reset(WHEN_IDLE, 0, 21)
 
     # Receiver still holding beats and the engine holding credits
     start(256)
     for _ in range(3):
         case.row(case.elements(256), case.lse())
     case.wait_for_rows()
-    next_segment(AFTER_RG_BEATS, 3 * 64, 3)
+    case.reset(AFTER_RG_BEATS, 3 * 64, 3)
 
     # Again while the accumulator is still being cleared, before w_ready rises
     start()
-    next_segment(AFTER_BEATS, 0, 60)
+    case.reset(AFTER_BEATS, 0, 60)
 
     start()
     for _ in range(3):
