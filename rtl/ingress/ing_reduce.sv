@@ -3,7 +3,7 @@ module ing_reduce (
   input  logic         clk,
   input  logic         rst_n,
 
-  input  logic         part_valid,
+  input  logic [3:0]   part_valid,
   input  logic [127:0] part_data,
 
   output logic         sum_valid,
@@ -14,7 +14,8 @@ module ing_reduce (
   localparam int ADD_LATENCY = 3;
 
   // Pin registers
-  logic         valid_q;
+  logic [3:0]   valid_q;
+  logic         partial_valid;
   logic [127:0] data_q;
 
   always_ff @(posedge clk) begin
@@ -22,15 +23,18 @@ module ing_reduce (
     data_q  <= part_data;
   end
 
+  // The lanes run in lockstep, so a partial counts once all four have it.
+  assign partial_valid = &valid_q;
+
   // Column count
   // The lanes send columns 0 to 3 in four consecutive cycles, all lanes in
-  // the same cycles, so lane 0 alone paces the count.
+  // the same cycles.
   logic [1:0] column;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       column <= 2'd0;
-    end else if (valid_q) begin
+    end else if (partial_valid) begin
       column <= column + 2'd1;
     end
   end
@@ -68,7 +72,7 @@ module ing_reduce (
     if (!rst_n) begin
       valid_delay <= '0;
     end else begin
-      valid_delay <= {valid_delay[2*ADD_LATENCY-2:0], valid_q};
+      valid_delay <= {valid_delay[2*ADD_LATENCY-2:0], partial_valid};
     end
   end
 

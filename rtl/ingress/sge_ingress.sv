@@ -207,7 +207,7 @@ module sge_ingress #(
   ing_reduce u_reduce (
     .clk        (clk),
     .rst_n      (rst_local_n),
-    .part_valid (part_valid[0]),
+    .part_valid (part_valid),
     .part_data  (part_data),
     .sum_valid  (sum_valid),
     .sum_column (sum_column),
@@ -234,10 +234,10 @@ module sge_ingress #(
     .coef_data         (coef_data)
   );
 
-  // Scan chains are stitched in the layout. Lane 0 alone paces the partials.
+  // Scan chains are stitched in the layout.
   logic unused_scan;
 
-  assign unused_scan = scan_en ^ (^scan_in) ^ (^part_valid[3:1]);
+  assign unused_scan = scan_en ^ (^scan_in);
   assign scan_out = 4'b0000;
 
   // Width code to the lanes
