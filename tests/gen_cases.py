@@ -594,6 +594,15 @@ def special():
             elements[tail:] = [0x7F80] * 32
         case.row(elements, 1.0)
         case.drain()
+
+    # The same in one lane at a time, so that the other lanes cannot mask it
+    for lane in range(4):
+        for first, second in ((0xFFC0, 0xFFC0), (0x7F80, 0xFF80)):
+            elements = case.elements(dims, 0.3)
+            for m in range(8):
+                elements[4 * m + lane] = first if m < 4 else second
+            case.row(elements, 1.0)
+            case.drain()
     holes = [column[:] for column in positive]
     for column in holes:
         column[0:16] = [0] * 16
