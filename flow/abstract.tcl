@@ -18,9 +18,6 @@ set_propagated_clock [all_clocks]
 read_spef $::env(VIEW_SPEF)
 
 write_timing_model -library_name ${design}_$corner $::env(VIEW_DIR)/${design}_$corner.lib
-# The LEF keeps the shapes, merged. With every used layer blocked whole, the
-# blockage reached 0.023 um past the south edge along the M5 straps' ends,
-# and shut in the M5 clock, reset and scan pins there.
 if {$corner eq "slow"} {
-  write_abstract_lef $::env(VIEW_DIR)/$design.lef
+  source [file join [file dirname [info script]] abstract_lef.tcl]
 }

@@ -33,6 +33,7 @@ export MACRO_ROWS_HALO_Y = 1.08
 # The platform gives M8 and M9 no resistance, which stops the drop analysis
 # of the final report, so they get the extraction rules' values first.
 export PDN_TCL = $(FLOW_DIR)/pdn_top.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_top_post.tcl
 export MAX_ROUTING_LAYER = M7
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/sge/final_pre.tcl
 
