@@ -72,14 +72,14 @@ set_output_delay {*}$outside -max $external [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 if {$::sdc_mode eq "flow"} {
-  # The layout times the scan ports at the functional period, because scan_en
-  # is free there, and scan_en also reaches the clock gates, which sit a
-  # branch early on the clock tree. These ports only move at the 10 ns shift
-  # clock, so setup gets eight functional periods (9.1 ns, inside the shift
+  # Layout only. scan_en is left free here, so it is timed at the functional
+  # period, but it moves only in shift mode, at the 10 ns shift clock, and it
+  # also reaches the clock gates, which sit a branch early on the tree. Its
+  # paths get eight functional periods of setup (9.1 ns, inside the shift
   # period) and hold stays on the launching edge, so shift hold is still
-  # repaired.
-  set_multicycle_path -setup 8 -from [get_ports {scan_en scan_in[*]}]
-  set_multicycle_path -hold 7 -from [get_ports {scan_en scan_in[*]}]
-  set_multicycle_path -setup 8 -to [get_ports {scan_out[*]}]
-  set_multicycle_path -hold 7 -to [get_ports {scan_out[*]}]
+  # repaired. Proof: sign-off's func mode holds scan_en at 0, and its shift mode
+  # (constraints/sge_lane_shift.sdc) times the same paths at 10 ns. scan_in and
+  # scan_out keep the functional period, as in sign-off's func mode.
+  set_multicycle_path -setup 8 -from [get_ports scan_en]
+  set_multicycle_path -hold 7 -from [get_ports scan_en]
 }

@@ -125,7 +125,6 @@ detailed_placement
 # only now. The clocks are created anew, so they are propagated again.
 set ::clock_tree_built 1
 source $::env(LAYOUT_SDC)
-source [file join [file dirname [info script]] scan_ports.sdc]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -47,7 +47,7 @@ FLOORPLAN_INPUTS = flow/flow.mk flow/common.mk flow/$(LEVEL)/config.mk \
   $(wildcard flow/pdn_*.tcl) $(LEVEL_VIEWS_$(LEVEL))
 PLACE_INPUTS = flow/$(LEVEL)/place.mk flow/scan_stitch.tcl flow/resize_check.tcl \
   flow/place_report.tcl
-CTS_INPUTS = flow/route.mk flow/cts_pre.tcl flow/cts_post.tcl flow/stage_report.tcl flow/scan_ports.sdc
+CTS_INPUTS = flow/route.mk flow/cts_pre.tcl flow/cts_post.tcl flow/stage_report.tcl
 ROUTE_INPUTS = flow/grt_pre.tcl flow/grt_post.tcl
 DETAIL_ROUTE_INPUTS = flow/route_post.tcl
 FINISH_INPUTS = flow/final_post.tcl $(wildcard flow/$(LEVEL)/final_pre.tcl)
