@@ -120,8 +120,12 @@ route: cts layout-route-stamp
 	  echo "detailed route: $${violations:-unknown} violations"; \
 	  test "$$violations" = 0
 
+# The kit's DRC deck reads drawn metal (datatype 0) alone, and the GDS
+# carries pins on datatype 251, so any pin shape without metal under it is
+# copied to the drawn layer.
 gds: route layout-finish-stamp
 	$(ORFS) $(abspath $(LAYOUT_RESULTS))/6_final.gds $(abspath $(LAYOUT_RESULTS))/6_final.sdc
+	python3 flow/gds_pins.py $(LAYOUT_RESULTS)/6_final.gds
 	@cat $(LAYOUT_REPORTS)/6_final_summary.rpt
 
 layout: gds
@@ -168,9 +172,11 @@ check-floorplan:
 # Layout picture of a level at a saved stage, drawn by the open tools
 PICTURE_STAGE ?= 3_place
 PICTURE_PNG ?= $(LAYOUT_DIR)/$(LEVEL)_$(PICTURE_STAGE).png
+PICTURE_WIDTH ?= 900
 
 layout-picture:
 	PICTURE_DEF=$(abspath $(LAYOUT_RESULTS)/$(PICTURE_STAGE).def) PICTURE_PNG=$(abspath $(PICTURE_PNG)) \
+	PICTURE_WIDTH=$(PICTURE_WIDTH) \
 	PICTURE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(CHECK_LEFS))" \
 	QT_QPA_PLATFORM=offscreen openroad -gui -no_init scripts/layout_picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
