@@ -7,7 +7,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 BUILD := build
 LIB_DIR := $(BUILD)/lib
 
-.PHONY: all libs synth equiv equiv-synth early ci clean-synth FORCE
+.PHONY: all libs synth equiv equiv-synth early ci signoff clean-synth FORCE
 
 all: synth
 
@@ -77,6 +77,26 @@ EARLY_INPUT = $(if $(filter $(LEVEL),$(CI_PLACED)),$(PLACED_DEF),$(SYNTH_NETLIST
 
 early: $(EARLY_INPUT)
 	signoff run signoff/$(LEVEL).toml --early $(EARLY_INPUT) --out $(BUILD)/signoff/$(LEVEL).early -j $(THREADS)
+
+# Full sign-off: every level from its sources to GDS, the sign-off command on
+# each, partitions first, then the project's own checks. Runs outside CI.
+SIGNOFF_LEVELS := sge_lane sge_ingress sge
+LAYOUT_THREADS ?= 8
+
+signoff:
+	@for level in $(SIGNOFF_LEVELS); do \
+	  $(MAKE) --no-print-directory synth LEVEL=$$level THREADS=$(THREADS) || exit 1; \
+	done
+	@for level in sge_lane sge_ingress; do \
+	  $(MAKE) --no-print-directory views LEVEL=$$level LAYOUT_THREADS=$(LAYOUT_THREADS) || exit 1; \
+	done
+	$(MAKE) --no-print-directory layout LEVEL=sge LAYOUT_THREADS=$(LAYOUT_THREADS)
+	@status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level -j $(SIGNOFF_JOBS) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
 
 # Continuous integration: every step in order, then a count of those passed
 SIGNOFF_JOBS ?= $(THREADS)
