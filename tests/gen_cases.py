@@ -11,8 +11,11 @@ ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
 from sge_fp import (  # noqa: E402
+    F32_INF,
     LOG2_E,
     bf16_from_float,
+    bf16_mul,
+    bf16_to_float,
     exp_f32,
     f32_add,
     f32_from_float,
@@ -22,6 +25,7 @@ from sge_fp import (  # noqa: E402
 )
 from sge_model import (  # noqa: E402
     COLS,
+    LANES,
     SgeEngine,
     block_packet,
     config_packet,
@@ -653,7 +657,130 @@ def special():
         case.block(case.columns(64, 0.3), [lse_near_tie(rng, far) for _ in range(COLS)])
         case.row([0] * 64, far)
     case.drain()
+
+    amplified(case)
     return case
+
+
+# Similarity in the engine's summation order, for choosing LSE values
+
+def lane_partials(elements, columns):
+    dims = len(elements)
+    partials = []
+    for lane in range(LANES):
+        lane_sums = []
+        for j in range(COLS):
+            sums = [0, 0, 0, 0]
+            for m in range(dims // 4):
+                d = 4 * m + lane
+                sums[m % 4] = f32_add(sums[m % 4], bf16_mul(elements[d], columns[j][d]))
+            lane_sums.append(f32_add(f32_add(sums[0], sums[1]), f32_add(sums[2], sums[3])))
+        partials.append(lane_sums)
+    return partials
+
+
+def similarities(elements, columns):
+    partials = lane_partials(elements, columns)
+    return [f32_add(f32_add(partials[0][j], partials[1][j]), f32_add(partials[2][j], partials[3][j]))
+            for j in range(COLS)]
+
+
+def amplified(case):
+    """Rows whose logits are large and whose LSE values sit next to them.
+
+    With s = 4096 and |S| near 2^5 the logit is near 2^17, so one ulp of S
+    moves x by 2^-6 and changes the coefficient by about 1.6%, far more than
+    half a BF16 ulp. Each row has its own block, so the column LSEs can
+    follow the row's own logits.
+    """
+    rng = case.random
+    dims = 64
+    scale = f32_from_float(4096.0)
+    case.config(dims, batch=1 << 14, scale=scale, row_base=0, col_base=1 << 20)
+
+    def gauss_elements(spread):
+        return [bf16_from_float(rng.gauss(0.0, spread)) for _ in range(dims)]
+
+    def scaled(value, shift):
+        return bf16_from_float(bf16_to_float(value) * 2.0 ** -shift)
+
+    def mirror(elements, columns, source, target):
+        # The target lane sums the negated products of the source lane in the
+        # same order, so its partials are the source's, negated, bit for bit.
+        for m in range(dims // 4):
+            elements[4 * m + target] = elements[4 * m + source] ^ 0x8000
+            for column in columns:
+                column[4 * m + target] = column[4 * m + source]
+
+    def mirror_within(elements, columns, lane, pairs):
+        # Negate the products of one residue in another, so that the
+        # interleaved sums P0 to P3 of the lane cancel in pairs
+        for m in range(dims // 4):
+            residue = m % 4
+            if residue in pairs:
+                source = 4 * (m - residue + pairs[residue]) + lane
+                elements[4 * m + lane] = elements[source] ^ 0x8000
+                for column in columns:
+                    column[4 * m + lane] = column[source]
+
+    def perturb(elements, source, target, depth):
+        # Replace the last mirrored pair by one small product, which leaves a
+        # residue of about 2^-depth of the cancelled sums, or none at all
+        elements[source] = 0
+        elements[target] = 0 if depth is None else scaled(bf16_from_float(rng.choice([-1.5, 1.25])), depth)
+
+    def send(elements, columns):
+        logits = [f32_mul(scale, total) for total in similarities(elements, columns)]
+        offsets = [rng.uniform(-3.0, 3.0) for _ in range(COLS)]
+        lse_col = [f32_from_float(f32_to_float(x) + offset) for x, offset in zip(logits, offsets)]
+        finite = [f32_to_float(x) for x in logits]
+        lse_row = F32_INF if rng.random() < 0.25 else f32_from_float(max(finite) + rng.uniform(0.0, 3.0))
+        case.block(columns, lse_col)
+        case.row(elements, lse_row)
+
+    # Ordinary data, then lanes several binades apart so that the partial
+    # sums meet with exponent differences up to past the sticky range
+    for _ in range(8):
+        send(gauss_elements(2.0), [gauss_elements(2.0) for _ in range(COLS)])
+    for _ in range(10):
+        elements = gauss_elements(2.0)
+        shifts = [rng.choice([0, 2, 4, 7, 11, 16, 22, 27, 30]) for _ in range(LANES)]
+        for d in range(dims):
+            elements[d] = scaled(elements[d], shifts[d % 4])
+        send(elements, [gauss_elements(2.0) for _ in range(COLS)])
+
+    # Lanes that cancel: (L0 + L1) against (L2 + L3), L0 against L1 with
+    # lanes 2 and 3 empty, and L2 against L3 with lanes 0 and 1 empty
+    layouts = (((0, 2), (1, 3)), ((0, 1),), ((2, 3),))
+    depths = [None] + list(range(-4, 24, 2)) + [None] + list(range(-3, 25, 2))
+    for depth in depths:
+        for pairs in layouts:
+            elements = gauss_elements(2.0)
+            columns = [gauss_elements(2.0) for _ in range(COLS)]
+            used = {lane for pair in pairs for lane in pair}
+            for d in range(dims):
+                if d % 4 not in used:
+                    elements[d] = 0
+            for source, target in pairs:
+                mirror(elements, columns, source, target)
+            source, target = pairs[0]
+            perturb(elements, dims - 4 + source, dims - 4 + target, depth)
+            send(elements, columns)
+
+    # Interleaved sums of one lane that cancel: P0 against P1 and P2
+    # against P3, or the pair sums against each other
+    for depth in [None] + list(range(-4, 24, 4)):
+        for lane in range(LANES):
+            for pairs in ({1: 0, 3: 2}, {2: 0, 3: 1}):
+                elements = [0] * dims
+                for m in range(dims // 4):
+                    elements[4 * m + lane] = bf16_from_float(rng.gauss(0.0, 2.0))
+                columns = [gauss_elements(2.0) for _ in range(COLS)]
+                mirror_within(elements, columns, lane, pairs)
+                source = dims - 4 * (4 - pairs[3]) + lane
+                perturb(elements, source, dims - 4 + lane, depth)
+                send(elements, columns)
+    case.drain()
 
 
 def lse_near_tie(rng, other):
