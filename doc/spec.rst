@@ -266,6 +266,13 @@ of row ``p - 2``, and the engine takes one row every ``max(D / 4, L')``
 cycles, where ``L'`` is the coefficient latency plus the scheduler's own
 few cycles.
 
+In the RTL the coefficient latency ``L`` is 57 cycles, from the last phase-A
+cycle to ``coef_valid`` at the lane ports, and the pass that needs the
+coefficients starts 8 cycles after they arrive. At ``D = 64`` rows therefore
+leave in pairs, the second row's first gradient beat 16 cycles after the
+first row's and each pair 80 cycles after the pair before
+(``+test=workload``).
+
 Pass cycles are issued in pairs aligned to a free-running pair toggle, so
 every pass starts on an even cycle and every stall (a credit stall in
 mid-pass, or a gap between passes) lasts an even number of cycles. In a

@@ -13,6 +13,7 @@ module sge_tb;
   localparam int RELEASE_RING = 4096;
   localparam int STALL_LIMIT  = 8000;
   localparam int MAX_ERRORS   = 10;
+  localparam int PACE_DEPTH   = 64;
 
   localparam logic [3:0] KIND_BEAT        = 4'd0;
   localparam logic [3:0] KIND_DRAIN       = 4'd1;
@@ -96,6 +97,10 @@ module sge_tb;
   int change_count;
   int change_before [8];
   int change_after  [8];
+  int pace_count;
+  int pace_before [PACE_DEPTH];
+  int pace_after  [PACE_DEPTH];
+  int pace_cycles [PACE_DEPTH];
   int segment_rg_count  [16];
   int segment_cg_count  [16];
   int segment_rg_base   [16];
@@ -185,6 +190,12 @@ module sge_tb;
     for (int i = 0; i < change_count; i++) begin
       change_before[i] = next_meta();
       change_after[i]  = next_meta();
+    end
+    pace_count = next_meta();
+    for (int i = 0; i < pace_count; i++) begin
+      pace_before[i] = next_meta();
+      pace_after[i]  = next_meta();
+      pace_cycles[i] = next_meta();
     end
 
     drain_total = 0;
@@ -527,6 +538,17 @@ module sge_tb;
         if (extra > change_max) change_max = extra;
       end
       $display("FIGURE block_change_cycles %0d", change_max);
+    end
+
+    // Row pace in the steady state, first beat to first beat
+    for (int i = 0; i < pace_count; i++) begin
+      int spacing;
+      spacing = rg_cycle[pace_after[i]] - rg_cycle[pace_before[i]];
+      if (spacing != pace_cycles[i]) begin
+        $display("BENCH FAIL: row gradient beats %0d and %0d are %0d cycles apart, expected %0d",
+                 pace_before[i], pace_after[i], spacing, pace_cycles[i]);
+        errors++;
+      end
     end
     $display("%0d cycles, %0d errors", now, errors);
     if (errors == 0) begin

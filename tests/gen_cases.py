@@ -16,6 +16,8 @@ from sge_fp import (  # noqa: E402
     bf16_from_float,
     bf16_mul,
     bf16_to_float,
+    coefficient,
+    coefficient_scale,
     exp_f32,
     f32_add,
     f32_from_float,
@@ -49,6 +51,7 @@ META_DEPTH = 1024
 DELAY_DEPTH = 1024
 MAX_SEGMENTS = 16
 MAX_DRAINS = 256
+PACE_DEPTH = 64
 
 
 def as_bits(value):
@@ -68,6 +71,7 @@ class Case:
         self.credit_delays = [4]
         self.measure = None
         self.changes = []
+        self.paces = []
         self.row_starts = []
         self._new_segment()
 
@@ -163,6 +167,10 @@ class Case:
         starts = self.row_starts[0]
         self.changes.append((starts[before], starts[after]))
 
+    def pace(self, before, after, cycles):
+        starts = self.row_starts[0]
+        self.paces.append((starts[before], starts[after], cycles))
+
     # Output
 
     def write(self, folder):
@@ -203,6 +211,9 @@ class Case:
         meta.append(len(self.changes))
         for before, after in self.changes:
             meta += [before, after]
+        meta.append(len(self.paces))
+        for pace in self.paces:
+            meta += list(pace)
         for engine in self.segments:
             meta += [len(engine.rg_beats), sum(len(d) for d in engine.drains), len(engine.drains)]
             meta += [len(drain) for drain in engine.drains]
@@ -213,6 +224,7 @@ class Case:
         assert len(meta) <= META_DEPTH and len(self.credit_delays) <= DELAY_DEPTH
         assert len(self.segments) <= MAX_SEGMENTS and drain_count <= MAX_DRAINS
         assert len(self.changes) <= 8 and max(self.credit_delays) < 4096
+        assert len(self.paces) <= PACE_DEPTH
         with open(folder / "meta.hex", "w") as handle:
             for word in meta:
                 handle.write(f"{word:08x}\n")
@@ -242,9 +254,22 @@ def workload():
     for _ in range(8):
         case.row(case.elements(dims), case.lse())
     case.drain()
+
+    # At D = 64 the coefficient loop sets the pace, and rows leave in pairs
+    case.config(64, batch=4096, scale=14.25)
+    case.block(case.columns(64), case.lse_set())
+    for _ in range(12):
+        case.row(case.elements(64), case.lse())
+    case.drain()
+
     case.measure_rows(2, 6)
     case.block_change(7, 8)
     case.block_change(15, 16)
+    for first in (0, 8, 16):
+        for row in range(first, first + 7):
+            case.pace(row, row + 1, 256)
+    for row in range(24, 35):
+        case.pace(row, row + 1, 16 if row % 2 == 0 else 64)
     return case
 
 
@@ -327,6 +352,21 @@ def width():
     case.block(case.columns(1024), case.lse_set())
     for _ in range(2):
         case.row(case.elements(1024), case.lse())
+    case.drain()
+
+    # Widen without a block, so that rows read the words above a narrow load
+    # from the block that filled the buffer before it. Three swaps a round
+    # put each buffer in that place once.
+    for _ in range(2):
+        for _ in range(2):
+            case.block(case.columns(1024), case.lse_set())
+            case.row(case.elements(1024), case.lse())
+        case.config(64, batch=2, scale=3.0)
+        case.block(case.columns(64), case.lse_set())
+        case.row(case.elements(64), case.lse())
+        case.config(1024, batch=2, scale=3.0)
+        for _ in range(2):
+            case.row(case.elements(1024), case.lse())
     case.drain()
     return case
 
@@ -446,6 +486,17 @@ def reset():
         case.row(case.elements(256), case.lse())
     case.wait_for_rows()
     case.reset(AFTER_RG_BEATS, 3 * 64, 3)
+
+    # Rows waiting for phase B with their coefficients queued in the lanes,
+    # which have gone idle because the next row's body stops half way and
+    # no flush pass may start; the reset comes in that gap
+    start()
+    for _ in range(2):
+        case.row(case.elements(1024), case.lse())
+    cut = case.beats_in_segment() + 20
+    stall = iter([0] * 19 + [3000])
+    case.row(case.elements(1024), case.lse(), inner_gaps=lambda: next(stall, 0))
+    case.reset(AFTER_BEATS, cut, 1200)
 
     # Again while the accumulator is still being cleared, before w_ready rises
     start()
@@ -659,7 +710,76 @@ def special():
     case.drain()
 
     amplified(case)
+
+    # A block of zeros makes S = 0, so the LSE values alone set the
+    # coefficients. Column 1's coefficient is above 2, so a zero or subnormal
+    # T times it must still give zero, and each row is followed by its
+    # negation, so every accumulator sum cancels exactly.
+    case.config(64, batch=1, scale=1.0)
+    nothing = [[rng.choice([0x0000, 0x8000, 0x0001, 0x807F, 0x0040]) for _ in range(64)] for _ in range(COLS)]
+    case.block(nothing, [2.0, -4.0, 0.5, -1.0])
+    for _ in range(3):
+        elements = case.elements(64, 1.0)
+        lse = case.lse(-2.0, 2.0)
+        case.row(elements, lse)
+        case.row([value ^ 0x8000 for value in elements], lse)
+    case.drain()
+
+    row_gradient_cancellation(case)
     return case
+
+
+def row_gradient_cancellation(case):
+    """Zero rows with stationary columns chosen so that G_j T[j] cancel.
+
+    With S = 0 the coefficients follow from the LSE values alone, so the
+    columns can be built around them. Each dimension cancels in one adder of
+    the row gradient, q0 + q1, q2 + q3 or the final sum, to its own depth.
+    """
+    rng = case.random
+    dims = 64
+    scale = f32_from_float(1.0)
+    case.config(dims, batch=1, scale=scale, row_base=0, col_base=100)
+    c = coefficient_scale(scale, 1)
+
+    def cancelling(weight_a, weight_b, depth):
+        # T values a and b whose products with the weights cancel to 2^-depth
+        # of their size, searched over random a; depth None cancels exactly
+        if depth is None:
+            return bf16_from_float(weight_b), bf16_from_float(-weight_a)
+        for _ in range(2000):
+            a = bf16_from_float(rng.uniform(0.5, 2.0) * rng.choice([-1.0, 1.0]))
+            nearest = bf16_from_float(-bf16_to_float(a) * weight_a / weight_b)
+            b = (nearest + rng.randint(-3, 3)) & 0xFFFF
+            first = bf16_to_float(a) * weight_a
+            total = first + bf16_to_float(b) * weight_b
+            if total != 0 and math.floor(math.log2(abs(first) / abs(total))) == depth:
+                return a, b
+        return a, b
+
+    for block in range(12):
+        lse_col = [f32_from_float(rng.uniform(-3.0, 3.0)) for _ in range(COLS)]
+        if block % 2:
+            lse_col[2], lse_col[3] = lse_col[0], lse_col[1]
+        lse_row = f32_from_float(rng.uniform(-3.0, 3.0))
+        weights = [bf16_to_float(coefficient(0, scale, c, lse_row, lse, False)) for lse in lse_col]
+        columns = [[0] * dims for _ in range(COLS)]
+        for d in range(dims):
+            kind = (d // 4 + block) % 3
+            if kind < 2 or block % 2 == 0:
+                low, high = (0, 1) if kind != 1 else (2, 3)
+                depth = rng.choice([None] + list(range(17)))
+                columns[low][d], columns[high][d] = cancelling(weights[low], weights[high], depth)
+            else:
+                # q2 = -q0 exactly and q3 a few ulps from -q1, which is 2^-k of q0
+                base = rng.uniform(0.5, 2.0) * rng.choice([-1.0, 1.0])
+                columns[0][d] = bf16_from_float(base)
+                columns[1][d] = bf16_from_float(base * 2.0 ** -rng.randint(0, 16))
+                columns[2][d] = columns[0][d] ^ 0x8000
+                columns[3][d] = ((columns[1][d] ^ 0x8000) + rng.choice([-2, -1, 0, 1, 2])) & 0xFFFF
+        case.block(columns, lse_col)
+        case.row([0] * dims, lse_row)
+    case.drain()
 
 
 # Similarity in the engine's summation order, for choosing LSE values
@@ -748,6 +868,22 @@ def amplified(case):
         for d in range(dims):
             elements[d] = scaled(elements[d], shifts[d % 4])
         send(elements, [gauss_elements(2.0) for _ in range(COLS)])
+
+    # A huge product and its negation in one interleaved sum, with a tiny
+    # product between them, so that an addition has an exponent difference
+    # of 64 or more and its sticky bit alone must survive the alignment
+    for index in range(8):
+        elements = gauss_elements(2.0)
+        columns = [gauss_elements(2.0) for _ in range(COLS)]
+        lane = index % LANES
+        huge = rng.choice([2.0 ** 20, 2.0 ** 25, -2.0 ** 22])
+        tiny = rng.choice([2.0 ** -14, -2.0 ** -18, 2.0 ** -24])
+        first = rng.randrange(4)
+        for m, value in ((first, huge), (first + 4, tiny), (first + 8, -huge)):
+            elements[4 * m + lane] = bf16_from_float(value)
+            for column in columns:
+                column[4 * m + lane] = bf16_from_float(2.0 ** 20 if abs(value) > 1.0 else 2.0 ** -12)
+        send(elements, columns)
 
     # Lanes that cancel: (L0 + L1) against (L2 + L3), L0 against L1 with
     # lanes 2 and 3 empty, and L2 against L3 with lanes 0 and 1 empty
