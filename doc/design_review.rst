@@ -27,9 +27,10 @@ it. Bench runs are the ``+test=`` entries of the top-level testbench.
      - Every clock gate is forced open while its unit's reset is asserted.
        The minimum reset length (8 cycles) covers the reset stages, the
        gate's latch and the first gated edge.
-     - Four-state reset run from unknown state at the minimum length,
-       checking every control output at release; assertion in each lane
-       unit that the gate enable is 1 during reset.
+     - ``+test=reset`` in the four-state simulator, which starts from
+       unknown state, with resets of the minimum length, one of them while idle lanes hold
+       queued coefficient sets; assertion in each lane unit that the gate
+       enable is 1 during reset.
    * - O1
      - major
      - With ``w_ready`` loaded before a drain's type is known, a drain is
@@ -38,8 +39,9 @@ it. Bench runs are the ``+test=`` entries of the top-level testbench.
      - ``w_data`` is registered every cycle, each first beat is held two
        cycles while its type is decoded, and a drain is refused until its
        barrier clears. The latency counts from the transfer.
-     - Workload run (rows at full rate, drain; rows, block, drain):
-       latency of every drain, rows still at 256 cycles.
+     - ``+test=workload`` (rows at full rate, drain; rows, block, drain):
+       latency of every drain, and every row of a block 256 cycles after
+       the one before.
    * - O2
      - major
      - The kit's SRAM models OR a write into the old word: a block load
@@ -48,16 +50,17 @@ it. Bench runs are the ``+test=`` entries of the top-level testbench.
      - The project's own models for all three macros: a write replaces
        the word, read data is valid only in the cycle after a read. Every
        sign-off configuration names them.
-     - Workload run (more than six rows, two block loads into the same
-       buffer) on RTL and netlists.
+     - ``+test=workload`` (more than six rows, two block loads into the
+       same buffer) and ``+test=width`` (rows that read words of an older
+       load) on RTL and netlists.
    * - L2
      - major
      - A second drain behind a first passes a barrier that only covers
        rows and re-sends the first drain's sums.
      - The drain barrier also waits for any earlier drain's last zero
        write.
-     - Drain run: drain, drain and drain, block, drain at D = 64 and
-       1,024, exact beat count, second drain all +0.
+     - ``+test=drain``: drain, drain and drain, block, drain at D = 64
+       and 1,024, exact beat count, second drain all +0.
    * - L3
      - major
      - ``rst_n`` falls at beat 20 of a row, ``w_ready`` stays high while
@@ -65,14 +68,15 @@ it. Bench runs are the ``+test=`` entries of the top-level testbench.
        the source resumes with image data that is parsed as a header.
      - ``w_ready`` is cleared from the first reset stage. The source
        shares the reset and restarts at a packet boundary.
-     - Reset run: resets at beats 1, 20 and 64 of a row and inside a
-       block, no beat taken while the logic behind the port is in reset.
+     - ``+test=reset``: resets at beats 1, 20 and 64 of a row and inside
+       a block, no beat taken while the logic behind the port is in
+       reset.
    * - L4
      - major
      - A config packet accepted right behind a drain shortens it from
        1,024 to 512 beats and leaves stale words in every bank.
      - A config waits until no row, block load or drain is in flight.
-     - Width-change run: 1,024 to 512 and back with drains between, beat
+     - ``+test=width``: 1,024 to 512 and back with drains between, beat
        counts and no residue.
    * - L5
      - minor
@@ -80,28 +84,29 @@ it. Bench runs are the ``+test=`` entries of the top-level testbench.
        idle buffer before the first has been swapped in.
      - A block waits while the idle buffer holds a block that an accepted
        row still needs.
-     - Block run: a one-row block followed at once by another, with rows
-       in flight and after a drain.
+     - ``+test=block``: a one-row block followed at once by another, with
+       rows in flight and after a drain.
    * - L6
      - note
      - A receiver that grants one credit never lets a pair of phase-B
        cycles issue, and a later drain then never clears its barrier.
      - The receiver grants at least two credits (interface).
-     - Credit run with exactly two credits and random returns.
+     - ``+test=credit``: exactly two credits and random returns.
    * - O3
      - minor
      - With a block change every R rows the average row time is
        256 + 1,040 / R cycles, so one throughput figure is ambiguous.
      - ``bench_row_cycles`` is the steady state of one block, and
        ``block_change_cycles`` is reported on its own.
-     - Workload run prints both.
+     - ``+test=workload`` prints both.
    * - O4
      - minor
      - All four lanes drain a bank pair a cycle, 512 bits a cycle into a
        128-bit port without backpressure.
      - A drain beat carries one column and one local dimension from all
        four lanes; each lane reads a word every two cycles.
-     - Drain run checks beat count and order, then a drain of zeros.
+     - ``+test=drain`` checks beat count and order, then a drain of
+       zeros.
    * - O5
      - minor
      - Row ``p + 4`` refills row ``p``'s staging slot before the
@@ -110,7 +115,8 @@ it. Bench runs are the ``+test=`` entries of the top-level testbench.
        ``p - 3``.
      - The row LSE and index are copied out of staging at pass start. The
        lanes keep pending coefficient sets apart from the current one.
-     - Workload run with a different LSE in every row at full rate.
+     - ``+test=workload`` with a different LSE in every row at full
+       rate.
    * - B1
      - major
      - A path closed at 40 ps of slack at 875 MHz is at -1.9 ps at
@@ -146,7 +152,7 @@ it. Bench runs are the ``+test=`` entries of the top-level testbench.
      - Each lane queues two pending coefficient sets besides the current
        one; a pass with phase B takes the oldest. At most two rows are
        ever pending, so the queue cannot overflow.
-     - Drain-gap run: a drain of about 1,000 cycles followed by rows, and
+     - ``+test=gap``: a drain of about 1,000 cycles followed by rows, and
        gaps and credit stalls longer than the coefficient latency.
    * - R2
      - major
@@ -155,8 +161,8 @@ it. Bench runs are the ``+test=`` entries of the top-level testbench.
        running phase B of the last two rows, so both sides hang.
      - The scheduler runs phase-B-only passes whenever the oldest pending
        row has its coefficients and no row is staged or being received.
-     - Flush run: a stream that ends without a drain, the bench waiting
-       for every gradient before sending the drain.
+     - ``+test=flush``: a stream that ends without a drain, the bench
+       waiting for every gradient before sending the drain.
    * - R3
      - major
      - Block A, block B, then rows: block B waits for block A's swap,
@@ -165,7 +171,7 @@ it. Bench runs are the ``+test=`` entries of the top-level testbench.
      - A loaded block that no row has followed is overwritten by the next
        block; a block waits only when an accepted row still needs the
        loaded one.
-     - Block run: two block packets with no row between them, rows
+     - ``+test=block``: two block packets with no row between them, rows
        computed with the second.
    * - R4
      - major
@@ -175,7 +181,10 @@ it. Bench runs are the ``+test=`` entries of the top-level testbench.
        which it raises ``w_ready`` for the held drain beat, so acceptance
        and drain start are one decision; the first beat then leaves 8
        cycles after the transfer (specification, Drain).
-     - Every run with a drain asserts the latency of exactly 8 cycles.
+     - Every bench run, each of which sends drains (``+test=workload``,
+       ``narrow``, ``drain``, ``width``, ``block``, ``credit``, ``reset``,
+       ``gap``, ``flush`` and ``special``), asserts the latency of exactly
+       8 cycles.
    * - R5
      - major
      - The receiver has granted all its credits when the engine is reset;
@@ -184,7 +193,7 @@ it. Bench runs are the ``+test=`` entries of the top-level testbench.
      - The receiver shares the reset, empties its buffer and grants its
        credits afresh from cycle ``R + 16``; the engine's count restarts
        at zero (interface, Reset).
-     - Reset run with credits outstanding.
+     - ``+test=reset`` with credits outstanding.
 
 The review also worked the normal stream, the access patterns of every
 memory, the rotation under paired stalls, the drain count, the FP32 add
