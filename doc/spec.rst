@@ -262,9 +262,11 @@ when the following hold:
   phase B.
 
 In steady state pass ``p`` therefore pairs phase A of row ``p`` with phase B
-of row ``p - 2``, and the engine takes one row every ``max(D / 4, L')``
-cycles, where ``L'`` is the coefficient latency plus the scheduler's own
-few cycles.
+of row ``p - 2``. When ``D / 4`` is longer than the coefficient latency, as
+at ``D = 1,024``, the engine takes one row every ``D / 4`` cycles. At narrow
+widths a pass must wait for the coefficients of the row two passes back, so
+two passes run back to back and the pair then waits for the coefficients,
+as below.
 
 In the RTL the coefficient latency ``L`` is 57 cycles, from the last phase-A
 cycle to ``coef_valid`` at the lane ports, and the pass that needs the
