@@ -169,7 +169,8 @@ check-floorplan:
 	  --settings flow/common.mk flow/$(LEVEL)/config.mk --chains $(LAYOUT_RESULTS)/scan_chains.txt \
 	  --lef $(CHECK_LEFS) $(if $(findstring 3_3_place_gp,$(CHECK_DEF)),--global-placement)
 
-# Layout picture of a level at a saved stage, drawn by the open tools
+# Layout picture of a level at a saved stage, drawn by the open tools. A
+# palette of 32 colours keeps a routed top's picture near 60 KB.
 PICTURE_STAGE ?= 3_place
 PICTURE_PNG ?= $(LAYOUT_DIR)/$(LEVEL)_$(PICTURE_STAGE).png
 PICTURE_WIDTH ?= 900
@@ -180,4 +181,5 @@ layout-picture:
 	PICTURE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(CHECK_LEFS))" \
 	QT_QPA_PLATFORM=offscreen openroad -gui -no_init scripts/layout_picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
+	convert $(PICTURE_PNG) -colors 32 PNG8:$(PICTURE_PNG)
 	ls -l $(PICTURE_PNG)
