@@ -139,6 +139,36 @@ ideal clocks and wire loads by fan-out, before any repair.
      - 37
      - 774
      - 9,434
+   * - route-2 lane
+     - ed41bb0
+     - GDS
+     - 74.3
+     - 0
+     - 1.7
+     - 0
+     - 0
+     - 3,921
+     - 28,625
+   * - route-2 ingress
+     - ed41bb0
+     - GDS
+     - 68.9
+     - 0
+     - 13.4
+     - 0
+     - 0
+     - 3,963
+     - 28,574
+   * - route-2 top
+     - ed41bb0
+     - GDS
+     - 69.1
+     - 0
+     - 9.8
+     - 0
+     - 0
+     - 726
+     - 8,897
 
 Records
 -------
@@ -154,3 +184,7 @@ Records
   of the partitions, and the first routed top, which still has 37 router
   violations. Slack there is from the final extraction for the partitions
   and from global route for the top.
+- ``route_second.rst``: every level rebuilt to GDS, the causes and fixes of
+  the top's 37 router violations, the top's clock balance against the
+  partitions' views, and flat timing across the hierarchy at 875 and
+  910 MHz.
