@@ -12,8 +12,8 @@ on its east side.
 .. image:: layout.png
    :width: 100%
 
-The picture is the routed top of run route-1 (``make route LEVEL=sge``,
-then ``make layout-picture LEVEL=sge PICTURE_STAGE=5_route
+The picture is the finished top of run route-2 (``make gds LEVEL=sge``,
+then ``make layout-picture LEVEL=sge PICTURE_STAGE=6_final
 PICTURE_WIDTH=600 PICTURE_PNG=doc/layout.png``), with the partitions drawn
 as their abstracts.
 
@@ -132,8 +132,10 @@ The ingress interface (``blk_*``, ``row_*``, ``coef_*``, ``part_*``, north
 to south) is on the west edge on M4, the egress interface (``rg_*``,
 ``cg_*``) on the east edge, and ``clk``, ``rst_n``, ``scan_en`` and the
 scan ports on the south edge between 1.2 and 5.2 um from the west end, on
-M5. That span lies between the first two pairs of M5 supply straps, since
-the top's router found no access to a pin beside a strap's end.
+M5. The span was chosen between the first two pairs of M5 straps at the
+old 5.4 um pitch. At 2.7 um a strap pair stands at 3.0 um, and
+``scan_in[3]`` ends 0.16 um below its VSS strap, so the span should move
+between two pairs of the new grid.
 
 A bank pair stands 0.432 um apart (nine M4 tracks). The upper bank's
 lowest pin lies 0.048 um above its edge, and where the banks abutted its
@@ -171,8 +173,9 @@ foot of the channel between the ingress and the lanes.
 Power grid
 ----------
 
-Partitions carry M1 and M2 rails and M5 and M6 straps at a 5.4 um pitch
-(``flow/pdn_partition.tcl``), and the M6 straps are their supply pins. The
+Partitions carry M1 and M2 rails, M5 straps at a 2.7 um pitch and M6
+straps at 5.4 um (``flow/pdn_partition.tcl``), and the M6 straps are their
+supply pins. The
 SRAMs' supply pins are M4 bars across each macro, which the M5 straps cross
 with vias from a macro grid. The top (``flow/pdn_top.tcl``) repeats the
 rails and M5/M6 straps for its own rows, adds M7 straps (0.544 um, 10.8 um
@@ -180,11 +183,36 @@ pitch) over the whole die that land on the partitions' M6 pins, and M8 and
 M9 straps (1.6 um, 21.6 um pitch) for power only, with the top's supply
 pins on M9. The M6 to M7 and M8 to M9 vias are given cut pitches of 0.078
 and 0.114 um, because the kit's deck wants more via spacing than pdngen's
-default arrays. M8 and M9 have no resistance in the platform, so the top's
+default arrays. The top's own M5 and M6 straps stop 0.3 um short of every partition
+(``flow/pdn_top_post.tcl``). Left to pdngen they ran into the gaps of the
+partitions' abstracts, and where one ended under an M7 strap the core and
+partition grids both dropped vias there, which broke the V6 cut spacing.
+M8 and M9 have no resistance in the platform, so the top's
 final report sets them to 8.4e-3 and 8.9e-3 ohm a square first
 (``flow/sge/final_pre.tcl``).
 
 Signals route on M2 to M6 in the partitions and on M2 to M7 at the top.
+
+Partition abstracts
+-------------------
+
+The top places each partition as its LEF, written from the routed
+partition (``flow/abstract.tcl``). It keeps the partition's shapes merged
+into blocks, with the gaps between them open, because the top's buffers for
+the ``w_*`` ports stand east of the ingress and their nets cross it twice
+on M2 to M6. The merged M4 blocks covered the pins on the west and east
+edges, so every signal pin gets a window through them, one spacing wider
+than the pin on either side and one pitch deep, inside a zone that is
+blocked at minimum width (``flow/abstract_lef.tcl``). The top then enters
+each pin in its own layer from the channel.
+
+GDS
+---
+
+The GDS carries pins on datatype 251 and drawn metal on datatype 0, and the
+kit's DRC deck reads datatype 0 only. After each level's GDS the flow copies
+any pin shape without drawn metal under it to datatype 0
+(``flow/gds_pins.py``). The top's GDS holds the partitions' GDS.
 
 Scan
 ----
@@ -231,16 +259,39 @@ fewer hold buffers on its inputs. After the tree the flow SDC is read again,
 so the port delays count from the registers' mean clock arrival, and
 timing is repaired with 50 ps of setup and 15 ps of hold margin.
 
-The top uses the stock tree for now. Its partitions' clock pins are reached
-at about 160 ps and its own registers at up to 530 ps at SS, and the
-partitions' views carry their own insertion delay (about 300 ps in the
-lane, 230 ps in the ingress).
+The top uses the stock tree. The partitions' views carry their insertion
+delay as ``max_clock_tree_path`` (about 310 ps in the lane and 230 ps in
+the ingress at SS), and the tree builder balances the partitions' registers
+against the top's own, not their clock pins. The ingress's pin is therefore
+reached about 80 ps after the lanes', which does what a trunk with a
+delayed ingress tap would. Late arrival at SS in run route-2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - clock pin (ps)
+     - registers (ps)
+   * - lanes
+     - 148 to 154
+     - about 450 to 520, mean 485
+   * - ingress
+     - 231
+     - about 445 to 495, mean 469
+   * - top registers
+     - -
+     - 446 to 484, mean 451
+
+At FF the means are about 265 ps in the lanes, 259 in the ingress and 253
+at the top. Flat timing across the hierarchy (``make check-flat``) meets
+setup at 875 and 910 MHz and hold at SS and FF with this tree, so no delay
+was added at the taps.
 
 Layout results
 --------------
 
-From run route-1 (run record First routing), with the flow of commit
-a257b23. Slack is from the final extraction at each corner, in ps.
+From run route-2 (run record Second routing), with the flow of commit
+ed41bb0. Slack is from the final extraction at each corner, in ps.
 
 .. list-table::
    :header-rows: 1
@@ -252,20 +303,20 @@ a257b23. Slack is from the final extraction at each corner, in ps.
      - hold SS / FF
      - router violations
    * - ``sge_lane``
-     - 54.0%
-     - 28,666
-     - +67.2
-     - +11.8 / +8.6
+     - 54%
+     - 28,625
+     - +74.3
+     - +5.2 / +1.7
      - 0
    * - ``sge_ingress``
-     - 52.3%
-     - 28,662
-     - +59.3
-     - +34.1 / +10.5
+     - 52%
+     - 28,574
+     - +68.9
+     - +37.3 / +13.4
      - 0
    * - ``sge``
      - blocks
-     - 9,434
-     - +95.9 (global route)
-     - +35.8 / +16.1 (global route)
-     - 37
+     - 8,897
+     - +69.1
+     - +21.4 / +9.8
+     - 0
