@@ -541,3 +541,11 @@ sits behind a wrapper (``sge_ram_256x128``, ``sge_ram_256x64``,
 it. The project's own behavioral models (``rtl/macros/``) replace the kit's,
 which OR a write into the old word: a write replaces the word, and read data
 is valid only in the cycle after a read.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``eecfb2f``, after the first full sign-off of
+both partitions. From then on an RTL change needs a reason from a sign-off
+report, a review finding or a failing test, and its commit names it. The
+910 MHz revision changes no RTL.

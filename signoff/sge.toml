@@ -51,19 +51,25 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops after the floorplan and the chains are stitched after global placement"
 
-# One feed point a bump on the M9 straps, VDD and VSS bumps each on a 50 um
-# grid and offset by half a pitch both ways
+# Bumps: VDD on a 50 um grid at (30.45 + 50i, 25 + 50j) and VSS on a 50 um
+# grid at (49.20 + 50i, 50 + 50j), each on an M9 strap of its rail. A bump's
+# 16 um pad touches its strap along 16 um, so it feeds three points 7 um apart.
 [power]
+# The partitions' power from their own sign-off runs (lane 35.0 mW,
+# ingress 19.5 mW, at the layouts of commit 0d2fb99), so that their current
+# flows through the top's grid.
+macro_mw.sge_lane = 35.0
+macro_mw.sge_ingress = 19.5
 sources.VDD = [
-  ["M9", 25.0, 25.0], ["M9", 75.0, 25.0], ["M9", 125.0, 25.0], ["M9", 175.0, 25.0], ["M9", 225.0, 25.0], ["M9", 275.0, 25.0], ["M9", 325.0, 25.0],
-  ["M9", 25.0, 75.0], ["M9", 75.0, 75.0], ["M9", 125.0, 75.0], ["M9", 175.0, 75.0], ["M9", 225.0, 75.0], ["M9", 275.0, 75.0], ["M9", 325.0, 75.0],
-  ["M9", 25.0, 125.0], ["M9", 75.0, 125.0], ["M9", 125.0, 125.0], ["M9", 175.0, 125.0], ["M9", 225.0, 125.0], ["M9", 275.0, 125.0], ["M9", 325.0, 125.0],
-  ["M9", 25.0, 175.0], ["M9", 75.0, 175.0], ["M9", 125.0, 175.0], ["M9", 175.0, 175.0], ["M9", 225.0, 175.0], ["M9", 275.0, 175.0], ["M9", 325.0, 175.0],
-  ["M9", 25.0, 225.0], ["M9", 75.0, 225.0], ["M9", 125.0, 225.0], ["M9", 175.0, 225.0], ["M9", 225.0, 225.0], ["M9", 275.0, 225.0], ["M9", 325.0, 225.0],
+  ["M9", 30.45, 18.0], ["M9", 30.45, 25.0], ["M9", 30.45, 32.0], ["M9", 80.45, 18.0], ["M9", 80.45, 25.0], ["M9", 80.45, 32.0], ["M9", 130.45, 18.0], ["M9", 130.45, 25.0], ["M9", 130.45, 32.0], ["M9", 180.45, 18.0], ["M9", 180.45, 25.0], ["M9", 180.45, 32.0], ["M9", 230.45, 18.0], ["M9", 230.45, 25.0], ["M9", 230.45, 32.0], ["M9", 280.45, 18.0], ["M9", 280.45, 25.0], ["M9", 280.45, 32.0], ["M9", 330.45, 18.0], ["M9", 330.45, 25.0], ["M9", 330.45, 32.0],
+  ["M9", 30.45, 68.0], ["M9", 30.45, 75.0], ["M9", 30.45, 82.0], ["M9", 80.45, 68.0], ["M9", 80.45, 75.0], ["M9", 80.45, 82.0], ["M9", 130.45, 68.0], ["M9", 130.45, 75.0], ["M9", 130.45, 82.0], ["M9", 180.45, 68.0], ["M9", 180.45, 75.0], ["M9", 180.45, 82.0], ["M9", 230.45, 68.0], ["M9", 230.45, 75.0], ["M9", 230.45, 82.0], ["M9", 280.45, 68.0], ["M9", 280.45, 75.0], ["M9", 280.45, 82.0], ["M9", 330.45, 68.0], ["M9", 330.45, 75.0], ["M9", 330.45, 82.0],
+  ["M9", 30.45, 118.0], ["M9", 30.45, 125.0], ["M9", 30.45, 132.0], ["M9", 80.45, 118.0], ["M9", 80.45, 125.0], ["M9", 80.45, 132.0], ["M9", 130.45, 118.0], ["M9", 130.45, 125.0], ["M9", 130.45, 132.0], ["M9", 180.45, 118.0], ["M9", 180.45, 125.0], ["M9", 180.45, 132.0], ["M9", 230.45, 118.0], ["M9", 230.45, 125.0], ["M9", 230.45, 132.0], ["M9", 280.45, 118.0], ["M9", 280.45, 125.0], ["M9", 280.45, 132.0], ["M9", 330.45, 118.0], ["M9", 330.45, 125.0], ["M9", 330.45, 132.0],
+  ["M9", 30.45, 168.0], ["M9", 30.45, 175.0], ["M9", 30.45, 182.0], ["M9", 80.45, 168.0], ["M9", 80.45, 175.0], ["M9", 80.45, 182.0], ["M9", 130.45, 168.0], ["M9", 130.45, 175.0], ["M9", 130.45, 182.0], ["M9", 180.45, 168.0], ["M9", 180.45, 175.0], ["M9", 180.45, 182.0], ["M9", 230.45, 168.0], ["M9", 230.45, 175.0], ["M9", 230.45, 182.0], ["M9", 280.45, 168.0], ["M9", 280.45, 175.0], ["M9", 280.45, 182.0], ["M9", 330.45, 168.0], ["M9", 330.45, 175.0], ["M9", 330.45, 182.0],
+  ["M9", 30.45, 218.0], ["M9", 30.45, 225.0], ["M9", 30.45, 232.0], ["M9", 80.45, 218.0], ["M9", 80.45, 225.0], ["M9", 80.45, 232.0], ["M9", 130.45, 218.0], ["M9", 130.45, 225.0], ["M9", 130.45, 232.0], ["M9", 180.45, 218.0], ["M9", 180.45, 225.0], ["M9", 180.45, 232.0], ["M9", 230.45, 218.0], ["M9", 230.45, 225.0], ["M9", 230.45, 232.0], ["M9", 280.45, 218.0], ["M9", 280.45, 225.0], ["M9", 280.45, 232.0], ["M9", 330.45, 218.0], ["M9", 330.45, 225.0], ["M9", 330.45, 232.0],
 ]
 sources.VSS = [
-  ["M9", 50.0, 50.0], ["M9", 100.0, 50.0], ["M9", 150.0, 50.0], ["M9", 200.0, 50.0], ["M9", 250.0, 50.0], ["M9", 300.0, 50.0], ["M9", 350.0, 50.0],
-  ["M9", 50.0, 100.0], ["M9", 100.0, 100.0], ["M9", 150.0, 100.0], ["M9", 200.0, 100.0], ["M9", 250.0, 100.0], ["M9", 300.0, 100.0], ["M9", 350.0, 100.0],
-  ["M9", 50.0, 150.0], ["M9", 100.0, 150.0], ["M9", 150.0, 150.0], ["M9", 200.0, 150.0], ["M9", 250.0, 150.0], ["M9", 300.0, 150.0], ["M9", 350.0, 150.0],
-  ["M9", 50.0, 200.0], ["M9", 100.0, 200.0], ["M9", 150.0, 200.0], ["M9", 200.0, 200.0], ["M9", 250.0, 200.0], ["M9", 300.0, 200.0], ["M9", 350.0, 200.0],
+  ["M9", 49.20, 43.0], ["M9", 49.20, 50.0], ["M9", 49.20, 57.0], ["M9", 99.20, 43.0], ["M9", 99.20, 50.0], ["M9", 99.20, 57.0], ["M9", 149.20, 43.0], ["M9", 149.20, 50.0], ["M9", 149.20, 57.0], ["M9", 199.20, 43.0], ["M9", 199.20, 50.0], ["M9", 199.20, 57.0], ["M9", 249.20, 43.0], ["M9", 249.20, 50.0], ["M9", 249.20, 57.0], ["M9", 299.20, 43.0], ["M9", 299.20, 50.0], ["M9", 299.20, 57.0], ["M9", 349.20, 43.0], ["M9", 349.20, 50.0], ["M9", 349.20, 57.0],
+  ["M9", 49.20, 93.0], ["M9", 49.20, 100.0], ["M9", 49.20, 107.0], ["M9", 99.20, 93.0], ["M9", 99.20, 100.0], ["M9", 99.20, 107.0], ["M9", 149.20, 93.0], ["M9", 149.20, 100.0], ["M9", 149.20, 107.0], ["M9", 199.20, 93.0], ["M9", 199.20, 100.0], ["M9", 199.20, 107.0], ["M9", 249.20, 93.0], ["M9", 249.20, 100.0], ["M9", 249.20, 107.0], ["M9", 299.20, 93.0], ["M9", 299.20, 100.0], ["M9", 299.20, 107.0], ["M9", 349.20, 93.0], ["M9", 349.20, 100.0], ["M9", 349.20, 107.0],
+  ["M9", 49.20, 143.0], ["M9", 49.20, 150.0], ["M9", 49.20, 157.0], ["M9", 99.20, 143.0], ["M9", 99.20, 150.0], ["M9", 99.20, 157.0], ["M9", 149.20, 143.0], ["M9", 149.20, 150.0], ["M9", 149.20, 157.0], ["M9", 199.20, 143.0], ["M9", 199.20, 150.0], ["M9", 199.20, 157.0], ["M9", 249.20, 143.0], ["M9", 249.20, 150.0], ["M9", 249.20, 157.0], ["M9", 299.20, 143.0], ["M9", 299.20, 150.0], ["M9", 299.20, 157.0], ["M9", 349.20, 143.0], ["M9", 349.20, 150.0], ["M9", 349.20, 157.0],
+  ["M9", 49.20, 193.0], ["M9", 49.20, 200.0], ["M9", 49.20, 207.0], ["M9", 99.20, 193.0], ["M9", 99.20, 200.0], ["M9", 99.20, 207.0], ["M9", 149.20, 193.0], ["M9", 149.20, 200.0], ["M9", 149.20, 207.0], ["M9", 199.20, 193.0], ["M9", 199.20, 200.0], ["M9", 199.20, 207.0], ["M9", 249.20, 193.0], ["M9", 249.20, 200.0], ["M9", 249.20, 207.0], ["M9", 299.20, 193.0], ["M9", 299.20, 200.0], ["M9", 299.20, 207.0], ["M9", 349.20, 193.0], ["M9", 349.20, 200.0], ["M9", 349.20, 207.0],
 ]
