@@ -169,6 +169,36 @@ ideal clocks and wire loads by fan-out, before any repair.
      - 0
      - 726
      - 8,897
+   * - signoff-1 lane
+     - bfdbb19
+     - full sign-off
+     - 84.0
+     - 0
+     - 1.4
+     - 0
+     - 0
+     - n/a
+     - 27,197
+   * - signoff-1 ingress
+     - bfdbb19
+     - full sign-off
+     - 88.8
+     - 0
+     - 12.7
+     - 0
+     - 0
+     - n/a
+     - 26,493
+   * - signoff-1 top
+     - bfdbb19
+     - full sign-off
+     - 85.0
+     - 0
+     - 9.8
+     - 0
+     - 0
+     - n/a
+     - 5,518
 
 Records
 -------
@@ -188,3 +218,9 @@ Records
   the top's 37 router violations, the top's clock balance against the
   partitions' views, and flat timing across the hierarchy at 875 and
   910 MHz.
+- ``ir_lane.rst`` and ``ir_top.rst``: the static drop of the lane and of
+  the top, and the grids tried for each.
+- ``signoff_first.rst`` and ``signoff_final.rst``: the full sign-off runs.
+  The signoff-1 rows are their figures, placed cells in the last column.
+  ``signoff.csv`` is written by the sign-off command's ``--record`` from
+  those runs and is not edited by hand.
