@@ -4,9 +4,9 @@ kit = "asap7"
 # Twice the planned 9,000 cells of the top level itself
 cells = 18000
 
-# 1.4% here and 0.6% in each partition share the 2% static drop
+# 1.6% here and 0.4% in each partition share the 2% static drop
 [limits]
-ir_drop_pct = 1.4
+ir_drop_pct = 1.6
 
 [routing]
 top_layer = "M7"
@@ -68,3 +68,8 @@ max = 256
 [[goal]]
 figure = "bench_drain_latency"
 max = 10
+
+# Outline at RTL freeze: 359.424 x 239.76 um, the 1.5:1 die around the partitions at their utilization
+[[goal]]
+figure = "die_area_um2"
+max = 86176

@@ -5,9 +5,9 @@ kit = "asap7"
 # Twice the planned 18,000 cells
 cells = 36000
 
-# 0.6% here and 1.4% at the top share the 2% static drop
+# 0.4% here and 1.6% at the top share the 2% static drop
 [limits]
-ir_drop_pct = 0.6
+ir_drop_pct = 0.4
 
 [routing]
 top_layer = "M6"
@@ -28,3 +28,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# Outline at RTL freeze: 54.864 x 235.44 um, the ingress sized for 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 12918

@@ -5,9 +5,9 @@ kit = "asap7"
 # Twice the planned 27,000 cells of one lane
 cells = 54000
 
-# 0.6% here and 1.4% at the top share the 2% static drop
+# 0.4% here and 1.6% at the top share the 2% static drop
 [limits]
-ir_drop_pct = 0.6
+ir_drop_pct = 0.4
 
 [routing]
 top_layer = "M6"
@@ -29,3 +29,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# Outline at RTL freeze: 257.04 x 54.0 um, the lane sized for 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 13881
