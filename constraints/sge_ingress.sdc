@@ -1,4 +1,4 @@
-# Ingress partition: layout constraints, and the body of the sign-off modes
+# Ingress partition: layout constraints, and the body of both revisions' sign-off modes
 
 # The layout reads this file as it is (sdc_mode unset): the functional clock
 # with scan_en left free, so shift paths get hold repair as well.
@@ -7,10 +7,30 @@ if {![info exists ::sdc_mode]} {
 }
 set shift [expr {$::sdc_mode eq "shift"}]
 
+# Revision
+# The 910 MHz revision's files set sdc_revision before they read this body.
+# Only the functional period and the setup uncertainty differ.
+if {![info exists ::sdc_revision]} {
+  set ::sdc_revision 875
+}
+switch -- $::sdc_revision {
+  875 {
+    set functional_period 1142.8
+    set setup_uncertainty 35
+  }
+  910 {
+    set functional_period 1098.9
+    set setup_uncertainty 33
+  }
+  default {
+    error "no constraints for revision $::sdc_revision"
+  }
+}
+
 # Clock
-set period [expr {$shift ? 10000.0 : 1142.8}]
+set period [expr {$shift ? 10000.0 : $functional_period}]
 create_clock -name clk -period $period [get_ports clk]
-set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # On-chip variation
@@ -39,9 +59,9 @@ set_load 10 [all_outputs]
 # Port budgets count from the mean clock arrival at the port registers. A
 # pin-to-flop or flop-to-pin segment inside a partition gets at most 40% of
 # the period and the channel, skew and OCV 20%, so every port has 60% of the
-# period outside it (685.7 ps in func, 6 ns in shift). The west stream and
-# w_ready run straight to the chip pins, whose budgets (570 and 515 ps) this
-# covers.
+# period outside it (685.7 ps in func at 875 MHz, 659.3 ps at 910 MHz, and
+# 6 ns in shift). The west stream and w_ready run straight to the chip pins,
+# whose budgets (570 and 515 ps, or 550 and 495 ps at 910 MHz) this covers.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set external [expr {0.6 * $period}]
@@ -84,11 +104,13 @@ if {$::sdc_mode eq "flow"} {
   # Layout only. scan_en is left free here, so it is timed at the functional
   # period, but it moves only in shift mode, at the 10 ns shift clock, and it
   # also reaches the clock gates, which sit a branch early on the tree. Its
-  # paths get eight functional periods of setup (9.1 ns, inside the shift
-  # period) and hold stays on the launching edge, so shift hold is still
-  # repaired. Proof: sign-off's func mode holds scan_en at 0, and its shift mode
-  # (constraints/sge_ingress_shift.sdc) times the same paths at 10 ns. scan_in
-  # and scan_out keep the functional period, as in sign-off's func mode.
+  # paths get eight functional periods of setup (9.1 ns, or 8.8 ns at 910 MHz,
+  # inside the shift period) and hold stays on the launching edge, so shift
+  # hold is still repaired. Proof: sign-off's func mode holds scan_en at 0,
+  # and its shift mode (constraints/sge_ingress_shift.sdc,
+  # constraints/sge_ingress_910_shift.sdc) times the same paths at 10 ns.
+  # scan_in and scan_out keep the functional period, as in sign-off's func
+  # mode.
   set_multicycle_path -setup 8 -from [get_ports scan_en]
   set_multicycle_path -hold 7 -from [get_ports scan_en]
 }

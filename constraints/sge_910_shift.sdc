@@ -1,0 +1,4 @@
+# ossett-sge top level, 910 MHz revision: shift mode for sign-off
+set ::sdc_mode shift
+set ::sdc_revision 910
+source constraints/sge.sdc

@@ -1,0 +1,3 @@
+# Lane partition, 910 MHz revision: layout constraints of the ECO rounds
+set ::sdc_revision 910
+source constraints/sge_lane.sdc

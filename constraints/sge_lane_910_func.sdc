@@ -1,0 +1,4 @@
+# Lane partition, 910 MHz revision: func mode for sign-off
+set ::sdc_mode func
+set ::sdc_revision 910
+source constraints/sge_lane.sdc
