@@ -106,4 +106,5 @@ ci:
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/handoff.mk
 -include scripts/checks.mk
