@@ -48,25 +48,32 @@ if {[info exists ::env(HANDOFF_VIEW_OUT)]} {
 }
 
 # Clock arrival
-# The mean over the level's own registers, as the port budgets use it, and
-# the arrival at the clock pin of each partition, both midway between early
-# and late.
+# The mean over the level's own registers, which the port budgets stand for,
+# then the register that the SDC names in their place and the clock pin of
+# each partition, each midway between early and late.
+proc clock_arrival {pin corner} {
+  with_output_to_variable report {report_arrival -scene $corner -digits 3 $pin}
+  if {![regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $report -> early late]} {
+    error "no rising clock arrival at $pin at $corner"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
 if {[info exists ::env(HANDOFF_CLOCK_OUT)]} {
+  set pins {}
+  if {[regexp -- {-reference_pin \[get_pins \{([^\}]+)\}\]} $text -> reference]} {
+    lappend pins $reference
+  }
+  foreach instance [[ord::get_db_block] getInsts] {
+    if {[[$instance getMaster] getName] in $::env(HANDOFF_PARTITIONS)} {
+      lappend pins [$instance getName]/clk
+    }
+  }
   set file [open $::env(HANDOFF_CLOCK_OUT) w]
   foreach corner $corners {
     puts $file [format "%s registers %.1f" $corner [mean_clock_arrival clk $corner]]
-  }
-  foreach instance [[ord::get_db_block] getInsts] {
-    if {[[$instance getMaster] getName] ni $::env(HANDOFF_PARTITIONS)} {
-      continue
-    }
-    set pin [$instance getName]/clk
-    foreach corner $corners {
-      with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
-      if {![regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
-        error "no rising clock arrival at $pin at $corner"
-      }
-      puts $file [format "%s %s %.1f" $corner $pin [expr {($early + $late) / 2}]]
+    foreach pin $pins {
+      puts $file [format "%s %s %.1f" $corner $pin [clock_arrival $pin $corner]]
     }
   }
   close $file

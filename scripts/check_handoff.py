@@ -262,8 +262,10 @@ def write_table(args):
                 figures = {"(no figures)": {}}
             for pin, values in figures.items():
                 rows.append((level, pin, *(values.get(corner, "-") for corner in CORNERS)))
-        out += ["Clock arrival in ps from the clk port, midway between early and late: the mean over the",
-                "level's own registers, which the port budgets count from, and each partition's clk pin.", ""]
+        out += ["Clock arrival in ps after the clk port, midway between early and late, at each corner.",
+                "The first row of a level is the mean over its own registers, which the port budgets count",
+                "from, the second the register that its SDC names in their place, and any further rows the",
+                "clock pins of its partitions.", ""]
         out += simple_table(("level", "pins", *CORNERS), rows)
     print("\n".join(out).rstrip())
 
