@@ -1,0 +1,403 @@
+Integration notes
+=================
+
+The chip sees ossett-sge as one hard block, ``sge``, of 359.424 x 239.76 um.
+Inside it the ingress partition and the four lane partitions are hardened
+blocks of their own, and the egress, the reset stages and the credit
+pipeline are flat top-level logic. There is one clock, ``clk``, and one
+synchronous reset, ``rst_n``. Every input is registered at its pin and every
+output comes from a register, with no logic between pin and register.
+
+We deliver two revisions from the same RTL. The 875 MHz revision is the
+routed layout, and the 910 MHz revision is made from it by timing ECOs that
+only resize cells, swap threshold voltages and add buffers. Pins, outline,
+power grid and clock tree are the same in both, so a floorplan made for one
+takes the other.
+
+The port protocol is in the interface specification and is not repeated
+here, apart from what the chip's reset, credit and drain logic must do.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of every level into
+``build/handoff/<revision>/<level>/``, together with a generated README that
+lists the files, the inputs they came from and the clock arrival at each
+corner. ``make handoff REVISION=875`` or ``REVISION=910`` builds one
+revision and stops with a list of the missing inputs if that revision's
+layout, sign-off run or constraints are not there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``<level>.gds``
+     - the layout, the partitions' GDS included at the top
+   * - ``<level>.lef``
+     - abstract with every signal pin in its own window, and M1 to M6
+       blocked over the whole outline
+   * - ``<level>_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing model at SS, TT and FF
+   * - ``<level>.v``
+     - routed netlist, the partitions as instances of their own modules
+   * - ``<level>_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - parasitics extracted by the revision's sign-off run
+   * - ``<level>_func.sdc``, ``<level>_shift.sdc``
+     - constraints of each mode as plain SDC commands
+
+The sign-off constraints count the port budgets from the mean clock arrival
+at the port registers, which a helper of the sign-off installation works
+out at run time. The hand-off SDC is that result written out. Each port
+delay names one register clock pin with ``-reference_pin``, the register
+whose arrival lies nearest the mean at all three corners, and the file needs
+nothing outside itself. Its reference register differs from the mean by
+under 0.3 ps at every corner. Because the reference is an internal pin,
+the hand-off SDC serves for timing the netlist. A chip-level run on the
+Liberty view needs no port delays, because the view carries the arcs.
+
+.. figure-source: make handoff on the layouts of run signoff-1 (build/handoff/README.rst)
+
+Every Liberty view is written in a session of its own, from the layout-mode
+constraints without the port drivers, because the timing model would
+otherwise count the driving cell into every arc. The ASAP7 kit has one set
+of RC rules, so the three SPEF files are the same.
+
+``make handoff`` checks its inputs and outputs. The sign-off run must have
+read the layout that is handed off, every file must be present and not
+empty, and every SDC must hold plain SDC commands alone and read back in
+OpenSTA, with the netlist and the libraries, at each corner and without a
+warning.
+
+Ports and budgets
+-----------------
+
+Budgets count from the mean clock arrival at the top's own registers (see
+Clock below). An input budget is the time after that arrival by which the
+chip's data must be at the pin, and an output budget is the time that the
+chip's logic takes after the pin. Every minimum delay is 0, so the chip's
+inputs may change no earlier than that arrival. The sign-off runs drive
+every input from a ``BUFx4_ASAP7_75t_R`` and load every output with 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - dir
+     - 875 MHz func (ps)
+     - 910 MHz func (ps)
+     - shift (ps)
+   * - ``rst_n``, ``w_valid``, ``w_data``
+     - in
+     - 570
+     - 550
+     - 5,000
+   * - ``scan_en``, ``scan_in``
+     - in
+     - 570
+     - 550
+     - 5,000
+   * - ``e_rg_credit``
+     - in
+     - 515
+     - 495
+     - 5,000
+   * - ``w_ready``, ``scan_out``
+     - out
+     - 515
+     - 495
+     - 5,000
+   * - ``e_rg_valid``, ``e_rg_data``
+     - out
+     - 515
+     - 495
+     - 5,000
+   * - ``e_cg_valid``, ``e_cg_data``
+     - out
+     - 455
+     - 440
+     - 5,000
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - 875 MHz
+     - 910 MHz
+   * - ``clk`` period in func
+     - 1,142.8 ps
+     - 1,098.9 ps
+   * - ``clk`` period in shift
+     - 10 ns
+     - 10 ns
+   * - uncertainty, setup / hold
+     - 35 / 8 ps
+     - 33 / 8 ps
+   * - on-chip variation
+     - 5% early and late
+     - 5% early and late
+
+The partitions' views are for the top alone. Their ports have 60% of the
+period outside the partition (685.7 ps at 875 MHz, 659.3 ps at 910 MHz and
+6 ns in shift), because a path between two partitions crosses both.
+
+Clock
+-----
+
+The top's tree is built from the ``clk`` pin, on the south edge at
+x = 64.812 um on M5, and balances the partitions' registers against the
+top's own. It reaches the ingress's clock pin about 75 ps after the lanes',
+because the lanes' own trees are about 100 ps longer at SS.
+
+The port budgets assume that the chip's registers at the far end of every
+port are clocked at the mean arrival of the top's own registers. The chip's
+tree must therefore reach the ``clk`` pin earlier than those registers by
+that insertion delay, which means treating the pin as a sink with the delay
+below, or with the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
+of the Liberty view. The source must be a 50% duty clock, the SDC models it
+as driven by a ``BUFx4_ASAP7_75t_R``, and its jitter together with the chip's
+skew to the block must fit in the clock uncertainty above, which every path
+of the block already carries.
+
+Arrival after the ``clk`` pin, in ps, midway between early and late. The
+means over registers are the figures of run signoff-1, and the partitions'
+clock pins come from ``make handoff`` on the layouts of that run.
+
+.. figure-source: signoff-1, figures clock_arrival_clk_func_{SS,TT,FF}_ns of each level
+.. figure-source: make handoff on the layouts of run signoff-1, for the partitions' clock pins
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - SS
+     - TT
+     - FF
+   * - top's own registers (mean), the budgets' reference
+     - 434.6
+     - 317.5
+     - 250.9
+   * - lane clock pins ``u_lane0/clk`` to ``u_lane3/clk``
+     - 150.1 to 157.2
+     - 104.7 to 109.9
+     - 80.2 to 84.4
+   * - ingress clock pin ``u_ingress/clk``
+     - 230.1
+     - 163.4
+     - 126.2
+   * - registers inside a lane, from its own pin (mean)
+     - 340.3
+     - 242.8
+     - 187.5
+   * - registers inside the ingress, from its own pin (mean)
+     - 241.0
+     - 177.9
+     - 141.8
+
+A lane's registers therefore see the clock about 490 to 498 ps after the
+``clk`` pin at SS and the ingress's about 471 ps. The west stream lands on
+the ingress's registers and the east streams leave from the egress, which is
+top-level logic.
+
+.. figure-source: 910 MHz revision, from its ECO result and sign-off run (not yet built)
+
+The ECOs leave the clock tree as it is, so the 910 MHz revision is expected
+to keep these figures, but they have not been measured on it yet.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low, and it is timed like any input
+(570 ps, 550 ps at 910 MHz). The clock must run during reset, because every
+register and every clock gate needs edges to be cleared. The top registers
+``rst_n`` at its pin and sends it to the partitions through two more stages,
+and each partition registers it once more.
+
+The reset must be sampled low at 8 consecutive edges at least. Call the
+first edge that samples it low ``e`` and the first that samples it high
+again ``R``. Then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - what happens
+   * - ``e + 1``
+     - ``w_ready`` is low, and stays low through reset and the accumulator
+       clearing
+   * - ``e + 8``
+     - ``e_rg_valid`` and ``e_cg_valid`` are low until new work arrives
+   * - ``R + 16``
+     - the first cycle in which a credit pulse on ``e_rg_credit`` counts
+   * - ``R + 140`` to ``R + 160``
+     - ``w_ready`` first rises
+
+The cluster staging buffer that drives the west stream must share this
+reset. It drops ``w_valid`` from cycle ``e`` and restarts at a packet
+boundary, with a config packet and a block packet, because reset keeps the
+stationary buffers' stale contents and the stream has no start-of-packet
+marker.
+
+Credits after reset
+-------------------
+
+The engine's credit count is zero after reset. The row-gradient receiver
+must share the reset, empty its buffer and grant its credits afresh, one
+pulse of ``e_rg_credit`` for each free beat, from cycle ``R + 16`` on.
+Pulses before then are not counted, so a receiver that grants early loses
+those credits for good. It must grant at least two credits, because the
+engine issues row-gradient beats in pairs, and at most 255. With fewer
+credits than the round trip from the engine to the receiver and back, the
+engine stalls in pairs of cycles but still sends every beat once.
+
+Drain slotting
+--------------
+
+The vector unit downstream takes the drain stream without backpressure, so
+it slots it from the west handshake alone. Call ``T`` the cycle in which the
+drain packet's single beat is transferred at west (``w_valid`` and
+``w_ready`` both high). The drain's first beat is on ``e_cg_data`` in cycle
+``T + 8``, every time, and the ``C D / 4`` beats follow back to back, with
+``e_cg_valid`` high throughout. With ``C = 4`` columns that is ``D`` beats,
+1,024 at ``D = 1,024``. The engine may hold the drain beat at west until
+earlier rows have landed, so the count starts at the transfer and not at
+the cycle in which ``w_valid`` rose.
+
+.. figure-source: signoff-1, figure bench_drain_latency of each level (8 cycles, minimum and maximum alike)
+
+Beat ``C m + j`` carries column ``j`` of local dimension ``m``, and lane
+``k`` fills bits ``32k + 31`` to ``32k`` with ``dT[j][4m + k]`` in FP32. For
+example, at ``C = 4`` the fifth beat (``m = 1``, ``j = 0``) carries
+``dT[0][4]`` to ``dT[0][7]`` from bit 0 up. ``e_cg_data`` is zero whenever
+``e_cg_valid`` is low. Every testbench run asserts the latency of exactly 8
+cycles, and run signoff-1 measured 8 at every level.
+
+Scan
+----
+
+There are 22 chains, each from ``scan_in[i]`` to ``scan_out[i]``. Every
+flip-flop is a scan flop, and every clock gate takes ``scan_en`` on its test
+enable, so all clocks run while ``scan_en`` is high. The chain lengths
+below are those of the layouts of run signoff-1. In func mode
+``scan_en`` must be held at 0. It is timed only in shift mode, so it may
+change only while the clock runs at the 10 ns shift period.
+
+.. figure-source: signoff-1 layouts, build/<level>/layout/results/asap7/<level>/base/scan_chains.txt
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_in`` / ``scan_out`` bits
+     - registers of
+     - flops per chain
+   * - 1:0
+     - the top
+     - 267, 268
+   * - 5:2
+     - ``u_ingress``
+     - 1,150, 1,151, 1,151, 1,151
+   * - 9:6, 13:10, 17:14, 21:18
+     - ``u_lane0`` to ``u_lane3``
+     - 1,087, 1,088, 1,087, 1,088 each
+
+The longest chain has 1,151 flops, so a full load takes 1,151 shift cycles
+(11.5 us at 100 MHz). The scan flop (SDFH) has only an inverting output,
+which feeds the next flop's scan input, so every stage inverts. A
+pattern comes out of a chain with an odd number of flops bit-inverted, and
+out of one with an even number as it went in.
+
+Power
+-----
+
+The block's supply pins are 28 VDD and 28 VSS straps on M9, 1.6 um wide and
+12.5 um apart, running the full core height from y = 2.151 to 237.609 um.
+The VDD straps are centred at x = 17.95 + 12.5 i um and the VSS straps at
+x = 11.70 + 12.5 i um, for i = 0 to 27. M8 and M9 carry power alone.
+
+The static IR drop was computed with ideal supplies at the bumps that the
+chip is expected to place on these straps:
+
+* VDD bumps on a 50 um grid at (30.45 + 50 i, 25 + 50 j) um, for i = 0 to 6
+  and j = 0 to 4, 35 in all;
+* VSS bumps on a 50 um grid at (49.20 + 50 i, 50 + 50 j) um, for i = 0 to 6
+  and j = 0 to 3, 28 in all.
+
+Each bump's 16 um pad touches its strap along 16 um, so each feeds the grid
+at three points 7 um apart. A different bump pitch or position changes the
+drop, and the figures below then no longer hold.
+
+The drop allowed per rail is 2% of the supply, counted from the bump. The
+partitions' drop adds to the top's at their pins, so it is shared as 0.4%
+in each partition and 1.6% at the top. The chip's own drop up to the bumps
+is not part of it. Run signoff-1 measured:
+
+.. figure-source: signoff-1, ir check of each level
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - VDD
+     - VSS
+   * - ``sge_lane``
+     - 0.4%
+     - 0.270% (1.89 mV)
+     - 0.260% (1.82 mV)
+   * - ``sge_ingress``
+     - 0.4%
+     - 0.318% (2.23 mV)
+     - 0.288% (2.02 mV)
+   * - ``sge``
+     - 1.6%
+     - 1.864% (13.0 mV), over
+     - 2.342% (16.4 mV), over
+
+The top's worst point lies at the centre of lane 3 (192.0, 29.0 um), where
+the partition's whole current enters the top's grid. With the lane's own
+worst drop added, VSS could reach 2.6%. The top's run gave the lanes
+35.0 mW each and the ingress 19.5 mW from their own sign-off runs, about
+161 mW for the whole block.
+
+What was not checked
+--------------------
+
+The following were left out or estimated by the sign-off runs, or have not
+been run yet. Figures are from run signoff-1 unless stated.
+
+.. figure-source: signoff-1, notes of the drc, lvs, slack, power and rtl checks of each level
+
+* DRC ran on sampled windows alone: 173 of the top's 864, 36 of the lane's
+  156 and 36 of the ingress's 144. Markers in the rules that stock blocks
+  break too are not judged.
+* ASAP7 has no LVS deck. The GDS's metal and vias were traced to the cells'
+  pins with no device extracted, and at the top the partitions were traced
+  to their pins alone. The kit has no antenna rules.
+* The SRAM Liberty views are typical only, so every path through the 30
+  SRAMs is an estimate with 10% added each way. The project's own SS pass
+  with a 1.45 late derate on the SRAM arcs is an estimate too.
+* At the top the partitions are timed through their Liberty views, not
+  flat. Flat timing across the hierarchy is the project's own check
+  (``make check-flat``), not sign-off's.
+* Power and IR drop are estimates. The SRAMs and, at the top, the
+  partitions count with the fixed power given to the run, and switching
+  activity comes from a simulation without cell delays.
+* Equivalence holds with ``scan_en`` at 0 alone, with the scan outputs left
+  out. The sign-off comparison of registers against the RTL is not a full
+  proof either: in the lane 74 of 13,673 compare points and in the ingress
+  266 of 14,493 rest on 20,000 random cycles.
+* The crossing check took ``scan_en`` and ``scan_in`` as 0, so paths along
+  the scan chains were not searched.
+* The 910 MHz revision has neither an ECO result nor a sign-off run yet, so
+  none of its views exist and it is not signed off.
+
+Open misses
+-----------
+
+The design is not signed off. The one open item in ``signoff/pending`` is
+the top's static IR drop, 2.342% on VSS and 1.864% on VDD against the top's
+1.6% share. The lane and the ingress pass their own sign-off runs. The next
+grid to try widens the M7 straps over the lanes, as the run record
+Top-level IR drop describes.
+
+.. figure-source: signoff/pending and run signoff-1; refresh after the clean rebuild
