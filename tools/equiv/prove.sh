@@ -11,8 +11,9 @@ shift 7
 here=$(cd "$(dirname "$0")" && pwd)
 
 # eqcheck refuses a path through a link and inputs in its working folder, so
-# it runs in the real folder with everything one folder below.
-work=$(realpath -m "build/equiv/$level/$job")
+# it runs in the real folder with everything one folder below. EQUIV_WORK
+# gives another folder, for proofs of the ECO rounds.
+work=$(realpath -m "${EQUIV_WORK:-build/equiv/$level/$job}")
 rm -rf "$work"
 mkdir -p "$work/in/lib"
 for lib in $libs; do
