@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Share of SLVT cells among the standard cells of each level's layout.
+"""Share of SLVT cells among the standard cells of each level's layout, routed or after the ECO.
 
 Taps, fillers and decaps are left out of the count, and macros and partition
 blocks are no standard cells. The limit is 32% at every level. Seen to fail on

@@ -2,14 +2,15 @@
 """Timing checks that sign-off leaves out, each as sessions of scripts/check_timing.tcl.
 
 flat   the top linked with its partitions' netlists and parasitics, per corner
-       and mode, at 875 MHz and with the 910 MHz constraints, with the worst
-       path through every input and output of each partition instance. Fails
-       on any negative slack. Seen to fail on tests/cases/timing/, a two-level
-       design whose path across the partition boundary misses setup.
-910    each level alone: WNS and TNS at 910 MHz, endpoints under 42 ps of
-       setup slack at 875 MHz, and a pass with a 1.45 late derate on the SRAM
-       macros. Both passes are estimates and fail on negative setup slack.
-       Seen to fail on the same test case.
+       and mode, with the 875 MHz constraints (--sdc), the 910 MHz ones
+       (--sdc-910) or both, with the worst path through every input and output
+       of each partition instance. Fails on any negative slack. Seen to fail
+       on tests/cases/timing/, a two-level design whose path across the
+       partition boundary misses setup.
+910    each level alone: WNS and TNS with the 910 MHz constraints, endpoints
+       under 42 ps of setup slack at 875 MHz, and a pass with a 1.45 late
+       derate on the SRAM macros. Both passes are estimates and fail on
+       negative setup slack. Seen to fail on the same test case.
 clock  clock arrival at the register and SRAM clock pins of each level. Fails
        without a built tree or where a register clock pin has no arrival. Seen
        to fail on the placed lane and on tests/cases/timing/, whose clocks are
@@ -19,16 +20,13 @@ clock  clock arrival at the register and SRAM clock pins of each level. Fails
 import argparse
 import glob
 import os
-import re
 import shlex
 import subprocess
 import sys
 import time
 
-# 910 MHz: period, setup uncertainty and chip I/O budgets, as the SDC writes them
-FAST_CONSTRAINTS = [(r"\b1142\.8\b", "1098.9"), (r"-setup 35\b", "-setup 33"),
-                    (r"\b570\b", "550"), (r"\b515\b", "495"), (r"\b455\b", "440")]
 MARGIN_PS = 42
+PERIOD_PS = {("875", "func"): 1142.8, ("910", "func"): 1098.9, ("875", "shift"): 10000.0, ("910", "shift"): 10000.0}
 MACRO_LATE = {"nominal": "1.10", "derated": "1.45"}
 
 
@@ -40,19 +38,6 @@ def corner_libs(corner, macros):
                        if "FAKE" not in path)
         libs += found
     return libs + [f"{platform}/{macro}.lib" for macro in macros]
-
-
-def fast_sdc(body, out_path, required):
-    """A copy of the SDC body with the 910 MHz figures in place of the 875 MHz ones."""
-    with open(body) as handle:
-        text = handle.read()
-    for pattern, value in FAST_CONSTRAINTS:
-        text, count = re.subn(pattern, value, text)
-        if count == 0 and pattern in required:
-            sys.exit(f"{body}: no '{pattern}' to change for 910 MHz")
-    with open(out_path, "w") as handle:
-        handle.write(text)
-    return out_path
 
 
 def run_session(name, out_dir, settings):
@@ -90,7 +75,8 @@ def main():
     parser.add_argument("--netlists", nargs="*", default=[])
     parser.add_argument("--db", help="a placed database, timed with placement parasitics (estimate)")
     parser.add_argument("--spef", nargs="*", default=[], metavar="INSTANCE=FILE")
-    parser.add_argument("--sdc", required=True, help="the level's SDC body, which reads ::sdc_mode")
+    parser.add_argument("--sdc", help="the level's SDC body at 875 MHz, which reads ::sdc_mode")
+    parser.add_argument("--sdc-910", help="the level's 910 MHz SDC, which reads ::sdc_mode too")
     parser.add_argument("--macros", nargs="*", default=[])
     parser.add_argument("--boundary", nargs="*", default=[])
     parser.add_argument("--tree-built", action="store_true")
@@ -106,7 +92,11 @@ def main():
         passed += good
         failed += not good
 
-    for path in args.netlists + [item.split("=", 1)[1] for item in args.spef] + [args.sdc] + ([args.db] if args.db else []):
+    needed = {"flat": args.sdc or args.sdc_910, "910": args.sdc and args.sdc_910, "clock": args.sdc}[args.check]
+    if not needed:
+        check(False, f"{args.check}: no constraints given (--sdc for 875 MHz, --sdc-910 for 910 MHz)")
+    sdcs = [path for path in (args.sdc, args.sdc_910) if path]
+    for path in args.netlists + [item.split("=", 1)[1] for item in args.spef] + sdcs + ([args.db] if args.db else []):
         if not os.path.exists(path):
             check(False, f"missing {path}: the check reads the routed layout (CHECK_STAGE=place gives an estimate on the placed one)")
     if failed:
@@ -116,28 +106,33 @@ def main():
     base = {"TIMING_TOP": args.level, "TIMING_NETLISTS": args.netlists, "TIMING_DB": args.db or "",
             "TIMING_SPEF": args.spef, "TIMING_TREE_BUILT": int(args.tree_built),
             "PLATFORM_DIR": os.path.join(os.environ["FLOW_HOME"], "platforms/asap7")}
-    sdc_875 = os.path.abspath(args.sdc)
-    required = [pattern for pattern, value in FAST_CONSTRAINTS[:2]]
-    if args.level == "sge":
-        required = [pattern for pattern, value in FAST_CONSTRAINTS]
-    sdc_910 = fast_sdc(args.sdc, os.path.join(args.out, f"{args.level}_910.sdc"), required)
+    sdc_875 = os.path.abspath(args.sdc) if args.sdc else None
+    sdc_910 = os.path.abspath(args.sdc_910) if args.sdc_910 else None
     parasitics = "SPEF" if args.spef else "placement estimate" if args.db else "no parasitics (estimate)"
     print(f"{args.level}: {' '.join(args.netlists) or args.db}, {parasitics}, "
           f"clock tree {'built' if args.tree_built else 'ideal'}")
 
-    def session(name, **settings):
+    def session(name, frequency, **settings):
         figures = run_session(name, args.out, {**base, **settings})
         if "_error" in figures:
             check(False, f"{name}: {figures['_error']}")
+            return figures
+        # Only a wrong period is counted, so the totals stay those of the slack checks.
+        expected = PERIOD_PS[(frequency, settings["TIMING_MODE"])]
+        if not abs(number(figures.get("period", "nan")) - expected) <= 0.05:
+            check(False, f"{name}: the constraints give a period of {figures.get('period', 'none')} ps, "
+                         f"not the {expected} ps of {frequency} MHz")
         return figures
 
     if args.check == "flat":
         print(f"{'constraints':<8} {'mode':<6} {'corner':<6} {'setup WNS':>10} {'TNS':>10} {'hold WNS':>10} {'TNS':>10} {'time':>6}")
         boundary_rows = []
         for frequency, sdc in (("875", sdc_875), ("910", sdc_910)):
+            if sdc is None:
+                continue
             for mode in ("func", "shift"):
                 for corner in ("SS", "FF"):
-                    figures = session(f"flat_{frequency}_{mode}_{corner}", TIMING_LIBS=corner_libs(corner, args.macros),
+                    figures = session(f"flat_{frequency}_{mode}_{corner}", frequency, TIMING_LIBS=corner_libs(corner, args.macros),
                                       TIMING_SDC=sdc, TIMING_MODE=mode, TIMING_MACRO_LATE=MACRO_LATE["nominal"],
                                       TIMING_BOUNDARY=args.boundary)
                     if "_error" in figures:
@@ -179,10 +174,10 @@ def main():
     elif args.check == "910":
         libs = corner_libs("SS", args.macros)
         rows = []
-        nominal = session("ss_875", TIMING_LIBS=libs, TIMING_SDC=sdc_875, TIMING_MODE="func",
+        nominal = session("ss_875", "875", TIMING_LIBS=libs, TIMING_SDC=sdc_875, TIMING_MODE="func",
                           TIMING_MARGIN=MARGIN_PS, TIMING_MACRO_LATE="")
-        fast = session("ss_910", TIMING_LIBS=libs, TIMING_SDC=sdc_910, TIMING_MODE="func", TIMING_MACRO_LATE="")
-        derated = session("ss_875_macro_145", TIMING_LIBS=libs, TIMING_SDC=sdc_875, TIMING_MODE="func",
+        fast = session("ss_910", "910", TIMING_LIBS=libs, TIMING_SDC=sdc_910, TIMING_MODE="func", TIMING_MACRO_LATE="")
+        derated = session("ss_875_macro_145", "875", TIMING_LIBS=libs, TIMING_SDC=sdc_875, TIMING_MODE="func",
                           TIMING_MACRO_LATE=MACRO_LATE["derated"] if args.macros else "")
         print(f"{'pass':<30} {'setup WNS':>10} {'TNS':>10} {'from SRAM':>10} {'to SRAM':>8} {'under 42 ps':>12} {'time':>6}")
         for label, figures in (("875 MHz", nominal), ("910 MHz (estimate)", fast),
@@ -204,7 +199,7 @@ def main():
     else:
         print(f"{'corner':<6} {'pins':<9} {'count':>6} {'earliest':>9} {'latest':>9} {'mean':>8} {'skew':>8}")
         for corner in ("SS", "FF"):
-            figures = session(f"clock_{corner}", TIMING_LIBS=corner_libs(corner, args.macros), TIMING_SDC=sdc_875,
+            figures = session(f"clock_{corner}", "875", TIMING_LIBS=corner_libs(corner, args.macros), TIMING_SDC=sdc_875,
                               TIMING_MODE="func", TIMING_CLOCKS=1, TIMING_MACRO_LATE="")
             if "_error" in figures:
                 continue

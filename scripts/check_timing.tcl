@@ -63,6 +63,7 @@ source $::env(TIMING_SDC)
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
+figure period [get_property [lindex [all_clocks] 0] period]
 
 # The SRAM views are typical only. The top's SDC holds no macros, so flat
 # timing gives the partitions' macros the same 10% as the partitions' SDC.

@@ -1,8 +1,16 @@
-# The project's own checks, beside sign-off. Reports go to build/checks/.
+# The project's own checks, beside sign-off. Reports go to build/checks/,
+# or build/checks_910/ for the 910 MHz revision.
 
-.PHONY: checks check-scan check-reset check-flat check-910 check-slvt check-clock check-channels check-env
+.PHONY: checks check-scan check-reset check-flat check-910 check-slvt check-clock check-channels check-eco check-env
 
-CHECKS_DIR := $(BUILD)/checks
+# Revision
+# REVISION=910 judges the 910 MHz ECO results of every level (ECO_ROOT/LEVEL/eco910/)
+# against the routed 875 MHz database they start from.
+CHECK_REVISION := $(or $(REVISION),875)
+ECO_ROOT ?= $(BUILD)
+eco_results = $(ECO_ROOT)/$(1)/eco910
+
+CHECKS_DIR := $(BUILD)/checks$(if $(filter 910,$(CHECK_REVISION)),_910)
 CHECK_THREADS ?= 3
 CHECK_LEVELS := sge_lane sge_ingress sge
 PARTITION_INSTANCES := u_ingress u_lane0 u_lane1 u_lane2 u_lane3
@@ -25,6 +33,15 @@ check_def = $(call check_placed_def,$(1))
 check_db = $(call check_results,$(1))/3_place.odb
 endif
 check_chains = $(call check_results,$(1))/scan_chains.txt
+
+# The ECO keeps the scan chains, so they are read from the start.
+ifeq ($(CHECK_REVISION),910)
+ifneq ($(CHECK_STAGE),final)
+$(error REVISION=910 reads the ECO results, which have no CHECK_STAGE=$(CHECK_STAGE))
+endif
+check_netlist = $(call eco_results,$(1))/$(1).v
+check_def = $(call eco_results,$(1))/$(1).def
+endif
 
 CHECK_MACROS_sge_lane := fakeram_256x64 fakeram7_128x64
 CHECK_MACROS_sge_ingress := fakeram_256x128
@@ -73,16 +90,23 @@ check-scan: $(CHECK_NETLISTS)
 RESET_NETLISTS_synth = $(BUILD)/sge/synth/sge.v,$(BUILD)/sge_ingress/synth/sge_ingress.v,$(BUILD)/sge_lane/synth/sge_lane.v
 RESET_NETLISTS_final = $(call check_results,sge)/6_final.v,$(call check_results,sge_ingress)/6_final.v,$(call check_results,sge_lane)/6_final.v
 RESET_FINAL = $(if $(wildcard $(call check_results,sge)/6_final.v),--netlist final=$(RESET_NETLISTS_final))
+RESET_NETLISTS_875 = $(if $(wildcard $(BUILD)/sge/synth/sge.v),--netlist synth=$(RESET_NETLISTS_synth)) $(RESET_FINAL)
+
+# At 910 MHz the ECO netlists run, given or not, so a missing one fails.
+RESET_NETLISTS_910 = --netlist eco910=$(call check_netlist,sge),$(call check_netlist,sge_ingress),$(call check_netlist,sge_lane) \
+  --period-ns 1.0989
 
 check-reset:
 	@mkdir -p $(CHECKS_DIR)/reset
-	@$(CHECK_SIM_ENV) python3 scripts/check_reset.py --out $(CHECKS_DIR)/reset \
-	  $(if $(wildcard $(BUILD)/sge/synth/sge.v),--netlist synth=$(RESET_NETLISTS_synth)) $(RESET_FINAL) \
+	@$(CHECK_SIM_ENV) python3 scripts/check_reset.py --out $(CHECKS_DIR)/reset $(RESET_NETLISTS_$(CHECK_REVISION)) \
 	  | tee $(CHECKS_DIR)/reset.rpt; $(CHECK_TOTAL) $(CHECKS_DIR)/reset.rpt
 
 # Timing inputs of each level: the routed netlist with its parasitics, or
 # the placed database with placement parasitics
 check_spef = $(firstword $(wildcard $(call check_results,$(1))/6_final.spef $(BUILD)/signoff/$(1)/parasitics/slow.spef) $(call check_results,$(1))/6_final.spef)
+ifeq ($(CHECK_REVISION),910)
+check_spef = $(firstword $(wildcard $(call eco_results,$(1))/$(1).spef $(BUILD)/signoff/$(1)_910/parasitics/SS.spef) $(call eco_results,$(1))/$(1).spef)
+endif
 ifeq ($(CHECK_STAGE),final)
 TIMING_INPUTS_LEVEL = --netlists $(call check_netlist,$(1)) --spef =$(call check_spef,$(1)) --tree-built
 else
@@ -94,17 +118,22 @@ TIMING_INPUTS_FLAT = --netlists $(foreach level,$(CHECK_LEVELS),$(call check_net
   $(if $(filter final,$(CHECK_STAGE)),--spef $(FLAT_SPEF) --tree-built)
 TIMING_RUN = $(if $(CHECK_PNR),CHECK_PNR='$(CHECK_PNR)') python3 scripts/check_timing.py
 
-# Flat timing across the hierarchy
+# Flat timing across the hierarchy, at 875 and 910 MHz on the 875 MHz layouts,
+# and at 910 MHz on the ECO results
+FLAT_SDC_875 = --sdc constraints/sge.sdc --sdc-910 constraints/sge_910.sdc
+FLAT_SDC_910 = --sdc-910 constraints/sge_910.sdc
+
 check-flat: $(CHECK_NETLISTS)
 	@mkdir -p $(CHECKS_DIR)/flat
-	@$(TIMING_RUN) flat --level sge $(TIMING_INPUTS_FLAT) --sdc constraints/sge.sdc \
+	@$(TIMING_RUN) flat --level sge $(TIMING_INPUTS_FLAT) $(FLAT_SDC_$(CHECK_REVISION)) \
 	  --macros $(CHECK_MACROS_sge_lane) $(CHECK_MACROS_sge_ingress) --boundary $(PARTITION_INSTANCES) --out $(CHECKS_DIR)/flat \
 	  | tee $(CHECKS_DIR)/flat.rpt; $(CHECK_TOTAL) $(CHECKS_DIR)/flat.rpt
 
 # 910 MHz and derated-SRAM estimates, and clock arrival, each level by itself
 define level_timing
 	@mkdir -p $(CHECKS_DIR)/$(1)
-	@$(TIMING_RUN) $(1) --level $(2) $(call TIMING_INPUTS_LEVEL,$(2)) --sdc constraints/$(2).sdc \
+	@$(TIMING_RUN) $(1) --level $(2) $(call TIMING_INPUTS_LEVEL,$(2)) \
+	  --sdc constraints/$(2).sdc --sdc-910 constraints/$(2)_910.sdc \
 	  --macros $(CHECK_MACROS_$(2)) --out $(CHECKS_DIR)/$(1)/$(2) | tee $(CHECKS_DIR)/$(1)/$(2).rpt
 
 endef
@@ -123,6 +152,13 @@ check-slvt:
 	@python3 scripts/check_slvt.py $(foreach level,$(CHECK_LEVELS),$(level)=$(or $(call check_def,$(level)),$(call check_results,$(level))/3_place.def)) \
 	  | tee $(CHECKS_DIR)/slvt.rpt; $(CHECK_TOTAL) $(CHECKS_DIR)/slvt.rpt
 
+# Moves, removed cells and added buffers of the ECO against its start
+check-eco:
+	@mkdir -p $(CHECKS_DIR)
+	@python3 scripts/check_eco.py \
+	  $(foreach level,$(CHECK_LEVELS),$(level)=$(call check_results,$(level))/6_final.def,$(call eco_results,$(level))/$(level).def) \
+	  | tee $(CHECKS_DIR)/eco.rpt; $(CHECK_TOTAL) $(CHECKS_DIR)/eco.rpt
+
 # Partition utilization and the channels at the top, from the floorplan check
 check-channels:
 	@mkdir -p $(CHECKS_DIR)
@@ -135,9 +171,14 @@ check-channels:
 	  $(CHECKS_DIR)/channels.rpt
 
 # Every check, each to its own report, then one count
-CHECK_TARGETS := check-scan check-reset check-flat check-910 check-slvt check-clock check-channels
+# The ECO keeps the clock tree and the outline, which sign-off's frozen check
+# compares, so clock arrival and channels are not run again at 910 MHz.
+CHECK_TARGETS_875 := check-scan check-reset check-flat check-910 check-slvt check-clock check-channels
+CHECK_TARGETS_910 := check-eco check-scan check-reset check-flat check-slvt
+CHECK_TARGETS := $(CHECK_TARGETS_$(CHECK_REVISION))
 
 checks:
+	@test -n "$(CHECK_TARGETS)" || { echo "no own checks for REVISION=$(CHECK_REVISION)"; exit 1; }
 	@mkdir -p $(CHECKS_DIR)
 	@for target in $(CHECK_TARGETS); do \
 	  start=$$(date +%s); \

@@ -1,7 +1,9 @@
 from checks_env import run
 
-DESIGN = ["--level", "tiny_top", "--netlists", "tests/cases/timing/tiny_top.v",
-          "--sdc", "tests/cases/timing/tiny_top.sdc"]
+NETLIST = ["--level", "tiny_top", "--netlists", "tests/cases/timing/tiny_top.v"]
+SDC_875 = ["--sdc", "tests/cases/timing/tiny_top.sdc"]
+SDC_910 = ["--sdc-910", "tests/cases/timing/tiny_top_910.sdc"]
+DESIGN = NETLIST + SDC_875 + SDC_910
 
 
 def test_flat_fails_on_path_across_partition(tmp_path):
@@ -26,3 +28,22 @@ def test_clock_fails_without_tree(tmp_path):
 def test_missing_parasitics_fail(tmp_path):
     status, output = run(["scripts/check_timing.py", "910", *DESIGN, "--spef", "=build/absent.spef"], tmp_path)
     assert status == 1 and "FAIL missing build/absent.spef" in output
+
+
+def test_flat_910_alone_fails_on_path_across_partition(tmp_path):
+    status, output = run(["scripts/check_timing.py", "flat", *NETLIST, *SDC_910, "--boundary", "u_part"], tmp_path)
+    assert status == 1, output
+    assert "FAIL 910 MHz func SS: setup through the inputs of u_part" in output
+    assert "875 MHz" not in output
+
+
+def test_flat_fails_on_875_constraints_given_as_910(tmp_path):
+    status, output = run(["scripts/check_timing.py", "flat", *NETLIST, "--sdc-910", "tests/cases/timing/tiny_top.sdc"],
+                         tmp_path)
+    assert status == 1, output
+    assert "not the 1098.9 ps of 910 MHz" in output
+
+
+def test_910_fails_without_its_constraints(tmp_path):
+    status, output = run(["scripts/check_timing.py", "910", *NETLIST, *SDC_875], tmp_path)
+    assert status == 1 and "FAIL 910: no constraints given" in output
