@@ -47,8 +47,8 @@ layout, sign-off run or constraints are not there.
      - constraints of each mode as plain SDC commands
 
 The sign-off constraints count the port budgets from the mean clock arrival
-at the port registers, which a helper of the sign-off installation works
-out at run time. The hand-off SDC is that result written out. Each port
+at the port registers, which a procedure of the sign-off installation
+works out at run time. The hand-off SDC is that result written out. Each port
 delay names one register clock pin with ``-reference_pin``, the register
 whose arrival lies nearest the mean at all three corners, and the file needs
 nothing outside itself. Its reference register differs from the mean by
@@ -58,7 +58,7 @@ Liberty view needs no port delays, because the view carries the arcs.
 
 .. figure-source: make handoff on the layouts of run signoff-1 (build/handoff/README.rst)
 
-Every Liberty view is written in a session of its own, from the layout-mode
+Every Liberty view is written by a run of its own, from the layout-mode
 constraints without the port drivers, because the timing model would
 otherwise count the driving cell into every arc. The ASAP7 kit has one set
 of RC rules, so the three SPEF files are the same.

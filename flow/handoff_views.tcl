@@ -1,5 +1,5 @@
 # Hand-off timing view at one corner
-# Each corner is written by a session of its own, because with several
+# Each corner is written by a run of its own, because with several
 # corners loaded the fast view would take the slow corner's clock-to-output.
 
 set design $::env(HANDOFF_DESIGN)

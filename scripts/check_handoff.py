@@ -102,7 +102,7 @@ def instantiated(netlist, others):
 
 
 def read_back(sta, script_path, libs, netlist, level, sdc):
-    """One OpenSTA session; returns (good, text)."""
+    """One OpenSTA run; returns (good, text)."""
     with open(script_path, "w") as handle:
         for lib in libs:
             handle.write(f"read_liberty {{{os.path.abspath(lib)}}}\n")
@@ -132,7 +132,7 @@ def read_back(sta, script_path, libs, netlist, level, sdc):
     if faults:
         return False, "; ".join(faults[:3]) + (f" and {len(faults) - 3} more" if len(faults) > 3 else "")
     if status != 0 or not clocks:
-        return False, f"session ended with status {status}, see {log}"
+        return False, f"the timer ended with status {status}, see {log}"
     if clocks[0][0] == "0":
         return False, "no clock defined"
     return True, f"clock periods {clocks[0][1]}"
@@ -143,7 +143,7 @@ def check_outputs(args, check):
     libs = {"SS": args.libs_ss, "TT": args.libs_tt, "FF": args.libs_ff}
     scratch = os.path.join(args.dir, "readback")
     os.makedirs(scratch, exist_ok=True)
-    sessions = []
+    runs = []
     for level in args.levels:
         folder = os.path.join(args.dir, level)
         present = True
@@ -175,11 +175,11 @@ def check_outputs(args, check):
             for mode in MODES:
                 sdc = os.path.join(folder, f"{level}_{mode}.sdc")
                 script = os.path.join(scratch, f"{level}_{mode}_{corner}.tcl")
-                sessions.append((f"{level}/{level}_{mode}.sdc at {corner}",
+                runs.append((f"{level}/{level}_{mode}.sdc at {corner}",
                                  (sta, script, libs[corner] + block_libs, netlist, level, sdc)))
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
-        results = list(pool.map(lambda session: read_back(*session[1]), sessions))
-    for (label, _), (good, text) in zip(sessions, results):
+        results = list(pool.map(lambda run: read_back(*run[1]), runs))
+    for (label, _), (good, text) in zip(runs, results):
         check(good, f"{label}: " + ("reads back, " if good else "") + text)
 
 

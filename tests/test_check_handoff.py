@@ -76,7 +76,7 @@ def test_missing_and_empty_files_fail(tree):
     assert f"FAIL {LEVEL}/{LEVEL}_TT.spef: empty" in output
 
 
-def test_sdc_that_sources_the_helper_fails(tree):
+def test_sdc_that_sources_a_file_fails(tree):
     folder, root = tree
     sourced = PLAIN_SDC.replace("set_input_delay 570", "source /opt/signoff/sdc.tcl\nset outside [at_mean_arrival clk]\n"
                                 "set_input_delay {*}$outside 570", 1)
