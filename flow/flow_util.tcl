@@ -46,6 +46,45 @@ proc place_edge_pins {names edge layer from to} {
   }
 }
 
+# Pins spread over spans of an edge, in order, by the spans' lengths. Used
+# where an edge's pins must keep clear of the supply straps that reach it.
+proc place_edge_pins_in_spans {names edge layer spans} {
+  set total 0.0
+  foreach span $spans {
+    set total [expr {$total + [lindex $span 1] - [lindex $span 0]}]
+  }
+  set count [llength $names]
+  set first 0
+  set left 0.0
+  foreach span $spans {
+    lassign $span from to
+    set left [expr {$left + ($to - $from) / $total * $count}]
+    set last [expr {min($count, int(round($left))) - 1}]
+    if {$last >= $first} {
+      place_edge_pins [lrange $names $first $last] $edge $layer $from $to
+    }
+    set first [expr {$last + 1}]
+  }
+}
+
+# Free spans between the pairs of a partition's M5 straps (the first pair
+# spans 0.24 to 0.552 um), each kept 0.15 um clear of the pair
+proc spans_between_straps {from to} {
+  set first_edge 0.24
+  set pitch 2.7
+  set pair 0.312
+  set clear 0.15
+  set spans {}
+  for {set x [expr {$first_edge + $pair + $clear}]} {$x < $to} {set x [expr {$x + $pitch}]} {
+    set low [expr {max($x, $from)}]
+    set high [expr {min($x + $pitch - $pair - 2 * $clear, $to)}]
+    if {$high - $low > 0.5} {
+      lappend spans [list $low $high]
+    }
+  }
+  return $spans
+}
+
 proc macros_of {master_name} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {

@@ -105,13 +105,39 @@ def read_def(path):
                 continue
             use = re.search(r"\+\s+USE\s+(\S+)", entry)
             placed = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
-            layer = re.search(r"\+\s+LAYER\s+(\S+)", entry)
+            layer = re.search(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+            orientation = re.search(r"\+\s+(?:PLACED|FIXED)\s+\([^)]*\)\s+(\S+)", entry)
+            shape = None
+            if placed and layer:
+                x0, y0, x1, y1 = (int(value) for value in layer.groups()[1:])
+                if orientation and orientation.group(1) in ("E", "W", "FE", "FW"):
+                    x0, y0, x1, y1 = y0, x0, y1, x1
+                px, py = int(placed.group(1)), int(placed.group(2))
+                shape = tuple(value / design["dbu"] for value in
+                              (px + min(x0, -x1), py + min(y0, -y1), px + max(x1, -x0), py + max(y1, -y0)))
             design["pins"].append({
+                "shape": shape,
                 "name": name.group(1).replace("\\", ""),
                 "use": use.group(1) if use else "SIGNAL",
                 "layer": layer.group(1) if layer else None,
                 "x": int(placed.group(1)) / design["dbu"] if placed else None,
                 "y": int(placed.group(2)) / design["dbu"] if placed else None})
+
+    # Supply straps: special wires of the supply nets, as rectangles by layer
+    design["straps"] = []
+    section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.S | re.M)
+    if section:
+        for wire in re.finditer(r"(?:ROUTED|NEW)\s+(M\d+)\s+(\d+)\s+\+\s+SHAPE\s+\S+\s+"
+                                r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+|\*)\s+(-?\d+|\*)\s*\)",
+                                section.group(1)):
+            layer, width, x0, y0, x1, y1 = wire.groups()
+            half = int(width) / 2
+            x0, y0 = int(x0), int(y0)
+            x1 = x0 if x1 == "*" else int(x1)
+            y1 = y0 if y1 == "*" else int(y1)
+            design["straps"].append((layer, tuple(value / design["dbu"] for value in (
+                min(x0, x1) - (half if x0 == x1 else 0), min(y0, y1) - (half if y0 == y1 else 0),
+                max(x0, x1) + (half if x0 == x1 else 0), max(y0, y1) + (half if y0 == y1 else 0)))))
 
     section = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.S | re.M)
     if section:
@@ -121,6 +147,63 @@ def read_def(path):
                 if rect:
                     design["blockages"].append(tuple(int(value) / design["dbu"] for value in rect.groups()))
     return design
+
+
+def gap(a, b):
+    """Distance between two rectangles, 0 where they touch or overlap."""
+    dx = max(a[0] - b[2], b[0] - a[2], 0.0)
+    dy = max(a[1] - b[3], b[1] - a[3], 0.0)
+    return (dx * dx + dy * dy) ** 0.5
+
+
+def read_routed_wires(path, layers):
+    """Signal wire segments and vias of a routed DEF on the given layers, as
+    (net, layer, rectangle), with a via counted on its lower layer."""
+    wires = []
+    in_nets = False
+    net = None
+    layer = None
+    dbu = None
+    point = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)|([A-Za-z_]\w*)")
+    with open(path) as handle:
+        for line in handle:
+            if dbu is None:
+                match = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
+                if match:
+                    dbu = int(match.group(1))
+                continue
+            if line.startswith("NETS "):
+                in_nets = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not in_nets:
+                continue
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "-":
+                net = words[1].replace("\\", "")
+                continue
+            statement = re.search(r"(?:ROUTED|NEW)\s+(M\d+)\s+(.*)$", line)
+            if not statement:
+                continue
+            layer = statement.group(1)
+            last = None
+            for match in point.finditer(statement.group(2)):
+                x, y, word = match.groups()
+                if word:
+                    if word in ("RECT", "MASK", "TAPER", "TAPERRULE", "STYLE", "SHAPE", "VIRTUAL"):
+                        break
+                    if last and layer in layers:
+                        wires.append((net, layer, (last[0], last[1], last[0], last[1])))
+                    continue
+                x = last[0] if x == "*" else int(x) / dbu
+                y = last[1] if y == "*" else int(y) / dbu
+                if last and layer in layers:
+                    wires.append((net, layer, (min(last[0], x), min(last[1], y), max(last[0], x), max(last[1], y))))
+                last = (x, y)
+    return wires
 
 
 class Checker:
@@ -151,6 +234,7 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--routed", action="store_true")
+    parser.add_argument("--routed-def", help="routed DEF of the top, for its wires over the partitions")
     parser.add_argument("--global-placement", action="store_true",
                         help="cells are not legalized yet, so only rows are held to the keep-outs")
     args = parser.parse_args()
@@ -265,6 +349,46 @@ def main():
     checker.check("pin layers", not wrong_layer, "signals on M4/M5, supplies on "
                   + SUPPLY_PIN_LAYER[level] if not wrong_layer
                   else f"{len(wrong_layer)} on other layers, such as {wrong_layer[0]}")
+
+    # Signal pins clear of supply straps
+    # A pin's access runs 1 um into the die along its layer; a strap of the
+    # same layer on that run, or closer than 0.1 um to it, leaves the pin no
+    # way in.
+    blocked = []
+    for pin in design["pins"]:
+        if pin["use"] in ("POWER", "GROUND") or not pin["shape"]:
+            continue
+        x0, y0, x1, y1 = pin["shape"]
+        reach = 1.0
+        run = {"west": (x0, y0, x1 + reach, y1), "east": (x0 - reach, y0, x1, y1),
+               "south": (x0, y0, x1, y1 + reach), "north": (x0, y0 - reach, x1, y1)}
+        edge = ("west" if abs(x0 - die[0]) < 0.1 else "east" if abs(x1 - die[2]) < 0.1
+                else "south" if abs(y0 - die[1]) < 0.1 else "north")
+        near = [box for layer, box in design["straps"] if layer == pin["layer"] and gap(run[edge], box) < 0.1]
+        if near:
+            blocked.append(f"{pin['name']} {gap(pin['shape'], near[0]):.3f} um from a strap at "
+                           f"({near[0][0]:.3f}, {near[0][1]:.3f})")
+    checker.check("pins off straps", not blocked and design["straps"],
+                  "no supply strap in front of a signal pin" if not blocked and design["straps"]
+                  else "no supply straps read" if not design["straps"]
+                  else f"{len(blocked)} pins faced by a strap, such as {blocked[0]}")
+
+    # Top-level wires over the partitions
+    # Top nets cross a partition on M7 alone, so a partition rerouted later
+    # cannot meet them. The 0.3 um inside each edge is left for pin access.
+    if args.routed_def:
+        layers = {f"M{index}" for index in range(1, 7)}
+        outlines = [(macro["name"], footprint(macro, sizes)) for macro in macros]
+        inside = []
+        for net, layer, box in read_routed_wires(args.routed_def, layers):
+            for name, outline in outlines:
+                core_box = (outline[0] + 0.3, outline[1] + 0.3, outline[2] - 0.3, outline[3] - 0.3)
+                if box[0] < core_box[2] and box[2] > core_box[0] and box[1] < core_box[3] and box[3] > core_box[1]:
+                    inside.append(f"{net} on {layer} in {name}")
+        checker.check("wires over partitions", not inside and outlines,
+                      "no top-level signal wire on M1 to M6 inside a partition" if not inside and outlines
+                      else "no partitions read" if not outlines
+                      else f"{len(inside)} top-level wire pieces on M1 to M6 inside partitions, such as {inside[0]}")
 
     # Routing layers in the settings
     checker.check("top routing layer", settings.get("MAX_ROUTING_LAYER") == TOP_LAYER[level],

@@ -43,3 +43,26 @@ def test_top_outline_and_channel_fail():
     assert "FAIL aspect ratio: 353.376 x 239.760 um is 1.4739:1" in result.stdout
     assert "FAIL channels: 1 wider, such as 20.520 um east of u_ingress" in result.stdout
     assert "PASS macro u_lane0" in result.stdout
+
+
+def test_pin_facing_strap_fails():
+    command = [sys.executable, os.path.join(ROOT, "scripts", "check_floorplan.py"),
+               "--level", "sge_lane", "--def", os.path.join(CASES, "lane_pin_strap.def"),
+               "--settings", os.path.join(CASES, "lane_settings.mk"),
+               "--chains", os.path.join(CASES, "lane_chains.txt"), "--lef", *LEFS]
+    result = subprocess.run(command, capture_output=True, text=True)
+    assert result.returncode == 1
+    assert "FAIL pins off straps: 1 pins faced by a strap, such as scan_in[3]" in result.stdout
+
+
+def test_top_wire_inside_partition_fails():
+    command = [sys.executable, os.path.join(ROOT, "scripts", "check_floorplan.py"),
+               "--level", "sge", "--def", os.path.join(CASES, "top_routed_wires.def"),
+               "--routed-def", os.path.join(CASES, "top_routed_wires.def"),
+               "--settings", os.path.join(CASES, "top_settings.mk"),
+               "--chains", os.path.join(CASES, "lane_chains.txt"),
+               "--lef", os.path.join(CASES, "partitions.lef")]
+    result = subprocess.run(command, capture_output=True, text=True)
+    assert result.returncode == 1
+    assert "FAIL wires over partitions: 3 top-level wire pieces on M1 to M6 inside partitions, " \
+        "such as through_m4 on M4 in u_lane0" in result.stdout

@@ -58,6 +58,7 @@ set middle [concat \
   [ports_in_order {blk_valid blk_addr[*]}]]
 place_edge_pins $middle east M4 [expr {$lane_pitch + 34.0}] [expr {2 * $lane_pitch + 20.0}]
 
-# South edge near the east end, beside the clock trunk in the channel
+# South edge near the east end, beside the clock trunk in the channel,
+# between the pairs of M5 straps
 set clock_side [concat {scan_en rst_n w_rst_n} [ports_in_order {scan_in[*]}] {clk} [ports_in_order {scan_out[*]}]]
-place_edge_pins $clock_side south M5 [expr {$width - 8.0}] [expr {$width - 2.0}]
+place_edge_pins_in_spans $clock_side south M5 [spans_between_straps [expr {$width - 8.6}] [expr {$width - 0.6}]]

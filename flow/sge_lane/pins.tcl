@@ -22,7 +22,7 @@ set east [concat \
 place_edge_pins [lreverse $east] east M4 4.0 [expr {$height - 4.0}]
 
 # South edge near the west end, where the clock trunk and the scan ports run.
-# The pins stay between the first two pairs of M5 straps (0.3 and 5.7 um),
-# since the top's router found no way into a pin beside a strap's end.
+# The pins stay between the pairs of M5 straps of the 2.7 um grid, since
+# the top's router finds no way into a pin beside a strap's end.
 set south [concat {scan_en rst_n} [ports_in_order {scan_in[*]}] {clk} [ports_in_order {scan_out[*]}]]
-place_edge_pins $south south M5 1.2 5.2
+place_edge_pins_in_spans $south south M5 [spans_between_straps 0.6 5.8]
