@@ -113,4 +113,9 @@ if {$::sdc_mode eq "flow"} {
   # mode.
   set_multicycle_path -setup 8 -from [get_ports scan_en]
   set_multicycle_path -hold 7 -from [get_ports scan_en]
+
+  # The ingress fills the west edge of the top's core, so the chip's west
+  # stream reaches these pins with no room for a top-level hold buffer. The
+  # ingress repairs 25 ps more hold on them than the port budget asks.
+  set_input_delay {*}$outside -min -25 $west_inputs
 }

@@ -1,8 +1,7 @@
 # Partition LEF
-# The stock abstract merges the partition's shapes into blocks, and on the
-# west and east edges its M4 blocks buried the pins. The top then reached
-# them by vias from M5, whose stubs broke end-of-line spacing between
-# neighbouring pins. Each signal pin gets a window through the blocks here.
+# Each signal pin gets a window through the blocks here. Buried in a block,
+# the west and east M4 pins were reached by vias from M5, whose stubs broke
+# end-of-line spacing between neighbouring pins.
 set raw_lef $::env(VIEW_DIR)/$design.merged.lef
 write_abstract_lef $raw_lef
 
@@ -58,6 +57,14 @@ foreach line $lines {
   if {$section ne "obs" && ![regexp {^  OBS} $line]} {
     lappend kept $line
   }
+}
+
+# Routing layers up to M6 are blocked over the whole outline, so that the
+# top's wires cross a partition on M7 alone. The stock abstract left gaps
+# between merged shapes, which the top's router used, and a partition
+# rerouted later would not see those wires.
+foreach layer {M1 M2 M3 M4 M5 M6} {
+  dict set obstructions $layer [list [list 0 0 $width $height]]
 }
 
 # Blocked area minus windows, as rectangles from a sweep over y
