@@ -49,7 +49,7 @@ PLACE_INPUTS = flow/$(LEVEL)/place.mk flow/scan_stitch.tcl flow/resize_check.tcl
   flow/place_report.tcl
 CTS_INPUTS = flow/route.mk flow/cts_pre.tcl flow/cts_post.tcl flow/stage_report.tcl
 ROUTE_INPUTS = flow/grt_pre.tcl flow/grt_post.tcl
-DETAIL_ROUTE_INPUTS = flow/route_post.tcl
+DETAIL_ROUTE_INPUTS = flow/route_post.tcl flow/drt_post.tcl
 FINISH_INPUTS = flow/final_post.tcl $(wildcard flow/$(LEVEL)/final_pre.tcl)
 
 layout-synth-stamp: FORCE
@@ -167,7 +167,8 @@ check-floorplan:
 	@test -n "$(CHECK_DEF)" || { echo "no placed DEF for $(LEVEL): run make gpl or make place"; exit 1; }
 	python3 scripts/check_floorplan.py --level $(LEVEL) --def $(CHECK_DEF) \
 	  --settings flow/common.mk flow/$(LEVEL)/config.mk --chains $(LAYOUT_RESULTS)/scan_chains.txt \
-	  --lef $(CHECK_LEFS) $(if $(findstring 3_3_place_gp,$(CHECK_DEF)),--global-placement)
+	  --lef $(CHECK_LEFS) $(if $(findstring 3_3_place_gp,$(CHECK_DEF)),--global-placement) \
+	  $(if $(and $(filter sge,$(LEVEL)),$(wildcard $(LAYOUT_RESULTS)/6_final.def)),--routed-def $(LAYOUT_RESULTS)/6_final.def)
 
 # Layout picture of a level at a saved stage, drawn by the open tools. A
 # palette of 32 colours keeps a routed top's picture near 60 KB.

@@ -26,7 +26,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
 
 # Detailed route
+# Hold is repaired once more on the extracted wires, to 10 ps, since the
+# estimates of global route left port paths up to 13 ps short of that.
 # The kit has no antenna rules.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/drt_post.tcl
+export LAYOUT_ROUTED_HOLD_MARGIN = 10
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export DETAILED_ROUTE_END_ITERATION = 30
