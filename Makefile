@@ -108,3 +108,4 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/handoff.mk
 -include scripts/checks.mk
+-include flow/eco.mk

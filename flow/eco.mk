@@ -1,0 +1,196 @@
+# Timing ECO rounds on the routed layout, included from the root Makefile
+
+.PHONY: eco eco-partitions eco-rounds eco-views eco-report
+
+# make eco LEVEL=... REVISION=910 runs the rounds of that revision. Results go
+# to ECO_ROOT/LEVEL/ecoREVISION, where ECO_ROOT is build/ unless it is set.
+ECO_ROUNDS ?= 2
+ECO_THREADS ?= 4
+ECO_ROOT ?= $(BUILD)
+eco_dir = $(ECO_ROOT)/$(1)/eco$(REVISION)
+ECO_DIR = $(call eco_dir,$(LEVEL))
+ECO_LAST = $(ECO_DIR)/round$(ECO_ROUNDS)
+
+# Limits of every round, counted against the routed 875 MHz layout
+ECO_BUFFER_PCT := 2
+ECO_SLVT_CAP := 32
+ECO_MAX_MOVE := 5
+
+# Repair targets
+# The round's own extraction reads hold at the fast corner a few ps under
+# what the repair aimed at, and flat timing reads hold inside a partition
+# 4 to 6 ps worse than the partition alone, so hold is repaired to 10 ps.
+ECO_SETUP_MARGIN ?= 10
+ECO_HOLD_MARGIN ?= 10
+ECO_UTILIZATION_ROOM ?= 2
+
+# Start: the routed layout and its signed-off parasitics
+ECO_START_DB = $(LAYOUT_RESULTS)/6_final.odb
+ECO_START_SPEF = $(BUILD)/signoff/$(LEVEL)/parasitics
+ECO_SDC = constraints/$(LEVEL)_$(REVISION).sdc
+
+# Libraries
+# SLVT joins the thresholds of the layout, for swaps under the cap.
+ECO_VT := RVT LVT SLVT
+eco_cell_libs = $(foreach vt,$(ECO_VT),$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_2201*.lib* \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_211120.lib.gz))
+ECO_MACROS = $(shell sed -n 's/^LAYOUT_MACROS = //p' flow/$(LEVEL)/config.mk)
+ECO_MACRO_LIBS = $(foreach macro,$(ECO_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+ECO_SLVT_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
+# The top times its partitions with their own revised views.
+ECO_PARTITIONS_sge := sge_ingress sge_lane
+ECO_PARTITIONS = $(ECO_PARTITIONS_$(LEVEL))
+eco_views = $(foreach part,$(ECO_PARTITIONS),$(call eco_dir,$(part))/views/$(part)_$(1).lib)
+ECO_LIBS_slow = $(call eco_cell_libs,SS) $(ECO_MACRO_LIBS) $(call eco_views,slow)
+ECO_LIBS_fast = $(call eco_cell_libs,FF) $(ECO_MACRO_LIBS) $(call eco_views,fast)
+ECO_LIBS_typical = $(call eco_cell_libs,TT) $(ECO_MACRO_LIBS)
+ECO_PARTITION_LEFS = $(foreach part,$(ECO_PARTITIONS),$(call eco_dir,$(part))/views/$(part).lef)
+ECO_PARTITION_GDS = $(foreach part,$(ECO_PARTITIONS),$(call eco_dir,$(part))/$(part).gds)
+
+# Cells the repair may not use, as in the layout, and the layout's fill
+ECO_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+ECO_FILL_CELLS := $(foreach vt,R L,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ \
+  DECAPx1_ASAP7_75t_ DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))
+
+ECO_MAX_LAYER = $(shell sed -n 's/^export MAX_ROUTING_LAYER = //p' flow/$(LEVEL)/config.mk)
+ECO_MIN_LAYER = $(shell sed -n 's/^export MIN_ROUTING_LAYER = //p' flow/common.mk)
+
+# Settings that the stamps follow besides the files
+ECO_SETTINGS = $(ECO_BUFFER_PCT) $(ECO_SLVT_CAP) $(ECO_MAX_MOVE) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) \
+  $(ECO_UTILIZATION_ROOM) $(ECO_DONT_USE) $(ECO_FILL_CELLS) $(ECO_MIN_LAYER) $(ECO_MAX_LAYER)
+ECO_SCRIPTS = flow/eco.mk flow/eco.tcl flow/eco_util.tcl flow/stage_report.tcl flow/flow_util.tcl
+
+# RTL and test changes
+# Patches in eco/ are applied to a copy of the sources, which the proofs
+# then read. With no patch the proofs read the frozen RTL as it is.
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SOURCE = $(ECO_DIR)/source
+ECO_RTL_FILES = $(if $(ECO_PATCHES),$(addprefix $(ECO_SOURCE)/,$(RTL_FILES)),$(RTL_FILES))
+
+$(ECO_SOURCE)/applied: $(ECO_PATCHES) $(RTL_FILES)
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r --parents rtl tb tests $(ECO_SOURCE)
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCE) -p1 < $$patch || exit 1; done
+	touch $@
+
+# Start copy
+# The routed layout and the parasitics from its sign-off, copied once their
+# content changes.
+$(ECO_DIR)/round0/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@test -f $(ECO_SDC) || { echo "no constraints $(ECO_SDC) for revision $(REVISION)"; exit 1; }
+	@test -f $(ECO_START_DB) || { echo "no routed layout $(ECO_START_DB): run make layout LEVEL=$(LEVEL)"; exit 1; }
+	@test -f $(ECO_START_SPEF)/SS.spef -a -f $(ECO_START_SPEF)/FF.spef \
+	  || { echo "no signed-off parasitics in $(ECO_START_SPEF): run the level's sign-off"; exit 1; }
+	@sha256sum $(ECO_START_DB) $(ECO_START_SPEF)/SS.spef $(ECO_START_SPEF)/FF.spef > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(ECO_DIR)/round0/6_final.odb: $(ECO_DIR)/round0/inputs.sha256
+	cp $(ECO_START_SPEF)/SS.spef $(@D)/slow.spef
+	cp $(ECO_START_SPEF)/FF.spef $(@D)/fast.spef
+	cp $(ECO_START_DB) $@
+
+eco_spef = $(if $(filter 0,$(1)),$(ECO_DIR)/round0/$(2).spef,$(ECO_DIR)/round$(1)/6_final.spef)
+
+# Rounds
+# Round N starts from round N-1. Each round writes its layout, its GDS
+# through the flow's merge and a proof against the RTL.
+ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/$(LEVEL)/config.mk) \
+  LAYOUT_SYNTH_DIR=$(abspath $(SYNTH_DIR)) LAYOUT_VIEWS=$(abspath $(BUILD)) \
+  ASAP7_USE_VT='$(ECO_VT)' \
+  $(if $(ECO_PARTITIONS),ADDITIONAL_LEFS='$(abspath $(ECO_PARTITION_LEFS)) $(foreach vt,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)' \
+    ADDITIONAL_GDS='$(abspath $(ECO_PARTITION_GDS))')
+
+define eco_round
+$(ECO_DIR)/round$(1)/inputs.sha256: $(ECO_DIR)/round$(2)/6_final.odb $(if $(ECO_PARTITIONS),eco-partitions) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $$(ECO_SCRIPTS) $$(ECO_SDC) $$< $$(call eco_spef,$(2),slow) $$(call eco_spef,$(2),fast) \
+	    $$(ECO_LIBS_slow) $$(ECO_LIBS_fast); echo '$$(ECO_SETTINGS)'; } > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+
+$(ECO_DIR)/round$(1)/6_final.odb: $(ECO_DIR)/round$(1)/inputs.sha256
+	@echo "ECO $$(LEVEL) round $(1)"
+	@rm -f $$@
+	@ECO_DESIGN=$$(LEVEL) ECO_ROUND=$(1) ECO_OUT=$$(@D) ECO_DB=$$(ECO_DIR)/round$(2)/6_final.odb \
+	ECO_SPEF_SLOW=$$(call eco_spef,$(2),slow) ECO_SPEF_FAST=$$(call eco_spef,$(2),fast) \
+	ECO_BASE=$$(ECO_DIR)/round1/base_cells.tsv ECO_SDC=$$(ECO_SDC) \
+	ECO_LIBS_SLOW='$$(ECO_LIBS_slow)' ECO_LIBS_FAST='$$(ECO_LIBS_fast)' ECO_LEFS='$$(ECO_SLVT_LEF)' \
+	ECO_DONT_USE='$$(ECO_DONT_USE)' ECO_FILL_CELLS='$$(ECO_FILL_CELLS)' PLATFORM_DIR=$$(PLATFORM_DIR) \
+	ECO_RCX_RULES=$$(PLATFORM_DIR)/rcx_patterns.rules ECO_ROUTE_ITERATIONS=30 \
+	ECO_MIN_LAYER=$$(ECO_MIN_LAYER) ECO_MAX_LAYER=$$(ECO_MAX_LAYER) ECO_MIN_CLOCK_LAYER=M4 \
+	ECO_BUFFER_PCT=$$(ECO_BUFFER_PCT) ECO_SLVT_CAP=$$(ECO_SLVT_CAP) ECO_MAX_MOVE=$$(ECO_MAX_MOVE) \
+	ECO_SETUP_MARGIN=$$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN) ECO_UTILIZATION_ROOM=$$(ECO_UTILIZATION_ROOM) \
+	  $$(PNR_EXE) -exit -no_init -threads $$(ECO_THREADS) flow/eco.tcl > $$(@D)/eco.log 2>&1 \
+	  || { tail -30 $$(@D)/eco.log; rm -f $$@; exit 1; }
+
+# The merge streams the DEF of the results folder with the flow's own
+# layer map, cell GDS and, at the top, the partitions' revised GDS.
+$(ECO_DIR)/round$(1)/6_final.gds: $(ECO_DIR)/round$(1)/6_final.odb
+	@mkdir -p $$(@D)/logs $$(@D)/objects
+	@start=$$$$(date +%s); \
+	$$(ECO_ORFS) RESULTS_DIR=$$(abspath $$(@D)) OBJECTS_DIR=$$(abspath $$(@D)/objects) \
+	  LOG_DIR=$$(abspath $$(@D)/logs) REPORTS_DIR=$$(abspath $$(@D)/logs) \
+	  do-klayout_tech do-klayout do-gds-merged > $$(@D)/gds.log 2>&1 || { tail -20 $$(@D)/gds.log; exit 1; }; \
+	python3 flow/gds_pins.py $$(@D)/6_1_merged.gds >> $$(@D)/gds.log && \
+	mv $$(@D)/6_1_merged.gds $$@ && \
+	echo "GDS $$$$(( $$$$(date +%s) - start )) s" > $$(@D)/gds.time
+
+$(ECO_DIR)/round$(1)/equiv.pass: $(ECO_DIR)/round$(1)/6_final.odb $$(CELL_LIBS) $$(SLVT_LIBS) $$(if $$(ECO_PATCHES),$$(ECO_SOURCE)/applied)
+	@rm -f $$@
+	@start=$$$$(date +%s); \
+	EQUIV_WORK=$$(@D)/equiv $$(EQUIV_RUN) $$(LEVEL) placed $$(@D)/equiv.v $$(SYNTH_DIR)/stages $$(ECO_THREADS) \
+	  '$$(EQUIV_LIBS) $$(SLVT_LIBS)' 'scan_out' $$(ECO_RTL_FILES) > $$(@D)/equiv.log 2>&1 \
+	  || { cat $$(@D)/equiv.log; exit 1; }; \
+	{ grep -o 'Verdict: [A-Z]*' $$(@D)/equiv.log; echo "proof $$$$(( $$$$(date +%s) - start )) s"; } > $$@
+endef
+
+ECO_ROUND_LIST = $(shell seq 1 $(ECO_ROUNDS))
+$(foreach round,$(ECO_ROUND_LIST),$(eval $(call eco_round,$(round),$(shell expr $(round) - 1))))
+
+ECO_ROUND_RESULTS = $(foreach round,$(ECO_ROUND_LIST),$(addprefix $(ECO_DIR)/round$(round)/,6_final.odb 6_final.gds equiv.pass))
+
+eco-rounds: $(ECO_ROUND_RESULTS)
+
+eco-partitions:
+	@for part in $(ECO_PARTITIONS); do \
+	  $(MAKE) --no-print-directory eco LEVEL=$$part REVISION=$(REVISION) ECO_ROOT=$(ECO_ROOT) || exit 1; \
+	done
+
+# Results of the last round
+ECO_FINAL = $(addprefix $(ECO_DIR)/$(LEVEL).,odb def v spef gds)
+
+$(ECO_DIR)/$(LEVEL).%: $(ECO_LAST)/6_final.%
+	cp $< $@
+
+# Partition views
+# LEF and Liberty per corner of the last round, one corner a session, as
+# the routed layout's views are written.
+ECO_VIEW_DIR = $(ECO_DIR)/views
+ECO_VIEWS = $(ECO_VIEW_DIR)/$(LEVEL).lef $(foreach corner,slow typical fast,$(ECO_VIEW_DIR)/$(LEVEL)_$(corner).lib)
+
+$(ECO_VIEWS) &: $(ECO_LAST)/6_final.odb $(ECO_LAST)/6_final.spef flow/abstract.tcl flow/abstract_lef.tcl
+	@mkdir -p $(ECO_VIEW_DIR)
+	@echo "ECO $(LEVEL) views"
+	@for corner in slow typical fast; do \
+	  VIEW_DESIGN=$(LEVEL) VIEW_CORNER=$$corner VIEW_DIR=$(ECO_VIEW_DIR) \
+	  VIEW_ODB=$(ECO_LAST)/6_final.odb VIEW_SPEF=$(ECO_LAST)/6_final.spef \
+	  VIEW_SDC=$(ECO_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  VIEW_LIBS="$$(case $$corner in slow) echo '$(ECO_LIBS_slow)';; typical) echo '$(ECO_LIBS_typical)';; \
+	    *) echo '$(ECO_LIBS_fast)';; esac)" \
+	  $(PNR_EXE) -exit -no_init -threads $(ECO_THREADS) flow/abstract.tcl \
+	    > $(ECO_VIEW_DIR)/$$corner.log 2>&1 || { tail -20 $(ECO_VIEW_DIR)/$$corner.log; exit 1; }; \
+	done
+
+eco-views: $(if $(ECO_PARTITIONS),,$(ECO_VIEWS))
+
+# Figures of every round
+eco-report: eco-rounds
+	@for round in $(ECO_ROUND_LIST); do \
+	  cat $(ECO_DIR)/round$$round/round.rpt; \
+	  cat $(ECO_DIR)/round$$round/equiv.pass $(ECO_DIR)/round$$round/gds.time; echo; \
+	done | tee $(ECO_DIR)/rounds.rpt
+
+eco: $(if $(ECO_PARTITIONS),eco-partitions) eco-rounds $(ECO_FINAL) eco-views eco-report
