@@ -14,6 +14,7 @@ module sge_tb;
   localparam int STALL_LIMIT  = 8000;
   localparam int MAX_ERRORS   = 10;
   localparam int PACE_DEPTH   = 64;
+  localparam int ROW_QUEUE    = 16;
 
   localparam logic [3:0] KIND_BEAT        = 4'd0;
   localparam logic [3:0] KIND_DRAIN       = 4'd1;
@@ -35,6 +36,17 @@ module sge_tb;
   localparam int CREDIT_START   = 16;
   localparam int DRAIN_LATENCY  = 8;
   localparam int FIRST_HOLD     = 2;
+
+  // A row sent into an idle engine, with no row after it, leaves its first
+  // gradient beat D / 4 + 87 cycles after its last beat was taken, or one
+  // cycle later when that beat was taken an odd number of cycles after R
+  localparam int ROW_LATENCY    = 87;
+
+  // Packet types, in bits 3:0 of a first beat
+  localparam logic [3:0] TYPE_CONFIG = 4'd1;
+  localparam logic [3:0] TYPE_BLOCK  = 4'd2;
+  localparam logic [3:0] TYPE_ROW    = 4'd3;
+  localparam logic [3:0] TYPE_DRAIN  = 4'd4;
 
   // Clock
   real period_ns;
@@ -158,6 +170,25 @@ module sge_tb;
   int  received = 0;
   int  grant_from = 0;
   int  release_ring [RELEASE_RING];
+
+  // Work in flight, from the packets taken at west
+  int  quarter = 256;
+  int  body_left = 0;
+  bit  body_row = 1'b0;
+  int  rg_owed = 0;
+  int  cg_owed = 0;
+  int  last_activity = 0;
+  int  row_length [ROW_QUEUE];
+  int  row_head = 0;
+  int  row_tail = 0;
+  int  row_beat = 0;
+
+  // Row sent into an idle engine
+  bit  idle_row = 1'b0;
+  bit  idle_row_sent = 1'b0;
+  int  idle_row_last = 0;
+  bit  idle_row_timed = 1'b0;
+  int  idle_rows_timed = 0;
 
   function automatic int next_meta();
     next_meta = int'(meta_mem[meta_pointer]);
@@ -312,6 +343,24 @@ module sge_tb;
       drain_tail = 0;
       drain_beat = 0;
       drain_started = 1'b0;
+      quarter = 256;
+      body_left = 0;
+      rg_owed = 0;
+      cg_owed = 0;
+      row_head = 0;
+      row_tail = 0;
+      row_beat = 0;
+      idle_row = 1'b0;
+    end
+
+    // A row into an idle engine is taken at full rate, and a row offered
+    // behind it may delay its gradient
+    if (idle_row && !idle_row_sent && body_left > 0 && w_valid && w_ready !== 1'b1) begin
+      fail("row beat held while the engine is idle");
+    end
+    if (idle_row && idle_row_sent && w_valid && west_mem[source_index][287:284] == KIND_FIRST
+        && west_mem[source_index][3:0] == TYPE_ROW) begin
+      idle_row_timed = 1'b0;
     end
 
     // West transfer
@@ -326,10 +375,12 @@ module sge_tb;
         drain_tail++;
         drains_sent++;
       end
+      account_west(cycle, west_mem[source_index][255:0], kind == KIND_DRAIN || kind == KIND_FIRST);
       source_index++;
       source_beats++;
       load_gap();
       last_progress = now;
+      last_activity = cycle;
     end
 
     // Nothing at east is judged before the power-on reset has acted
@@ -348,6 +399,7 @@ module sge_tb;
         rg_cycle[segment_rg_base[out_segment] + rg_seen] = cycle;
       end
       rg_seen++;
+      account_row_gradient(cycle);
 
       // Receiver in reset drops the beat
       if (cycle >= edge_r) begin
@@ -394,6 +446,8 @@ module sge_tb;
         end
         cg_seen++;
         drain_beat++;
+        cg_owed--;
+        last_activity = cycle;
         if (drain_beat == drain_size[drain_head % DRAIN_QUEUE]) begin
           drain_head++;
           drain_started = 1'b0;
@@ -518,6 +572,61 @@ module sge_tb;
     end
   end
 
+  // Work that each packet owes at east
+  task automatic account_west(input int cycle, input logic [255:0] data, input bit first);
+    if (!first) begin
+      body_left--;
+      if (body_left == 0 && body_row && idle_row && !idle_row_sent) begin
+        idle_row_sent = 1'b1;
+        idle_row_last = cycle;
+        idle_row_timed = granted >= 2;
+      end
+      return;
+    end
+    case (data[3:0])
+      TYPE_CONFIG: quarter = 16 * (int'(data[11:8]) + 1);
+      TYPE_BLOCK: begin
+        body_left = quarter;
+        body_row = 1'b0;
+      end
+      TYPE_ROW: begin
+        if (rg_owed == 0 && cg_owed == 0 && body_left == 0 && !idle_row) begin
+          idle_row = 1'b1;
+          idle_row_sent = 1'b0;
+        end
+        body_left = quarter / 4;
+        body_row = 1'b1;
+        rg_owed += quarter;
+        row_length[row_tail % ROW_QUEUE] = quarter;
+        row_tail++;
+      end
+      TYPE_DRAIN: cg_owed += 4 * quarter;
+      default: ;
+    endcase
+  endtask
+
+  task automatic account_row_gradient(input int cycle);
+    if (idle_row && row_beat == 0) begin
+      if (idle_row_timed) begin
+        int expected;
+        expected = row_length[row_head % ROW_QUEUE] + ROW_LATENCY + (idle_row_last - edge_r) % 2;
+        if (cycle - idle_row_last != expected) begin
+          fail($sformatf("first gradient beat %0d cycles after the last beat of a row sent into an idle engine, expected %0d",
+                         cycle - idle_row_last, expected));
+        end
+        idle_rows_timed++;
+      end
+      idle_row = 1'b0;
+    end
+    rg_owed--;
+    last_activity = cycle;
+    row_beat++;
+    if (row_beat == row_length[row_head % ROW_QUEUE]) begin
+      row_beat = 0;
+      row_head++;
+    end
+  endtask
+
   task automatic report();
     int row_cycles;
     int change_max;
@@ -550,6 +659,7 @@ module sge_tb;
         errors++;
       end
     end
+    $display("%0d rows sent into an idle engine were timed", idle_rows_timed);
     $display("%0d cycles, %0d errors", now, errors);
     if (errors == 0) begin
       $display("BENCH PASS");
