@@ -1,0 +1,2 @@
+-f tb/bench.f
+tb/sge_watch.sv
