@@ -64,7 +64,10 @@ barriers), so a packet is accepted or waits as a whole.
 During a row pass the engine takes a row beat at most every other cycle.
 A row packet at ``D = 1,024`` (65 beats) therefore needs at most 132 of the
 256 cycles of a pass, and a source that keeps ``w_valid`` high sustains one
-row every 256 cycles.
+row every 256 cycles. A row whose first beat is taken while the engine is
+idle (every earlier row has sent its gradient, every drain its beats, and
+no block beat is still due) is taken at full rate: each of its body beats
+moves in the cycle in which it is first offered.
 
 Row-gradient stream
 -------------------
@@ -73,6 +76,16 @@ Each row's ``D / 4`` beats leave in order of local dimension ``m``. Beat
 ``m`` carries ``dI[4m + k]`` in bits ``32k + 31`` to ``32k``. Rows leave in
 the order in which they arrived. ``e_rg_data`` is zero when ``e_rg_valid``
 is low.
+
+A row taken by an idle engine sends its first gradient beat exactly
+``D / 4 + 87`` cycles after the cycle ``T`` in which its last beat moved,
+when ``T`` is an even number of cycles after edge ``R`` (see Reset below),
+and ``D / 4 + 88`` cycles after it when that number is odd, because passes
+start on one phase of a free-running pair toggle. At ``D = 64`` that is
+103 or 104 cycles, at ``D = 1,024`` 343 or 344. This holds when the
+receiver has granted at least two credits by ``T`` and no row is offered
+behind it before that beat: its phase B runs in a flush pass, which waits
+while another row is on its way.
 
 The receiver grants credits by pulsing ``e_rg_credit`` high for one cycle
 per free beat of its buffer. The engine sends a beat only against a credit.

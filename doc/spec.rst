@@ -288,6 +288,51 @@ the oldest entry as its current set. With at most two rows pending the queue
 never overflows, and a drain or stall of any length between passes cannot
 make a later row's coefficients replace an earlier row's.
 
+Row latency
+~~~~~~~~~~~
+
+A row sent into an idle engine shows the whole row path. Its pass carries
+phase A only, and its phase B follows in a flush pass once its coefficients
+are in the lanes. While no pass is running or committed, the west port
+takes row beats in every cycle, so the row arrives at full rate. The count
+runs from the cycle ``T`` in which its last beat moves at west, for ``T``
+an even number of cycles after edge ``R`` (the interface specification's
+reset edges):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - T + 1
+     - last beat in the pin register, row staged
+   * - T + 2
+     - pass committed
+   * - T + 4
+     - pass taken on the issuing phase of the pair toggle
+   * - T + 5
+     - first issue register, staging read of ``m = 0`` requested
+   * - T + 9
+     - first phase-A cycle at the lane ports
+   * - T + 8 + D / 4
+     - last phase-A cycle at the lane ports
+   * - T + 65 + D / 4
+     - ``coef_valid`` at the lane ports (``L = 57``)
+   * - T + 73 + D / 4
+     - first phase-B cycle at the lane ports
+   * - T + 85 + D / 4
+     - lane ``rg_valid``
+   * - T + 87 + D / 4
+     - ``e_rg_valid``, after the egress input and output registers
+
+For odd ``T - R`` the pass waits one cycle more for the toggle, and every
+later entry moves by one, so the first gradient beat leaves at
+``T + 88 + D / 4``. At ``D = 64`` that is ``T + 103`` or ``T + 104``. The
+count needs two credits at the receiver by ``T``, and no row offered behind
+this one before its first gradient beat, because a flush pass waits while a
+row is on its way. In general a phase-B cycle at the lane ports in cycle
+``x`` gives its ``e_rg`` beat in cycle ``x + 14``.
+
 Barriers
 ~~~~~~~~
 
@@ -541,6 +586,93 @@ sits behind a wrapper (``sge_ram_256x128``, ``sge_ram_256x64``,
 it. The project's own behavioral models (``rtl/macros/``) replace the kit's,
 which OR a write into the old word: a write replaces the word, and read data
 is valid only in the cycle after a read.
+
+Clock gating and SRAM reads
+---------------------------
+
+Every lane unit runs on its own gated clock (``sge_clock_gate``, the kit's
+clock-gating cell with its test enable on ``scan_en``). A unit's gate opens
+in each cycle in which the unit has work, as the lane's port registers show
+it, and a hold count keeps the clock running for a fixed number of edges
+after the last such cycle while the unit's pipeline drains. The lanes' port
+registers, the ingress and the egress run on the free clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - work that opens the gate
+     - clock edges after the last cycle of work
+   * - ``lane_ctrl``
+     - pass cycle, coefficient arrival
+     - 6
+   * - ``lane_stat``
+     - pass cycle, block word
+     - 5
+   * - ``lane_hist``
+     - pass cycle
+     - 5
+   * - ``lane_sim``
+     - phase-A cycle
+     - 22
+   * - ``lane_rgrad``
+     - phase-B cycle
+     - 14
+   * - ``lane_cgrad``
+     - phase-B cycle, drain start, accumulator clearing
+     - 12, or ``D + 12`` after a drain start
+
+Every gate is also held open while its unit's reset is asserted. After
+reset the clearing keeps the ``lane_cgrad`` clocks running until edge
+``R + 140``, before ``w_ready`` first rises.
+
+At the chip ports this gives one rule. Let ``n`` be the last cycle in which
+a beat moved at west or east, at a time when the engine owes nothing (every
+row taken has sent its gradient, every drain its beats, and no block beat is
+due). Then no lane clock rises after edge ``n + 8`` until the next beat is
+taken at west. A block load sets that bound: its last word reaches
+``lane_stat`` in cycle ``n + 3``, and the clock holds for five edges. After
+a drain the last edge is ``n + 7``, and after a row's last gradient beat
+``n + 1``.
+
+The ingress also holds ``row_elem`` at zero in every cycle that is not a
+phase-A cycle, so the lanes' element registers stay still between passes.
+
+Every SRAM is read only in the cycles in the table below. There ``x`` is a
+pass cycle at the lane ports (``row_valid`` high there), ``m`` its local
+dimension, and ``d`` the cycle of ``row_drain`` at the lane ports. A read
+is given by the cycle in which the macro's enable is high with its write
+enable low. A pass cycle with both phases reads the stationary word once.
+Block loads only write the idle stationary buffer and the clearing only
+writes the banks, so an idle engine reads no SRAM at all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - read in cycle
+     - reads
+   * - row staging A
+     - ``x - 3``, phase-A cycles with ``m mod 4 = 0``
+     - ``D / 16`` a row
+   * - row staging B
+     - ``x - 3``, phase-A cycles with ``m mod 4 = 2``
+     - ``D / 16`` a row
+   * - stationary buffer
+     - ``x + 2``, every pass cycle
+     - one, from the active buffer, never from the idle one
+   * - row history
+     - ``x + 2``, phase-B cycles with ``m mod 4 = 0``
+     - ``D / 16`` a row
+   * - accumulator banks
+     - ``x + 3``, every phase-B cycle
+     - both banks of pair ``m mod 2``
+   * - accumulator banks, drain
+     - ``d + 2 + 2i`` for ``i = 0`` to ``D / 2 - 1``
+     - one bank
+
+The bank read of ``d + 2 + 2i`` supplies drain beats ``2i`` and ``2i + 1``,
+which leave east in cycles ``d + 7 + 2i`` and ``d + 8 + 2i``.
 
 RTL freeze
 ----------
