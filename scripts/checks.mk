@@ -34,7 +34,8 @@ check_db = $(call check_results,$(1))/3_place.odb
 endif
 check_chains = $(call check_results,$(1))/scan_chains.txt
 
-# The ECO keeps the scan chains, so they are read from the start.
+# ECO results. The ECO keeps the scan chains, so their list is read from
+# the start.
 ifeq ($(CHECK_REVISION),910)
 ifneq ($(CHECK_STAGE),final)
 $(error REVISION=910 reads the ECO results, which have no CHECK_STAGE=$(CHECK_STAGE))
