@@ -84,6 +84,8 @@ $(ECO_DIR)/round0/inputs.sha256: FORCE
 	@test -f $(ECO_START_DB) || { echo "no routed layout $(ECO_START_DB): run make layout LEVEL=$(LEVEL)"; exit 1; }
 	@test -f $(ECO_START_SPEF)/SS.spef -a -f $(ECO_START_SPEF)/FF.spef \
 	  || { echo "no signed-off parasitics in $(ECO_START_SPEF): run the level's sign-off"; exit 1; }
+	@test $(ECO_START_SPEF)/SS.spef -nt $(ECO_START_DB) -a $(ECO_START_SPEF)/FF.spef -nt $(ECO_START_DB) \
+	  || { echo "parasitics in $(ECO_START_SPEF) are older than $(ECO_START_DB): run the level's sign-off again"; exit 1; }
 	@sha256sum $(ECO_START_DB) $(ECO_START_SPEF)/SS.spef $(ECO_START_SPEF)/FF.spef > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
