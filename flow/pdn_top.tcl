@@ -15,12 +15,16 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 7.2 -offset 4.0
-# M9 runs north to south with a strap of each rail every 25 um, so that
+# M7 pairs every 5.4 um, so that no point of a partition's M6 pins lies more
+# than 2.7 um from a strap of its rail. The offset puts a pair astride the
+# lanes' centre line (x = 192.024), where the drop analysis feeds each
+# partition's current into its M6 pins (doc/floorplan.rst).
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 0.32
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.6 -pitch 7.2 -offset 4.0
+# M9 runs north to south with a strap of each rail every 12.5 um, so that
 # every bump of the two 50 um bump grids lands on a strap of its own rail:
-# VSS straps are centred at x = 11.7 + 25k and VDD straps at 24.2 + 25k.
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 9.54
+# VSS straps are centred at x = 11.7 + 12.5k and VDD straps at 17.95 + 12.5k.
+add_pdn_stripe -grid core -layer M9 -width 3.2 -spacing 3.05 -pitch 12.5 -offset 9.54
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -1,14 +1,17 @@
 # Top grid off the partitions
-# The core grid's M5 and M6 straps run on into the gaps of a partition's
-# abstract, and where one ended under an M7 strap, the core and partition
-# grids both dropped vias there, which broke the V6 cut spacing. The straps
-# are cut back to 0.3 um outside every partition, and the vias below M7 left
-# inside one are removed, except those of the partition grid on its M6 pins.
+# The core grid's M5 and M6 straps would run on over a partition, and where
+# one ended under an M7 strap, the core and partition grids both dropped vias
+# there, which broke the V6 cut spacing. The straps are cut back to 0.3 um
+# outside every partition, and the vias below M7 left inside one or, for M6
+# to M7 vias, within 0.1 um of it are removed, except those of the
+# partition grid on its M6 pins.
 source [file join [file dirname [info script]] flow_util.tcl]
 
 set block [ord::get_db_block]
 set halo [dbu 0.3]
+set reach [dbu 0.1]
 set fences {}
+set edges {}
 set pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -17,6 +20,8 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   lappend fences [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  lappend edges [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
       continue
@@ -30,20 +35,20 @@ foreach inst [$block getInsts] {
   }
 }
 
-proc overlaps {x0 y0 x1 y1 boxes} {
+proc inside {x0 y0 x1 y1 boxes} {
   foreach box $boxes {
     lassign $box left bottom right top
-    if {$x0 < $right && $x1 > $left && $y0 < $top && $y1 > $bottom} {
+    if {$x0 >= $left && $x1 <= $right && $y0 >= $bottom && $y1 <= $top} {
       return 1
     }
   }
   return 0
 }
 
-proc inside {x0 y0 x1 y1 boxes} {
+proc overlaps {x0 y0 x1 y1 boxes} {
   foreach box $boxes {
     lassign $box left bottom right top
-    if {$x0 >= $left && $x1 <= $right && $y0 >= $bottom && $y1 <= $top} {
+    if {$x0 < $right && $x1 > $left && $y0 < $top && $y1 > $bottom} {
       return 1
     }
   }
@@ -63,15 +68,19 @@ foreach net {VDD VSS} {
         continue
       }
 
-      # Vias inside a partition, but for the partition grid's
+      # Vias inside a partition, and M6 to M7 vias within 0.1 um of one, but
+      # for the partition grid's. Such a via, where its M6 strap was cut
+      # back, keeps its M6 enclosure within spacing of the partition's
+      # blocked M6.
       if {[$sbox isVia]} {
         set via [$sbox getTechVia]
         if {$via eq "NULL"} {
           set via [$sbox getBlockVia]
         }
         set bottom [[$via getBottomLayer] getName]
-        set below [expr {$bottom in {M1 M2 M3 M4 M5} || $bottom eq "M6" && ![overlaps $x0 $y0 $x1 $y1 $pins]}]
-        if {$below && [inside $x0 $y0 $x1 $y1 $fences]} {
+        set lower [expr {$bottom in {M1 M2 M3 M4 M5} && [inside $x0 $y0 $x1 $y1 $fences]}]
+        set upper [expr {$bottom eq "M6" && [overlaps $x0 $y0 $x1 $y1 $edges] && ![overlaps $x0 $y0 $x1 $y1 $pins]}]
+        if {$lower || $upper} {
           odb::dbSBox_destroy $sbox
           incr removed
         }
@@ -125,6 +134,6 @@ foreach net {VDD VSS} {
   }
 }
 puts "Top grid: [llength $pins] partition M6 pin shapes, first [lindex $pins 0]"
-puts "Top grid: $cut straps cut back from the partitions, $removed vias removed inside them"
+puts "Top grid: $cut straps cut back from the partitions, $removed vias removed in and around them"
 
 source [file join [file dirname [info script]] pdn_check.tcl]

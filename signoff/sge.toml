@@ -20,12 +20,14 @@ name = "sge_ingress"
 lef = "build/sge_ingress/layout/views/sge_ingress.lef"
 gds = "build/sge_ingress/layout/results/asap7/sge_ingress/base/6_final.gds"
 lib = { slow = "build/sge_ingress/layout/views/sge_ingress_slow.lib", typical = "build/sge_ingress/layout/views/sge_ingress_typical.lib", fast = "build/sge_ingress/layout/views/sge_ingress_fast.lib" }
+report = "build/signoff/sge_ingress/report.json"
 
 [[macro]]
 name = "sge_lane"
 lef = "build/sge_lane/layout/views/sge_lane.lef"
 gds = "build/sge_lane/layout/results/asap7/sge_lane/base/6_final.gds"
 lib = { slow = "build/sge_lane/layout/views/sge_lane_slow.lib", typical = "build/sge_lane/layout/views/sge_lane_typical.lib", fast = "build/sge_lane/layout/views/sge_lane_fast.lib" }
+report = "build/signoff/sge_lane/report.json"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -54,12 +56,8 @@ reason = "the flops are swapped for scan flops after the floorplan and the chain
 # Bumps: VDD on a 50 um grid at (30.45 + 50i, 25 + 50j) and VSS on a 50 um
 # grid at (49.20 + 50i, 50 + 50j), each on an M9 strap of its rail. A bump's
 # 16 um pad touches its strap along 16 um, so it feeds three points 7 um apart.
+# The partitions' power comes from their own sign-off runs.
 [power]
-# The partitions' power from their own sign-off runs (lane 35.0 mW,
-# ingress 19.5 mW, at the layouts of commit 0d2fb99), so that their current
-# flows through the top's grid.
-macro_mw.sge_lane = 35.0
-macro_mw.sge_ingress = 19.5
 sources.VDD = [
   ["M9", 30.45, 18.0], ["M9", 30.45, 25.0], ["M9", 30.45, 32.0], ["M9", 80.45, 18.0], ["M9", 80.45, 25.0], ["M9", 80.45, 32.0], ["M9", 130.45, 18.0], ["M9", 130.45, 25.0], ["M9", 130.45, 32.0], ["M9", 180.45, 18.0], ["M9", 180.45, 25.0], ["M9", 180.45, 32.0], ["M9", 230.45, 18.0], ["M9", 230.45, 25.0], ["M9", 230.45, 32.0], ["M9", 280.45, 18.0], ["M9", 280.45, 25.0], ["M9", 280.45, 32.0], ["M9", 330.45, 18.0], ["M9", 330.45, 25.0], ["M9", 330.45, 32.0],
   ["M9", 30.45, 68.0], ["M9", 30.45, 75.0], ["M9", 30.45, 82.0], ["M9", 80.45, 68.0], ["M9", 80.45, 75.0], ["M9", 80.45, 82.0], ["M9", 130.45, 68.0], ["M9", 130.45, 75.0], ["M9", 130.45, 82.0], ["M9", 180.45, 68.0], ["M9", 180.45, 75.0], ["M9", 180.45, 82.0], ["M9", 230.45, 68.0], ["M9", 230.45, 75.0], ["M9", 230.45, 82.0], ["M9", 280.45, 68.0], ["M9", 280.45, 75.0], ["M9", 280.45, 82.0], ["M9", 330.45, 68.0], ["M9", 330.45, 75.0], ["M9", 330.45, 82.0],
