@@ -1,6 +1,6 @@
-// Low-power and internal checks, bound into the design from outside.
-// Only RTL runs compile this file: the sign-off bench may not reach inside
-// the design, and a netlist has none of the RTL modules named here.
+// Low-power and internal checks, bound into the design from outside. Only
+// RTL runs compile this file, through tb/watch.f, because the sign-off bench
+// may not reach inside the design.
 
 package sge_watch_pkg;
   int unsigned gated_edges;
