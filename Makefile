@@ -79,9 +79,19 @@ early: $(EARLY_INPUT)
 	signoff run signoff/$(LEVEL).toml --early $(EARLY_INPUT) --out $(BUILD)/signoff/$(LEVEL).early -j $(THREADS)
 
 # Full sign-off: every level from its sources to GDS, the sign-off command on
-# each, partitions first, then the project's own checks. Runs outside CI.
+# each, partitions first, then the project's own checks. The 910 MHz
+# revision follows by ECO rounds on the signed-off 875 MHz layouts, which
+# read their sign-off parasitics, and is signed off and checked the same
+# way. Each run writes its figures to runs/signoff.csv. Runs outside CI.
 SIGNOFF_LEVELS := sge_lane sge_ingress sge
+SIGNOFF_RECORD ?= --record
 LAYOUT_THREADS ?= 8
+
+define signoff_levels
+	for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level$(1).toml --out $(BUILD)/signoff/$$level$(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
+	done
+endef
 
 signoff:
 	@for level in $(SIGNOFF_LEVELS); do \
@@ -92,10 +102,11 @@ signoff:
 	done
 	$(MAKE) --no-print-directory layout LEVEL=sge LAYOUT_THREADS=$(LAYOUT_THREADS)
 	@status=0; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level -j $(SIGNOFF_JOBS) || status=1; \
-	done; \
+	$(call signoff_levels,); \
+	$(MAKE) --no-print-directory eco LEVEL=sge REVISION=910 || exit 1; \
+	$(call signoff_levels,_910); \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory checks REVISION=910 || status=1; \
 	exit $$status
 
 # Continuous integration: every step in order, then a count of those passed

@@ -1,5 +1,6 @@
 #!/bin/bash
-# CI steps: the model's and the own checks' tests, the testbench and its mutants at every level,
+# CI steps: the model's and the own checks' tests, the adder's proofs, the testbench and its
+# mutants at every level,
 # the lane through global placement with its equivalence proofs, early
 # sign-off of every level and the floorplan check. Each step logs to
 # build/ci/NAME.log.
@@ -37,6 +38,7 @@ layout_chain &
 chain=$!
 
 step pytest /usr/bin/python3 -m pytest -q tests
+step proofs_fp32_add sby -f --prefix build/unit/fp32_add tests/unit/fp32_add.sby
 for level in sge sge_ingress sge_lane; do
   step "bench_$level" signoff run "signoff/$level.toml" --only lock,design,bench,mutants \
     --out "build/signoff/$level.bench" -j "$signoff_jobs"

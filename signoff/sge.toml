@@ -71,3 +71,11 @@ sources.VSS = [
   ["M9", 49.20, 143.0], ["M9", 49.20, 150.0], ["M9", 49.20, 157.0], ["M9", 99.20, 143.0], ["M9", 99.20, 150.0], ["M9", 99.20, 157.0], ["M9", 149.20, 143.0], ["M9", 149.20, 150.0], ["M9", 149.20, 157.0], ["M9", 199.20, 143.0], ["M9", 199.20, 150.0], ["M9", 199.20, 157.0], ["M9", 249.20, 143.0], ["M9", 249.20, 150.0], ["M9", 249.20, 157.0], ["M9", 299.20, 143.0], ["M9", 299.20, 150.0], ["M9", 299.20, 157.0], ["M9", 349.20, 143.0], ["M9", 349.20, 150.0], ["M9", 349.20, 157.0],
   ["M9", 49.20, 193.0], ["M9", 49.20, 200.0], ["M9", 49.20, 207.0], ["M9", 99.20, 193.0], ["M9", 99.20, 200.0], ["M9", 99.20, 207.0], ["M9", 149.20, 193.0], ["M9", 149.20, 200.0], ["M9", 149.20, 207.0], ["M9", 199.20, 193.0], ["M9", 199.20, 200.0], ["M9", 199.20, 207.0], ["M9", 249.20, 193.0], ["M9", 249.20, 200.0], ["M9", 249.20, 207.0], ["M9", 299.20, 193.0], ["M9", 299.20, 200.0], ["M9", 299.20, 207.0], ["M9", 349.20, 193.0], ["M9", 349.20, 200.0], ["M9", 349.20, 207.0],
 ]
+
+# The bench again with the monitors of tb/sge_watch.sv, which check from
+# inside what the ports cannot show: stopped lane clocks while idle, each
+# SRAM read against its schedule and the order of internal terms
+[[extra_bench]]
+top = "sge_tb"
+files = ["tb/sge_watch.sv", "tb/sge_tb.sv"]
+plusargs = ["+test=block", "+test=credit", "+test=drain", "+test=flush", "+test=gap", "+test=narrow", "+test=reset", "+test=special", "+test=width", "+test=workload"]

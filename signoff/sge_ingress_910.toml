@@ -62,3 +62,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops after the floorplan and the chains are stitched after global placement"
+
+# The bench again with the monitors of tb/sge_watch.sv, which check from
+# inside what the ports cannot show: stopped lane clocks while idle, each
+# SRAM read against its schedule and the order of internal terms
+[[extra_bench]]
+top = "sge_tb"
+files = ["rtl/top/*.sv", "rtl/lane/*.sv", "tb/sge_watch.sv", "tb/sge_tb.sv"]
+plusargs = ["+test=block", "+test=credit", "+test=drain", "+test=flush", "+test=gap", "+test=narrow", "+test=reset", "+test=special", "+test=width", "+test=workload"]
