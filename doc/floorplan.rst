@@ -131,11 +131,13 @@ under the macros is 9 um of full-width rows that both sides share.
 The ingress interface (``blk_*``, ``row_*``, ``coef_*``, ``part_*``, north
 to south) is on the west edge on M4, the egress interface (``rg_*``,
 ``cg_*``) on the east edge, and ``clk``, ``rst_n``, ``scan_en`` and the
-scan ports on the south edge between 1.2 and 5.2 um from the west end, on
-M5. The span was chosen between the first two pairs of M5 straps at the
-old 5.4 um pitch. At 2.7 um a strap pair stands at 3.0 um, and
-``scan_in[3]`` ends 0.16 um below its VSS strap, so the span should move
-between two pairs of the new grid.
+scan ports on the south edge near the west end, on M5. The M5 straps reach
+the south edge in pairs every 2.7 um (the first spans 0.24 to 0.552 um), and
+the top's router finds no way into a pin that faces a strap's end, so the
+pins are spread over the free spans between the pairs, 0.15 um clear of
+each (0.702 to 2.79 um and 3.402 to 5.49 um). The floorplan check fails any
+signal pin whose first micron of access comes within 0.1 um of a supply
+strap. The ingress's south pins keep clear of its straps the same way.
 
 A bank pair stands 0.432 um apart (nine M4 tracks). The upper bank's
 lowest pin lies 0.048 um above its edge, and where the banks abutted its
@@ -178,15 +180,44 @@ straps at 5.4 um (``flow/pdn_partition.tcl``), and the M6 straps are their
 supply pins. The
 SRAMs' supply pins are M4 bars across each macro, which the M5 straps cross
 with vias from a macro grid. The top (``flow/pdn_top.tcl``) repeats the
-rails and M5/M6 straps for its own rows, adds M7 straps (0.544 um, 10.8 um
-pitch) over the whole die that land on the partitions' M6 pins, and M8 and
-M9 straps (1.6 um, 21.6 um pitch) for power only, with the top's supply
-pins on M9. The M6 to M7 and M8 to M9 vias are given cut pitches of 0.078
+rails and M5/M6 straps for its own rows, adds M7 straps over the whole die
+that land on the partitions' M6 pins, and M8 and M9 straps for power only,
+with the top's supply pins on M9. The upper grid is sized for the current
+of a lane, 49 mA on each rail, which enters the top's grid from the lane's
+M6 straps (0.288 um, 1.32 ohm/um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - width (um)
+     - pitch of each rail (um)
+     - set by
+   * - M7
+     - 0.544
+     - 5.4
+     - no point of a partition's M6 more than 2.7 um from its rail's strap,
+       and a pair astride the lanes' centre line, where the drop analysis
+       feeds each lane's current (``runs/ir_top.rst``)
+   * - M8
+     - 2.0
+     - 7.2
+     - carries each lane's current across to the M9 straps, 1.6 um apart
+   * - M9
+     - 3.2
+     - 12.5
+     - one strap of each rail through every bump of its 50 um grid
+
+Every crossing of an M7 strap with a partition's M6 pin of its rail has a
+via array. The drop at the top is 1.27% on VDD and 1.42% on VSS against
+1.6% (run ir-6, ``runs/ir_top.rst``). The M6 to M7 and M8 to M9 vias are given cut pitches of 0.078
 and 0.114 um, because the kit's deck wants more via spacing than pdngen's
-default arrays. The top's own M5 and M6 straps stop 0.3 um short of every partition
-(``flow/pdn_top_post.tcl``). Left to pdngen they ran into the gaps of the
-partitions' abstracts, and where one ended under an M7 strap the core and
-partition grids both dropped vias there, which broke the V6 cut spacing.
+default arrays. The top's own M5 and M6 straps stop 0.3 um short of every
+partition (``flow/pdn_top_post.tcl``). Where one ended under an M7 strap the
+core and partition grids both dropped vias there, which broke the V6 cut
+spacing, and an M6 to M7 via left across a cut-back strap within 0.1 um of a
+partition broke M6 spacing to the partition's blocked M6, so those vias are
+removed.
 M8 and M9 have no resistance in the platform, so the top's
 final report sets them to 8.4e-3 and 8.9e-3 ohm a square first
 (``flow/sge/final_pre.tcl``).
@@ -197,14 +228,19 @@ Partition abstracts
 -------------------
 
 The top places each partition as its LEF, written from the routed
-partition (``flow/abstract.tcl``). It keeps the partition's shapes merged
-into blocks, with the gaps between them open, because the top's buffers for
-the ``w_*`` ports stand east of the ingress and their nets cross it twice
-on M2 to M6. The merged M4 blocks covered the pins on the west and east
-edges, so every signal pin gets a window through them, one spacing wider
-than the pin on either side and one pitch deep, inside a zone that is
-blocked at minimum width (``flow/abstract_lef.tcl``). The top then enters
-each pin in its own layer from the channel.
+partition (``flow/abstract.tcl``). The LEF blocks M1 to M6 over the whole
+outline, so the top's nets cross a partition on M7 alone, and a partition
+that is rerouted later (the 910 MHz ECO) cannot meet a top wire that its
+own router never saw. Every signal pin gets a window through the blocks,
+one spacing wider than the pin on either side and one pitch deep, inside a
+zone that is blocked at minimum width (``flow/abstract_lef.tcl``). The top
+then enters each pin in its own layer from the channel. The floorplan check
+counts the top's signal wires on M1 to M6 inside any partition outline on
+the routed top, and fails on any: the layout before this change had 15,525
+such pieces, mostly the ``w_*`` nets to port buffers east of the ingress.
+The top now buffers no port (``DONT_BUFFER_PORTS``), since most ports go
+straight to a partition pin and the ingress fills the core's west edge, and
+the ingress repairs 25 ps more hold on its west stream in its own layout.
 
 GDS
 ---
@@ -259,33 +295,43 @@ fewer hold buffers on its inputs. After the tree the flow SDC is read again,
 so the port delays count from the registers' mean clock arrival, and
 timing is repaired with 50 ps of setup and 15 ps of hold margin.
 
-The top uses the stock tree. The partitions' views carry their insertion
-delay as ``max_clock_tree_path`` (about 310 ps in the lane and 230 ps in
-the ingress at SS), and the tree builder balances the partitions' registers
-against the top's own, not their clock pins. The ingress's pin is therefore
-reached about 80 ps after the lanes', which does what a trunk with a
-delayed ingress tap would. Late arrival at SS in run route-2:
+The top's tree is the one the tree builder made, and it has the shape the
+plan asks for: a trunk up the channel between the ingress and the lanes,
+with a tap to each partition's clock pin. The root buffer
+(``clkbuf_0_clk``, BUFx10) stands in that channel at y = 92 um, fed from
+the ``clk`` pin at the foot of the channel. Each lane's clock pin, at the
+lane's south-west corner, is reached through one leaf buffer in the channel
+beside it, and the ingress's pin, at its south-east corner, through two
+buffers down the channel. The top's own registers (reset stages, credit
+pipeline, egress) hang on deeper branches of the same root.
+
+The partitions' views carry their insertion delay as ``max_clock_tree_path``
+(about 310 ps in the lane and 230 ps in the ingress at SS), and the builder
+balances the partitions' registers against the top's own, not their clock
+pins. So the lanes' pins are reached first and the ingress's about 70 ps
+later, which does what a trunk with a delayed ingress tap would, and the
+top's registers last. We keep this tree, since a trunk scripted by hand
+would have to repeat that balance, and the 910 MHz ECO freezes it. Late
+arrival at SS in the clean rebuild's top (run clean-1), in ps:
 
 .. list-table::
    :header-rows: 1
 
-   * - sinks
-     - clock pin (ps)
-     - registers (ps)
-   * - lanes
-     - 148 to 154
-     - about 450 to 520, mean 485
-   * - ingress
-     - 231
-     - about 445 to 495, mean 469
-   * - top registers
-     - -
-     - 446 to 484, mean 451
+   * - sink
+     - tap buffers
+     - clock pin
+   * - ``u_lane0`` to ``u_lane3``
+     - 1 (BUFx5 to BUFx8, in the channel at the lane's south-west corner)
+     - 166 to 175
+   * - ``u_ingress``
+     - 2 (BUFx4, BUFx8, down the channel to its south-east corner)
+     - 241
+   * - top registers (``u_egress``)
+     - up to 8
+     - about 409
 
-At FF the means are about 265 ps in the lanes, 259 in the ingress and 253
-at the top. Flat timing across the hierarchy (``make check-flat``) meets
-setup at 875 and 910 MHz and hold at SS and FF with this tree, so no delay
-was added at the taps.
+Flat timing across the hierarchy (``make check-flat``) judges the balance
+at 875 and 910 MHz, setup at SS and hold at SS and FF.
 
 Layout results
 --------------

@@ -1,8 +1,8 @@
 #!/bin/bash
-# CI steps: the model's and the own checks' tests, the adder's proofs, the testbench and its
-# mutants at every level,
-# the lane through global placement with its equivalence proofs, early
-# sign-off of every level and the floorplan check. Each step logs to
+# CI steps: the model's and the own checks' tests, the adder's proofs, the
+# testbench and its mutants at every level, the lane through global
+# placement with its equivalence proofs, early sign-off of every level and
+# the floorplan check. Each step logs to
 # build/ci/NAME.log.
 
 threads=${THREADS:-3}
