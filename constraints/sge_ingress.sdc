@@ -114,8 +114,9 @@ if {$::sdc_mode eq "flow"} {
   set_multicycle_path -setup 8 -from [get_ports scan_en]
   set_multicycle_path -hold 7 -from [get_ports scan_en]
 
-  # The ingress fills the west edge of the top's core, so the chip's west
-  # stream reaches these pins with no room for a top-level hold buffer. The
-  # ingress repairs 25 ps more hold on them than the port budget asks.
+  # The chip's west stream reaches these pins through port buffers in a
+  # column of rows 2.376 um wide west of the ingress, with little room there
+  # for hold buffers. The ingress repairs 25 ps more hold on them than the
+  # port budget asks.
   set_input_delay {*}$outside -min -25 $west_inputs
 }

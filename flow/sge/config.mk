@@ -29,12 +29,6 @@ export CORE_AREA = 2.16 2.16 357.264 237.6
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 
-# Ports
-# Most ports go straight to a partition's pins, and a port buffer would stand
-# across the partition from its port, with its wires through the partition.
-# The egress's own registers drive the east outputs directly.
-export DONT_BUFFER_PORTS = 1
-
 # Power grid up to M9, signals up to M7
 # The platform gives M8 and M9 no resistance, which stops the drop analysis
 # of the final report, so they get the extraction rules' values first.

@@ -12,8 +12,14 @@ if {[llength $ingress] != 1 || [llength $lanes] != 4} {
   error "expected 1 ingress and 4 lanes, found [llength $ingress] and [llength $lanes]"
 }
 
-# Ingress column at the west edge of the core
-place_fixed_macro [lindex $ingress 0] $left $bottom R0
+# Ingress column near the west edge of the core
+# A column of rows 3.456 um wide stays west of it for the port buffers of
+# the west stream, which sign-off wants at every port. Rows end 1.08 um from
+# the ingress, so the buffers get 2.376 um of row between end caps. The
+# width is a multiple of 0.432 um, where the M5 tracks and the sites both
+# repeat, so the partitions' pins stay on track.
+set west_rows 3.456
+place_fixed_macro [lindex $ingress 0] [expr {$left + $west_rows}] $bottom R0
 
 # Lane stack
 # Lane 0 at the north, 6.48 um channels between the strips and between the
@@ -22,7 +28,7 @@ place_fixed_macro [lindex $ingress 0] $left $bottom R0
 set ingress_width [um [[[lindex $ingress 0] getMaster] getWidth]]
 set lane_height [um [[[lindex $lanes 0] getMaster] getHeight]]
 set channel 6.48
-set lane_x [expr {$left + $ingress_width + $channel}]
+set lane_x [expr {$left + $west_rows + $ingress_width + $channel}]
 foreach lane $lanes {
   regexp {([0-9]+)$} [$lane getName] -> index
   place_fixed_macro $lane $lane_x [expr {$bottom + (3 - $index) * ($lane_height + $channel)}] R0

@@ -41,4 +41,4 @@ place_edge_pins {e_rg_valid e_rg_credit e_cg_valid} east M4 [expr {$middle - 1.0
 # South edge, at the channel between the ingress and the lanes, where the
 # clock trunk starts
 set clock_side [concat [ports_in_order {scan_in[*]}] {scan_en rst_n clk} [ports_in_order {scan_out[*]}]]
-place_edge_pins $clock_side south M5 57.0 72.0
+place_edge_pins $clock_side south M5 60.456 75.456
