@@ -89,7 +89,7 @@ LAYOUT_THREADS ?= 8
 
 define signoff_levels
 	for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level$(1).toml --out $(BUILD)/signoff/$$level$(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
+	  signoff run signoff/$${level}$(1).toml --out $(BUILD)/signoff/$${level}$(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
 	done
 endef
 
