@@ -6,13 +6,15 @@ Inside it the ingress partition and the four lane partitions are hardened
 blocks of their own, and the egress, the reset stages and the credit
 pipeline are flat top-level logic. There is one clock, ``clk``, and one
 synchronous reset, ``rst_n``. Every input is registered at its pin and every
-output comes from a register, with no logic between pin and register.
+output comes from a register, with no logic but a buffer between pin and
+register.
 
 We deliver two revisions from the same RTL. The 875 MHz revision is the
 routed layout, and the 910 MHz revision is made from it by timing ECOs that
 only resize cells, swap threshold voltages and add buffers. Pins, outline,
 power grid and clock tree are the same in both, so a floorplan made for one
-takes the other.
+takes the other. The 875 MHz revision is signed off, and the 910 MHz
+revision is not (see 910 MHz revision below).
 
 The port protocol is in the interface specification and is not repeated
 here, apart from what the chip's reset, credit and drain logic must do.
@@ -25,7 +27,11 @@ Hand-off views
 lists the files, the inputs they came from and the clock arrival at each
 corner. ``make handoff REVISION=875`` or ``REVISION=910`` builds one
 revision and stops with a list of the missing inputs if that revision's
-layout, sign-off run or constraints are not there.
+layout, sign-off run or constraints are not there. Without ``REVISION`` the
+910 MHz revision joins as soon as any level has an ECO result. On the
+results of run clean-1 only ``make handoff REVISION=875`` completes, and a
+plain ``make handoff`` stops at the 910 MHz inputs, 16 of which are missing
+(the top's ECO result and every 910 MHz sign-off run).
 
 .. list-table::
    :header-rows: 1
@@ -52,11 +58,11 @@ works out at run time. The hand-off SDC is that result written out. Each port
 delay names one register clock pin with ``-reference_pin``, the register
 whose arrival lies nearest the mean at all three corners, and the file needs
 nothing outside itself. Its reference register differs from the mean by
-under 0.3 ps at every corner. Because the reference is an internal pin,
-the hand-off SDC serves for timing the netlist. A chip-level run on the
+about 0.1 ps at most at every corner. Because the reference is an internal
+pin, the hand-off SDC serves for timing the netlist. A chip-level run on the
 Liberty view needs no port delays, because the view carries the arcs.
 
-.. figure-source: make handoff on the layouts of run signoff-1 (build/handoff/README.rst)
+.. figure-source: make handoff REVISION=875 on the layouts of run clean-1 (build/handoff/README.rst)
 
 Every Liberty view is written by a run of its own, from the layout-mode
 constraints without the port drivers, because the timing model would
@@ -67,7 +73,10 @@ of RC rules, so the three SPEF files are the same.
 read the layout that is handed off, every file must be present and not
 empty, and every SDC must hold plain SDC commands alone and read back in
 OpenSTA, with the netlist and the libraries, at each corner and without a
-warning.
+warning. On the layouts of run clean-1 all 6 input checks and all 57 output
+checks pass.
+
+.. figure-source: make handoff REVISION=875 on the layouts of run clean-1 (build/handoff/875/inputs.rpt and check.rpt)
 
 Ports and budgets
 -----------------
@@ -145,9 +154,9 @@ Clock
 -----
 
 The top's tree is built from the ``clk`` pin, on the south edge at
-x = 64.812 um on M5, and balances the partitions' registers against the
-top's own. It reaches the ingress's clock pin about 75 ps after the lanes',
-because the lanes' own trees are about 100 ps longer at SS.
+x = 68.268 um on M5, and balances the partitions' registers against the
+top's own. It reaches the ingress's clock pin about 60 to 70 ps after the
+lanes', because the lanes' own trees are about 85 ps longer at SS.
 
 The port budgets assume that the chip's registers at the far end of every
 port are clocked at the mean arrival of the top's own registers. The chip's
@@ -160,11 +169,12 @@ skew to the block must fit in the clock uncertainty above, which every path
 of the block already carries.
 
 Arrival after the ``clk`` pin, in ps, midway between early and late. The
-means over registers are the figures of run signoff-1, and the partitions'
-clock pins come from ``make handoff`` on the layouts of that run.
+means over registers are the figures of run clean-1, and the partitions'
+clock pins come from ``make handoff`` on the layouts and parasitics of that
+run.
 
-.. figure-source: signoff-1, figures clock_arrival_clk_func_{SS,TT,FF}_ns of each level
-.. figure-source: make handoff on the layouts of run signoff-1, for the partitions' clock pins
+.. figure-source: clean-1, figures clock_arrival_clk_func_{SS,TT,FF}_ns of each level
+.. figure-source: make handoff REVISION=875 on the layouts of run clean-1, for the partitions' clock pins (build/handoff/875/work/sge/clock_func.txt)
 
 .. list-table::
    :header-rows: 1
@@ -174,35 +184,37 @@ clock pins come from ``make handoff`` on the layouts of that run.
      - TT
      - FF
    * - top's own registers (mean), the budgets' reference
-     - 434.6
-     - 317.5
-     - 250.9
+     - 446.2
+     - 327.9
+     - 259.5
    * - lane clock pins ``u_lane0/clk`` to ``u_lane3/clk``
-     - 150.1 to 157.2
-     - 104.7 to 109.9
-     - 80.2 to 84.4
+     - 163.7 to 172.3
+     - 116.1 to 123.4
+     - 89.6 to 96.1
    * - ingress clock pin ``u_ingress/clk``
-     - 230.1
-     - 163.4
-     - 126.2
+     - 233.8
+     - 171.7
+     - 136.2
    * - registers inside a lane, from its own pin (mean)
-     - 340.3
-     - 242.8
-     - 187.5
+     - 322.2
+     - 229.5
+     - 177.0
    * - registers inside the ingress, from its own pin (mean)
-     - 241.0
-     - 177.9
-     - 141.8
+     - 236.9
+     - 175.0
+     - 139.3
 
-A lane's registers therefore see the clock about 490 to 498 ps after the
-``clk`` pin at SS and the ingress's about 471 ps. The west stream lands on
+A lane's registers therefore see the clock about 486 to 495 ps after the
+``clk`` pin at SS and the ingress's about 471 ps. Lane 3's pin is reached
+7 to 9 ps after the other lanes' pins. The west stream lands on
 the ingress's registers and the east streams leave from the egress, which is
 top-level logic.
 
-.. figure-source: 910 MHz revision, from its ECO result and sign-off run (not yet built)
+.. figure-source: 910 MHz revision, from its ECO result and sign-off run (not built in run clean-1)
 
 The ECOs leave the clock tree as it is, so the 910 MHz revision is expected
-to keep these figures, but they have not been measured on it yet.
+to keep these figures. They have not been measured on it, because run
+clean-1 produced no ECO result of the top.
 
 Reset
 -----
@@ -263,14 +275,14 @@ drain packet's single beat is transferred at west (``w_valid`` and
 earlier rows have landed, so the count starts at the transfer and not at
 the cycle in which ``w_valid`` rose.
 
-.. figure-source: signoff-1, figure bench_drain_latency of each level (8 cycles, minimum and maximum alike)
+.. figure-source: clean-1, figure bench_drain_latency of each level (8 cycles, minimum and maximum alike)
 
 Beat ``C m + j`` carries column ``j`` of local dimension ``m``, and lane
 ``k`` fills bits ``32k + 31`` to ``32k`` with ``dT[j][4m + k]`` in FP32. For
 example, at ``C = 4`` the fifth beat (``m = 1``, ``j = 0``) carries
 ``dT[0][4]`` to ``dT[0][7]`` from bit 0 up. ``e_cg_data`` is zero whenever
 ``e_cg_valid`` is low. Every testbench run asserts the latency of exactly 8
-cycles, and run signoff-1 measured 8 at every level.
+cycles, and run clean-1 measured 8 at every level.
 
 Scan
 ----
@@ -278,11 +290,11 @@ Scan
 There are 22 chains, each from ``scan_in[i]`` to ``scan_out[i]``. Every
 flip-flop is a scan flop, and every clock gate takes ``scan_en`` on its test
 enable, so all clocks run while ``scan_en`` is high. The chain lengths
-below are those of the layouts of run signoff-1. In func mode
+below are those of the layouts of run clean-1. In func mode
 ``scan_en`` must be held at 0. It is timed only in shift mode, so it may
 change only while the clock runs at the 10 ns shift period.
 
-.. figure-source: signoff-1 layouts, build/<level>/layout/results/asap7/<level>/base/scan_chains.txt
+.. figure-source: clean-1 layouts, build/<level>/layout/results/asap7/<level>/base/scan_chains.txt
 
 .. list-table::
    :header-rows: 1
@@ -309,10 +321,14 @@ out of one with an even number as it went in.
 Power
 -----
 
-The block's supply pins are 28 VDD and 28 VSS straps on M9, 1.6 um wide and
-12.5 um apart, running the full core height from y = 2.151 to 237.609 um.
-The VDD straps are centred at x = 17.95 + 12.5 i um and the VSS straps at
-x = 11.70 + 12.5 i um, for i = 0 to 27. M8 and M9 carry power alone.
+The block's supply pins are 28 VDD and 28 VSS straps on M9, 3.2 um wide,
+with a strap of each rail every 12.5 um, running the full core height from
+y = 2.151 to 237.609 um. The VDD straps are centred at x = 17.95 + 12.5 i um
+and the VSS straps at x = 11.70 + 12.5 i um, for i = 0 to 27. Below them
+the block has M8 straps 2.0 um wide at a 7.2 um pitch and M7 straps
+0.544 um wide, a VDD and VSS pair every 5.4 um, which land on the
+partitions' M6 supply pins. M8 and M9 carry power alone, and M7 also carries
+the top's signals across the partitions.
 
 The static IR drop was computed with ideal supplies at the bumps that the
 chip is expected to place on these straps:
@@ -329,9 +345,9 @@ drop, and the figures below then no longer hold.
 The drop allowed per rail is 2% of the supply, counted from the bump. The
 partitions' drop adds to the top's at their pins, so it is shared as 0.4%
 in each partition and 1.6% at the top. The chip's own drop up to the bumps
-is not part of it. Run signoff-1 measured:
+is not part of it. Run clean-1 measured:
 
-.. figure-source: signoff-1, ir check of each level
+.. figure-source: clean-1, items drop/VDD and drop/VSS of the ir check of each level
 
 .. list-table::
    :header-rows: 1
@@ -342,62 +358,152 @@ is not part of it. Run signoff-1 measured:
      - VSS
    * - ``sge_lane``
      - 0.4%
-     - 0.270% (1.89 mV)
-     - 0.260% (1.82 mV)
+     - 0.245% (1.71 mV)
+     - 0.242% (1.69 mV)
    * - ``sge_ingress``
      - 0.4%
-     - 0.318% (2.23 mV)
-     - 0.288% (2.02 mV)
+     - 0.157% (1.10 mV)
+     - 0.164% (1.15 mV)
    * - ``sge``
      - 1.6%
-     - 1.864% (13.0 mV), over
-     - 2.342% (16.4 mV), over
+     - 1.324% (9.27 mV)
+     - 1.314% (9.20 mV)
 
-The top's worst point lies at the centre of lane 3 (192.0, 29.0 um), where
-the partition's whole current enters the top's grid. With the lane's own
-worst drop added, VSS could reach 2.6%. The top's run gave the lanes
-35.0 mW each and the ingress 19.5 mW from their own sign-off runs, about
-161 mW for the whole block.
+The top's worst point lies on lane 3's centre line (195.48, 29.0 um), where
+the analysis feeds the lane's current into the top's grid. The lane's own
+worst point is at an accumulator SRAM, elsewhere in the lane, so adding the
+two shares gives a bound of 1.57% on VDD and 1.56% on VSS rather than a
+drop that any one point sees. The top's run takes each partition's power
+from its own sign-off run, 34.38 mW for each lane and 19.56 mW for the
+ingress, and the whole block draws 158.9 mW at TT in the workload test.
+
+.. figure-source: clean-1, power check of each level (total on test=workload, mode func, corner TT)
+
+Sign-off results
+----------------
+
+Run clean-1 built every level from a fresh clone of commit 05f9bce with one
+``make signoff``, and every level passes sign-off at 875 MHz. Hold is
+repaired once more after detailed routing, on the extracted wires and with
+10 ps of margin by the layout's own timing, and the worst hold slack of
+every level lies at FF.
+
+.. figure-source: clean-1, report.json of each level (verdict, figures setup_slack_func_SS_ns and hold_slack_ns)
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - checks passed
+     - setup slack at SS (ps)
+     - hold slack at FF (ps)
+   * - ``sge_lane``
+     - 28
+     - +68.6
+     - +14.1
+   * - ``sge_ingress``
+     - 28
+     - +87.3
+     - +11.8
+   * - ``sge``
+     - 29
+     - +71.1
+     - +9.8
+
+910 MHz revision
+----------------
+
+The ECO rounds run on each partition first and then on the top. The first
+round starts from the 875 MHz layout and its sign-off parasitics, and each
+later round from the result of the one before. In run clean-1 both
+partitions went through two rounds without changing a cell, since they
+already meet 910 MHz, and both rounds were proved equivalent. The slack
+below comes from the rounds' own extraction.
+
+.. figure-source: clean-1, build/<level>/eco910/rounds.rpt of the lane and the ingress
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - rounds
+     - cells changed
+     - setup slack at SS (ps)
+     - hold slack at FF (ps)
+   * - ``sge_lane``
+     - 2
+     - 0
+     - +18.0
+     - +14.4
+   * - ``sge_ingress``
+     - 2
+     - 0
+     - +28.4
+     - +11.8
+
+The top's first round resized one cell and then stopped at filler
+placement, which found no SLVT filler in the ECO's list of fill cells. The
+partitions had placed no SLVT cell, so their rounds never met the gap. The
+run ended there, so the top has no 910 MHz result and no level has a
+910 MHz sign-off run. The 910 MHz revision is therefore not signed off,
+and its clock arrivals, drop and views are not measured.
+
+.. figure-source: clean-1, build/sge/eco910/round1/eco.log and the run's log (last line exit=2)
 
 What was not checked
 --------------------
 
 The following were left out or estimated by the sign-off runs, or have not
-been run yet. Figures are from run signoff-1 unless stated.
+been run yet. Figures are from run clean-1.
 
-.. figure-source: signoff-1, notes of the drc, lvs, slack, power and rtl checks of each level
+.. figure-source: clean-1, notes of the drc, lvs, slack, power, rtl and mutants checks of each level
 
 * DRC ran on sampled windows alone: 173 of the top's 864, 36 of the lane's
   156 and 36 of the ingress's 144. Markers in the rules that stock blocks
-  break too are not judged.
+  break too are not judged (250,824 markers in 15 rules at the top, 19,699
+  and 19,875 in 12 rules in the lane and the ingress).
 * ASAP7 has no LVS deck. The GDS's metal and vias were traced to the cells'
-  pins with no device extracted, and at the top the partitions were traced
-  to their pins alone. The kit has no antenna rules.
+  pins with no device extracted. The SRAMs were taken as their LEF pins, and
+  at the top the partitions were traced to their pins alone. The kit has no
+  antenna rules.
 * The SRAM Liberty views are typical only, so every path through the 30
   SRAMs is an estimate with 10% added each way. The project's own SS pass
   with a 1.45 late derate on the SRAM arcs is an estimate too.
 * At the top the partitions are timed through their Liberty views, not
   flat. Flat timing across the hierarchy is the project's own check
   (``make check-flat``), not sign-off's.
-* Power and IR drop are estimates. The SRAMs and, at the top, the
-  partitions count with the fixed power given to the run, and switching
-  activity comes from a simulation without cell delays.
+* The project's own checks (``make checks``, with flat timing, the scan
+  shift and the reset simulations) were not part of run clean-1, because
+  ``make signoff`` stops when an ECO fails, before it reaches them.
+* Power and IR drop are estimates. The SRAMs count with what their Liberty
+  views state, the partitions at the top with the power of their own runs,
+  and switching activity comes from a simulation without cell delays, so
+  glitch power is left out.
 * Equivalence holds with ``scan_en`` at 0 alone, with the scan outputs left
   out. The sign-off comparison of registers against the RTL is not a full
-  proof either: in the lane 74 of 13,673 compare points and in the ingress
+  proof either. In the lane 75 of 13,673 compare points and in the ingress
   266 of 14,493 rest on 20,000 random cycles.
 * The crossing check took ``scan_en`` and ``scan_in`` as 0, so paths along
   the scan chains were not searched.
-* The 910 MHz revision has neither an ECO result nor a sign-off run yet, so
-  none of its views exist and it is not signed off.
+* The mutant scores count a second run of the bench with monitors bound
+  inside the design, which a release run does not count. By the
+  design's own bench alone the mutants caught are 90.0% of all and 95.0%
+  of control mutants in the lane, 96.7% and 95.0% in the ingress, and
+  96.7% and 85.0% at the top. The four survivors (lane 12, ingress 102, top
+  95 and 96) are equivalent or unreachable, as the run record Mutant
+  survivors explains.
+* The 910 MHz revision has ECO results for the partitions alone and no
+  sign-off run, so none of its views exist.
 
 Open misses
 -----------
 
-The design is not signed off. The one open item in ``signoff/pending`` is
-the top's static IR drop, 2.342% on VSS and 1.864% on VDD against the top's
-1.6% share. The lane and the ingress pass their own sign-off runs. The next
-grid to try widens the M7 straps over the lanes, as the run record
-Top-level IR drop describes.
+The 875 MHz revision is signed off at every level, and ``signoff/pending``
+holds no open item. The top's static drop, which missed its 1.6% share in
+run signoff-1, now passes (see Power).
 
-.. figure-source: signoff/pending and run signoff-1; refresh after the clean rebuild
+The 910 MHz revision is not signed off. Its top ECO stops at filler
+placement, and the partitions' ECO results wait for their own sign-off
+runs, which ``make signoff`` starts only after the top's ECO.
+
+.. figure-source: signoff/pending and run clean-1
