@@ -50,7 +50,8 @@ ECO_PARTITION_GDS = $(foreach part,$(ECO_PARTITIONS),$(call eco_dir,$(part))/$(p
 
 # Cells the repair may not use, as in the layout, and the layout's fill
 ECO_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-ECO_FILL_CELLS := $(foreach vt,R L,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ \
+# Resizing may pick an SLVT cell, whose neighbours then need SLVT fill.
+ECO_FILL_CELLS := $(foreach vt,R L SL,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ \
   DECAPx1_ASAP7_75t_ DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))
 
 ECO_MAX_LAYER = $(shell sed -n 's/^export MAX_ROUTING_LAYER = //p' flow/$(LEVEL)/config.mk)
