@@ -37,15 +37,18 @@ grids.
    * - top core (margin 2.16)
      - 355.104 x 235.44
      - 2.16, 2.16
+   * - port buffer column (top rows)
+     - 3.456 wide, rows 2.376 of it
+     - 2.16, 2.16
    * - ``u_ingress``
      - 54.864 x 235.44
-     - 2.16, 2.16
+     - 5.616, 2.16
    * - ``u_lane0`` to ``u_lane3``
      - 257.04 x 54.0 each
-     - 63.504, 183.6 / 123.12 / 62.64 / 2.16
+     - 66.96, 183.6 / 123.12 / 62.64 / 2.16
    * - egress column (top rows)
-     - 30.24 east of a 6.48 channel
-     - 327.024, 2.16
+     - 26.784 east of a 6.48 channel
+     - 330.48, 2.16
 
 The height is set by the lanes. A lane is 200 rows high, and four lanes
 with three 6.48 um channels give 4 x 54 + 3 x 6.48 = 235.44 um, which is
@@ -55,8 +58,11 @@ of width. The nearest multiple of 0.432 um is 359.424 um (832 sites), a
 ratio of 1.4991, 0.06% under 1.5.
 
 The partition widths come from their routed utilization (below), so the
-egress column takes what is left of the width: 359.424 - 2 x 2.16 -
-54.864 - 6.48 - 257.04 - 6.48 = 30.24 um. Every channel between partitions
+egress column takes what is left of the width: 359.424 - 2 x 2.16 - 3.456 -
+54.864 - 6.48 - 257.04 - 6.48 = 26.784 um. The 3.456 um column west of the
+ingress holds the port buffers of the west stream, since sign-off wants a
+buffer at every port that switches and the ingress would otherwise fill
+the core's west edge. Every channel between partitions
 is 6.48 um, under the 12 um limit. The floorplan check holds the top to
 1.5:1 within 0.5% and every channel between partitions to 12 um.
 
@@ -169,7 +175,7 @@ Top pins
 fills bits 32k+31 to 32k of ``e_rg_data`` and ``e_cg_data``, so those slices
 leave on the east edge level with lane k, and the valids and
 ``e_rg_credit`` at the middle channel. ``clk``, ``rst_n``, ``scan_en`` and
-the 22 scan ports are on the south edge between x = 57 and 72 um, at the
+the 22 scan ports are on the south edge between x = 60.5 and 75.5 um, at the
 foot of the channel between the ingress and the lanes.
 
 Power grid
@@ -238,9 +244,10 @@ then enters each pin in its own layer from the channel. The floorplan check
 counts the top's signal wires on M1 to M6 inside any partition outline on
 the routed top, and fails on any: the layout before this change had 15,525
 such pieces, mostly the ``w_*`` nets to port buffers east of the ingress.
-The top now buffers no port (``DONT_BUFFER_PORTS``), since most ports go
-straight to a partition pin and the ingress fills the core's west edge, and
-the ingress repairs 25 ps more hold on its west stream in its own layout.
+Sign-off wants a buffer at every port that switches, so the west stream's
+port buffers now stand in the column of rows west of the ingress (Outline),
+and the ingress repairs 25 ps more hold on its west stream in its own
+layout, since that column leaves little room for hold buffers.
 
 GDS
 ---
@@ -275,10 +282,10 @@ loads.
      - flops per chain
    * - ``sge_lane``
      - 4
-     - 1,088, 1,089, 1,088, 1,089
+     - 1,087, 1,088, 1,087, 1,088
    * - ``sge_ingress``
      - 4
-     - 1,185, 1,186, 1,186, 1,186
+     - 1,150, 1,151, 1,151, 1,151
    * - ``sge``
      - 2
      - 267, 268
@@ -336,8 +343,9 @@ at 875 and 910 MHz, setup at SS and hold at SS and FF.
 Layout results
 --------------
 
-From run route-2 (run record Second routing), with the flow of commit
-ed41bb0. Slack is from the final extraction at each corner, in ps.
+From run clean-1 (``runs/closure.rst``), one ``make signoff`` from a fresh
+clone of commit 05f9bce. Slack is the sign-off command's, in ps; the cells
+are the placed instances of the level alone.
 
 .. list-table::
    :header-rows: 1
@@ -346,23 +354,23 @@ ed41bb0. Slack is from the final extraction at each corner, in ps.
      - routed utilization
      - cells
      - setup SS
-     - hold SS / FF
+     - hold SS / TT / FF
      - router violations
    * - ``sge_lane``
-     - 54%
-     - 28,625
-     - +74.3
-     - +5.2 / +1.7
+     - 54.0%
+     - 27,414
+     - +68.6
+     - +39.5 / +23.1 / +14.1
      - 0
    * - ``sge_ingress``
-     - 52%
-     - 28,574
-     - +68.9
-     - +37.3 / +13.4
+     - 52.7%
+     - 26,975
+     - +87.3
+     - +30.6 / +19.7 / +11.8
      - 0
    * - ``sge``
      - blocks
-     - 8,897
-     - +69.1
-     - +21.4 / +9.8
+     - 5,214
+     - +71.1
+     - +43.7 / +28.7 / +9.8
      - 0

@@ -83,12 +83,18 @@ power,ir``. Drop in percent of 0.7 V.
      - M7 0.544 um every 5.4 um, M8 2.0 um, M9 3.2 um
      - 1.27
      - 1.42
+   * - ir-7
+     - as ir-6, with the partitions and the M7 pattern 3.456 um east for
+       the port buffer column (lanes' centre line at x = 195.48)
+     - 1.32
+     - 1.31
 
 In ir-5 the 0.8 um M7 VDD strap in the channel between the ingress and
 the lanes ended 0.008 um from the lane's edge, and the rule that drops M6 to
 M7 vias near a partition (to keep their M6 enclosure off the partition's
 blocked M6) took out its vias, and those of the strap beside the ingress,
-so the channel's rails lost their way up. The last grid keeps the M7 straps
-at 0.544 um, which leaves 0.26 um to the lane's edge, and drops only vias
-within 0.1 um of a partition. It is the grid in the layout. The partitions'
+so the channel's rails lost their way up. The grid of ir-6 keeps the M7
+straps at 0.544 um, which leaves 0.26 um to the lane's edge, and drops only
+vias within 0.1 um of a partition. With the partitions moved east for the
+port buffer column (ir-7) it is the grid in the layout. The partitions'
 own drop (at most 0.4%) comes on top.

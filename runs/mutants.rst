@@ -14,9 +14,11 @@ command counts. Most survivors change nothing at the chip ports, though:
 a clock that never stops, an SRAM read whose data nobody uses, a partition
 port that the lanes ignore. Those are answered by the monitors of
 ``tb/sge_watch.sv``, which are bound to the kit's clock-gate cell, the SRAM
-models and the partition ports. The sign-off bench refuses them
-(``bench/inside: ... bind ICGx1_ASAP7_75t_R``), so they run only in RTL runs
-through ``tb/watch.f``. The rest are equivalent, and a short proof
+models and the partition ports. The sign-off command refuses binds in the
+main bench (``bench/inside: ... bind ICGx1_ASAP7_75t_R``), so every level's
+configuration runs them as an ``[[extra_bench]]``, the same bench and runs
+compiled with ``tb/sge_watch.sv``, which counts for mutants and coverage but
+not at a release. ``tb/watch.f`` runs them by hand. The rest are equivalent, and a short proof
 (``tests/unit/fp32_add.sby``) or an assertion in the monitors shows why.
 
 We reran each survivor from the sign-off command's own mutated netlists
@@ -157,7 +159,8 @@ Each level was run as
 last column comes from a copy of each configuration with one
 ``[[extra_bench]]`` added, the same bench and runs compiled with
 ``tb/sge_watch.sv``. An extra bench counts for mutants and coverage but not
-at a release, and the configurations themselves do not have it yet.
+at a release. The configurations have carried it since, and the scores of
+the clean rebuild (``closure.rst``) include it.
 
 .. list-table::
    :header-rows: 1
@@ -236,10 +239,9 @@ higher than the argument in the file gives.
 Open
 ----
 
-* The monitors count at sign-off only if each configuration gains the
-  ``[[extra_bench]]``, and even then not at a release. Until then the lane's
-  three clock-gate and SRAM survivors and the ingress's ``row_elem``
-  survivor stay survivors in the command's figures.
+* The monitors count at sign-off through the ``[[extra_bench]]``, but not at
+  a release, where the lane's three clock-gate and SRAM survivors and the
+  ingress's ``row_elem`` survivor stay survivors.
 * The exact row latency is checked on only two rows, both in ``width`` at
   ``D = 64`` on the even toggle phase. No case sends a row into an idle
   engine with nothing behind it at another width or on the odd phase; that
