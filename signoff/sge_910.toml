@@ -107,8 +107,10 @@ reason = "the flops are swapped for scan flops after the floorplan and the chain
 # Bumps: VDD on a 50 um grid at (30.45 + 50i, 25 + 50j) and VSS on a 50 um
 # grid at (49.20 + 50i, 50 + 50j), each on an M9 strap of its rail. A bump's
 # 16 um pad touches its strap along 16 um, so it feeds three points 7 um apart.
-# The partitions' power comes from their own 910 MHz sign-off runs.
+# The partitions' power comes from their own 910 MHz sign-off runs, and the
+# workload runs at the revision's period.
 [power]
+workload = "test=workload +period_ns=1.0989"
 sources.VDD = [
   ["M9", 30.45, 18.0], ["M9", 30.45, 25.0], ["M9", 30.45, 32.0], ["M9", 80.45, 18.0], ["M9", 80.45, 25.0], ["M9", 80.45, 32.0], ["M9", 130.45, 18.0], ["M9", 130.45, 25.0], ["M9", 130.45, 32.0], ["M9", 180.45, 18.0], ["M9", 180.45, 25.0], ["M9", 180.45, 32.0], ["M9", 230.45, 18.0], ["M9", 230.45, 25.0], ["M9", 230.45, 32.0], ["M9", 280.45, 18.0], ["M9", 280.45, 25.0], ["M9", 280.45, 32.0], ["M9", 330.45, 18.0], ["M9", 330.45, 25.0], ["M9", 330.45, 32.0],
   ["M9", 30.45, 68.0], ["M9", 30.45, 75.0], ["M9", 30.45, 82.0], ["M9", 80.45, 68.0], ["M9", 80.45, 75.0], ["M9", 80.45, 82.0], ["M9", 130.45, 68.0], ["M9", 130.45, 75.0], ["M9", 130.45, 82.0], ["M9", 180.45, 68.0], ["M9", 180.45, 75.0], ["M9", 180.45, 82.0], ["M9", 230.45, 68.0], ["M9", 230.45, 75.0], ["M9", 230.45, 82.0], ["M9", 280.45, 68.0], ["M9", 280.45, 75.0], ["M9", 280.45, 82.0], ["M9", 330.45, 68.0], ["M9", 330.45, 75.0], ["M9", 330.45, 82.0],

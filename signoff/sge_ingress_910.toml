@@ -70,3 +70,7 @@ reason = "the flops are swapped for scan flops after the floorplan and the chain
 top = "sge_tb"
 files = ["rtl/top/*.sv", "rtl/lane/*.sv", "tb/sge_watch.sv", "tb/sge_tb.sv"]
 plusargs = ["+test=block", "+test=credit", "+test=drain", "+test=flush", "+test=gap", "+test=narrow", "+test=reset", "+test=special", "+test=width", "+test=workload"]
+
+# The workload runs at the revision's period
+[power]
+workload = "test=workload +period_ns=1.0989"
