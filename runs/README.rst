@@ -199,6 +199,136 @@ ideal clocks and wire loads by fan-out, before any repair.
      - 0
      - n/a
      - 5,518
+   * - wires-1 top (port buffers dropped)
+     - 8d179c3
+     - full sign-off, FAIL electrical (258 ports unbuffered)
+     - not kept
+     - not kept
+     - not kept
+     - 0
+     - 0
+     - not kept
+     - not kept
+   * - wires-2 top (partitions 3.24 um east)
+     - not committed
+     - detailed route, stopped (DRT-0073, 56 pins off track)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - n/a
+   * - ir-1 to ir-7 top (grids, ``ir_top.rst``)
+     - up to a48c4a1
+     - routed, sign-off of power and drop only
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - n/a
+   * - clean-1 lane
+     - 05f9bce
+     - full sign-off, PASS
+     - 68.6
+     - 0
+     - 14.1
+     - 0
+     - 0
+     - not kept
+     - 27,414
+   * - clean-1 ingress
+     - 05f9bce
+     - full sign-off, PASS
+     - 87.3
+     - 0
+     - 11.8
+     - 0
+     - 0
+     - not kept
+     - 26,975
+   * - clean-1 top
+     - 05f9bce
+     - full sign-off, PASS; 910 MHz ECO stopped at fill
+     - 71.1
+     - 0
+     - 9.8
+     - 0
+     - 0
+     - not kept
+     - 5,214
+   * - clean-2 every level
+     - c5929f4
+     - 875 MHz PASS at every level, 910 MHz PASS at lane and ingress, stopped by a machine stop in the top's 910 MHz sign-off
+     - as clean-3
+     - as clean-3
+     - as clean-3
+     - 0
+     - 0
+     - as clean-3
+     - as clean-3
+   * - clean-3 lane
+     - fab91c8
+     - full sign-off, PASS
+     - 68.6
+     - 0
+     - 14.1
+     - 0
+     - 0
+     - 3,904
+     - 27,414
+   * - clean-3 ingress
+     - fab91c8
+     - full sign-off, PASS
+     - 87.3
+     - 0
+     - 11.8
+     - 0
+     - 0
+     - 3,929
+     - 26,975
+   * - clean-3 top
+     - fab91c8
+     - full sign-off, PASS
+     - 71.1
+     - 0
+     - 9.8
+     - 0
+     - 0
+     - 593
+     - 5,214
+   * - clean-3 lane, 910 MHz
+     - fab91c8
+     - ECO, full sign-off, PASS
+     - 26.7
+     - 0
+     - 14.1
+     - 0
+     - 0
+     - 3,904
+     - 27,414
+   * - clean-3 ingress, 910 MHz
+     - fab91c8
+     - ECO, full sign-off, PASS
+     - 45.4
+     - 0
+     - 11.8
+     - 0
+     - 0
+     - 3,929
+     - 26,975
+   * - clean-3 top, 910 MHz
+     - fab91c8
+     - ECO, full sign-off, PASS
+     - 49.2
+     - 0
+     - 9.8
+     - 0
+     - 0
+     - 593
+     - 5,214
 
 Records
 -------
@@ -220,7 +350,17 @@ Records
   910 MHz.
 - ``ir_lane.rst`` and ``ir_top.rst``: the static drop of the lane and of
   the top, and the grids tried for each.
-- ``signoff_first.rst`` and ``signoff_final.rst``: the full sign-off runs.
-  The signoff-1 rows are their figures, placed cells in the last column.
-  ``signoff.csv`` is written by the sign-off command's ``--record`` from
-  those runs and is not edited by hand.
+- ``signoff_first.rst`` and ``signoff_final.rst``: the first full sign-off
+  runs. The signoff-1 rows are their figures, placed cells in the last
+  column.
+- ``closure.rst``: the faults left after the first full sign-off, by
+  class, each with its cause, fix and figures before and after (the
+  wires-, ir-, clean-1 and clean-2 rows).
+- ``signoff_clean.rst``: run clean-3, every level of both revisions from
+  a fresh clone to ``SIGNOFF PASS``, with lines of the reports and the own
+  checks. ``signoff.csv`` is written by the sign-off command's
+  ``--record`` in that run and is not edited by hand.
+- ``eco_910.rst``: the 910 MHz ECO rounds of every level, a row a round,
+  and the round that failed in clean-1.
+- ``mutants.rst``: the verdict on every mutant that survived the testbench,
+  and the tests added for them.
