@@ -12,10 +12,10 @@ on its east side.
 .. image:: layout.png
    :width: 100%
 
-The picture is the finished top of run route-2 (``make gds LEVEL=sge``,
-then ``make layout-picture LEVEL=sge PICTURE_STAGE=6_final
-PICTURE_WIDTH=600 PICTURE_PNG=doc/layout.png``), with the partitions drawn
-as their abstracts.
+The picture is the finished top of run clean-3 (``make layout-picture
+LEVEL=sge PICTURE_STAGE=6_final PICTURE_WIDTH=600
+PICTURE_PNG=doc/layout.png`` on that run's build), with the partitions
+drawn as their abstracts.
 
 Outline
 -------
@@ -319,7 +319,8 @@ pins. So the lanes' pins are reached first and the ingress's about 70 ps
 later, which does what a trunk with a delayed ingress tap would, and the
 top's registers last. We keep this tree, since a trunk scripted by hand
 would have to repeat that balance, and the 910 MHz ECO freezes it. Late
-arrival at SS in the clean rebuild's top (run clean-1), in ps:
+arrival at SS in the clean rebuild's top (run clean-1, whose slack, drop
+and power figures run clean-3 repeats exactly), in ps:
 
 .. list-table::
    :header-rows: 1
@@ -343,8 +344,9 @@ at 875 and 910 MHz, setup at SS and hold at SS and FF.
 Layout results
 --------------
 
-From run clean-1 (``runs/closure.rst``), one ``make signoff`` from a fresh
-clone of commit 05f9bce. Slack is the sign-off command's, in ps; the cells
+From run clean-3 (``runs/signoff_clean.rst``), one ``make signoff`` from
+a fresh clone of commit fab91c8, with the same figures as run clean-1
+(commit 05f9bce). Slack is the sign-off command's, in ps; the cells
 are the placed instances of the level alone.
 
 .. list-table::
