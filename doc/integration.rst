@@ -13,8 +13,8 @@ We deliver two revisions from the same RTL. The 875 MHz revision is the
 routed layout, and the 910 MHz revision is made from it by timing ECOs that
 only resize cells, swap threshold voltages and add buffers. Pins, outline,
 power grid and clock tree are the same in both, so a floorplan made for one
-takes the other. The 875 MHz revision is signed off, and the 910 MHz
-revision is not (see 910 MHz revision below).
+takes the other. Both revisions are signed off at every level in run
+clean-3 (see Sign-off results and 910 MHz revision below).
 
 The port protocol is in the interface specification and is not repeated
 here, apart from what the chip's reset, credit and drain logic must do.
@@ -29,9 +29,7 @@ corner. ``make handoff REVISION=875`` or ``REVISION=910`` builds one
 revision and stops with a list of the missing inputs if that revision's
 layout, sign-off run or constraints are not there. Without ``REVISION`` the
 910 MHz revision joins as soon as any level has an ECO result. On the
-results of run clean-1 only ``make handoff REVISION=875`` completes, and a
-plain ``make handoff`` stops at the 910 MHz inputs, 16 of which are missing
-(the top's ECO result and every 910 MHz sign-off run).
+results of run clean-3 a plain ``make handoff`` builds both revisions.
 
 .. list-table::
    :header-rows: 1
@@ -62,7 +60,7 @@ about 0.1 ps at most at every corner. Because the reference is an internal
 pin, the hand-off SDC serves for timing the netlist. A chip-level run on the
 Liberty view needs no port delays, because the view carries the arcs.
 
-.. figure-source: make handoff REVISION=875 on the layouts of run clean-1 (build/handoff/README.rst)
+.. figure-source: make handoff on the results of run clean-3, both revisions (build/handoff/README.rst)
 
 Every Liberty view is written by a run of its own, from the layout-mode
 constraints without the port drivers, because the timing model would
@@ -73,10 +71,10 @@ of RC rules, so the three SPEF files are the same.
 read the layout that is handed off, every file must be present and not
 empty, and every SDC must hold plain SDC commands alone and read back in
 OpenSTA, with the netlist and the libraries, at each corner and without a
-warning. On the layouts of run clean-1 all 6 input checks and all 57 output
-checks pass.
+warning. On the results of run clean-3 all 6 input checks and all 57
+output checks pass for each revision.
 
-.. figure-source: make handoff REVISION=875 on the layouts of run clean-1 (build/handoff/875/inputs.rpt and check.rpt)
+.. figure-source: make handoff on the results of run clean-3 (build/handoff/875/ and build/handoff/910/, inputs.rpt and check.rpt)
 
 Ports and budgets
 -----------------
@@ -87,6 +85,8 @@ chip's data must be at the pin, and an output budget is the time that the
 chip's logic takes after the pin. Every minimum delay is 0, so the chip's
 inputs may change no earlier than that arrival. The sign-off runs drive
 every input from a ``BUFx4_ASAP7_75t_R`` and load every output with 10 fF.
+
+.. figure-source: signoff/sge.toml, signoff/sge_910.toml and their limits at commit fab91c8, as run in clean-3, and the hand-off SDC of clean-3
 
 .. list-table::
    :header-rows: 1
@@ -169,12 +169,12 @@ skew to the block must fit in the clock uncertainty above, which every path
 of the block already carries.
 
 Arrival after the ``clk`` pin, in ps, midway between early and late. The
-means over registers are the figures of run clean-1, and the partitions'
+means over registers are the figures of run clean-3, and the partitions'
 clock pins come from ``make handoff`` on the layouts and parasitics of that
 run.
 
-.. figure-source: clean-1, figures clock_arrival_clk_func_{SS,TT,FF}_ns of each level
-.. figure-source: make handoff REVISION=875 on the layouts of run clean-1, for the partitions' clock pins (build/handoff/875/work/sge/clock_func.txt)
+.. figure-source: clean-3, figures clock_arrival_clk_func_{SS,TT,FF}_ns of each level at 875 and 910 MHz
+.. figure-source: make handoff on the results of run clean-3, for the partitions' clock pins (build/handoff/875/work/sge/clock_func.txt and build/handoff/910/work/sge/clock_func.txt)
 
 .. list-table::
    :header-rows: 1
@@ -206,15 +206,17 @@ run.
 
 A lane's registers therefore see the clock about 486 to 495 ps after the
 ``clk`` pin at SS and the ingress's about 471 ps. Lane 3's pin is reached
-7 to 9 ps after the other lanes' pins. The west stream lands on
-the ingress's registers and the east streams leave from the egress, which is
-top-level logic.
+7 to 9 ps after the other lanes' pins at SS and 5 to 7 ps after them at FF.
+The west stream lands on the ingress's registers and the east streams leave
+from the egress, which is top-level logic.
 
-.. figure-source: 910 MHz revision, from its ECO result and sign-off run (not built in run clean-1)
+.. figure-source: clean-3, sign-off runs and make handoff of the 910 MHz revision (report.json of each level_910, build/handoff/910/work/sge/clock_func.txt)
 
-The ECOs leave the clock tree as it is, so the 910 MHz revision is expected
-to keep these figures. They have not been measured on it, because run
-clean-1 produced no ECO result of the top.
+The ECOs leave the clock tree as it is, and the table holds for the 910 MHz
+revision too. Its sign-off runs give the same means to 0.1 ps, the
+hand-off of its layouts gives the same arrival at every partition's clock
+pin, and the sign-off command found no change to the clock tree of any
+level against the 875 MHz layout.
 
 Reset
 -----
@@ -228,6 +230,8 @@ and each partition registers it once more.
 The reset must be sampled low at 8 consecutive edges at least. Call the
 first edge that samples it low ``e`` and the first that samples it high
 again ``R``. Then:
+
+.. figure-source: interface specification, section Reset, at commit fab91c8, with every cycle below asserted by the testbench, whose reset and credit runs pass in all six sign-off runs of clean-3
 
 .. list-table::
    :header-rows: 1
@@ -249,6 +253,14 @@ reset. It drops ``w_valid`` from cycle ``e`` and restarts at a packet
 boundary, with a config packet and a block packet, because reset keeps the
 stationary buffers' stale contents and the stream has no start-of-packet
 marker.
+
+The project's own reset check runs the testbench's reset case in four
+states, from an unknown start and from random ones, and requires every
+control output to be known from the end of the first reset on. In run
+clean-3 it passed on the RTL, the synthesized and the routed netlists at
+875 MHz and on the ECO netlists at 910 MHz.
+
+.. figure-source: clean-3, build/checks/reset.rpt and build/checks_910/reset.rpt
 
 Credits after reset
 -------------------
@@ -275,14 +287,14 @@ drain packet's single beat is transferred at west (``w_valid`` and
 earlier rows have landed, so the count starts at the transfer and not at
 the cycle in which ``w_valid`` rose.
 
-.. figure-source: clean-1, figure bench_drain_latency of each level (8 cycles, minimum and maximum alike)
+.. figure-source: clean-3, figure bench_drain_latency of each level at 875 and 910 MHz (8 cycles, minimum and maximum alike)
 
 Beat ``C m + j`` carries column ``j`` of local dimension ``m``, and lane
 ``k`` fills bits ``32k + 31`` to ``32k`` with ``dT[j][4m + k]`` in FP32. For
 example, at ``C = 4`` the fifth beat (``m = 1``, ``j = 0``) carries
 ``dT[0][4]`` to ``dT[0][7]`` from bit 0 up. ``e_cg_data`` is zero whenever
 ``e_cg_valid`` is low. Every testbench run asserts the latency of exactly 8
-cycles, and run clean-1 measured 8 at every level.
+cycles, and run clean-3 measured 8 at every level of both revisions.
 
 Scan
 ----
@@ -290,11 +302,12 @@ Scan
 There are 22 chains, each from ``scan_in[i]`` to ``scan_out[i]``. Every
 flip-flop is a scan flop, and every clock gate takes ``scan_en`` on its test
 enable, so all clocks run while ``scan_en`` is high. The chain lengths
-below are those of the layouts of run clean-1. In func mode
-``scan_en`` must be held at 0. It is timed only in shift mode, so it may
-change only while the clock runs at the 10 ns shift period.
+below are those of the layouts of run clean-3, which the ECOs keep. In func
+mode ``scan_en`` must be held at 0. It is timed only in shift mode, so it
+may change only while the clock runs at the 10 ns shift period.
 
-.. figure-source: clean-1 layouts, build/<level>/layout/results/asap7/<level>/base/scan_chains.txt
+.. figure-source: clean-3 layouts, build/<level>/layout/results/asap7/<level>/base/scan_chains.txt
+.. figure-source: clean-3, project's scan check at 875 and 910 MHz (build/checks/scan/ and build/checks_910/scan/)
 
 .. list-table::
    :header-rows: 1
@@ -316,10 +329,16 @@ The longest chain has 1,151 flops, so a full load takes 1,151 shift cycles
 (11.5 us at 100 MHz). The scan flop (SDFH) has only an inverting output,
 which feeds the next flop's scan input, so every stage inverts. A
 pattern comes out of a chain with an odd number of flops bit-inverted, and
-out of one with an even number as it went in.
+out of one with an even number as it went in. The project's own scan
+check shifted all 22 chains through the top's ports at 10 ns, on the
+routed netlists and on the ECO netlists, and found every length and
+inversion as listed.
 
 Power
 -----
+
+.. figure-source: clean-3, VDD and VSS pins of build/handoff/875/sge/sge.lef and build/handoff/910/sge/sge.lef, which are the same
+.. figure-source: power.sources of signoff/sge.toml and signoff/sge_910.toml at commit fab91c8, for the bumps
 
 The block's supply pins are 28 VDD and 28 VSS straps on M9, 3.2 um wide,
 with a strap of each rail every 12.5 um, running the full core height from
@@ -345,82 +364,187 @@ drop, and the figures below then no longer hold.
 The drop allowed per rail is 2% of the supply, counted from the bump. The
 partitions' drop adds to the top's at their pins, so it is shared as 0.4%
 in each partition and 1.6% at the top. The chip's own drop up to the bumps
-is not part of it. Run clean-1 measured:
+is not part of it. Run clean-3 measured:
 
-.. figure-source: clean-1, items drop/VDD and drop/VSS of the ir check of each level
+.. figure-source: clean-3, items drop/VDD and drop/VSS of the ir check of each level at 875 and 910 MHz
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - share
-     - VDD
-     - VSS
+     - VDD, 875 MHz
+     - VSS, 875 MHz
+     - VDD, 910 MHz
+     - VSS, 910 MHz
    * - ``sge_lane``
      - 0.4%
      - 0.245% (1.71 mV)
      - 0.242% (1.69 mV)
+     - 0.251% (1.76 mV)
+     - 0.248% (1.74 mV)
    * - ``sge_ingress``
      - 0.4%
      - 0.157% (1.10 mV)
      - 0.164% (1.15 mV)
+     - 0.163% (1.14 mV)
+     - 0.170% (1.19 mV)
    * - ``sge``
      - 1.6%
      - 1.324% (9.27 mV)
      - 1.314% (9.20 mV)
+     - 1.359% (9.52 mV)
+     - 1.349% (9.44 mV)
 
-The top's worst point lies on lane 3's centre line (195.48, 29.0 um), where
-the analysis feeds the lane's current into the top's grid. The lane's own
-worst point is at an accumulator SRAM, elsewhere in the lane, so adding the
-two shares gives a bound of 1.57% on VDD and 1.56% on VSS rather than a
-drop that any one point sees. The top's run takes each partition's power
-from its own sign-off run, 34.38 mW for each lane and 19.56 mW for the
-ingress, and the whole block draws 158.9 mW at TT in the workload test.
+The top's worst point lies on lane 3's centre line (195.48, 29.0 um) in
+both revisions, where the analysis feeds the lane's current into the top's
+grid. The lane's own worst point is at an accumulator SRAM, elsewhere in
+the lane, so adding the two shares gives a bound rather than a drop that
+any one point sees: 1.57% on VDD and 1.56% on VSS at 875 MHz, 1.61% and
+1.60% at 910 MHz.
 
-.. figure-source: clean-1, power check of each level (total on test=workload, mode func, corner TT)
-
-Sign-off results
-----------------
-
-Run clean-1 built every level from a fresh clone of commit 05f9bce with one
-``make signoff``, and every level passes sign-off at 875 MHz. Hold is
-repaired once more after detailed routing, on the extracted wires and with
-10 ps of margin by the layout's own timing, and the worst hold slack of
-every level lies at FF.
-
-.. figure-source: clean-1, report.json of each level (verdict, figures setup_slack_func_SS_ns and hold_slack_ns)
+The top's run takes each partition's power from that partition's sign-off
+run of the same revision. The 910 MHz runs simulate the workload at the
+revision's period, so every figure rises a little with the clock.
 
 .. list-table::
    :header-rows: 1
 
-   * - level
+   * - power at TT, workload test (mW)
+     - 875 MHz
+     - 910 MHz
+   * - each lane
+     - 34.38
+     - 35.29
+   * - ingress
+     - 19.56
+     - 20.05
+   * - whole block
+     - 158.9
+     - 163.1
+
+.. figure-source: clean-3, power check of each level at 875 and 910 MHz (total on test=workload, mode func, corner TT)
+
+Sign-off results
+----------------
+
+Run clean-3 built every level from a fresh clone of commit fab91c8 with one
+``make signoff``, and the sign-off command gives ``SIGNOFF PASS`` for every
+level at both revisions. Hold is repaired once more after detailed routing,
+on the extracted wires and with 10 ps of margin by the layout's own timing,
+and the worst hold slack of every level lies at FF. The 910 MHz
+configurations count one check more than their 875 MHz ones, because they
+also compare the ECO result with the 875 MHz layout it started from (logic,
+ports, pins, pin order, outline and clock tree, with no change found).
+
+.. figure-source: clean-3, report.json of each level and each level_910 (verdict, figures setup_slack_func_SS_ns and hold_slack_ns)
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
      - checks passed
      - setup slack at SS (ps)
      - hold slack at FF (ps)
    * - ``sge_lane``
+     - SIGNOFF PASS
      - 28
      - +68.6
      - +14.1
    * - ``sge_ingress``
+     - SIGNOFF PASS
      - 28
      - +87.3
      - +11.8
    * - ``sge``
+     - SIGNOFF PASS
      - 29
      - +71.1
      - +9.8
+   * - ``sge_lane_910``
+     - SIGNOFF PASS
+     - 29
+     - +26.7
+     - +14.1
+   * - ``sge_ingress_910``
+     - SIGNOFF PASS
+     - 29
+     - +45.4
+     - +11.8
+   * - ``sge_910``
+     - SIGNOFF PASS
+     - 30
+     - +49.2
+     - +9.8
+
+The checks that do not apply are the antenna check, because the kit has
+no antenna rules, the checks of rebuilt views and listed faults, which no
+configuration asks for, and the comparison of recorded figures. The
+partitions have no hardened level below them to check, and the 875 MHz
+configurations freeze nothing.
+
+The project's own checks ran after the sign-off runs, ``make checks`` on
+the 875 MHz layouts and ``make checks REVISION=910`` on the ECO results,
+and every one passed.
+
+.. figure-source: clean-3, build/checks/checks.rpt and build/checks_910/checks.rpt
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - 875 MHz
+     - 910 MHz
+   * - ECO limits against the 875 MHz layout
+     - not run
+     - 12 of 12
+   * - scan shift, every chain
+     - 30 of 30
+     - 30 of 30
+   * - reset in four states
+     - 8 of 8
+     - 6 of 6
+   * - flat timing across the hierarchy
+     - 17 of 17
+     - 11 of 11
+   * - 910 MHz and derated SRAM estimates
+     - 6 of 6
+     - not run
+   * - SLVT share
+     - 3 of 3
+     - 3 of 3
+   * - clock arrival
+     - 12 of 12
+     - not run
+   * - partition utilization and channels
+     - 55 of 55
+     - not run
+
+Flat timing reads each level's netlist with the layout tool's own
+extraction, not the sign-off parasitics. With the 875 MHz constraints on
+the 875 MHz layouts it gives +41.5 ps of setup at SS and +30.7 and +9.2 ps
+of hold at SS and FF. With the 910 MHz constraints on the ECO results it
+gives +18.0, +30.7 and +9.2 ps. At 875 MHz the worst setup path runs from
+a register in ``u_lane0`` to ``scan_out[8]``, a path that the top's own run
+times through the lane's Liberty view alone. At 910 MHz it lies inside
+``u_lane3``, from ``u_stat.select_pipe[2]`` to a register of ``u_sim``,
+the same path that limits the lane's own run.
+
+.. figure-source: clean-3, build/checks/flat.rpt and build/checks_910/flat.rpt
 
 910 MHz revision
 ----------------
 
 The ECO rounds run on each partition first and then on the top. The first
 round starts from the 875 MHz layout and its sign-off parasitics, and each
-later round from the result of the one before. In run clean-1 both
-partitions went through two rounds without changing a cell, since they
-already meet 910 MHz, and both rounds were proved equivalent. The slack
-below comes from the rounds' own extraction.
+later round from the result of the one before. In run clean-3 every level
+went through two rounds, every round kept within its limits, and every
+round's netlist was proved equivalent to the RTL. The slack below comes
+from the rounds' own extraction, which reads setup 9 to 30 ps worse than
+the sign-off runs above.
 
-.. figure-source: clean-1, build/<level>/eco910/rounds.rpt of the lane and the ingress
+.. figure-source: clean-3, build/<level>/eco910/rounds.rpt of each level
 
 .. list-table::
    :header-rows: 1
@@ -440,45 +564,74 @@ below comes from the rounds' own extraction.
      - 0
      - +28.4
      - +11.8
+   * - ``sge``
+     - 2
+     - 1
+     - +19.4
+     - +13.1
 
-The top's first round resized one cell and then stopped at filler
-placement, which found no SLVT filler in the ECO's list of fill cells. The
-partitions had placed no SLVT cell, so their rounds never met the gap. The
-run ended there, so the top has no 910 MHz result and no level has a
-910 MHz sign-off run. The 910 MHz revision is therefore not signed off,
-and its clock arrivals, drop and views are not measured.
+Both partitions already meet 910 MHz, so their rounds changed no cell. The
+top's first round read +2.1 ps at SS on the 875 MHz sign-off parasitics and
+sized one buffer up (``rebuffer1612``, ``BUFx3_ASAP7_75t_L`` to
+``BUFx4f_ASAP7_75t_SL``), with two nets routed again. That is the only SLVT
+cell in the block. The second round changed nothing. The project's own ECO
+check found no instance moved, added or removed at any level.
 
-.. figure-source: clean-1, build/sge/eco910/round1/eco.log and the run's log (last line exit=2)
+.. figure-source: clean-3, build/checks_910/eco.rpt and slvt.rpt
+
+The 910 MHz revision is signed off at every level (see Sign-off results),
+and its views are built by ``make handoff`` from its ECO results and its
+own sign-off parasitics.
 
 What was not checked
 --------------------
 
-The following were left out or estimated by the sign-off runs, or have not
-been run yet. Figures are from run clean-1.
+The following were left out or estimated by the sign-off runs or the
+project's own checks. Figures are from run clean-3 and hold for both
+revisions unless two are given.
 
-.. figure-source: clean-1, notes of the drc, lvs, slack, power, rtl and mutants checks of each level
+.. figure-source: clean-3, notes of the drc, lvs, slack, power, ir, rtl, crossings and mutants checks of each level and each level_910
 
 * DRC ran on sampled windows alone: 173 of the top's 864, 36 of the lane's
   156 and 36 of the ingress's 144. Markers in the rules that stock blocks
-  break too are not judged (250,824 markers in 15 rules at the top, 19,699
-  and 19,875 in 12 rules in the lane and the ingress).
+  break too are not judged (250,824 markers in 15 rules at the top at
+  875 MHz and 250,822 at 910 MHz, 19,699 and 19,875 in 12 rules in the lane
+  and the ingress).
 * ASAP7 has no LVS deck. The GDS's metal and vias were traced to the cells'
   pins with no device extracted. The SRAMs were taken as their LEF pins, and
   at the top the partitions were traced to their pins alone. The kit has no
   antenna rules.
 * The SRAM Liberty views are typical only, so every path through the 30
   SRAMs is an estimate with 10% added each way. The project's own SS pass
-  with a 1.45 late derate on the SRAM arcs is an estimate too.
+  with a 1.45 late derate on the SRAM arcs is an estimate too. It gives
+  +59.9 ps in the lane, +70.3 ps in the ingress and +69.5 ps at the top,
+  and it ran on the 875 MHz layouts alone.
 * At the top the partitions are timed through their Liberty views, not
   flat. Flat timing across the hierarchy is the project's own check
-  (``make check-flat``), not sign-off's.
-* The project's own checks (``make checks``, with flat timing, the scan
-  shift and the reset simulations) were not part of run clean-1, because
-  ``make signoff`` stops when an ECO fails, before it reaches them.
+  (``make check-flat``), not sign-off's, and it passes at both revisions
+  (see Sign-off results).
+* The slow Liberty view of the 910 MHz lane, both the one that the top was
+  signed off with and the hand-off view, states a minimum period of
+  1,098.896 ps at ``clk``, 0.004 ps under the period. The other 910 MHz
+  hand-off views lie 2 ps under their 875 MHz values, and at 875 MHz the
+  lane's slow hand-off view states 1,132.4 ps. The top's 910 MHz run
+  therefore passes its minimum period check at ``u_lane0/clk`` by 0.004 ps
+  (7.3 ps at 875 MHz), and a chip-level run on these views will report the
+  same. The lane's own 910 MHz run and flat timing show no path that needs
+  this period, and the cause of the figure has not been found.
+* The own checks of the 910 MHz revision leave out clock arrival and
+  channels, because the ECO keeps the tree and the outline, which the
+  sign-off command compares with the 875 MHz layout. The 910 MHz estimate
+  and the derated SRAM pass ran on the 875 MHz layouts only.
 * Power and IR drop are estimates. The SRAMs count with what their Liberty
   views state, the partitions at the top with the power of their own runs,
   and switching activity comes from a simulation without cell delays, so
   glitch power is left out.
+* The IR analysis of a partition holds its M6 pin shapes (30 in the lane,
+  132 in the ingress) at ideal supply, and the top's analysis feeds each
+  partition's current into the top's grid at those pin shapes. The drop
+  inside a partition and the top's drop at its pins are thus computed
+  apart, and their sum is a bound, as Power explains.
 * Equivalence holds with ``scan_en`` at 0 alone, with the scan outputs left
   out. The sign-off comparison of registers against the RTL is not a full
   proof either. In the lane 75 of 13,673 compare points and in the ingress
@@ -492,18 +645,14 @@ been run yet. Figures are from run clean-1.
   96.7% and 85.0% at the top. The four survivors (lane 12, ingress 102, top
   95 and 96) are equivalent or unreachable, as the run record Mutant
   survivors explains.
-* The 910 MHz revision has ECO results for the partitions alone and no
-  sign-off run, so none of its views exist.
+* None of the six sign-off runs of clean-3 was a release run.
 
 Open misses
 -----------
 
-The 875 MHz revision is signed off at every level, and ``signoff/pending``
-holds no open item. The top's static drop, which missed its 1.6% share in
-run signoff-1, now passes (see Power).
+Neither revision has an open miss. Run clean-3 gives ``SIGNOFF PASS`` at
+every level of both revisions, the project's own checks of both pass, and
+``signoff/pending`` holds no open item. The top's static drop, which missed
+its 1.6% share in run signoff-1, passes at both revisions (see Power).
 
-The 910 MHz revision is not signed off. Its top ECO stops at filler
-placement, and the partitions' ECO results wait for their own sign-off
-runs, which ``make signoff`` starts only after the top's ECO.
-
-.. figure-source: signoff/pending and run clean-1
+.. figure-source: signoff/pending at commit fab91c8 and run clean-3
