@@ -18,6 +18,9 @@ set_propagated_clock [all_clocks]
 read_spef $::env(VIEW_SPEF)
 
 write_timing_model -library_name ${design}_$corner $::env(VIEW_DIR)/${design}_$corner.lib
+source [file join [file dirname [info script]] view_period.tcl]
+set_view_min_period $::env(VIEW_DIR)/${design}_$corner.lib
+
 if {$corner eq "slow"} {
   source [file join [file dirname [info script]] abstract_lef.tcl]
 }

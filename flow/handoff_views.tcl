@@ -12,3 +12,5 @@ read_sdc $::env(HANDOFF_SDC)
 read_spef $::env(HANDOFF_SPEF)
 
 write_timing_model -library_name ${design}_$corner $::env(HANDOFF_OUT)
+source [file join [file dirname [info script]] view_period.tcl]
+set_view_min_period $::env(HANDOFF_OUT)
