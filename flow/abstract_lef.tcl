@@ -1,14 +1,25 @@
-# Partition LEF
+# Abstract LEF of a level
 # Each signal pin gets a window through the blocks here. Buried in a block,
 # the west and east M4 pins were reached by vias from M5, whose stubs broke
 # end-of-line spacing between neighbouring pins.
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+
+# Top routing layer
+if {![info exists ::env(VIEW_MAX_LAYER)] || $::env(VIEW_MAX_LAYER) eq ""} {
+  error "$design: VIEW_MAX_LAYER is not set, give the level's MAX_ROUTING_LAYER"
+}
+set top_layer [$tech findLayer $::env(VIEW_MAX_LAYER)]
+if {$top_layer eq "NULL" || [$top_layer getType] ne "ROUTING"} {
+  error "$design: VIEW_MAX_LAYER $::env(VIEW_MAX_LAYER) is not a routing layer"
+}
+set top_level [$top_layer getRoutingLevel]
+
 set raw_lef $::env(VIEW_DIR)/$design.merged.lef
 write_abstract_lef $raw_lef
 
 set scale 4000
 set pin_depth 0.048
-set block [ord::get_db_block]
-set tech [[ord::get_db] getTech]
 set die [$block getDieArea]
 set width [expr {[$die xMax] * $scale / [$block getDbUnitsPerMicron]}]
 set height [expr {[$die yMax] * $scale / [$block getDbUnitsPerMicron]}]
@@ -59,14 +70,6 @@ foreach line $lines {
   }
 }
 
-# Routing layers up to M6 are blocked over the whole outline, so that the
-# top's wires cross a partition on M7 alone. The stock abstract left gaps
-# between merged shapes, which the top's router used, and a partition
-# rerouted later would not see those wires.
-foreach layer {M1 M2 M3 M4 M5 M6} {
-  dict set obstructions $layer [list [list 0 0 $width $height]]
-}
-
 # Blocked area minus windows, as rectangles from a sweep over y
 proc cover {outer holes} {
   lassign $outer left bottom right top
@@ -114,6 +117,52 @@ proc cover {outer holes} {
     lappend rects [list [lindex $span 0] $start [lindex $span 1] $top]
   }
   return $rects
+}
+
+# Routing layers up to the top one are blocked over the whole outline, so
+# that the top's wires cross a partition on M7 alone and the chip's wires
+# cross the top on none. The stock abstract left gaps between merged shapes,
+# which the router above used, and a level rerouted later would not see
+# those wires.
+set outline [list 0 0 $width $height]
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= $top_level} {
+    dict set obstructions [$layer getName] [list $outline]
+  }
+}
+
+# Power grid above the top routing layer
+# These layers are blocked too, but for the level's own supply pin shapes,
+# where the chip's power lands (bumps on the top's M9 straps).
+set grid_layers [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [[$sbox getTechLayer] getRoutingLevel] > $top_level} {
+        dict set grid_layers [[$sbox getTechLayer] getName] 1
+      }
+    }
+  }
+}
+foreach layer [$tech getLayers] {
+  set name [$layer getName]
+  if {![dict exists $grid_layers $name]} {
+    continue
+  }
+  set supplies {}
+  if {[dict exists $pin_shapes $name]} {
+    foreach shape [dict get $pin_shapes $name] {
+      lassign $shape use box
+      if {$use in {POWER GROUND}} {
+        lappend supplies $box
+      }
+    }
+  }
+  dict set obstructions $name [cover $outline $supplies]
+  puts "Abstract $name: power grid, [llength $supplies] supply pin shapes left open"
 }
 
 set depth [lef_units $pin_depth]

@@ -174,13 +174,13 @@ $(ECO_DIR)/$(LEVEL).%: $(ECO_LAST)/6_final.%
 ECO_VIEW_DIR = $(ECO_DIR)/views
 ECO_VIEWS = $(ECO_VIEW_DIR)/$(LEVEL).lef $(foreach corner,slow typical fast,$(ECO_VIEW_DIR)/$(LEVEL)_$(corner).lib)
 
-$(ECO_VIEWS) &: $(ECO_LAST)/6_final.odb $(ECO_LAST)/6_final.spef flow/abstract.tcl flow/abstract_lef.tcl
+$(ECO_VIEWS) &: $(ECO_LAST)/6_final.odb $(ECO_LAST)/6_final.spef flow/abstract.tcl flow/abstract_lef.tcl flow/view_period.tcl
 	@mkdir -p $(ECO_VIEW_DIR)
 	@echo "ECO $(LEVEL) views"
 	@for corner in slow typical fast; do \
 	  VIEW_DESIGN=$(LEVEL) VIEW_CORNER=$$corner VIEW_DIR=$(ECO_VIEW_DIR) \
 	  VIEW_ODB=$(ECO_LAST)/6_final.odb VIEW_SPEF=$(ECO_LAST)/6_final.spef \
-	  VIEW_SDC=$(ECO_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  VIEW_SDC=$(ECO_SDC) VIEW_MAX_LAYER=$(ECO_MAX_LAYER) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  VIEW_LIBS="$$(case $$corner in slow) echo '$(ECO_LIBS_slow)';; typical) echo '$(ECO_LIBS_typical)';; \
 	    *) echo '$(ECO_LIBS_fast)';; esac)" \
 	  $(PNR_EXE) -exit -no_init -threads $(ECO_THREADS) flow/abstract.tcl \

@@ -135,6 +135,7 @@ layout: gds
 # for the top to place and time it as a block.
 VIEW_DIR = $(LAYOUT_DIR)/views
 VIEW_MACROS = $(shell sed -n 's/^LAYOUT_MACROS = //p' flow/$(LEVEL)/config.mk)
+VIEW_MAX_LAYER = $(shell sed -n 's/^export MAX_ROUTING_LAYER = //p' flow/$(LEVEL)/config.mk)
 VIEW_CELL_LIBS_slow = $(foreach vt,RVT LVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2201*.lib* \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_211120.lib.gz))
 VIEW_CELL_LIBS_fast = $(foreach vt,RVT LVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_FF_nldm_2201*.lib* \
@@ -145,7 +146,7 @@ VIEW_CELL_LIBS_typical = $(foreach vt,RVT LVT,$(wildcard $(PLATFORM_DIR)/lib/NLD
 views: gds
 	@mkdir -p $(VIEW_DIR)
 	for corner in slow typical fast; do \
-	  VIEW_DESIGN=$(LEVEL) VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) \
+	  VIEW_DESIGN=$(LEVEL) VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) VIEW_MAX_LAYER=$(VIEW_MAX_LAYER) \
 	  VIEW_ODB=$(LAYOUT_RESULTS)/6_final.odb VIEW_SPEF=$(LAYOUT_RESULTS)/6_final.spef \
 	  VIEW_SDC=$(LAYOUT_SYNTH_DIR)/$(LEVEL).sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 	  VIEW_LIBS="$$(case $$corner in slow) echo '$(VIEW_CELL_LIBS_slow)';; typical) echo '$(VIEW_CELL_LIBS_typical)';; \
@@ -184,3 +185,4 @@ layout-picture:
 	  || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
 	convert $(PICTURE_PNG) -colors 32 PNG8:$(PICTURE_PNG)
 	ls -l $(PICTURE_PNG)
+

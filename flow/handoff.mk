@@ -17,6 +17,15 @@ handoff_signoff_910 = $(BUILD)/signoff/$(1)_910
 handoff_constraints_875 = constraints/$(1)
 handoff_constraints_910 = constraints/$(1)_910
 
+# Layers of each level
+# The LEF blocks the routing layers up to MAX_ROUTING_LAYER and the power
+# grid above them. The check reads the grid's layers from the level's PDN
+# script rather than from the layout that the LEF is written from.
+handoff_max_layer = $(shell sed -n 's/^export MAX_ROUTING_LAYER = //p' flow/$(1)/config.mk)
+handoff_pdn_script = $(or $(shell sed -n 's|^export PDN_TCL = $$(FLOW_DIR)/|flow/|p' flow/$(1)/config.mk),\
+  $(error no PDN_TCL in flow/$(1)/config.mk))
+handoff_grid_layers = $(sort $(shell sed -n 's/^add_pdn_stripe .* -layer \([^ ]*\) .*/\1/p' $(call handoff_pdn_script,$(1))))
+
 handoff_inputs = $(foreach level,$(HANDOFF_LEVELS), \
   $(addprefix $(call handoff_layout_$(1),$(level)),.odb .def .gds .v) \
   $(addprefix $(call handoff_signoff_$(1),$(level))/,report.json parasitics/SS.spef parasitics/TT.spef parasitics/FF.spef) \
@@ -73,7 +82,7 @@ $(HANDOFF_DIR)/$(1)/$(2)/$(2).lef: $(call handoff_layout_$(1),$(2)).odb flow/han
 	@mkdir -p $$(@D) $(HANDOFF_DIR)/$(1)/work/$(2)
 	@echo "hand-off $(1) $(2): LEF"
 	@HANDOFF_DESIGN=$(2) HANDOFF_ODB=$$< HANDOFF_WORK=$(HANDOFF_DIR)/$(1)/work/$(2) HANDOFF_OUT=$$@ \
-	  $(HANDOFF_PNR) flow/handoff_lef.tcl > $(HANDOFF_DIR)/$(1)/work/$(2)/lef.log 2>&1 \
+	  HANDOFF_MAX_LAYER=$(call handoff_max_layer,$(2)) $(HANDOFF_PNR) flow/handoff_lef.tcl > $(HANDOFF_DIR)/$(1)/work/$(2)/lef.log 2>&1 \
 	  || { tail -20 $(HANDOFF_DIR)/$(1)/work/$(2)/lef.log; exit 1; }
 
 HANDOFF_SDC_INPUTS_$(1)_$(2) = $(call handoff_layout_$(1),$(2)).odb \
@@ -105,7 +114,7 @@ endef
 define handoff_view
 $(HANDOFF_DIR)/$(1)/$(2)/$(2)_$(handoff_view_$(3)).lib: $(HANDOFF_DIR)/$(1)/work/$(2)/views.sdc \
   $(HANDOFF_DIR)/$(1)/$(2)/$(2)_$(3).spef $(call handoff_layout_$(1),$(2)).odb \
-  $(call handoff_block_libs,$(1),$(2),$(handoff_view_$(3))) flow/handoff_views.tcl
+  $(call handoff_block_libs,$(1),$(2),$(handoff_view_$(3))) flow/handoff_views.tcl flow/view_period.tcl
 	@echo "hand-off $(1) $(2): $(handoff_view_$(3)) Liberty"
 	@HANDOFF_DESIGN=$(2) HANDOFF_CORNER=$(handoff_view_$(3)) HANDOFF_ODB=$(call handoff_layout_$(1),$(2)).odb \
 	  HANDOFF_LIBS='$(call handoff_libs,$(1),$(2),$(3))' HANDOFF_SDC=$$< \
@@ -140,6 +149,8 @@ endef
 handoff_outputs_check = $(HANDOFF_CHECK) outputs --dir $(HANDOFF_DIR)/$(1) --levels $(HANDOFF_LEVELS) \
   --jobs $(HANDOFF_THREADS) $(foreach corner,SS TT FF,$(handoff_option_$(corner)) $(call handoff_cell_libs,$(corner)) \
     $(sort $(foreach level,$(HANDOFF_LEVELS),$(call handoff_macro_libs,$(level))))) \
+  --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach level,$(HANDOFF_LEVELS), \
+    --top-layer $(level) $(call handoff_max_layer,$(level)) --grid-layers $(level) $(call handoff_grid_layers,$(level))) \
   > $(HANDOFF_DIR)/$(1)/check.rpt; status=$$?; cat $(HANDOFF_DIR)/$(1)/check.rpt; exit $$status
 
 handoff-875 handoff-910: handoff-%:

@@ -12,11 +12,21 @@ outputs  every hand-off file of every level exists, is not empty and opens
          error or a warning. Seen to fail on a missing file, an empty one, an
          SDC that sources a file, one that names a port that does not exist
          and one whose driving cell names the slow library alone
-         (tests/test_check_handoff.py).
+         (tests/test_check_handoff.py). Every level's LEF blocks each routing
+         layer up to the level's top routing layer, and each layer of its
+         power grid above that, over the whole outline: the area left free
+         outside the signal pin windows (the pin grown by the margins of
+         flow/abstract_lef.tcl) and, on the grid layers, outside the
+         level's own supply pin shapes must be exactly 0. Seen to fail on a
+         LEF with a gap, one with no obstruction on a layer and one that
+         does not parse (tests/test_check_handoff.py), and on release 1.0's
+         top LEF, whose M7 to M9 were the stock merged shapes, with
+         59,668 um^2 free on M7.
 """
 
 import argparse
 import concurrent.futures
+import decimal
 import hashlib
 import json
 import os
@@ -41,6 +51,13 @@ SDC_COMMANDS = {
 # object names stand.
 FORBIDDEN = [(re.compile(r"\bsource\b"), "source", False), (re.compile(r"/opt\b"), "/opt", True),
              (re.compile(r"env\(|getenv"), "environment", True), (re.compile(r"\benv\b"), "environment", False)]
+
+# LEF coordinates are read in whole units of 10 pm, so that areas add up
+# exactly and a sliver between two obstructions is not lost to rounding.
+LEF_UNITS = 100000
+# A signal pin's window reaches this far across the edge, and one spacing
+# of its layer along it, as pin_depth in flow/abstract_lef.tcl.
+WINDOW_DEPTH = "0.048"
 
 
 def level_files(level):
@@ -95,6 +112,206 @@ def plain_faults(path):
     return faults
 
 
+class LefError(ValueError):
+    pass
+
+
+def lef_units(text):
+    try:
+        value = decimal.Decimal(text) * LEF_UNITS
+    except decimal.InvalidOperation:
+        raise LefError(f"'{text}' is not a number") from None
+    if value != value.to_integral_value():
+        raise LefError(f"{text} is finer than the check's grid")
+    return int(value)
+
+
+def microns(value, power=1):
+    return format((decimal.Decimal(value) / LEF_UNITS ** power).normalize(), "f")
+
+
+def routing_layers(path):
+    """Routing layers of a technology LEF, bottom up, with their spacing."""
+    with open(path) as handle:
+        text = handle.read()
+    text = re.sub(r'"[^"]*"', '""', re.sub(r"#[^\n]*", "", text))
+    layers = {}
+    for name, body in re.findall(r"^\s*LAYER\s+(\S+)\s*\n(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
+        if re.search(r"\bTYPE\s+ROUTING\s*;", body):
+            spacing = re.search(r"^\s*SPACING\s+(\S+)\s*;", body, re.M)
+            layers[name] = lef_units(spacing.group(1)) if spacing else None
+    if not layers:
+        raise LefError(f"no routing layer in {path}")
+    return layers
+
+
+def macro_shapes(path, level):
+    """Size, pin shapes (use, layer, box) and obstructions by layer of a LEF macro."""
+    with open(path, encoding="latin-1") as handle:
+        tokens = re.findall(r";|[^\s;]+", re.sub(r"#[^\n]*", "", handle.read()))
+    starts = [index for index in range(len(tokens) - 1) if tokens[index:index + 2] == ["MACRO", level]]
+    if not starts:
+        raise LefError(f"no MACRO {level}")
+    position = starts[0] + 2
+
+    def statement():
+        nonlocal position
+        try:
+            end = tokens.index(";", position)
+        except ValueError:
+            raise LefError(f"MACRO {level} ends early") from None
+        words = tokens[position:end]
+        position = end + 1
+        return words
+
+    def geometry():
+        nonlocal position
+        layer = None
+        boxes = []
+        while tokens[position] != "END":
+            words = statement()
+            if words[0] == "LAYER":
+                layer = words[1]
+            elif words[0] == "RECT":
+                values = words[3:] if words[1:2] == ["MASK"] else words[1:]
+                if layer is None or len(values) != 4:
+                    raise LefError(f"RECT {' '.join(values)} is not read")
+                x0, y0, x1, y1 = map(lef_units, values)
+                boxes.append((layer, (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))))
+            elif words[0] in ("POLYGON", "PATH", "VIA"):
+                raise LefError(f"{words[0]} shapes are not read")
+        position += 1
+        return boxes
+
+    size = None
+    pins = []
+    obstructions = {}
+    while tokens[position] != "END":
+        if tokens[position] == "PIN":
+            position += 2
+            use = "SIGNAL"
+            shapes = []
+            while tokens[position] != "END":
+                if tokens[position] == "PORT":
+                    position += 1
+                    shapes += geometry()
+                    continue
+                words = statement()
+                if words[0] == "USE":
+                    use = words[1]
+            position += 2
+            pins += [(use, layer, box) for layer, box in shapes]
+        elif tokens[position] == "OBS":
+            position += 1
+            for layer, box in geometry():
+                obstructions.setdefault(layer, []).append(box)
+        else:
+            words = statement()
+            if words[0] == "SIZE" and len(words) == 4 and words[2] == "BY":
+                size = (lef_units(words[1]), lef_units(words[3]))
+            elif words[0] == "ORIGIN" and any(lef_units(value) for value in words[1:]):
+                raise LefError("the macro's ORIGIN is not 0 0")
+    if tokens[position + 1] != level:
+        raise LefError(f"MACRO {level} ends as {tokens[position + 1]}")
+    if size is None:
+        raise LefError("no SIZE")
+    return size, pins, obstructions
+
+
+def signal_window(box, width, height, spacing, depth):
+    x0, y0, x1, y1 = box
+    if x0 <= 0 or x1 >= width:
+        return (x0 - depth, y0 - spacing, x1 + depth, y1 + spacing)
+    if y0 <= 0 or y1 >= height:
+        return (x0 - spacing, y0 - depth, x1 + spacing, y1 + depth)
+    return None
+
+
+def free_area(width, height, boxes):
+    """Area of the outline outside every box, and the lower left corner of a free spot."""
+    clipped = sorted((max(x0, 0), max(y0, 0), min(x1, width), min(y1, height)) for x0, y0, x1, y1 in boxes)
+    clipped = [box for box in clipped if box[0] < box[2] and box[1] < box[3]]
+    edges = sorted({0, width, *(box[0] for box in clipped), *(box[2] for box in clipped)})
+    free = 0
+    spot = None
+    active = []
+    following = 0
+    for left, right in zip(edges, edges[1:]):
+        while following < len(clipped) and clipped[following][0] <= left:
+            active.append(clipped[following])
+            following += 1
+        active = [box for box in active if box[2] > left]
+        y = 0
+        gaps = 0
+        for _, bottom, _, top in sorted(active, key=lambda box: box[1]):
+            if bottom > y:
+                gaps += bottom - y
+                spot = spot or (left, y)
+            y = max(y, top)
+        if y < height:
+            gaps += height - y
+            spot = spot or (left, y)
+        free += (right - left) * gaps
+    return free, spot
+
+
+def check_blocking(path, label, level, layers, check):
+    """Free area on every layer that the level's LEF must block. layers holds
+    the technology's routing layers, then the top and grid layers by level."""
+    tech, tops, grids = layers
+    if isinstance(tech, str):
+        check(False, f"{label}: {tech}")
+        return
+    if level not in tops or level not in grids:
+        check(False, f"{label}: no top routing layer or no grid layers given for {level}")
+        return
+    names = list(tech)
+    unknown = [layer for layer in [tops[level], *grids[level]] if layer not in tech]
+    if unknown:
+        check(False, f"{label}: {', '.join(unknown)} not among the routing layers of the technology LEF")
+        return
+    top = names.index(tops[level])
+    routing = names[:top + 1]
+    grid = [layer for layer in names[top + 1:] if layer in grids[level]]
+    try:
+        (width, height), pins, obstructions = macro_shapes(path, level)
+    except IndexError:
+        check(False, f"{label}: cannot be read (MACRO {level} ends early)")
+        return
+    except (OSError, ValueError) as error:
+        check(False, f"{label}: cannot be read ({error})")
+        return
+    depth = lef_units(WINDOW_DEPTH)
+    for layer in routing + grid:
+        windows = []
+        faults = []
+        for use, pin_layer, box in pins:
+            if pin_layer != layer:
+                continue
+            if use == "SIGNAL":
+                if tech[layer] is None:
+                    faults.append(f"no SPACING of {layer} in the technology LEF")
+                    break
+                window = signal_window(box, width, height, tech[layer], depth)
+                if window is None:
+                    faults.append(f"the pin at ({microns(box[0])}, {microns(box[1])}) lies off the edge")
+                windows.append(window)
+            elif use in ("POWER", "GROUND") and layer in grid:
+                windows.append(box)
+        if faults:
+            check(False, f"{label} {layer}: " + "; ".join(faults[:3]))
+            continue
+        if layer not in obstructions:
+            check(False, f"{label} {layer}: no obstruction")
+            continue
+        free, spot = free_area(width, height, obstructions[layer] + windows)
+        kind = "supply pin shapes" if layer in grid else "signal pin windows"
+        text = f"{label} {layer}: free area {microns(free, 2)} um^2 outside {len(windows)} {kind}"
+        if free:
+            text += f", first at ({microns(spot[0])}, {microns(spot[1])})"
+        check(free == 0, text)
+
+
 def instantiated(netlist, others):
     with open(netlist) as handle:
         text = handle.read()
@@ -143,6 +360,11 @@ def check_outputs(args, check):
     libs = {"SS": args.libs_ss, "TT": args.libs_tt, "FF": args.libs_ff}
     scratch = os.path.join(args.dir, "readback")
     os.makedirs(scratch, exist_ok=True)
+    try:
+        tech = routing_layers(args.tech_lef)
+    except (OSError, ValueError) as error:
+        tech = f"technology LEF cannot be read ({error})"
+    layers = (tech, dict(args.top_layer), {level: names for level, *names in args.grid_layers})
     runs = []
     for level in args.levels:
         folder = os.path.join(args.dir, level)
@@ -161,6 +383,8 @@ def check_outputs(args, check):
             check(fault is None, f"{level}/{name}: {fault or 'present, ' + format(os.path.getsize(path), ',') + ' bytes'}")
             if fault:
                 present = False
+            elif kind == "lef":
+                check_blocking(path, f"{level}/{name}", level, layers, check)
             if kind == "sdc":
                 faults = plain_faults(path)
                 check(not faults, f"{level}/{name}: " + ("plain SDC" if not faults else
@@ -281,6 +505,11 @@ def main():
     outputs.add_argument("--levels", nargs="+", required=True)
     for corner in CORNERS:
         outputs.add_argument(f"--libs-{corner.lower()}", nargs="+", required=True)
+    outputs.add_argument("--tech-lef", required=True, help="the technology LEF, for the routing layers' order and spacing")
+    outputs.add_argument("--top-layer", nargs=2, action="append", default=[], metavar=("LEVEL", "LAYER"),
+                         help="a level and its top routing layer")
+    outputs.add_argument("--grid-layers", nargs="+", action="append", default=[], metavar="WORD",
+                         help="a level, then the layers of its power grid")
     outputs.add_argument("--sta", default="sta -no_init -no_splash -exit")
     outputs.add_argument("--jobs", type=int, default=1)
     table = commands.add_parser("table")

@@ -30,11 +30,83 @@ set_timing_derate -late 1.0500
 """
 
 
+# Three routing layers: signals up to M2 and the power grid on M3
+TECH_LEF = """\
+VERSION 5.8 ;
+LAYER M1
+  TYPE ROUTING ;
+  SPACING 0.018 ;
+END M1
+LAYER V1
+  TYPE CUT ;
+  SPACING 0.018 ;
+END V1
+LAYER M2
+  TYPE ROUTING ;
+  WIDTH 0.018 ;
+  SPACING 0.018 ;
+  PROPERTY LEF58_SPACING " SPACING 0.03 ENDOFLINE 0.0375 WITHIN 0.04 ; " ;
+END M2
+LAYER V2
+  TYPE CUT ;
+END V2
+LAYER M3
+  TYPE ROUTING ;
+  SPACINGTABLE
+    PARALLELRUNLENGTH 0.0
+    WIDTH 0.0 0.04 ;
+END M3
+END LIBRARY
+"""
+
+# The M2 window of pin d is the pin grown by 0.048 um across the west edge
+# and by M2's spacing of 0.018 um along it.
+BLOCKED_LEF = f"""\
+# written by hand
+VERSION 5.8 ;
+MACRO {LEVEL}
+  CLASS BLOCK ;
+  SIZE 10 BY 8 ;
+  PIN d
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M2 ;
+        RECT  0 4 0.1 4.024 ;
+    END
+  END d
+  PIN VDD
+    DIRECTION INOUT ;
+    USE POWER ;
+    PORT
+      LAYER M3 ;
+        RECT  4 0.5 5 7.5 ;
+    END
+  END VDD
+  OBS
+    LAYER M1 ;
+      RECT  0 0 10 8 ;
+    LAYER M2 ;
+      RECT  0 0 10 3.982 ;
+      RECT  0.148 3.982 10 4.042 ;
+      RECT  0 4.042 10 8 ;
+    LAYER M3 ;
+      RECT  0 0 10 0.5 ;
+      RECT  0 0.5 4 7.5 ;
+      RECT  5 0.5 10 7.5 ;
+      RECT  0 7.5 10 8 ;
+  END
+END {LEVEL}
+END LIBRARY
+"""
+
+
 def make_tree(root):
     folder = root / LEVEL
     folder.mkdir(parents=True)
     (folder / f"{LEVEL}.gds").write_bytes(b"\x00\x06\x00\x02\x02\x58" + bytes(58))
-    (folder / f"{LEVEL}.lef").write_text(f"VERSION 5.8 ;\nMACRO {LEVEL}\n  CLASS BLOCK ;\nEND {LEVEL}\n")
+    (folder / f"{LEVEL}.lef").write_text(BLOCKED_LEF)
+    (root / "tech.lef").write_text(TECH_LEF)
     for view in ("slow", "typical", "fast"):
         (folder / f"{LEVEL}_{view}.lib").write_text(f"library ({LEVEL}_{view}) {{\n  cell ({LEVEL}) {{\n  }}\n}}\n")
     shutil.copy(os.path.join(ROOT, "tests/cases/timing/tiny_top.v"), folder / f"{LEVEL}.v")
@@ -46,7 +118,8 @@ def make_tree(root):
 
 
 def outputs(root):
-    command = ["python3", "scripts/check_handoff.py", "outputs", "--dir", str(root), "--levels", LEVEL, "--jobs", "2"]
+    command = ["python3", "scripts/check_handoff.py", "outputs", "--dir", str(root), "--levels", LEVEL, "--jobs", "2",
+               "--tech-lef", str(root / "tech.lef"), "--top-layer", LEVEL, "M2", "--grid-layers", LEVEL, "M1", "M3"]
     for corner, libs in LIBS.items():
         command += [f"--libs-{corner.lower()}", *libs]
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
@@ -63,7 +136,9 @@ def test_plain_views_pass(tree):
     status, output = outputs(root)
     assert status == 0, output
     assert f"PASS {LEVEL}/{LEVEL}_func.sdc at FF: reads back, clock periods 1142.8" in output
-    assert "19 passed, 0 failed" in output
+    assert f"PASS {LEVEL}/{LEVEL}.lef M2: free area 0 um^2 outside 1 signal pin windows" in output
+    assert f"PASS {LEVEL}/{LEVEL}.lef M3: free area 0 um^2 outside 1 supply pin shapes" in output
+    assert "22 passed, 0 failed" in output
 
 
 def test_missing_and_empty_files_fail(tree):
@@ -74,6 +149,29 @@ def test_missing_and_empty_files_fail(tree):
     assert status == 1, output
     assert f"FAIL {LEVEL}/{LEVEL}.lef: missing" in output
     assert f"FAIL {LEVEL}/{LEVEL}_TT.spef: empty" in output
+
+
+def test_lef_with_a_gap_fails(tree):
+    folder, root = tree
+    (folder / f"{LEVEL}.lef").write_text(BLOCKED_LEF.replace("RECT  0.148 3.982 10 4.042", "RECT  0.2 3.982 10 4.042"))
+    status, output = outputs(root)
+    assert status == 1, output
+    assert f"FAIL {LEVEL}/{LEVEL}.lef M2: free area 0.00312 um^2 outside 1 signal pin windows, first at (0.148, 3.982)" \
+        in output
+    assert f"PASS {LEVEL}/{LEVEL}.lef M3:" in output
+
+
+def test_lef_without_obstruction_or_unreadable_fails(tree):
+    folder, root = tree
+    (folder / f"{LEVEL}.lef").write_text(BLOCKED_LEF.replace("    LAYER M1 ;\n      RECT  0 0 10 8 ;\n", ""))
+    status, output = outputs(root)
+    assert status == 1, output
+    assert f"FAIL {LEVEL}/{LEVEL}.lef M1: no obstruction" in output
+
+    (folder / f"{LEVEL}.lef").write_text(BLOCKED_LEF.replace("RECT  0 4.042 10 8", "RECT  0 4.042 10"))
+    status, output = outputs(root)
+    assert status == 1, output
+    assert f"FAIL {LEVEL}/{LEVEL}.lef: cannot be read" in output
 
 
 def test_sdc_that_sources_a_file_fails(tree):
