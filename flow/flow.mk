@@ -1,6 +1,6 @@
 # Layout stages on the open flow scripts, included from the root Makefile
 
-.PHONY: floorplan gpl place cts route gds layout views check-floorplan layout-picture
+.PHONY: floorplan gpl place cts route gds layout views check-floorplan layout-picture gds-picture
 
 LAYOUT_DIR = $(BUILD)/$(LEVEL)/layout
 LAYOUT_RESULTS = $(LAYOUT_DIR)/results/asap7/$(LEVEL)/base
@@ -186,3 +186,18 @@ layout-picture:
 	convert $(PICTURE_PNG) -colors 32 PNG8:$(PICTURE_PNG)
 	ls -l $(PICTURE_PNG)
 
+# Picture of a level from its merged GDS. The SRAMs have no layout, so
+# their outlines, and those of the partitions, are drawn from the placement
+# and the LEF sizes.
+GDS_PICTURE_PNG ?= $(LAYOUT_DIR)/$(LEVEL)_gds.png
+GDS_PICTURE_WIDTH ?= 600
+GDS_PICTURE_HEIGHT ?= 400
+GDS_PICTURE_LEFS = $(foreach macro,$(MACROS_sge_lane) $(MACROS_sge_ingress),$(PLATFORM_DIR)/lef/$(macro).lef) \
+  $(if $(BLACKBOXES_$(LEVEL)),$(BUILD)/sge_lane/layout/views/sge_lane.lef $(BUILD)/sge_ingress/layout/views/sge_ingress.lef)
+
+gds-picture:
+	$(PYTHON_EXE) scripts/gds_picture.py --gds $(LAYOUT_RESULTS)/6_final.gds --lef $(GDS_PICTURE_LEFS) \
+	  $(if $(BLACKBOXES_$(LEVEL)),--partitions $(BLACKBOXES_$(LEVEL))) --png $(GDS_PICTURE_PNG) \
+	  --width $(GDS_PICTURE_WIDTH) --height $(GDS_PICTURE_HEIGHT)
+	convert $(GDS_PICTURE_PNG) -colors 32 PNG8:$(GDS_PICTURE_PNG)
+	ls -l $(GDS_PICTURE_PNG)
