@@ -6,7 +6,9 @@ flat   the top linked with its partitions' netlists and parasitics, per corner
        (--sdc-910) or both, with the worst path through every input and output
        of each partition instance. Fails on any negative slack. Seen to fail
        on tests/cases/timing/, a two-level design whose path across the
-       partition boundary misses setup.
+       partition boundary misses setup. The worst path to a functional
+       endpoint (neither a scan_out port nor SI or SE of a scan flop) is
+       given too, for information.
 910    each level alone: WNS and TNS with the 910 MHz constraints, endpoints
        under 42 ps of setup slack at 875 MHz, and a pass with a 1.45 late
        derate on the SRAM macros. Both passes are estimates and fail on
@@ -28,6 +30,7 @@ import time
 MARGIN_PS = 42
 PERIOD_PS = {("875", "func"): 1142.8, ("910", "func"): 1098.9, ("875", "shift"): 10000.0, ("910", "shift"): 10000.0}
 MACRO_LATE = {"nominal": "1.10", "derated": "1.45"}
+CORNERS = {"flat": ("SS", "FF"), "910": ("SS",), "clock": ("SS", "FF")}
 
 
 def corner_libs(corner, macros):
@@ -74,7 +77,8 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--netlists", nargs="*", default=[])
     parser.add_argument("--db", help="a placed database, timed with placement parasitics (estimate)")
-    parser.add_argument("--spef", nargs="*", default=[], metavar="INSTANCE=FILE")
+    parser.add_argument("--spef", nargs="*", default=[], metavar="INSTANCE=FILE",
+                        help="FILE may hold {corner}, which each session fills with its own (SS, FF)")
     parser.add_argument("--sdc", help="the level's SDC body at 875 MHz, which reads ::sdc_mode")
     parser.add_argument("--sdc-910", help="the level's 910 MHz SDC, which reads ::sdc_mode too")
     parser.add_argument("--macros", nargs="*", default=[])
@@ -96,24 +100,33 @@ def main():
     if not needed:
         check(False, f"{args.check}: no constraints given (--sdc for 875 MHz, --sdc-910 for 910 MHz)")
     sdcs = [path for path in (args.sdc, args.sdc_910) if path]
-    for path in args.netlists + [item.split("=", 1)[1] for item in args.spef] + sdcs + ([args.db] if args.db else []):
+    for path in args.netlists + sdcs + ([args.db] if args.db else []):
         if not os.path.exists(path):
             check(False, f"missing {path}: the check reads the routed layout (CHECK_STAGE=place gives an estimate on the placed one)")
+    for corner in CORNERS[args.check]:
+        for path in sorted({item.split("=", 1)[1].replace("{corner}", corner) for item in args.spef}):
+            if not os.path.exists(path):
+                check(False, f"missing {path}: the {corner} sessions read this extraction")
     if failed:
         print(f"{passed} passed, {failed} failed")
         return 1
 
     base = {"TIMING_TOP": args.level, "TIMING_NETLISTS": args.netlists, "TIMING_DB": args.db or "",
-            "TIMING_SPEF": args.spef, "TIMING_TREE_BUILT": int(args.tree_built),
+            "TIMING_TREE_BUILT": int(args.tree_built),
             "PLATFORM_DIR": os.path.join(os.environ["FLOW_HOME"], "platforms/asap7")}
     sdc_875 = os.path.abspath(args.sdc) if args.sdc else None
     sdc_910 = os.path.abspath(args.sdc_910) if args.sdc_910 else None
     parasitics = "SPEF" if args.spef else "placement estimate" if args.db else "no parasitics (estimate)"
     print(f"{args.level}: {' '.join(args.netlists) or args.db}, {parasitics}, "
           f"clock tree {'built' if args.tree_built else 'ideal'}")
+    for item in args.spef:
+        instance, path = item.split("=", 1)
+        print(f"parasitics of {instance or args.level}: {path}")
 
-    def session(name, frequency, **settings):
-        figures = run_session(name, args.out, {**base, **settings})
+    def session(name, frequency, corner, **settings):
+        spef = [item.replace("{corner}", corner) for item in args.spef]
+        figures = run_session(name, args.out, {**base, "TIMING_SPEF": spef, "TIMING_LIBS": corner_libs(corner, args.macros),
+                                               **settings})
         if "_error" in figures:
             check(False, f"{name}: {figures['_error']}")
             return figures
@@ -127,14 +140,15 @@ def main():
     if args.check == "flat":
         print(f"{'constraints':<8} {'mode':<6} {'corner':<6} {'setup WNS':>10} {'TNS':>10} {'hold WNS':>10} {'TNS':>10} {'time':>6}")
         boundary_rows = []
+        functional_rows = []
         for frequency, sdc in (("875", sdc_875), ("910", sdc_910)):
             if sdc is None:
                 continue
             for mode in ("func", "shift"):
                 for corner in ("SS", "FF"):
-                    figures = session(f"flat_{frequency}_{mode}_{corner}", frequency, TIMING_LIBS=corner_libs(corner, args.macros),
+                    figures = session(f"flat_{frequency}_{mode}_{corner}", frequency, corner,
                                       TIMING_SDC=sdc, TIMING_MODE=mode, TIMING_MACRO_LATE=MACRO_LATE["nominal"],
-                                      TIMING_BOUNDARY=args.boundary)
+                                      TIMING_BOUNDARY=args.boundary, TIMING_FUNCTIONAL=1)
                     if "_error" in figures:
                         continue
                     setup = corner == "SS"
@@ -145,6 +159,13 @@ def main():
                     if setup:
                         check(number(figures["setup_wns"]) >= 0, f"{label} setup WNS {figures['setup_wns']} ps")
                     check(number(figures["hold_wns"]) >= 0, f"{label} hold WNS {figures['hold_wns']} ps")
+                    for kind in ("setup", "hold") if setup else ("hold",):
+                        value = figures.get(f"functional/{kind}")
+                        if value is None:
+                            check(False, f"{label}: no worst functional {kind} path in {figures['_log']}")
+                            continue
+                        slack, start, end = value.split(" ", 2)
+                        functional_rows.append((frequency, mode, corner, kind, slack, start, end))
                     for key, value in figures.items():
                         if key.startswith("boundary/"):
                             instance, direction, kind = key.split("/")[1:]
@@ -167,17 +188,21 @@ def main():
             for (frequency, mode, instance, direction), row in table.items():
                 print(f"{frequency:<4} {mode:<6} {instance:<10} {direction:<7} {row.get('setup SS', '-'):>9} "
                       f"{row.get('hold SS', '-'):>8} {row.get('hold FF', '-'):>8}  {row.get('path', '')}")
+        if functional_rows:
+            print()
+            print("Worst functional endpoint (ps), for information: neither a scan_out port nor SI or SE of a scan flop")
+            print(f"{'MHz':<4} {'mode':<6} {'corner':<6} {'check':<6} {'slack':>8}  path")
+            for frequency, mode, corner, kind, slack, start, end in functional_rows:
+                print(f"{frequency:<4} {mode:<6} {corner:<6} {kind:<6} {slack:>8}  {start} -> {end}")
         for instance in args.boundary:
             seen = [row for row in boundary_rows if row[3] == instance and row[6] != "none"]
             check(bool(seen), f"{instance}: {len(seen)} timed boundary paths")
 
     elif args.check == "910":
-        libs = corner_libs("SS", args.macros)
-        rows = []
-        nominal = session("ss_875", "875", TIMING_LIBS=libs, TIMING_SDC=sdc_875, TIMING_MODE="func",
+        nominal = session("ss_875", "875", "SS", TIMING_SDC=sdc_875, TIMING_MODE="func",
                           TIMING_MARGIN=MARGIN_PS, TIMING_MACRO_LATE="")
-        fast = session("ss_910", "910", TIMING_LIBS=libs, TIMING_SDC=sdc_910, TIMING_MODE="func", TIMING_MACRO_LATE="")
-        derated = session("ss_875_macro_145", "875", TIMING_LIBS=libs, TIMING_SDC=sdc_875, TIMING_MODE="func",
+        fast = session("ss_910", "910", "SS", TIMING_SDC=sdc_910, TIMING_MODE="func", TIMING_MACRO_LATE="")
+        derated = session("ss_875_macro_145", "875", "SS", TIMING_SDC=sdc_875, TIMING_MODE="func",
                           TIMING_MACRO_LATE=MACRO_LATE["derated"] if args.macros else "")
         print(f"{'pass':<30} {'setup WNS':>10} {'TNS':>10} {'from SRAM':>10} {'to SRAM':>8} {'under 42 ps':>12} {'time':>6}")
         for label, figures in (("875 MHz", nominal), ("910 MHz (estimate)", fast),
@@ -199,7 +224,7 @@ def main():
     else:
         print(f"{'corner':<6} {'pins':<9} {'count':>6} {'earliest':>9} {'latest':>9} {'mean':>8} {'skew':>8}")
         for corner in ("SS", "FF"):
-            figures = session(f"clock_{corner}", "875", TIMING_LIBS=corner_libs(corner, args.macros), TIMING_SDC=sdc_875,
+            figures = session(f"clock_{corner}", "875", corner, TIMING_SDC=sdc_875,
                               TIMING_MODE="func", TIMING_CLOCKS=1, TIMING_MACRO_LATE="")
             if "_error" in figures:
                 continue

@@ -129,6 +129,42 @@ foreach instance [env_or TIMING_BOUNDARY ""] {
   }
 }
 
+# Worst functional endpoint
+# The scan_out ports and the SI and SE pins of scan flops keep their budgets
+# in func mode, and they hold the worst paths, so the worst path to any other
+# endpoint is given apart.
+if {[env_or TIMING_FUNCTIONAL 0]} {
+  set endpoints {}
+  foreach pin [all_registers -data_pins] {
+    set scan_flop [string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]
+    if {!($scan_flop && [get_property $pin lib_pin_name] in {SI SE})} {
+      lappend endpoints $pin
+    }
+  }
+  foreach port [all_outputs] {
+    if {![string match scan_out* [get_full_name $port]]} {
+      lappend endpoints $port
+    }
+  }
+  foreach {side check} {max setup min hold} {
+    set worst ""
+    foreach endpoint $endpoints {
+      set slack [get_property $endpoint slack_$side]
+      if {$slack ne "INF" && ($worst eq "" || $slack < $worst_slack)} {
+        set worst $endpoint
+        set worst_slack $slack
+      }
+    }
+    if {$worst eq ""} {
+      figure functional/$check "none - -"
+      continue
+    }
+    set path [lindex [find_timing_paths -to $worst -path_delay $side -group_path_count 1] 0]
+    figure functional/$check \
+      "[format %.1f [get_property $path slack]] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]"
+  }
+}
+
 # Clock arrival at register and SRAM clock pins
 # Each pin counts with the midpoint of its early and late rising arrival.
 proc clock_arrival {pin} {

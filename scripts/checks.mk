@@ -1,7 +1,7 @@
 # The project's own checks, beside sign-off. Reports go to build/checks/,
 # or build/checks_910/ for the 910 MHz revision.
 
-.PHONY: checks check-scan check-reset check-flat check-910 check-slvt check-clock check-channels check-eco check-env
+.PHONY: checks check-scan check-reset check-flat flat-hierarchy check-910 check-slvt check-clock check-channels check-eco check-env
 
 # Revision
 # REVISION=910 judges the 910 MHz ECO results of every level (ECO_ROOT/LEVEL/eco910/)
@@ -102,12 +102,13 @@ check-reset:
 	@$(CHECK_SIM_ENV) python3 scripts/check_reset.py --out $(CHECKS_DIR)/reset $(RESET_NETLISTS_$(CHECK_REVISION)) \
 	  | tee $(CHECKS_DIR)/reset.rpt; $(CHECK_TOTAL) $(CHECKS_DIR)/reset.rpt
 
-# Timing inputs of each level: the routed netlist with its parasitics, or
-# the placed database with placement parasitics
-check_spef = $(firstword $(wildcard $(call check_results,$(1))/6_final.spef $(BUILD)/signoff/$(1)/parasitics/slow.spef) $(call check_results,$(1))/6_final.spef)
-ifeq ($(CHECK_REVISION),910)
-check_spef = $(firstword $(wildcard $(call eco_results,$(1))/$(1).spef $(BUILD)/signoff/$(1)_910/parasitics/SS.spef) $(call eco_results,$(1))/$(1).spef)
-endif
+# Timing inputs of each level: the routed netlist with sign-off's own
+# extraction, or the placed database with placement parasitics.
+# Sign-off names each extraction after its corner (parasitics/SS.spef,
+# FF.spef), so the file is given with {corner}, which check_timing.py fills
+# in for each session. A missing extraction fails the check.
+check_signoff = $(BUILD)/signoff/$(1)$(if $(filter 910,$(CHECK_REVISION)),_910)
+check_spef = $(call check_signoff,$(1))/parasitics/{corner}.spef
 ifeq ($(CHECK_STAGE),final)
 TIMING_INPUTS_LEVEL = --netlists $(call check_netlist,$(1)) --spef =$(call check_spef,$(1)) --tree-built
 else
@@ -129,6 +130,26 @@ check-flat: $(CHECK_NETLISTS)
 	@$(TIMING_RUN) flat --level sge $(TIMING_INPUTS_FLAT) $(FLAT_SDC_$(CHECK_REVISION)) \
 	  --macros $(CHECK_MACROS_sge_lane) $(CHECK_MACROS_sge_ingress) --boundary $(PARTITION_INSTANCES) --out $(CHECKS_DIR)/flat \
 	  | tee $(CHECKS_DIR)/flat.rpt; $(CHECK_TOTAL) $(CHECKS_DIR)/flat.rpt
+
+# Flat paths against the hierarchy
+# The worst flat setup paths at SS and hold paths at FF in func mode, each
+# timed again as sign-off times the top: its own DEF and extraction, the
+# partitions' views and the mode's SDC, on the layout tool and on OpenROAD,
+# sign-off's timer
+HIERARCHY_SDC_875 := constraints/sge_func.sdc
+HIERARCHY_SDC_910 := constraints/sge_910_func.sdc
+HIERARCHY_SIGNOFF_TIMER ?= openroad -exit -no_init -threads $(CHECK_THREADS)
+hierarchy_view_875 = $(BUILD)/$(1)/layout/views/$(1)_{role}.lib
+hierarchy_view_910 = $(call eco_results,$(1))/views/$(1)_{role}.lib
+
+flat-hierarchy:
+	@mkdir -p $(CHECKS_DIR)/flat_hierarchy
+	@$(if $(CHECK_PNR),CHECK_PNR='$(CHECK_PNR)') python3 scripts/flat_hierarchy.py \
+	  --netlists $(foreach level,$(CHECK_LEVELS),$(call check_netlist,$(level))) --spef $(FLAT_SPEF) \
+	  --top-def $(call check_def,sge) --lefs $(call check_lefs,sge) --sdc $(HIERARCHY_SDC_$(CHECK_REVISION)) \
+	  --views $(foreach level,sge_lane sge_ingress,$(call hierarchy_view_$(CHECK_REVISION),$(level))) \
+	  --macros $(CHECK_MACROS_sge_lane) $(CHECK_MACROS_sge_ingress) --partitions $(PARTITION_INSTANCES) \
+	  --timers layout='$(CHECK_PNR)' signoff='$(HIERARCHY_SIGNOFF_TIMER)' --out $(CHECKS_DIR)/flat_hierarchy | tee $(CHECKS_DIR)/flat_hierarchy.rpt; $(CHECK_TOTAL) $(CHECKS_DIR)/flat_hierarchy.rpt
 
 # 910 MHz and derated-SRAM estimates, and clock arrival, each level by itself
 define level_timing

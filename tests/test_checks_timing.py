@@ -47,3 +47,12 @@ def test_flat_fails_on_875_constraints_given_as_910(tmp_path):
 def test_910_fails_without_its_constraints(tmp_path):
     status, output = run(["scripts/check_timing.py", "910", *NETLIST, *SDC_875], tmp_path)
     assert status == 1 and "FAIL 910: no constraints given" in output
+
+
+def test_flat_fails_on_missing_corner_extraction(tmp_path):
+    (tmp_path / "SS.spef").write_text("")
+    spef = f"={tmp_path}/{{corner}}.spef"
+    status, output = run(["scripts/check_timing.py", "flat", *DESIGN, "--spef", spef], tmp_path / "out")
+    assert status == 1, output
+    assert f"FAIL missing {tmp_path}/FF.spef: the FF sessions read this extraction" in output
+    assert "SS.spef" not in output
