@@ -87,8 +87,16 @@ SIGNOFF_LEVELS := sge_lane sge_ingress sge
 SIGNOFF_RECORD ?= --record
 LAYOUT_THREADS ?= 8
 
+# Each partition's views for the top's sign-off are written from its own
+# sign-off run's extraction, so the top runs last. $(1) is the configuration
+# suffix and $(2) the revision.
 define signoff_levels
 	for level in $(SIGNOFF_LEVELS); do \
+	  if [ $$level = sge ]; then \
+	    for part in $(BLACKBOXES_sge); do \
+	      $(MAKE) --no-print-directory signoff-views LEVEL=$$part REVISION=$(2) LAYOUT_THREADS=$(LAYOUT_THREADS) || status=1; \
+	    done; \
+	  fi; \
 	  signoff run signoff/$${level}$(1).toml --out $(BUILD)/signoff/$${level}$(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
 	done
 endef
@@ -102,9 +110,9 @@ signoff:
 	done
 	$(MAKE) --no-print-directory layout LEVEL=sge LAYOUT_THREADS=$(LAYOUT_THREADS)
 	@status=0; \
-	$(call signoff_levels,); \
+	$(call signoff_levels,,875); \
 	$(MAKE) --no-print-directory eco LEVEL=sge REVISION=910 || exit 1; \
-	$(call signoff_levels,_910); \
+	$(call signoff_levels,_910,910); \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory checks REVISION=910 || status=1; \
 	exit $$status

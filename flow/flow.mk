@@ -1,6 +1,6 @@
 # Layout stages on the open flow scripts, included from the root Makefile
 
-.PHONY: floorplan gpl place cts route gds layout views check-floorplan layout-picture gds-picture
+.PHONY: floorplan gpl place cts route gds layout views signoff-views check-floorplan layout-picture gds-picture
 
 LAYOUT_DIR = $(BUILD)/$(LEVEL)/layout
 LAYOUT_RESULTS = $(LAYOUT_DIR)/results/asap7/$(LEVEL)/base
@@ -155,6 +155,40 @@ views: gds
 	    > $(VIEW_DIR)/$$corner.log 2>&1 || { tail -20 $(VIEW_DIR)/$$corner.log; exit 1; }; \
 	done
 	ls -l $(VIEW_DIR)
+
+# Views for the top's sign-off
+# Once a partition is signed off, its views are written again from the same
+# layout and the sign-off run's own extraction of each corner, and the top's
+# sign-off reads these. On the layout tool's extraction the lane's slow view
+# was 5.1 ps short on its clk to scan_out[2] arc. REVISION=910 writes those
+# of the ECO result. The top's layout and ECO rounds keep the views above.
+SIGNOFF_VIEW_REVISION := $(or $(REVISION),875)
+SIGNOFF_VIEW_DIR = $(BUILD)/$(LEVEL)/signoff_views/$(SIGNOFF_VIEW_REVISION)
+ifeq ($(SIGNOFF_VIEW_REVISION),910)
+SIGNOFF_VIEW_ODB = $(BUILD)/$(LEVEL)/eco910/$(LEVEL).odb
+SIGNOFF_VIEW_SDC = constraints/$(LEVEL)_910.sdc
+SIGNOFF_VIEW_RUN = $(BUILD)/signoff/$(LEVEL)_910
+signoff_view_libs = $(ECO_LIBS_$(1))
+else
+SIGNOFF_VIEW_ODB = $(LAYOUT_RESULTS)/6_final.odb
+SIGNOFF_VIEW_SDC = $(LAYOUT_SYNTH_DIR)/$(LEVEL).sdc
+SIGNOFF_VIEW_RUN = $(BUILD)/signoff/$(LEVEL)
+signoff_view_libs = $(VIEW_CELL_LIBS_$(1)) $(foreach macro,$(VIEW_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+endif
+
+signoff-views:
+	@mkdir -p $(SIGNOFF_VIEW_DIR)
+	@for corner in slow typical fast; do \
+	  case $$corner in slow) spef=SS; libs='$(call signoff_view_libs,slow)';; \
+	    typical) spef=TT; libs='$(call signoff_view_libs,typical)';; *) spef=FF; libs='$(call signoff_view_libs,fast)';; esac; \
+	  test -f $(SIGNOFF_VIEW_RUN)/parasitics/$$spef.spef || { echo "no $(SIGNOFF_VIEW_RUN)/parasitics/$$spef.spef"; exit 1; }; \
+	  VIEW_DESIGN=$(LEVEL) VIEW_CORNER=$$corner VIEW_DIR=$(SIGNOFF_VIEW_DIR) VIEW_MAX_LAYER=$(VIEW_MAX_LAYER) \
+	  VIEW_ODB=$(SIGNOFF_VIEW_ODB) VIEW_SPEF=$(SIGNOFF_VIEW_RUN)/parasitics/$$spef.spef \
+	  VIEW_SDC=$(SIGNOFF_VIEW_SDC) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_LIBS="$$libs" \
+	  $(PNR_EXE) -exit -no_init -threads $(LAYOUT_THREADS) flow/abstract.tcl \
+	    > $(SIGNOFF_VIEW_DIR)/$$corner.log 2>&1 || { tail -20 $(SIGNOFF_VIEW_DIR)/$$corner.log; exit 1; }; \
+	  grep 'View minimum period' $(SIGNOFF_VIEW_DIR)/$$corner.log; \
+	done
 
 # Floorplan and scan targets, on the placed DEF and the settings
 CHECK_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_[RL]_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram*.lef \

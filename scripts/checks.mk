@@ -139,8 +139,8 @@ check-flat: $(CHECK_NETLISTS)
 HIERARCHY_SDC_875 := constraints/sge_func.sdc
 HIERARCHY_SDC_910 := constraints/sge_910_func.sdc
 HIERARCHY_SIGNOFF_TIMER ?= openroad -exit -no_init -threads $(CHECK_THREADS)
-hierarchy_view_875 = $(BUILD)/$(1)/layout/views/$(1)_{role}.lib
-hierarchy_view_910 = $(call eco_results,$(1))/views/$(1)_{role}.lib
+hierarchy_view_875 = $(BUILD)/$(1)/signoff_views/875/$(1)_{role}.lib
+hierarchy_view_910 = $(BUILD)/$(1)/signoff_views/910/$(1)_{role}.lib
 
 flat-hierarchy:
 	@mkdir -p $(CHECKS_DIR)/flat_hierarchy

@@ -15,18 +15,21 @@ sdc = ["constraints/sge_func.sdc"]
 name = "shift"
 sdc = ["constraints/sge_shift.sdc"]
 
+# The partitions' timing views are written again from their own sign-off
+# runs' extraction (make signoff-views), so the top is timed on the same
+# parasitics as the partitions.
 [[macro]]
 name = "sge_ingress"
 lef = "build/sge_ingress/layout/views/sge_ingress.lef"
 gds = "build/sge_ingress/layout/results/asap7/sge_ingress/base/6_final.gds"
-lib = { slow = "build/sge_ingress/layout/views/sge_ingress_slow.lib", typical = "build/sge_ingress/layout/views/sge_ingress_typical.lib", fast = "build/sge_ingress/layout/views/sge_ingress_fast.lib" }
+lib = { slow = "build/sge_ingress/signoff_views/875/sge_ingress_slow.lib", typical = "build/sge_ingress/signoff_views/875/sge_ingress_typical.lib", fast = "build/sge_ingress/signoff_views/875/sge_ingress_fast.lib" }
 report = "build/signoff/sge_ingress/report.json"
 
 [[macro]]
 name = "sge_lane"
 lef = "build/sge_lane/layout/views/sge_lane.lef"
 gds = "build/sge_lane/layout/results/asap7/sge_lane/base/6_final.gds"
-lib = { slow = "build/sge_lane/layout/views/sge_lane_slow.lib", typical = "build/sge_lane/layout/views/sge_lane_typical.lib", fast = "build/sge_lane/layout/views/sge_lane_fast.lib" }
+lib = { slow = "build/sge_lane/signoff_views/875/sge_lane_slow.lib", typical = "build/sge_lane/signoff_views/875/sge_lane_typical.lib", fast = "build/sge_lane/signoff_views/875/sge_lane_fast.lib" }
 report = "build/signoff/sge_lane/report.json"
 
 [[macro]]

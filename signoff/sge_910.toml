@@ -66,18 +66,21 @@ load_ff = 10
 start = "build/sge/layout/results/asap7/sge/base/6_final.def"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
 
+# The partitions' timing views are written again from their own sign-off
+# runs' extraction (make signoff-views), so the top is timed on the same
+# parasitics as the partitions.
 [[macro]]
 name = "sge_ingress"
 lef = "build/sge_ingress/eco910/views/sge_ingress.lef"
 gds = "build/sge_ingress/eco910/sge_ingress.gds"
-lib = { slow = "build/sge_ingress/eco910/views/sge_ingress_slow.lib", typical = "build/sge_ingress/eco910/views/sge_ingress_typical.lib", fast = "build/sge_ingress/eco910/views/sge_ingress_fast.lib" }
+lib = { slow = "build/sge_ingress/signoff_views/910/sge_ingress_slow.lib", typical = "build/sge_ingress/signoff_views/910/sge_ingress_typical.lib", fast = "build/sge_ingress/signoff_views/910/sge_ingress_fast.lib" }
 report = "build/signoff/sge_ingress_910/report.json"
 
 [[macro]]
 name = "sge_lane"
 lef = "build/sge_lane/eco910/views/sge_lane.lef"
 gds = "build/sge_lane/eco910/sge_lane.gds"
-lib = { slow = "build/sge_lane/eco910/views/sge_lane_slow.lib", typical = "build/sge_lane/eco910/views/sge_lane_typical.lib", fast = "build/sge_lane/eco910/views/sge_lane_fast.lib" }
+lib = { slow = "build/sge_lane/signoff_views/910/sge_lane_slow.lib", typical = "build/sge_lane/signoff_views/910/sge_lane_typical.lib", fast = "build/sge_lane/signoff_views/910/sge_lane_fast.lib" }
 report = "build/signoff/sge_lane_910/report.json"
 
 [[macro]]
