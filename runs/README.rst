@@ -329,6 +329,66 @@ ideal clocks and wire loads by fan-out, before any repair.
      - 0
      - 593
      - 5,214
+   * - clean-4 lane
+     - 97871d0
+     - full sign-off, PASS
+     - 68.6
+     - 0
+     - 14.1
+     - 0
+     - 0
+     - 3,904
+     - 27,414
+   * - clean-4 ingress
+     - 97871d0
+     - full sign-off, PASS
+     - 87.3
+     - 0
+     - 11.8
+     - 0
+     - 0
+     - 3,929
+     - 26,975
+   * - clean-4 top
+     - 97871d0
+     - full sign-off, PASS
+     - 64.0
+     - 0
+     - 7.8
+     - 0
+     - 0
+     - 593
+     - 5,214
+   * - clean-4 lane, 910 MHz
+     - 97871d0
+     - ECO, full sign-off, PASS
+     - 26.7
+     - 0
+     - 14.1
+     - 0
+     - 0
+     - 3,904
+     - 27,414
+   * - clean-4 ingress, 910 MHz
+     - 97871d0
+     - ECO, full sign-off, PASS
+     - 45.4
+     - 0
+     - 11.8
+     - 0
+     - 0
+     - 3,929
+     - 26,975
+   * - clean-4 top, 910 MHz
+     - 97871d0
+     - ECO, full sign-off, PASS
+     - 49.2
+     - 0
+     - 7.8
+     - 0
+     - 0
+     - 593
+     - 5,214
 
 Records
 -------
@@ -360,6 +420,13 @@ Records
   a fresh clone to ``SIGNOFF PASS``, with lines of the reports and the own
   checks. ``signoff.csv`` is written by the sign-off command's
   ``--record`` in that run and is not edited by hand.
+- ``release_101.rst``: run clean-4, release 1.0.1, with the fixes of the
+  abstracts and the views' minimum period, the cell totals, the pictures
+  and the release runs.
+- ``flat_hierarchy.rst``: flat timing on sign-off's extraction, and the
+  worst flat paths against the hierarchy, stage by stage.
+- ``drc_seeds.rst``: DRC with four further seeds of every 875 MHz level
+  and the 910 MHz top.
 - ``eco_910.rst``: the 910 MHz ECO rounds of every level, a row a round,
   and the round that failed in clean-1.
 - ``mutants.rst``: the verdict on every mutant that survived the testbench,

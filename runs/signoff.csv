@@ -7,10 +7,10 @@ sge,core_area_um2,83605.7
 sge,die_area_um2,86175.5
 sge,excepted_endpoints,0
 sge,exceptions,1
-sge,hold_slack_ns,0.009844
+sge,hold_slack_ns,0.007764
 sge,period_ns,1.1428
 sge,power_mw,158.928
-sge,setup_slack_ns,0.071057
+sge,setup_slack_ns,0.063965
 sge,synth_cells,1077
 sge,timed_endpoints,5394
 sge,wire_length_um,65263.8
@@ -22,7 +22,7 @@ sge_910,core_area_um2,83605.7
 sge_910,die_area_um2,86175.5
 sge_910,excepted_endpoints,0
 sge_910,exceptions,1
-sge_910,hold_slack_ns,0.009845
+sge_910,hold_slack_ns,0.007765
 sge_910,period_ns,1.0989
 sge_910,power_mw,163.129
 sge_910,setup_slack_ns,0.049158
