@@ -213,4 +213,85 @@ project's own timing checks on the routed partitions (``make check-910``:
 SRAM arcs with a 1.45 late derate still positive), and B2 by flat timing
 across the hierarchy (``make check-flat``, every boundary positive at 875
 and 910 MHz). The top-level IR drop that the review left to the first full
-pass is over its share and stays open (``runs/ir_top.rst``).
+pass missed its share in the first sign-off runs and passes since run
+clean-3 (``runs/ir_top.rst``, ``runs/closure.rst``).
+
+Hand-off review
+---------------
+
+Release 1.0 was read once more from the side of chip integration, through
+its scripts and its sign-off reports, before its views were handed off.
+Each finding below is a case that the chip would have met, and each is
+fixed in release 1.0.1 and recorded in the run named in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - H1
+     - major
+     - The abstract blocked M1 to M6 by a fixed list at every level. The
+       top routes on M7 and has its grid on M8 and M9, so its hand-off LEF
+       left 59,668 um2 of M7 free between merged shapes, where a chip
+       router could run a net over the block and short or couple to the
+       top's own wires.
+     - Every routing layer up to the level's own top routing layer is
+       blocked over the outline apart from the pin windows, the layer
+       taken from the level's settings, and the grid layers above it apart
+       from the supply straps. The chip may land bumps on the M9 straps and
+       nothing else (integration notes, Hand-off views).
+     - The hand-off check of free area on every blocked layer, failed on
+       release 1.0's top LEF and passed on both revisions in run clean-4
+       (``runs/release_101.rst``).
+   * - H2
+     - major
+     - The lane's 910 MHz slow view stated a minimum period of
+       1,098.896 ps, 4 fs under the period, so the top's minimum period
+       check passed by 4e-06 ns and a chip-level run would read the block
+       as out of margin.
+     - Every view states the block's own minimum period, the period less
+       the worst register-to-register setup slack of its session, in place
+       of the figure of the model's writer, which follows no path of the
+       block and clamps at the period.
+     - The top's minimum period check in run clean-4
+       (``runs/release_101.rst``).
+   * - H3
+     - major
+     - Flat timing read the layout tool's extraction and fell back on a
+       file that sign-off never writes. It gave +41.5 ps against the top's
+       +71.1 ps with no account of the gap, and the lane's slow view,
+       written from the layout tool's extraction, was 5.1 ps short on its
+       ``clk`` to ``scan_out[2]`` arc against sign-off's extraction.
+     - Flat timing reads sign-off's extraction of each corner and stops on
+       a missing file. The views that the top is signed off with are
+       written from the partitions' sign-off extraction. The paths are
+       compared stage by stage with the hierarchy.
+     - ``make check-flat`` and ``make flat-hierarchy`` in run clean-4
+       (``runs/flat_hierarchy.rst``).
+   * - H4
+     - minor
+     - The README gave 120,154 cells in all levels beside the top's
+       placed count, a figure of logic cells, while 141,845 cells are
+       placed and 120,183 synthesized.
+     - Placed and synthesized totals and unique counts are given against
+       the plan, each with its run, and every figure in the README and the
+       integration notes was read against the run's records.
+     - Run clean-4's ``runs/signoff.csv`` and own checks.
+   * - H5
+     - minor
+     - The README's picture drew the partitions as blank abstracts, so no
+       SRAM, cell or channel could be seen.
+     - Pictures of the top, the lane and the ingress are drawn from the
+       merged GDS by ``make gds-picture``.
+     - The pictures of run clean-4 in the README and the floorplan.
+   * - H6
+     - major
+     - DRC ran on sampled windows alone (173 of 864 at the top, 36 of 156
+       in the lane, 36 of 144 in the ingress), with one draw.
+     - Four further draws on every 875 MHz level and on the 910 MHz top.
+     - ``runs/drc_seeds.rst``.

@@ -12,10 +12,12 @@ on its east side.
 .. image:: layout.png
    :width: 100%
 
-The picture is the finished top of run clean-3 (``make layout-picture
-LEVEL=sge PICTURE_STAGE=6_final PICTURE_WIDTH=600
-PICTURE_PNG=doc/layout.png`` on that run's build), with the partitions
-drawn as their abstracts.
+The picture is the finished top of run clean-4, drawn from its merged GDS
+by ``make gds-picture LEVEL=sge GDS_PICTURE_PNG=doc/layout.png`` on that
+run's build. It draws M1, M4 and M7 alone (the rows of cells, the
+partitions' wiring and the top's own wires and straps), with the SRAMs
+outlined in red and the partitions in black. The white gaps
+between the partitions are the channels.
 
 Outline
 -------
@@ -97,6 +99,13 @@ Lane
 The seven SRAMs stand in one row flush with the lane's north edge, so no
 short rows are left above them. From west to east:
 
+.. image:: lane.png
+   :width: 100%
+
+The lane of run clean-4, drawn as the top above (``make gds-picture
+LEVEL=sge_lane GDS_PICTURE_PNG=doc/lane.png``), north up.
+
+
 .. list-table::
    :header-rows: 1
 
@@ -151,6 +160,13 @@ wire broke the spacing to the lower bank's obstruction.
 
 Ingress
 -------
+
+.. image:: ingress.png
+   :align: right
+
+The ingress of run clean-4 is drawn at the right (``make gds-picture
+LEVEL=sge_ingress GDS_PICTURE_PNG=doc/ingress.png``), north up, with its
+two staging macros in red on the west edge.
 
 The two staging macros (16.72 x 84 um) stand one above the other, 0.432 um
 apart for the same reason as the lane's banks, flush with the west edge in

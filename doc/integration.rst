@@ -14,7 +14,12 @@ routed layout, and the 910 MHz revision is made from it by timing ECOs that
 only resize cells, swap threshold voltages and add buffers. Pins, outline,
 power grid and clock tree are the same in both, so a floorplan made for one
 takes the other. Both revisions are signed off at every level in run
-clean-3 (see Sign-off results and 910 MHz revision below).
+clean-4, the run of release 1.0.1 (see Sign-off results and 910 MHz
+revision below). Run clean-4 rebuilt the layouts of release 1.0's run
+clean-3 with the same contents, so the figures of the layouts themselves
+(clock arrival, scan chains, IR drop, power, latency) are the same in
+both runs, and where a section below names clean-3 its figures hold for
+clean-4 as well.
 
 The port protocol is in the interface specification and is not repeated
 here, apart from what the chip's reset, credit and drain logic must do.
@@ -29,7 +34,7 @@ corner. ``make handoff REVISION=875`` or ``REVISION=910`` builds one
 revision and stops with a list of the missing inputs if that revision's
 layout, sign-off run or constraints are not there. Without ``REVISION`` the
 910 MHz revision joins as soon as any level has an ECO result. On the
-results of run clean-3 a plain ``make handoff`` builds both revisions.
+results of run clean-4 a plain ``make handoff`` builds both revisions.
 
 .. list-table::
    :header-rows: 1
@@ -39,8 +44,9 @@ results of run clean-3 a plain ``make handoff`` builds both revisions.
    * - ``<level>.gds``
      - the layout, the partitions' GDS included at the top
    * - ``<level>.lef``
-     - abstract with every signal pin in its own window, and M1 to M6
-       blocked over the whole outline
+     - abstract with every signal pin in its own window, every routing
+       layer up to the level's own top one blocked over the whole outline,
+       and at the top M8 and M9 blocked apart from the supply straps on M9
    * - ``<level>_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - timing model at SS, TT and FF
    * - ``<level>.v``
@@ -60,21 +66,61 @@ about 0.1 ps at most at every corner. Because the reference is an internal
 pin, the hand-off SDC serves for timing the netlist. A chip-level run on the
 Liberty view needs no port delays, because the view carries the arcs.
 
-.. figure-source: make handoff on the results of run clean-3, both revisions (build/handoff/README.rst)
+.. figure-source: make handoff on the results of run clean-4, both revisions (build/handoff/README.rst)
 
 Every Liberty view is written by a run of its own, from the layout-mode
 constraints without the port drivers, because the timing model would
-otherwise count the driving cell into every arc. The ASAP7 kit has one set
+otherwise count the driving cell into every arc. The hand-off views and
+the partition views that the top is signed off with read the sign-off
+runs' own extraction. The ASAP7 kit has one set
 of RC rules, so the three SPEF files are the same.
+
+The abstract blocks every routing layer up to the level's own top routing
+layer over the whole outline, apart from a window at each signal pin. That
+is M1 to M6 in the partitions and M1 to M7 at the top, where the top routes
+its own signals. Above M7 the top carries only its power grid. M8 is blocked
+everywhere, and on M9 only the 28 VDD and 28 VSS straps (3.2 um wide, the
+block's supply pins) are left open. The chip may land its power bumps on
+those straps, each on a strap of its own rail, and must route or place
+nothing else on M1 to M9 over the block. The hand-off check counts the free
+area inside the outline on each blocked layer, outside the pin windows and
+the supply straps, and it must be zero. Release 1.0's top abstract left
+59,668 um2 of M7, 4,069 um2 of M8 and 43,981 um2 of M9 free, and fails
+that check.
+
+The writer of the timing views states a minimum period at ``clk`` that the
+block's paths do not bear out. In release 1.0 the lane's slow views that
+the top was signed off with said 1,135.5 ps at 875 MHz and 1,098.896 ps at
+910 MHz, 4 fs under the period, where the lane's worst register path needs
+1,082.9 and 1,080.9 ps. The figure stayed at 1,135.5 ps when the view was
+written with a 2 ns clock, fell by 35 ps without the setup uncertainty and
+by 91 ps more without the derates, and came from the setup checks at the
+five leading-zero registers of the fourth accumulator's FP32 adder in the
+similarity unit (``u_sim.g_accumulate[3]``). The timer gives those
+registers 92.8 to 96.8 ps of slack, and the sign-off run gives the lane
++68.6 ps. With clock reconvergence pessimism removal switched off
+the writer gave the period less 4 fs at 875 MHz as well, so the 910 MHz
+figure is the writer clamping at the period, not a path of the block. Every
+view now states the block's own minimum period in its place, the period
+less the worst register-to-register setup slack of the session that
+writes the view, with the clock uncertainty included. Port paths are left
+out of it, because the chip times them through the view's arcs. The views'
+log gives both figures, and integration should read the view's figure as
+the block's limit. The top's own views state the largest minimum period
+of their cells when that is more than the top's register paths need, which
+is the lane's: 1,075.2 ps at 875 MHz and 1,073.2 ps at 910 MHz at SS. The
+writer had stated 940.7 and 938.7 ps there, under the lane's figure.
 
 ``make handoff`` checks its inputs and outputs. The sign-off run must have
 read the layout that is handed off, every file must be present and not
 empty, and every SDC must hold plain SDC commands alone and read back in
 OpenSTA, with the netlist and the libraries, at each corner and without a
-warning. On the results of run clean-3 all 6 input checks and all 57
-output checks pass for each revision.
+warning. It also counts the free area on every layer that the abstract
+must block, as described above. On the results of run clean-4, at commit
+f8551fb, all 6 input checks and all 78 output checks pass for each
+revision.
 
-.. figure-source: make handoff on the results of run clean-3 (build/handoff/875/ and build/handoff/910/, inputs.rpt and check.rpt)
+.. figure-source: make handoff on the results of run clean-4 at commit f8551fb (build/handoff/875/ and build/handoff/910/, inputs.rpt and check.rpt)
 
 Ports and budgets
 -----------------
@@ -428,55 +474,65 @@ revision's period, so every figure rises a little with the clock.
 Sign-off results
 ----------------
 
-Run clean-3 built every level from a fresh clone of commit fab91c8 with one
+Run clean-4 built every level from a fresh clone of commit 97871d0 with one
 ``make signoff``, and the sign-off command gives ``SIGNOFF PASS`` for every
-level at both revisions. Hold is repaired once more after detailed routing,
-on the extracted wires and with 10 ps of margin by the layout's own timing,
-and the worst hold slack of every level lies at FF. The 910 MHz
-configurations count one check more than their 875 MHz ones, because they
-also compare the ECO result with the 875 MHz layout it started from (logic,
-ports, pins, pin order, outline and clock tree, with no change found).
+level at both revisions. The release runs below compared the locked limits
+as well. Hold is repaired once more after detailed routing, on the
+extracted wires and with 10 ps of margin by the layout's own timing, and
+the worst hold slack of every level lies at FF. The top is timed with
+partition views written from the partitions' sign-off extraction. The
+910 MHz configurations count one check more than their 875 MHz ones,
+because they also compare the ECO result with the 875 MHz layout it
+started from (logic, ports, pins, pin order, outline and clock tree, with
+no change found).
 
-.. figure-source: clean-3, report.json of each level and each level_910 (verdict, figures setup_slack_func_SS_ns and hold_slack_ns)
+.. figure-source: clean-4, report.json of each level and each level_910 and of their --release runs (verdict, figures setup_slack_func_SS_ns and hold_slack_ns)
 
 .. list-table::
    :header-rows: 1
 
    * - configuration
      - verdict
-     - checks passed
+     - checks passed, release run
      - setup slack at SS (ps)
      - hold slack at FF (ps)
    * - ``sge_lane``
      - SIGNOFF PASS
-     - 28
+     - 29
      - +68.6
      - +14.1
    * - ``sge_ingress``
      - SIGNOFF PASS
-     - 28
+     - 29
      - +87.3
      - +11.8
    * - ``sge``
      - SIGNOFF PASS
-     - 29
-     - +71.1
-     - +9.8
+     - 30
+     - +64.0
+     - +7.8
    * - ``sge_lane_910``
      - SIGNOFF PASS
-     - 29
+     - 30
      - +26.7
      - +14.1
    * - ``sge_ingress_910``
      - SIGNOFF PASS
-     - 29
+     - 30
      - +45.4
      - +11.8
    * - ``sge_910``
      - SIGNOFF PASS
-     - 30
+     - 31
      - +49.2
-     - +9.8
+     - +7.8
+
+The top's worst setup at 875 MHz is the output budget of ``scan_out[8]``
+from ``u_lane0``, and at 910 MHz the input path from ``scan_in[1]`` to the
+egress. Its worst hold at FF runs from ``scan_in[3]`` into the ingress.
+Both scan paths are timed in the functional mode as well. The top's
+minimum period check at ``u_lane0/clk`` passes by 67.6 ps at 875 MHz and
+25.7 ps at 910 MHz.
 
 The checks that do not apply are the antenna check, because the kit has
 no antenna rules, the checks of rebuilt views and listed faults, which no
@@ -488,7 +544,7 @@ The project's own checks ran after the sign-off runs, ``make checks`` on
 the 875 MHz layouts and ``make checks REVISION=910`` on the ECO results,
 and every one passed.
 
-.. figure-source: clean-3, build/checks/checks.rpt and build/checks_910/checks.rpt
+.. figure-source: clean-4, build/checks/checks.rpt and build/checks_910/checks.rpt
 
 .. list-table::
    :header-rows: 1
@@ -521,30 +577,40 @@ and every one passed.
      - 55 of 55
      - not run
 
-Flat timing reads each level's netlist with the layout tool's own
-extraction, not the sign-off parasitics. With the 875 MHz constraints on
-the 875 MHz layouts it gives +41.5 ps of setup at SS and +30.7 and +9.2 ps
-of hold at SS and FF. With the 910 MHz constraints on the ECO results it
-gives +18.0, +30.7 and +9.2 ps. At 875 MHz the worst setup path runs from
-a register in ``u_lane0`` to ``scan_out[8]``, a path that the top's own run
-times through the lane's Liberty view alone. At 910 MHz it lies inside
-``u_lane3``, from ``u_stat.select_pipe[2]`` to a register of ``u_sim``,
-the same path that limits the lane's own run.
+Flat timing reads each level's netlist with the sign-off runs' own
+extraction of each corner. With the 875 MHz constraints on the 875 MHz
+layouts it gives +34.2 ps of setup at SS and +30.6 and +10.1 ps of hold at
+SS and FF. With the 910 MHz constraints on the ECO results it gives +25.5,
++30.6 and +8.4 ps. The worst setup path runs from a register in
+``u_lane0`` to ``scan_out[8]`` at both revisions, a scan output that only
+shift mode reads. The worst path to a functional endpoint has +67.6 ps at
+875 MHz and +25.7 ps at 910 MHz, from ``u_stat.select_pipe[2]`` to a
+register of ``u_sim`` inside a lane, the path that limits the lane's own
+run.
 
-.. figure-source: clean-3, build/checks/flat.rpt and build/checks_910/flat.rpt
+Flat timing reads the output budget of ``scan_out[8]`` about 30 ps more
+strictly than sign-off does. Sign-off's timer counts a budget's reference
+register at its late clock arrival with no pessimism removed, the layout
+tool at its early arrival with pessimism removed, and the flat session's
+mean over every register of the chip puts the reference 24.5 ps later than
+the top's own. The block meets its budgets under either reading.
+``runs/flat_hierarchy.rst`` splits the five worst setup and hold paths
+stage by stage against the hierarchy.
+
+.. figure-source: clean-4, build/checks/flat.rpt and build/checks_910/flat.rpt
 
 910 MHz revision
 ----------------
 
 The ECO rounds run on each partition first and then on the top. The first
 round starts from the 875 MHz layout and its sign-off parasitics, and each
-later round from the result of the one before. In run clean-3 every level
-went through two rounds, every round kept within its limits, and every
+later round from the result of the one before. In run clean-4, as in
+clean-3, every level went through two rounds, every round kept within its limits, and every
 round's netlist was proved equivalent to the RTL. The slack below comes
 from the rounds' own extraction, which reads setup 9 to 30 ps worse than
 the sign-off runs above.
 
-.. figure-source: clean-3, build/<level>/eco910/rounds.rpt of each level
+.. figure-source: clean-4, build/<level>/eco910/rounds.rpt of each level, the same as clean-3's but for run times
 
 .. list-table::
    :header-rows: 1
@@ -577,7 +643,7 @@ sized one buffer up (``rebuffer1612``, ``BUFx3_ASAP7_75t_L`` to
 cell in the block. The second round changed nothing. The project's own ECO
 check found no instance moved, added or removed at any level.
 
-.. figure-source: clean-3, build/checks_910/eco.rpt and slvt.rpt
+.. figure-source: clean-4, build/checks_910/eco.rpt and slvt.rpt
 
 The 910 MHz revision is signed off at every level (see Sign-off results),
 and its views are built by ``make handoff`` from its ECO results and its
@@ -587,16 +653,19 @@ What was not checked
 --------------------
 
 The following were left out or estimated by the sign-off runs or the
-project's own checks. Figures are from run clean-3 and hold for both
+project's own checks. Figures are from run clean-4 and hold for both
 revisions unless two are given.
 
-.. figure-source: clean-3, notes of the drc, lvs, slack, power, ir, rtl, crossings and mutants checks of each level and each level_910
+.. figure-source: clean-4, notes of the drc, lvs, slack, power, ir, rtl, crossings and mutants checks of each level and each level_910, and of their release runs
 
 * DRC ran on sampled windows alone: 173 of the top's 864, 36 of the lane's
-  156 and 36 of the ingress's 144. Markers in the rules that stock blocks
+  156 and 36 of the ingress's 144 in each draw. Four further draws of
+  every 875 MHz level and of the 910 MHz top found no judged marker either
+  (``runs/drc_seeds.rst``), but the reports do not say which windows were
+  drawn, so no coverage is claimed. Markers in the rules that stock blocks
   break too are not judged (250,824 markers in 15 rules at the top at
   875 MHz and 250,822 at 910 MHz, 19,699 and 19,875 in 12 rules in the lane
-  and the ingress).
+  and the ingress, in the first draw).
 * ASAP7 has no LVS deck. The GDS's metal and vias were traced to the cells'
   pins with no device extracted. The SRAMs were taken as their LEF pins, and
   at the top the partitions were traced to their pins alone. The kit has no
@@ -609,16 +678,21 @@ revisions unless two are given.
 * At the top the partitions are timed through their Liberty views, not
   flat. Flat timing across the hierarchy is the project's own check
   (``make check-flat``), not sign-off's, and it passes at both revisions
-  (see Sign-off results).
-* The slow Liberty view of the 910 MHz lane, both the one that the top was
-  signed off with and the hand-off view, states a minimum period of
-  1,098.896 ps at ``clk``, 0.004 ps under the period. The other 910 MHz
-  hand-off views lie 2 ps under their 875 MHz values, and at 875 MHz the
-  lane's slow hand-off view states 1,132.4 ps. The top's 910 MHz run
-  therefore passes its minimum period check at ``u_lane0/clk`` by 0.004 ps
-  (7.3 ps at 875 MHz), and a chip-level run on these views will report the
-  same. The lane's own 910 MHz run and flat timing show no path that needs
-  this period, and the cause of the figure has not been found.
+  (see Sign-off results). The views were compared with flat timing on ten
+  paths only, five of setup at SS and five of hold at FF in the functional
+  mode, and six of them stay inside a partition.
+* Sign-off's timer reads an output budget's reference register at its late
+  clock arrival without pessimism removal, about 48 ps more leniently on
+  ``scan_out[8]`` than the layout tool's early reading. Which reading the
+  budgets intend was not settled. Flat timing, with the strict reading,
+  passes at both revisions, but its reference register is the mean over
+  every register of the chip, which favours its output setup by about
+  16 ps, so ``scan_out[8]`` would have about +18 ps at 875 MHz and +9 ps at
+  910 MHz with the top's own reference. These two are estimates.
+* The views' minimum period is the timer's register-to-register figure
+  and the cells' own, with the clock uncertainty. How the model's writer
+  came to its higher figure in the lane's slow view was narrowed to one
+  adder's registers but not explained further (Hand-off views).
 * The own checks of the 910 MHz revision leave out clock arrival and
   channels, because the ECO keeps the tree and the outline, which the
   sign-off command compares with the 875 MHz layout. The 910 MHz estimate
@@ -640,19 +714,23 @@ revisions unless two are given.
   the scan chains were not searched.
 * The mutant scores count a second run of the bench with monitors bound
   inside the design, which a release run does not count. By the
-  design's own bench alone the mutants caught are 90.0% of all and 95.0%
-  of control mutants in the lane, 96.7% and 95.0% in the ingress, and
-  96.7% and 85.0% at the top. The four survivors (lane 12, ingress 102, top
-  95 and 96) are equivalent or unreachable, as the run record Mutant
-  survivors explains.
-* None of the six sign-off runs of clean-3 was a release run.
+  design's own bench alone, in the release runs of clean-4, the mutants
+  caught are 90.0% of all and 95.0% of control mutants in the lane, 96.7%
+  and 95.0% in the ingress, and 100% and 85.0% at the top. Their
+  survivors (lane 0, 12, 32 and 97, ingress 5 and 102, top 95, 96 and 103)
+  are discussed one by one in the run record Mutant survivors.
+* The sign-off runs of ``make signoff`` in clean-4 ran from a clone away
+  from the locked limits, so their lock check had nothing to compare. The
+  release runs ran from a clone of the same commit beside them and passed
+  the lock check.
 
 Open misses
 -----------
 
-Neither revision has an open miss. Run clean-3 gives ``SIGNOFF PASS`` at
-every level of both revisions, the project's own checks of both pass, and
-``signoff/pending`` holds no open item. The top's static drop, which missed
-its 1.6% share in run signoff-1, passes at both revisions (see Power).
+Neither revision has an open miss. Run clean-4 gives ``SIGNOFF PASS`` at
+every level of both revisions, in its own runs and in the release runs,
+the project's own checks of both pass, and ``signoff/pending`` holds no
+open item. The top's static drop, which missed its 1.6% share in run
+signoff-1, passes at both revisions (see Power).
 
-.. figure-source: signoff/pending at commit fab91c8 and run clean-3
+.. figure-source: signoff/pending at commit f8551fb and run clean-4
