@@ -8,9 +8,10 @@ if {![info exists ::sdc_mode]} {
 set shift [expr {$::sdc_mode eq "shift"}]
 
 # Revision
-# The 910 MHz revision's files set sdc_revision before they read this body.
-# Only the functional period, the setup uncertainty and the chip's port
-# budgets differ.
+# The 910 MHz and 1 GHz revisions' files set sdc_revision before they read
+# this body. Only the functional period, the setup uncertainty and the chip's
+# port budgets differ. At 1 GHz the budgets are the 875 MHz ones scaled with
+# the period and rounded up to 5 ps, and the uncertainty is not scaled.
 if {![info exists ::sdc_revision]} {
   set ::sdc_revision 875
 }
@@ -30,6 +31,14 @@ switch -- $::sdc_revision {
     set output_budget 495
     set row_gradient_budget 495
     set drain_budget 440
+  }
+  1000 {
+    set functional_period 1000.0
+    set setup_uncertainty 35
+    set input_budget 500
+    set output_budget 455
+    set row_gradient_budget 455
+    set drain_budget 400
   }
   default {
     error "no constraints for revision $::sdc_revision"
@@ -96,7 +105,7 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 if {$::sdc_mode eq "flow"} {
   # Layout only. scan_en is left free here, so it is timed at the functional
   # period, but it moves only in shift mode, at the 10 ns shift clock. Its paths
-  # get eight functional periods of setup (9.1 ns, or 8.8 ns at 910 MHz, inside
+  # get eight functional periods of setup (9.1 ns, 8.8 ns at 910 MHz or 8.0 ns at 1 GHz, inside
   # the shift period) and hold stays on the launching edge, so shift hold is
   # still repaired. Proof: sign-off's func mode holds scan_en at 0, and its
   # shift mode (constraints/sge_shift.sdc, constraints/sge_910_shift.sdc) times

@@ -8,8 +8,8 @@ if {![info exists ::sdc_mode]} {
 set shift [expr {$::sdc_mode eq "shift"}]
 
 # Revision
-# The 910 MHz revision's files set sdc_revision before they read this body.
-# Only the functional period and the setup uncertainty differ.
+# The 910 MHz and 1 GHz revisions' files set sdc_revision before they read
+# this body. Only the functional period and the setup uncertainty differ.
 if {![info exists ::sdc_revision]} {
   set ::sdc_revision 875
 }
@@ -21,6 +21,10 @@ switch -- $::sdc_revision {
   910 {
     set functional_period 1098.9
     set setup_uncertainty 33
+  }
+  1000 {
+    set functional_period 1000.0
+    set setup_uncertainty 35
   }
   default {
     error "no constraints for revision $::sdc_revision"
@@ -59,8 +63,8 @@ set_load 10 [all_outputs]
 # Port budgets count from the mean clock arrival at the port registers. A
 # pin-to-flop or flop-to-pin segment inside a partition gets at most 40% of
 # the period and the channel, skew and OCV 20%, so every port has 60% of the
-# period outside it (685.7 ps in func at 875 MHz, 659.3 ps at 910 MHz, and
-# 6 ns in shift).
+# period outside it (685.7 ps in func at 875 MHz, 659.3 ps at 910 MHz, 600 ps at
+# 1 GHz, and 6 ns in shift).
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set external [expr {0.6 * $period}]
@@ -96,7 +100,7 @@ if {$::sdc_mode eq "flow"} {
   # Layout only. scan_en is left free here, so it is timed at the functional
   # period, but it moves only in shift mode, at the 10 ns shift clock, and it
   # also reaches the clock gates, which sit a branch early on the tree. Its
-  # paths get eight functional periods of setup (9.1 ns, or 8.8 ns at 910 MHz,
+  # paths get eight functional periods of setup (9.1 ns, 8.8 ns at 910 MHz or 8.0 ns at 1 GHz,
   # inside the shift period) and hold stays on the launching edge, so shift
   # hold is still repaired. Proof: sign-off's func mode holds scan_en at 0,
   # and its shift mode (constraints/sge_lane_shift.sdc,

@@ -53,6 +53,63 @@ There is one clock, ``clk``, and nothing is asynchronous. The modes are
 both timed). Uncertainty is 35 ps for setup and 8 ps for hold in both modes.
 Setup is signed off at ASAP7 SS (0.63 V, 100 C), and hold at SS and FF.
 
+Revisions
+~~~~~~~~~
+
+The same RTL, floorplan, outline and pins are signed off at three clocks.
+The 910 MHz and 1 GHz revisions are speed grades of the frozen design,
+reached by timing ECOs on the released databases, and every cycle figure of
+this document holds at each of them. Shift mode stays at 10 ns, and hold
+uncertainty at 8 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - ``func`` period (ns)
+     - setup uncertainty (ps)
+     - inputs (ps)
+     - ``e_rg_*`` (ps)
+     - ``e_cg_*`` (ps)
+     - other outputs (ps)
+   * - 875 MHz
+     - 1.1428
+     - 35
+     - 570
+     - 515
+     - 455
+     - 515
+   * - 910 MHz
+     - 1.0989
+     - 33
+     - 550
+     - 495
+     - 440
+     - 495
+   * - 1 GHz (revision 1000)
+     - 1.000
+     - 35
+     - 500
+     - 455
+     - 400
+     - 455
+
+The port columns are the top's budgets in ``func`` mode, counted from the
+mean clock arrival at the port registers, with a BUFx4_ASAP7_75t_R driver
+and 10 fF on every port. ``e_rg_*`` covers both the row-gradient outputs and
+the credit input. The scan and reset ports have the budgets of the other
+ports. At 1 GHz the budgets are those of 875 MHz scaled with the period and
+rounded up to 5 ps, while the uncertainty is not scaled. Shift mode gives
+every port 5 ns each way. A partition port gets 60% of the period outside
+the partition (600 ps at 1 GHz), as at the other clocks.
+
+Each revision meets setup at SS and hold at SS and FF, with SLVT at most
+32% of the standard cells of every level, a static drop of at most 0.4% in
+a partition and 1.6% at the top on that revision's own workload, a row
+interval of 256 cycles at 1,024-wide rows, and the drain latency that the
+testbench checks. The power grid may be strengthened where the drop calls
+for it.
+
 In this document "cycle n" is the interval between clock edges n and n + 1.
 A register loaded at edge n holds its value in cycle n.
 
@@ -680,4 +737,6 @@ RTL freeze
 The RTL is frozen at commit ``eecfb2f``, after the first full sign-off of
 both partitions. From then on an RTL change needs a reason from a sign-off
 report, a review finding or a failing test, and its commit names it. The
-910 MHz revision changes no RTL.
+910 MHz revision changes no RTL. The 1 GHz revision may change RTL only
+where no implementation change can close a path, keeping every cycle
+figure and the testbench as they are.

@@ -1,0 +1,3 @@
+# Ingress partition, 1 GHz revision: layout constraints of the ECO rounds
+set ::sdc_revision 1000
+source constraints/sge_ingress.sdc

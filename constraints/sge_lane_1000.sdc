@@ -1,0 +1,3 @@
+# Lane partition, 1 GHz revision: layout constraints of the ECO rounds
+set ::sdc_revision 1000
+source constraints/sge_lane.sdc
