@@ -7,7 +7,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 BUILD := build
 LIB_DIR := $(BUILD)/lib
 
-.PHONY: all libs synth equiv equiv-synth early ci signoff clean-synth FORCE
+.PHONY: all libs synth equiv equiv-synth early ci clean-synth FORCE
 
 all: synth
 
@@ -78,44 +78,11 @@ EARLY_INPUT = $(if $(filter $(LEVEL),$(CI_PLACED)),$(PLACED_DEF),$(SYNTH_NETLIST
 early: $(EARLY_INPUT)
 	signoff run signoff/$(LEVEL).toml --early $(EARLY_INPUT) --out $(BUILD)/signoff/$(LEVEL).early -j $(THREADS)
 
-# Full sign-off: every level from its sources to GDS, the sign-off command on
-# each, partitions first, then the project's own checks. The 910 MHz
-# revision follows by ECO rounds on the signed-off 875 MHz layouts, which
-# read their sign-off parasitics, and is signed off and checked the same
-# way. Each run writes its figures to runs/signoff.csv. Runs outside CI.
+# Full sign-off: every level of every revision from its sources to GDS,
+# signed off and checked (flow/signoff.mk). Runs outside CI.
 SIGNOFF_LEVELS := sge_lane sge_ingress sge
 SIGNOFF_RECORD ?= --record
 LAYOUT_THREADS ?= 8
-
-# Each partition's views for the top's sign-off are written from its own
-# sign-off run's extraction, so the top runs last. $(1) is the configuration
-# suffix and $(2) the revision.
-define signoff_levels
-	for level in $(SIGNOFF_LEVELS); do \
-	  if [ $$level = sge ]; then \
-	    for part in $(BLACKBOXES_sge); do \
-	      $(MAKE) --no-print-directory signoff-views LEVEL=$$part REVISION=$(2) LAYOUT_THREADS=$(LAYOUT_THREADS) || status=1; \
-	    done; \
-	  fi; \
-	  signoff run signoff/$${level}$(1).toml --out $(BUILD)/signoff/$${level}$(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
-	done
-endef
-
-signoff:
-	@for level in $(SIGNOFF_LEVELS); do \
-	  $(MAKE) --no-print-directory synth LEVEL=$$level THREADS=$(THREADS) || exit 1; \
-	done
-	@for level in sge_lane sge_ingress; do \
-	  $(MAKE) --no-print-directory views LEVEL=$$level LAYOUT_THREADS=$(LAYOUT_THREADS) || exit 1; \
-	done
-	$(MAKE) --no-print-directory layout LEVEL=sge LAYOUT_THREADS=$(LAYOUT_THREADS)
-	@status=0; \
-	$(call signoff_levels,,875); \
-	$(MAKE) --no-print-directory eco LEVEL=sge REVISION=910 || exit 1; \
-	$(call signoff_levels,_910,910); \
-	$(MAKE) --no-print-directory checks || status=1; \
-	$(MAKE) --no-print-directory checks REVISION=910 || status=1; \
-	exit $$status
 
 # Continuous integration: every step in order, then a count of those passed
 SIGNOFF_JOBS ?= $(THREADS)
@@ -128,3 +95,4 @@ include tools/tools.mk
 -include flow/handoff.mk
 -include scripts/checks.mk
 -include flow/eco.mk
+-include flow/signoff.mk

@@ -4,6 +4,8 @@
 
 # make eco LEVEL=... REVISION=910 runs the rounds of that revision. Results go
 # to ECO_ROOT/LEVEL/ecoREVISION, where ECO_ROOT is build/ unless it is set.
+# The 910 MHz revision starts from the routed 875 MHz layout, and the 1 GHz
+# revision (REVISION=1000) from the 910 MHz result, the released database.
 ECO_ROUNDS ?= 2
 ECO_THREADS ?= 4
 ECO_ROOT ?= $(BUILD)
@@ -11,7 +13,7 @@ eco_dir = $(ECO_ROOT)/$(1)/eco$(REVISION)
 ECO_DIR = $(call eco_dir,$(LEVEL))
 ECO_LAST = $(ECO_DIR)/round$(ECO_ROUNDS)
 
-# Limits of every round, counted against the routed 875 MHz layout
+# Limits of every round, counted against the revision's start
 ECO_BUFFER_PCT := 2
 ECO_SLVT_CAP := 32
 ECO_MAX_MOVE := 5
@@ -24,9 +26,12 @@ ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 10
 ECO_UTILIZATION_ROOM ?= 2
 
-# Start: the routed layout and its signed-off parasitics
-ECO_START_DB = $(LAYOUT_RESULTS)/6_final.odb
-ECO_START_SPEF = $(BUILD)/signoff/$(LEVEL)/parasitics
+# Start: the routed layout, or the ECO result of the revision before, and
+# its signed-off parasitics
+ECO_FROM_1000 := 910
+ECO_FROM = $(ECO_FROM_$(REVISION))
+ECO_START_DB = $(if $(ECO_FROM),$(ECO_ROOT)/$(LEVEL)/eco$(ECO_FROM)/$(LEVEL).odb,$(LAYOUT_RESULTS)/6_final.odb)
+ECO_START_SPEF = $(BUILD)/signoff/$(LEVEL)$(if $(ECO_FROM),_$(ECO_FROM))/parasitics
 ECO_SDC = constraints/$(LEVEL)_$(REVISION).sdc
 
 # Libraries
@@ -82,7 +87,7 @@ $(ECO_SOURCE)/applied: $(ECO_PATCHES) $(RTL_FILES)
 $(ECO_DIR)/round0/inputs.sha256: FORCE
 	@mkdir -p $(@D)
 	@test -f $(ECO_SDC) || { echo "no constraints $(ECO_SDC) for revision $(REVISION)"; exit 1; }
-	@test -f $(ECO_START_DB) || { echo "no routed layout $(ECO_START_DB): run make layout LEVEL=$(LEVEL)"; exit 1; }
+	@test -f $(ECO_START_DB) || { echo "no start layout $(ECO_START_DB): run make $(if $(ECO_FROM),eco LEVEL=$(LEVEL) REVISION=$(ECO_FROM),layout LEVEL=$(LEVEL))"; exit 1; }
 	@test -f $(ECO_START_SPEF)/SS.spef -a -f $(ECO_START_SPEF)/FF.spef \
 	  || { echo "no signed-off parasitics in $(ECO_START_SPEF): run the level's sign-off"; exit 1; }
 	@test $(ECO_START_SPEF)/SS.spef -nt $(ECO_START_DB) -a $(ECO_START_SPEF)/FF.spef -nt $(ECO_START_DB) \

@@ -48,8 +48,9 @@ set_routing_layers -clock $::env(ECO_MIN_CLOCK_LAYER)-$::env(ECO_MAX_LAYER)
 set_global_routing_layer_adjustment $::env(ECO_MIN_LAYER)-$::env(ECO_MAX_LAYER) 0.25
 
 # Start of the revision
-# The first round records the routed 875 MHz layout. Moves, added buffers
-# and the clock tree are judged against it in every round.
+# The first round records the layout that the revision starts from (the routed
+# 875 MHz layout, or the 910 MHz result for the 1 GHz revision). Moves, added
+# buffers and the clock tree are judged against it in every round.
 if {$round == 1} {
   write_cell_record [cell_record] $::env(ECO_BASE)
 }
@@ -209,7 +210,7 @@ foreach library [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical $out/6_final.v
 
-# Changes against the routed 875 MHz layout
+# Changes against the revision's start
 set now [cell_record]
 set added {}
 set missing {}

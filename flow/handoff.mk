@@ -1,6 +1,8 @@
 # Hand-off views for chip integration, included from the root Makefile
 
-.PHONY: handoff check-handoff handoff-875 handoff-910 check-handoff-875 check-handoff-910
+HANDOFF_ALL_REVISIONS := 875 910 1000
+
+.PHONY: handoff check-handoff $(addprefix handoff-,$(HANDOFF_ALL_REVISIONS)) $(addprefix check-handoff-,$(HANDOFF_ALL_REVISIONS))
 
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_LEVELS := sge_lane sge_ingress sge
@@ -8,14 +10,18 @@ HANDOFF_THREADS ?= 2
 HANDOFF_PNR = $(PNR_EXE) -exit -no_init -threads $(HANDOFF_THREADS)
 
 # Inputs of each revision
-# The 875 MHz revision is the routed layout and the 910 MHz revision its ECO
-# result. Parasitics come from each revision's own sign-off run.
+# The 875 MHz revision is the routed layout, the 910 MHz revision its ECO
+# result and the 1 GHz revision the ECO result of that. Parasitics come from
+# each revision's own sign-off run.
 handoff_layout_875 = $(BUILD)/$(1)/layout/results/asap7/$(1)/base/6_final
 handoff_layout_910 = $(BUILD)/$(1)/eco910/$(1)
+handoff_layout_1000 = $(BUILD)/$(1)/eco1000/$(1)
 handoff_signoff_875 = $(BUILD)/signoff/$(1)
 handoff_signoff_910 = $(BUILD)/signoff/$(1)_910
+handoff_signoff_1000 = $(BUILD)/signoff/$(1)_1000
 handoff_constraints_875 = constraints/$(1)
 handoff_constraints_910 = constraints/$(1)_910
+handoff_constraints_1000 = constraints/$(1)_1000
 
 # Layers of each level
 # The LEF blocks the routing layers up to MAX_ROUTING_LAYER and the power
@@ -32,14 +38,14 @@ handoff_inputs = $(foreach level,$(HANDOFF_LEVELS), \
   $(addprefix $(call handoff_constraints_$(1),$(level)),.sdc _func.sdc _shift.sdc))
 
 # Revisions
-# REVISION=875 or 910 builds that revision alone and fails when any of its
-# inputs is missing. Without it the 910 MHz revision joins as soon as any
-# level has an ECO result, so that a half-finished ECO fails here too.
-HANDOFF_ECO_RESULTS = $(wildcard $(foreach level,$(HANDOFF_LEVELS),$(call handoff_layout_910,$(level)).odb))
+# REVISION=875, 910 or 1000 builds that revision alone and fails when any
+# of its inputs is missing. Without it an ECO revision joins as soon as any
+# level has its result, so that a half-finished ECO fails here too.
+handoff_eco_results = $(wildcard $(foreach level,$(HANDOFF_LEVELS),$(call handoff_layout_$(1),$(level)).odb))
 ifneq ($(filter command line environment,$(origin REVISION)),)
 HANDOFF_REVISIONS := $(REVISION)
 else
-HANDOFF_REVISIONS := 875 $(if $(HANDOFF_ECO_RESULTS),910)
+HANDOFF_REVISIONS := 875 $(foreach revision,910 1000,$(if $(call handoff_eco_results,$(revision)),$(revision)))
 endif
 
 # Libraries at each corner
@@ -123,11 +129,10 @@ $(HANDOFF_DIR)/$(1)/$(2)/$(2)_$(handoff_view_$(3)).lib: $(HANDOFF_DIR)/$(1)/work
 	  || { tail -20 $(HANDOFF_DIR)/$(1)/work/$(2)/$(handoff_view_$(3)).log; exit 1; }
 endef
 
-$(foreach revision,875 910,$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(revision),$(level)))))
+$(foreach revision,$(HANDOFF_ALL_REVISIONS),$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(revision),$(level)))))
 
-.PHONY: handoff-files-875 handoff-files-910
-handoff-files-875: $(HANDOFF_FILES_875)
-handoff-files-910: $(HANDOFF_FILES_910)
+.PHONY: $(addprefix handoff-files-,$(HANDOFF_ALL_REVISIONS))
+$(foreach revision,$(HANDOFF_ALL_REVISIONS),$(eval handoff-files-$(revision): $$(HANDOFF_FILES_$(revision))))
 
 # Checks of the hand-off
 # Before anything is built, every input must exist and the sign-off run
@@ -153,18 +158,19 @@ handoff_outputs_check = $(HANDOFF_CHECK) outputs --dir $(HANDOFF_DIR)/$(1) --lev
     --top-layer $(level) $(call handoff_max_layer,$(level)) --grid-layers $(level) $(call handoff_grid_layers,$(level))) \
   > $(HANDOFF_DIR)/$(1)/check.rpt; status=$$?; cat $(HANDOFF_DIR)/$(1)/check.rpt; exit $$status
 
-handoff-875 handoff-910: handoff-%:
+$(addprefix handoff-,$(HANDOFF_ALL_REVISIONS)): handoff-%:
 	$(call handoff_inputs_check,$*)
 	@$(MAKE) --no-print-directory handoff-files-$*
 	@$(call handoff_outputs_check,$*)
 
-check-handoff-875 check-handoff-910: check-handoff-%:
+$(addprefix check-handoff-,$(HANDOFF_ALL_REVISIONS)): check-handoff-%:
 	@$(call handoff_outputs_check,$*)
 
 # The README covers every revision whose views stand in the folder.
 handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
-	@$(HANDOFF_CHECK) table --dir $(HANDOFF_DIR) --levels $(HANDOFF_LEVELS) --revisions 875 910 \
-	  --missing '910=no ECO result in $(call handoff_layout_910,<level>).odb' > $(HANDOFF_DIR)/README.rst
+	@$(HANDOFF_CHECK) table --dir $(HANDOFF_DIR) --levels $(HANDOFF_LEVELS) --revisions $(HANDOFF_ALL_REVISIONS) \
+	  --missing $(foreach revision,910 1000,'$(revision)=no ECO result in $(call handoff_layout_$(revision),<level>).odb') \
+	  > $(HANDOFF_DIR)/README.rst
 	@cat $(HANDOFF_DIR)/README.rst
 
 check-handoff: $(addprefix check-handoff-,$(HANDOFF_REVISIONS))

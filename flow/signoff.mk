@@ -1,0 +1,96 @@
+# Full sign-off of every revision, included from the root Makefile
+#
+# make signoff builds every level from its sources to GDS and runs the
+# sign-off command on each, then the project's own checks. The 910 MHz
+# revision follows by ECO rounds on the signed-off 875 MHz layouts, and the
+# 1 GHz revision by ECO rounds on the signed-off 910 MHz results; each round
+# reads the parasitics of its start's sign-off. Each sign-off run writes its
+# figures to runs/signoff.csv.
+#
+# The steps form a graph, so that with make -j the partitions run side by
+# side and a revision's partitions start as soon as their own start is
+# signed off. Each partition's views for the top's sign-off are written
+# from its own sign-off run's extraction, so the top of a revision comes
+# after its partitions. A sign-off run or a check that fails is recorded
+# and the graph goes on; the target fails at the end if any did.
+
+.PHONY: signoff signoff-synth
+
+SIGNOFF_REVISIONS := 875 910 1000
+SIGNOFF_PARTITIONS := sge_lane sge_ingress
+signoff_suffix = $(if $(filter 875,$(1)),,_$(1))
+# The revision each ECO revision starts from
+signoff_from_910 := 875
+signoff_from_1000 := 910
+SIGNOFF_VERDICTS = $(BUILD)/signoff/verdicts
+SIGNOFF_MAKE = $(MAKE) --no-print-directory THREADS=$(THREADS) LAYOUT_THREADS=$(LAYOUT_THREADS)
+
+signoff-synth:
+	@$(SIGNOFF_MAKE) libs
+	@for level in $(SIGNOFF_LEVELS); do \
+	  $(SIGNOFF_MAKE) synth LEVEL=$$level || exit 1; \
+	done
+
+# Layouts of the 875 MHz revision
+.PHONY: $(addprefix signoff-layout-,$(SIGNOFF_LEVELS))
+$(addprefix signoff-layout-,$(SIGNOFF_PARTITIONS)): signoff-layout-%: signoff-synth
+	@$(SIGNOFF_MAKE) views LEVEL=$*
+
+signoff-layout-sge: $(addprefix signoff-layout-,$(SIGNOFF_PARTITIONS))
+	@$(SIGNOFF_MAKE) layout LEVEL=sge
+
+# One sign-off run: $(1) level, $(2) revision. Its verdict goes to
+# build/signoff/verdicts/NAME. The top first writes its partitions' views
+# from their sign-off extraction.
+define signoff_run
+.PHONY: signoff-run-$(1)$(call signoff_suffix,$(2))
+signoff-run-$(1)$(call signoff_suffix,$(2)): $(if $(filter 875,$(2)),signoff-layout-$(1),signoff-eco-$(1)-$(2)) \
+    $(if $(filter sge,$(1)),$(foreach part,$(SIGNOFF_PARTITIONS),signoff-run-$(part)$(call signoff_suffix,$(2))))
+	@mkdir -p $(SIGNOFF_VERDICTS)
+	@echo "sign-off $(1)$(call signoff_suffix,$(2)) started $$$$(date -u +%H:%M:%S)"
+	@status=0; \
+	$(if $(filter sge,$(1)),for part in $(SIGNOFF_PARTITIONS); do \
+	  $(SIGNOFF_MAKE) signoff-views LEVEL=$$$$part REVISION=$(2) || status=1; \
+	done;) \
+	signoff run signoff/$(1)$(call signoff_suffix,$(2)).toml --out $(BUILD)/signoff/$(1)$(call signoff_suffix,$(2)) \
+	  -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > $(SIGNOFF_VERDICTS)/$(1)$(call signoff_suffix,$(2)).log 2>&1 || status=1; \
+	tail -1 $(SIGNOFF_VERDICTS)/$(1)$(call signoff_suffix,$(2)).log; \
+	echo $$$$status > $(SIGNOFF_VERDICTS)/$(1)$(call signoff_suffix,$(2))
+endef
+
+# ECO rounds of a revision: $(1) level, $(2) revision. They read the
+# parasitics of the start's sign-off; the top also takes its partitions'
+# results of the same revision.
+define signoff_eco
+.PHONY: signoff-eco-$(1)-$(2)
+signoff-eco-$(1)-$(2): signoff-run-$(1)$(call signoff_suffix,$(signoff_from_$(2))) \
+    $(if $(filter sge,$(1)),$(foreach part,$(SIGNOFF_PARTITIONS),signoff-eco-$(part)-$(2)))
+	@$(SIGNOFF_MAKE) eco LEVEL=$(1) REVISION=$(2)
+endef
+
+$(foreach revision,$(SIGNOFF_REVISIONS),$(foreach level,$(SIGNOFF_LEVELS),$(eval $(call signoff_run,$(level),$(revision)))))
+$(foreach revision,910 1000,$(foreach level,$(SIGNOFF_LEVELS),$(eval $(call signoff_eco,$(level),$(revision)))))
+
+# Own checks of a revision, once its top is signed off
+.PHONY: $(addprefix signoff-checks-,$(SIGNOFF_REVISIONS))
+define signoff_checks
+signoff-checks-$(1): signoff-run-sge$(call signoff_suffix,$(1))
+	@mkdir -p $(SIGNOFF_VERDICTS)
+	@status=0; $(SIGNOFF_MAKE) checks REVISION=$(1) > $(SIGNOFF_VERDICTS)/checks_$(1).log 2>&1 || status=1; \
+	tail -1 $(SIGNOFF_VERDICTS)/checks_$(1).log; echo $$$$status > $(SIGNOFF_VERDICTS)/checks_$(1)
+endef
+
+$(foreach revision,$(SIGNOFF_REVISIONS),$(eval $(call signoff_checks,$(revision))))
+
+SIGNOFF_NAMES = $(foreach revision,$(SIGNOFF_REVISIONS),$(foreach level,$(SIGNOFF_LEVELS),$(level)$(call signoff_suffix,$(revision))) checks_$(revision))
+
+signoff:
+	@rm -rf $(SIGNOFF_VERDICTS)
+	@$(MAKE) --no-print-directory -k $(addprefix signoff-checks-,$(SIGNOFF_REVISIONS)); \
+	failed=0; \
+	for name in $(SIGNOFF_NAMES); do \
+	  verdict=$$(cat $(SIGNOFF_VERDICTS)/$$name 2>/dev/null || echo missing); \
+	  echo "$$name: $$(case $$verdict in 0) echo passed;; missing) echo 'not run';; *) echo failed;; esac)"; \
+	  [ "$$verdict" = 0 ] || failed=1; \
+	done | tee $(BUILD)/signoff/verdicts.rpt; \
+	! grep -qE 'failed|not run' $(BUILD)/signoff/verdicts.rpt
