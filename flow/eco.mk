@@ -22,7 +22,10 @@ ECO_MAX_MOVE := 5
 # The round's own extraction reads hold at the fast corner a few ps under
 # what the repair aimed at, and flat timing reads hold inside a partition
 # 4 to 6 ps worse than the partition alone, so hold is repaired to 10 ps.
-ECO_SETUP_MARGIN ?= 10
+# At 1 GHz flat timing takes the top's input budgets from a register about
+# 24 ps later than the top alone does, so the top repairs setup to 35 ps.
+ECO_SETUP_MARGIN_sge_1000 := 35
+ECO_SETUP_MARGIN ?= $(or $(ECO_SETUP_MARGIN_$(LEVEL)_$(REVISION)),10)
 ECO_HOLD_MARGIN ?= 10
 ECO_UTILIZATION_ROOM ?= 2
 
