@@ -3,7 +3,7 @@
 
 flat   the top linked with its partitions' netlists and parasitics, per corner
        and mode, with the 875 MHz constraints (--sdc), the 910 MHz ones
-       (--sdc-910) or both, with the worst path through every input and output
+       (--sdc-910), the 1 GHz ones (--sdc-1000) or several, with the worst path through every input and output
        of each partition instance. Fails on any negative slack. Seen to fail
        on tests/cases/timing/, a two-level design whose path across the
        partition boundary misses setup. The worst path to a functional
@@ -28,7 +28,8 @@ import sys
 import time
 
 MARGIN_PS = 42
-PERIOD_PS = {("875", "func"): 1142.8, ("910", "func"): 1098.9, ("875", "shift"): 10000.0, ("910", "shift"): 10000.0}
+PERIOD_PS = {("875", "func"): 1142.8, ("910", "func"): 1098.9, ("1000", "func"): 1000.0,
+             ("875", "shift"): 10000.0, ("910", "shift"): 10000.0, ("1000", "shift"): 10000.0}
 MACRO_LATE = {"nominal": "1.10", "derated": "1.45"}
 CORNERS = {"flat": ("SS", "FF"), "910": ("SS",), "clock": ("SS", "FF")}
 
@@ -81,6 +82,7 @@ def main():
                         help="FILE may hold {corner}, which each session fills with its own (SS, FF)")
     parser.add_argument("--sdc", help="the level's SDC body at 875 MHz, which reads ::sdc_mode")
     parser.add_argument("--sdc-910", help="the level's 910 MHz SDC, which reads ::sdc_mode too")
+    parser.add_argument("--sdc-1000", help="the level's 1 GHz SDC, for the flat check")
     parser.add_argument("--macros", nargs="*", default=[])
     parser.add_argument("--boundary", nargs="*", default=[])
     parser.add_argument("--tree-built", action="store_true")
@@ -96,10 +98,10 @@ def main():
         passed += good
         failed += not good
 
-    needed = {"flat": args.sdc or args.sdc_910, "910": args.sdc and args.sdc_910, "clock": args.sdc}[args.check]
+    needed = {"flat": args.sdc or args.sdc_910 or args.sdc_1000, "910": args.sdc and args.sdc_910, "clock": args.sdc}[args.check]
     if not needed:
-        check(False, f"{args.check}: no constraints given (--sdc for 875 MHz, --sdc-910 for 910 MHz)")
-    sdcs = [path for path in (args.sdc, args.sdc_910) if path]
+        check(False, f"{args.check}: no constraints given (--sdc for 875 MHz, --sdc-910 for 910 MHz, --sdc-1000 for 1 GHz)")
+    sdcs = [path for path in (args.sdc, args.sdc_910, args.sdc_1000) if path]
     for path in args.netlists + sdcs + ([args.db] if args.db else []):
         if not os.path.exists(path):
             check(False, f"missing {path}: the check reads the routed layout (CHECK_STAGE=place gives an estimate on the placed one)")
@@ -116,6 +118,7 @@ def main():
             "PLATFORM_DIR": os.path.join(os.environ["FLOW_HOME"], "platforms/asap7")}
     sdc_875 = os.path.abspath(args.sdc) if args.sdc else None
     sdc_910 = os.path.abspath(args.sdc_910) if args.sdc_910 else None
+    sdc_1000 = os.path.abspath(args.sdc_1000) if args.sdc_1000 else None
     parasitics = "SPEF" if args.spef else "placement estimate" if args.db else "no parasitics (estimate)"
     print(f"{args.level}: {' '.join(args.netlists) or args.db}, {parasitics}, "
           f"clock tree {'built' if args.tree_built else 'ideal'}")
@@ -141,7 +144,7 @@ def main():
         print(f"{'constraints':<8} {'mode':<6} {'corner':<6} {'setup WNS':>10} {'TNS':>10} {'hold WNS':>10} {'TNS':>10} {'time':>6}")
         boundary_rows = []
         functional_rows = []
-        for frequency, sdc in (("875", sdc_875), ("910", sdc_910)):
+        for frequency, sdc in (("875", sdc_875), ("910", sdc_910), ("1000", sdc_1000)):
             if sdc is None:
                 continue
             for mode in ("func", "shift"):

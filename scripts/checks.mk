@@ -1,16 +1,21 @@
 # The project's own checks, beside sign-off. Reports go to build/checks/,
-# or build/checks_910/ for the 910 MHz revision.
+# or build/checks_910/ and build/checks_1000/ for the ECO revisions.
 
-.PHONY: checks check-scan check-reset check-flat flat-hierarchy check-910 check-slvt check-clock check-channels check-eco check-env
+.PHONY: checks check-scan check-reset check-flat flat-hierarchy check-910 check-slvt check-clock check-channels check-eco check-env power-table path-mix
 
 # Revision
-# REVISION=910 judges the 910 MHz ECO results of every level (ECO_ROOT/LEVEL/eco910/)
-# against the routed 875 MHz database they start from.
+# REVISION=910 or 1000 judges that revision's ECO results of every level
+# (ECO_ROOT/LEVEL/ecoREVISION/) against the database they start from, the
+# routed 875 MHz layout or the 910 MHz result.
 CHECK_REVISION := $(or $(REVISION),875)
+CHECK_ECO := $(filter 910 1000,$(CHECK_REVISION))
 ECO_ROOT ?= $(BUILD)
-eco_results = $(ECO_ROOT)/$(1)/eco910
+eco_results = $(ECO_ROOT)/$(1)/eco$(CHECK_REVISION)
+check_start_def_910 = $(call check_results,$(1))/6_final.def
+check_start_def_1000 = $(ECO_ROOT)/$(1)/eco910/$(1).def
+check_suffix = $(if $(CHECK_ECO),_$(CHECK_REVISION))
 
-CHECKS_DIR := $(BUILD)/checks$(if $(filter 910,$(CHECK_REVISION)),_910)
+CHECKS_DIR := $(BUILD)/checks$(check_suffix)
 CHECK_THREADS ?= 3
 CHECK_LEVELS := sge_lane sge_ingress sge
 PARTITION_INSTANCES := u_ingress u_lane0 u_lane1 u_lane2 u_lane3
@@ -36,9 +41,9 @@ check_chains = $(call check_results,$(1))/scan_chains.txt
 
 # ECO results. The ECO keeps the scan chains, so their list is read from
 # the start.
-ifeq ($(CHECK_REVISION),910)
+ifneq ($(CHECK_ECO),)
 ifneq ($(CHECK_STAGE),final)
-$(error REVISION=910 reads the ECO results, which have no CHECK_STAGE=$(CHECK_STAGE))
+$(error REVISION=$(CHECK_REVISION) reads the ECO results, which have no CHECK_STAGE=$(CHECK_STAGE))
 endif
 check_netlist = $(call eco_results,$(1))/$(1).v
 check_def = $(call eco_results,$(1))/$(1).def
@@ -93,9 +98,11 @@ RESET_NETLISTS_final = $(call check_results,sge)/6_final.v,$(call check_results,
 RESET_FINAL = $(if $(wildcard $(call check_results,sge)/6_final.v),--netlist final=$(RESET_NETLISTS_final))
 RESET_NETLISTS_875 = $(if $(wildcard $(BUILD)/sge/synth/sge.v),--netlist synth=$(RESET_NETLISTS_synth)) $(RESET_FINAL)
 
-# At 910 MHz the ECO netlists run, given or not, so a missing one fails.
+# At 910 MHz and 1 GHz the ECO netlists run, given or not, so a missing one fails.
 RESET_NETLISTS_910 = --netlist eco910=$(call check_netlist,sge),$(call check_netlist,sge_ingress),$(call check_netlist,sge_lane) \
   --period-ns 1.0989
+RESET_NETLISTS_1000 = --netlist eco1000=$(call check_netlist,sge),$(call check_netlist,sge_ingress),$(call check_netlist,sge_lane) \
+  --period-ns 1.0
 
 check-reset:
 	@mkdir -p $(CHECKS_DIR)/reset
@@ -107,7 +114,7 @@ check-reset:
 # Sign-off names each extraction after its corner (parasitics/SS.spef,
 # FF.spef), so the file is given with {corner}, which check_timing.py fills
 # in for each session. A missing extraction fails the check.
-check_signoff = $(BUILD)/signoff/$(1)$(if $(filter 910,$(CHECK_REVISION)),_910)
+check_signoff = $(BUILD)/signoff/$(1)$(check_suffix)
 check_spef = $(call check_signoff,$(1))/parasitics/{corner}.spef
 ifeq ($(CHECK_STAGE),final)
 TIMING_INPUTS_LEVEL = --netlists $(call check_netlist,$(1)) --spef =$(call check_spef,$(1)) --tree-built
@@ -121,9 +128,10 @@ TIMING_INPUTS_FLAT = --netlists $(foreach level,$(CHECK_LEVELS),$(call check_net
 TIMING_RUN = $(if $(CHECK_PNR),CHECK_PNR='$(CHECK_PNR)') python3 scripts/check_timing.py
 
 # Flat timing across the hierarchy, at 875 and 910 MHz on the 875 MHz layouts,
-# and at 910 MHz on the ECO results
+# and at each ECO revision's own clock on its results
 FLAT_SDC_875 = --sdc constraints/sge.sdc --sdc-910 constraints/sge_910.sdc
 FLAT_SDC_910 = --sdc-910 constraints/sge_910.sdc
+FLAT_SDC_1000 = --sdc-1000 constraints/sge_1000.sdc
 
 check-flat: $(CHECK_NETLISTS)
 	@mkdir -p $(CHECKS_DIR)/flat
@@ -132,15 +140,19 @@ check-flat: $(CHECK_NETLISTS)
 	  | tee $(CHECKS_DIR)/flat.rpt; $(CHECK_TOTAL) $(CHECKS_DIR)/flat.rpt
 
 # Flat paths against the hierarchy
-# The worst flat setup paths at SS and hold paths at FF in func mode, each
-# timed again as sign-off times the top: its own DEF and extraction, the
-# partitions' views and the mode's SDC, on the layout tool and on OpenROAD,
-# sign-off's timer
+# The worst flat setup paths at SS and hold paths at FF in func mode, and
+# the worst of each kind (SRAM clock to data out, SRAM address and data in,
+# clock-gate enable, partition input and output), each timed again as
+# sign-off times the top (its own DEF and extraction, the partitions' views
+# and the mode's SDC) and as each partition's sign-off times it, on the
+# layout tool and on OpenROAD, sign-off's timer
 HIERARCHY_SDC_875 := constraints/sge_func.sdc
 HIERARCHY_SDC_910 := constraints/sge_910_func.sdc
+HIERARCHY_SDC_1000 := constraints/sge_1000_func.sdc
 HIERARCHY_SIGNOFF_TIMER ?= openroad -exit -no_init -threads $(CHECK_THREADS)
 hierarchy_view_875 = $(BUILD)/$(1)/signoff_views/875/$(1)_{role}.lib
 hierarchy_view_910 = $(BUILD)/$(1)/signoff_views/910/$(1)_{role}.lib
+hierarchy_view_1000 = $(BUILD)/$(1)/signoff_views/1000/$(1)_{role}.lib
 
 flat-hierarchy:
 	@mkdir -p $(CHECKS_DIR)/flat_hierarchy
@@ -148,6 +160,10 @@ flat-hierarchy:
 	  --netlists $(foreach level,$(CHECK_LEVELS),$(call check_netlist,$(level))) --spef $(FLAT_SPEF) \
 	  --top-def $(call check_def,sge) --lefs $(call check_lefs,sge) --sdc $(HIERARCHY_SDC_$(CHECK_REVISION)) \
 	  --views $(foreach level,sge_lane sge_ingress,$(call hierarchy_view_$(CHECK_REVISION),$(level))) \
+	  --part-netlists $(foreach level,sge_lane sge_ingress,$(level)=$(call check_netlist,$(level))) \
+	  --part-spef $(foreach level,sge_lane sge_ingress,$(level)=$(call check_spef,$(level))) \
+	  --part-sdc $(foreach level,sge_lane sge_ingress,$(level)=constraints/$(level)$(if $(filter-out 875,$(CHECK_REVISION)),_$(CHECK_REVISION))_func.sdc) \
+	  --part-lefs $(call check_lefs,sge_lane) $(foreach macro,$(CHECK_MACROS_sge_ingress),$(PLATFORM_DIR)/lef/$(macro).lef) \
 	  --macros $(CHECK_MACROS_sge_lane) $(CHECK_MACROS_sge_ingress) --partitions $(PARTITION_INSTANCES) \
 	  --timers layout='$(CHECK_PNR)' signoff='$(HIERARCHY_SIGNOFF_TIMER)' --out $(CHECKS_DIR)/flat_hierarchy | tee $(CHECKS_DIR)/flat_hierarchy.rpt; $(CHECK_TOTAL) $(CHECKS_DIR)/flat_hierarchy.rpt
 
@@ -178,7 +194,7 @@ check-slvt:
 check-eco:
 	@mkdir -p $(CHECKS_DIR)
 	@python3 scripts/check_eco.py \
-	  $(foreach level,$(CHECK_LEVELS),$(level)=$(call check_results,$(level))/6_final.def,$(call eco_results,$(level))/$(level).def) \
+	  $(foreach level,$(CHECK_LEVELS),$(level)=$(call check_start_def_$(CHECK_REVISION),$(level)),$(call eco_results,$(level))/$(level).def) \
 	  | tee $(CHECKS_DIR)/eco.rpt; $(CHECK_TOTAL) $(CHECKS_DIR)/eco.rpt
 
 # Partition utilization and the channels at the top, from the floorplan check
@@ -194,9 +210,11 @@ check-channels:
 
 # Every check, each to its own report, then one count
 # The ECO keeps the clock tree and the outline, which sign-off's frozen check
-# compares, so clock arrival and channels are not run again at 910 MHz.
-CHECK_TARGETS_875 := check-scan check-reset check-flat check-910 check-slvt check-clock check-channels
-CHECK_TARGETS_910 := check-eco check-scan check-reset check-flat check-slvt
+# compares, so clock arrival and channels are not run again at 910 MHz and
+# 1 GHz.
+CHECK_TARGETS_875 := check-scan check-reset check-flat check-910 check-slvt check-clock check-channels check-budgets
+CHECK_TARGETS_910 := check-eco check-scan check-reset check-flat check-slvt check-budgets
+CHECK_TARGETS_1000 := check-eco check-scan check-reset check-flat check-slvt check-budgets flat-hierarchy
 CHECK_TARGETS := $(CHECK_TARGETS_$(CHECK_REVISION))
 
 checks:
@@ -212,3 +230,63 @@ checks:
 # Commands of the checks as environment settings, for their tests
 check-env:
 	@echo "$(CHECK_SIM_ENV) CHECK_PNR='$(CHECK_PNR)'"
+
+# Power of every revision at TT on its workload, with leakage by threshold
+# class, from sign-off's own power runs
+POWER_REVISIONS ?= 875 910 1000
+
+power-table:
+	@mkdir -p $(BUILD)/checks
+	@python3 scripts/power_table.py $(foreach revision,$(POWER_REVISIONS),$(foreach level,$(CHECK_LEVELS),\
+	  $(revision):$(level)=$(BUILD)/signoff/$(level)$(if $(filter 875,$(revision)),,_$(revision)))) \
+	  | tee $(BUILD)/checks/power.rpt; $(CHECK_TOTAL) $(BUILD)/checks/power.rpt
+
+# Worst setup paths of a level at SS, split by stage and threshold class.
+# PATH_STAGE=start reads the database that the revision's ECO starts from,
+# and PATH_STAGE=result the revision's own result, each with its sign-off
+# extraction.
+PATH_STAGE ?= result
+PATH_COUNT ?= 10
+path_revision = $(if $(filter start,$(PATH_STAGE)),$(signoff_from_$(CHECK_REVISION)),$(CHECK_REVISION))
+path_suffix = $(if $(filter 875,$(path_revision)),,_$(path_revision))
+path_netlist = $(if $(filter 875,$(path_revision)),$(call check_results,$(LEVEL))/6_final.v,$(ECO_ROOT)/$(LEVEL)/eco$(path_revision)/$(LEVEL).v)
+path_ss_libs = $(foreach vt,RVT LVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2201*.lib* \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_211120.lib.gz)) \
+  $(foreach macro,$(CHECK_MACROS_$(LEVEL)),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib) \
+  $(foreach part,$(BLACKBOXES_$(LEVEL)),$(BUILD)/$(part)/signoff_views/$(path_revision)/$(part)_slow.lib)
+
+path-mix:
+	@mkdir -p $(CHECKS_DIR)/paths
+	@$(if $(CHECK_PNR),CHECK_PNR='$(CHECK_PNR)') python3 scripts/path_mix.py --top $(LEVEL) --netlists $(path_netlist) \
+	  --spef $(BUILD)/signoff/$(LEVEL)$(path_suffix)/parasitics/SS.spef --sdc constraints/$(LEVEL)_$(CHECK_REVISION)_func.sdc \
+	  --libs $(path_ss_libs) --count $(PATH_COUNT) --out $(CHECKS_DIR)/paths/$(LEVEL)_$(PATH_STAGE) \
+	  | tee $(CHECKS_DIR)/paths/$(LEVEL)_$(PATH_STAGE).rpt
+
+# Output budgets on the strict reading of their reference pin
+# Every output budget of each level in func mode, max at SS and min at FF,
+# with the external capture at the reference register's early clock arrival
+# for setup and its late one for hold, less the common clock path's
+# pessimism. The figures come from OpenROAD, beside its own reading of the
+# same paths, and the layout tool times them again on the same reference.
+# The top reads its partitions' views and LEFs as its sign-off does.
+.PHONY: check-budgets
+budget_view_lef_875 = $(BUILD)/$(1)/layout/views/$(1).lef
+budget_view_lef_910 = $(BUILD)/$(1)/eco910/views/$(1).lef
+budget_view_lef_1000 = $(BUILD)/$(1)/eco1000/views/$(1).lef
+budget_lefs = $(filter-out $(CHECK_VIEW_LEFS),$(call check_lefs,$(1))) \
+  $(if $(filter sge,$(1)),$(foreach part,sge_lane sge_ingress,$(call budget_view_lef_$(CHECK_REVISION),$(part))))
+budget_views = $(if $(filter sge,$(1)),--views $(foreach part,sge_lane sge_ingress,$(call hierarchy_view_$(CHECK_REVISION),$(part))))
+
+define budget_level
+	@mkdir -p $(CHECKS_DIR)/budgets
+	@$(if $(CHECK_PNR),CHECK_PNR='$(CHECK_PNR)') python3 scripts/check_budgets.py --level $(1) --revision $(CHECK_REVISION) \
+	  --def $(call check_def,$(1)) --lefs $(call budget_lefs,$(1)) --spef '$(call check_spef,$(1))' \
+	  --sdc constraints/$(1)$(check_suffix)_func.sdc --macros $(CHECK_MACROS_$(1)) $(call budget_views,$(1)) \
+	  --signoff-run $(call check_signoff,$(1)) --timer '$(HIERARCHY_SIGNOFF_TIMER)' --out $(CHECKS_DIR)/budgets/$(1) \
+	  | tee $(CHECKS_DIR)/budgets/$(1).rpt
+
+endef
+
+check-budgets:
+	$(foreach level,$(CHECK_LEVELS),$(call budget_level,$(level)))
+	@$(CHECK_TOTAL) $(foreach level,$(CHECK_LEVELS),$(CHECKS_DIR)/budgets/$(level).rpt)
