@@ -122,6 +122,9 @@ $(ECO_DIR)/round$(1)/inputs.sha256: $(ECO_DIR)/round$(2)/6_final.odb $(if $(ECO_
 	    $$(ECO_LIBS_slow) $$(ECO_LIBS_fast); echo '$$(ECO_SETTINGS)'; } > $$@.new
 	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 
+# The round writes its DEF, netlist and parasitics with the database.
+$(ECO_DIR)/round$(1)/6_final.def $(ECO_DIR)/round$(1)/6_final.v $(ECO_DIR)/round$(1)/6_final.spef: $(ECO_DIR)/round$(1)/6_final.odb ;
+
 $(ECO_DIR)/round$(1)/6_final.odb: $(ECO_DIR)/round$(1)/inputs.sha256
 	@echo "ECO $$(LEVEL) round $(1)"
 	@rm -f $$@

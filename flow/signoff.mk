@@ -65,7 +65,7 @@ define signoff_eco
 .PHONY: signoff-eco-$(1)-$(2)
 signoff-eco-$(1)-$(2): signoff-run-$(1)$(call signoff_suffix,$(signoff_from_$(2))) \
     $(if $(filter sge,$(1)),$(foreach part,$(SIGNOFF_PARTITIONS),signoff-eco-$(part)-$(2)))
-	@$(SIGNOFF_MAKE) eco LEVEL=$(1) REVISION=$(2)
+	@$(SIGNOFF_MAKE) -j1 eco LEVEL=$(1) REVISION=$(2)
 endef
 
 $(foreach revision,$(SIGNOFF_REVISIONS),$(foreach level,$(SIGNOFF_LEVELS),$(eval $(call signoff_run,$(level),$(revision)))))
