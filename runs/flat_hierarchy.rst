@@ -361,3 +361,364 @@ and the layout tool of ``tools/README.rst``). We did not establish which
 reading the SDC intends, so sign-off's output budgets may be up to about
 48 ps optimistic. Paths through SRAM pins and clock-gate enables were not
 among the ten.
+
+SRAM, clock-gate and partition-pin paths
+----------------------------------------
+
+None of the ten paths above runs through an SRAM pin or ends at a
+clock-gate enable, so ``make flat-hierarchy`` now also takes the worst flat
+path of six kinds in each partition type, for setup at SS and hold at FF in
+func mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - flat search
+   * - SRAM clock to data out
+     - from the ``clk`` pin of every SRAM
+   * - SRAM address
+     - to the SRAMs' ``addr_in`` pins
+   * - SRAM data in
+     - to the SRAMs' ``wd_in`` pins
+   * - clock-gate enable
+     - to the ``ENA`` pin of every ``ICG*`` cell
+   * - partition input
+     - through an input pin of a partition instance
+   * - partition output
+     - through an output pin of a partition instance
+
+Each of these paths is timed again in two ways. The top's session with the
+views reads it as before wherever it crosses a partition pin. A session of
+the partition alone, set up as the partition's sign-off sets it up, reads the
+rest. It takes the partition's routed netlist, its sign-off extraction of the
+corner and ``constraints/PART_func.sdc`` (``PART_910_func.sdc`` or
+``PART_1000_func.sdc`` with ``REVISION``). A path inside the partition is
+timed whole. Across a partition pin the session times the segment inside the
+partition, from the input port or to the output port, against that port's
+budget. On OpenROAD this session gives the partitions' own sign-off figures,
+for example 68.6 ps of setup on the lane's ``select_pipe[2]`` to
+``product5[0][28]``, 11.8 ps of hold in the ingress, and the slack that the
+partitions' sign-off gives at each SRAM address and data pin and clock-gate
+enable below.
+
+The check fails on a missing input, on any report line that it cannot place
+(a timer warning printed into a report among them), on a kind with no pins
+in the design and on a partition type whose pins of a kind give no path. Its
+last line is still ``N passed, M failed``, with one count for the ten worst
+paths and one for each kind and check. ``tests/test_flat_hierarchy.py`` runs
+it on a small two-level design with one SRAM and one clock gate on both
+timers, and shows it failing without the clock gate, with the gate's enable
+tied and without the partition's SDC.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - before
+     - now
+   * - flat paths compared, setup and hold
+     - 10
+     - 32 (10 worst and 22 of the kinds)
+   * - paths through an SRAM pin or to a clock-gate enable
+     - 0
+     - 14
+   * - readings by the partition's own session
+     - 0
+     - 27
+   * - counted checks
+     - 1
+     - 13
+
+Slack in ps on a rebuild of release 1.0.1's commit at 875 MHz, 13 of 13
+passed. The ten worst paths came out as in run clean-4 (34.2 ps flat and
+64.0 ps in sign-off on ``scan_out[8]``, 10.1 and 7.8 ps of hold on
+``scan_in[3]``), and the top's sign-off of this build also gives 64.0 and
+7.8 ps. The top and partition columns are OpenROAD's readings. On these
+paths the layout tool reads the partitions within 0.4 ps of OpenROAD, except
+at output ports, where it reads the budget's reference clock as described
+above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - partition
+     - setup flat
+     - setup top
+     - setup partition
+     - hold flat
+     - hold top
+     - hold partition
+   * - SRAM clock to data out
+     - ``sge_ingress``
+     - 774.5
+     - inside
+     - 774.5
+     - 168.0
+     - inside
+     - 168.0
+   * - SRAM clock to data out
+     - ``sge_lane``
+     - 785.5
+     - inside
+     - 785.3
+     - 174.9
+     - inside
+     - 174.9
+   * - SRAM address
+     - ``sge_ingress``
+     - 766.1
+     - inside
+     - 766.1
+     - 19.7
+     - inside
+     - 19.7
+   * - SRAM address
+     - ``sge_lane``
+     - 749.4
+     - inside
+     - 749.5
+     - 19.9
+     - inside
+     - 19.9
+   * - SRAM data in
+     - ``sge_ingress``
+     - 743.0
+     - inside
+     - 742.9
+     - 14.9
+     - inside
+     - 14.9
+   * - SRAM data in
+     - ``sge_lane``
+     - 701.9
+     - inside
+     - 701.7
+     - 19.1
+     - inside
+     - 19.1
+   * - clock-gate enable
+     - ``sge_lane``
+     - 278.4
+     - inside
+     - 278.4
+     - 158.9
+     - inside
+     - 158.9
+   * - partition input
+     - ``sge_ingress``
+     - 172.6
+     - 197.1
+     - 120.7
+     - 10.1
+     - 7.8
+     - 15.7
+   * - partition input
+     - ``sge_lane``
+     - 135.8
+     - 154.0
+     - 211.0
+     - 28.3
+     - 25.2
+     - 23.8
+   * - partition output
+     - ``sge_ingress``
+     - 283.9
+     - 315.0
+     - 211.7
+     - 70.1
+     - 101.9
+     - 50.0
+   * - partition output
+     - ``sge_lane``
+     - 34.2
+     - 64.0
+     - 228.0
+     - 67.9
+     - 68.4
+     - 71.6
+
+Every SRAM and clock-gate path stays inside its partition. They are the read
+data into the read registers, the address and write-data registers into the
+SRAMs, and the ``linger`` registers into the gates' enables. There the
+partition's reading and the flat one agree within 0.2 ps, which is the
+difference between the two timers on the same cells (the layout tool's
+partition reading equals flat exactly). The clock tree above the partition is
+common to launch and capture and drops out, so neither reading is more
+pessimistic. The smallest margins among them are hold at the SRAMs' data and
+address pins, 14.9 to 19.9 ps.
+
+The readings part at the partition pins. The partition-pin paths are
+``w_data[123]`` and ``scan_in[9]`` into the partitions for setup, and
+``scan_out[2]`` and ``scan_out[8]`` out of them, with ``scan_in[3]``,
+``scan_in[20]``, ``scan_out[4]`` and the lane's ``part_valid`` into
+``u_ingress`` for hold. For setup into a partition the top's sign-off is
+optimistic by 24.5 ps (ingress) and 18.2 ps (lane), and 24.6 ps of it is the
+flat session's later reference register for the input budget, as above. For
+setup out of a partition it is optimistic by 31.2 ps (ingress) and 29.8 ps
+(lane), mostly from the two readings of an output budget (+44.0 ps on the
+reference clock, less 12.2 ps of CRPR). Hold to ``scan_out[4]`` has the same
+cause (+38.2 and -6.2 ps), so sign-off reads it 31.8 ps higher than flat. For
+hold into the partitions the top is 2.3 and 3.0 ps more pessimistic than
+flat. The report gives each verdict on one line::
+
+   setup, partition input, sge_lane: flat more pessimistic than top by 18.2, flat more pessimistic than sge_lane by 75.1
+   setup, partition output, sge_ingress: flat more pessimistic than top by 31.2, sge_ingress more pessimistic than flat by 72.2
+   setup, partition output, sge_lane: flat more pessimistic than top by 29.8, flat more pessimistic than sge_lane by 193.8
+   hold, partition output, sge_ingress: flat more pessimistic than top by 31.8, sge_ingress more pessimistic than flat by 20.1
+
+The partitions' own port budgets are pessimistic on the ingress's setup paths
+(by 51.9 and 72.2 ps) and optimistic on the lane's scan ports (by 75.1 ps in
+and 193.8 ps out). The chip's scan budgets of 570 and 515 ps and the top's
+scan wiring take more of the cycle than the 60% that the lane's budgets leave
+outside. The top's sign-off times these lane paths too and reads them within
+30 ps of flat, so neither is signed off on the lane's budget alone. For hold
+the partitions' budgets are within 5.7 ps of flat on the inputs, and 20.1 ps
+pessimistic (ingress) and 3.7 ps optimistic (lane) on the outputs. Every
+flat slack of the kinds is positive, and nothing in the design or the
+constraints was changed.
+
+With ``REVISION=910`` on the ECO results of the same rebuild the check also
+passes, 13 of 13. The SRAM and clock-gate rows agree within 0.2 ps again,
+with setup about 42 ps lower than at 875 MHz and hold unchanged. The lowest
+figures are 25.5 ps flat and 54.2 ps in sign-off on ``scan_out[8]``, as in
+run clean-4, and 8.4 ps of hold flat against 7.8 ps in sign-off on
+``scan_in[3]``. The worst setup path out of the ingress is then
+``coef_data[58]`` into ``u_lane3``, which the top reads 2.4 ps more
+pessimistically than flat.
+
+``REVISION=1000`` was not run. The rebuild has no 1 GHz ECO result or
+sign-off of the top yet, and the check stops at its inputs::
+
+   FAIL missing build/signoff/sge_1000/parasitics/SS.spef
+   FAIL missing build/sge_lane/signoff_views/1000/sge_lane_slow.lib
+   ...
+   FAIL missing build/sge/eco1000/sge.def
+   0 passed, 8 failed
+
+Shift mode, the TT corner, setup at FF and hold at SS were not compared. Each
+kind gives one path for each partition type, not one for each instance or
+SRAM type, and the ingress has no clock gate. The five worst paths that cross
+a partition pin still have no partition reading, since no kind names the side
+whose segment would be timed.
+
+At 1 GHz
+--------
+
+Run clean-5 (commit 1f7ada1) runs ``make flat-hierarchy REVISION=1000`` as
+one of the revision's own checks, on the ECO results with each level's
+sign-off extraction and the views written from it: 13 of 13 passed. Slack
+in ps on sign-off's timer (OpenROAD):
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - partition
+     - setup flat
+     - setup top
+     - setup partition
+     - hold flat
+     - hold top
+     - hold partition
+   * - SRAM clock to data out
+     - ``sge_ingress``
+     - 631.8
+     - inside
+     - 631.7
+     - 168.0
+     - inside
+     - 168.0
+   * - SRAM clock to data out
+     - ``sge_lane``
+     - 642.7
+     - inside
+     - 642.6
+     - 174.8
+     - inside
+     - 174.8
+   * - SRAM address
+     - ``sge_ingress``
+     - 623.3
+     - inside
+     - 623.3
+     - 19.7
+     - inside
+     - 19.7
+   * - SRAM address
+     - ``sge_lane``
+     - 606.6
+     - inside
+     - 606.7
+     - 19.9
+     - inside
+     - 19.9
+   * - SRAM data in
+     - ``sge_ingress``
+     - 600.2
+     - inside
+     - 600.0
+     - 14.9
+     - inside
+     - 14.9
+   * - SRAM data in
+     - ``sge_lane``
+     - 559.1
+     - inside
+     - 558.9
+     - 19.1
+     - inside
+     - 19.1
+   * - clock-gate enable
+     - ``sge_lane``
+     - 135.5
+     - inside
+     - 135.6
+     - 158.9
+     - inside
+     - 158.9
+   * - partition input
+     - ``sge_ingress``
+     - 99.8
+     - 124.5
+     - 64.0
+     - 8.5
+     - 7.6
+     - 15.6
+   * - partition input
+     - ``sge_lane``
+     - 62.1
+     - 80.4
+     - 153.1
+     - 26.3
+     - 24.8
+     - 23.7
+   * - partition output
+     - ``sge_ingress``
+     - 146.8
+     - 144.4
+     - 205.5
+     - 68.4
+     - 102.1
+     - 50.1
+   * - partition output
+     - ``sge_lane``
+     - 50.0
+     - 79.6
+     - 170.9
+     - 67.9
+     - 68.3
+     - 71.3
+
+The SRAM and clock-gate paths stay inside their partition, and the flat
+and partition readings agree within 0.2 ps, as at 875 and 910 MHz. The
+SRAM paths keep 560 ps or more of setup and 14.9 ps or more of hold. The
+clock-gate enable, at 135.5 ps of setup, lost 142.9 ps against 875 MHz,
+which is the change of period. On the partition pins the top's
+sign-off is the optimistic reading for setup, by 18.4 and 24.7 ps on the
+inputs, where flat timing takes the budget from a later register, and by
+29.6 ps on ``scan_out[8]``, where the layout tool, with the strict reading,
+gives 31.9 ps against sign-off's 79.6 ps. The ten worst paths are the
+lane's own register paths at +12.1 ps flat (+16.6 and +12.5 ps in the
+lane's own sign-off) and hold into the ingress's scan inputs at +8.5 ps.
