@@ -14,6 +14,21 @@ sge,setup_slack_ns,0.063965
 sge,synth_cells,1077
 sge,timed_endpoints,5394
 sge,wire_length_um,65263.8
+sge_1000,bench_block_change_cycles,1048
+sge_1000,bench_drain_latency,8
+sge_1000,bench_row_cycles,256
+sge_1000,cell_area_um2,594.543
+sge_1000,core_area_um2,83605.7
+sge_1000,die_area_um2,86175.5
+sge_1000,excepted_endpoints,0
+sge_1000,exceptions,1
+sge_1000,hold_slack_ns,0.007642
+sge_1000,period_ns,1
+sge_1000,power_mw,173.939
+sge_1000,setup_slack_ns,0.037807
+sge_1000,synth_cells,1077
+sge_1000,timed_endpoints,5394
+sge_1000,wire_length_um,65270.6
 sge_910,bench_block_change_cycles,1048
 sge_910,bench_drain_latency,8
 sge_910,bench_row_cycles,256
@@ -44,6 +59,21 @@ sge_ingress,setup_slack_ns,0.08732
 sge_ingress,synth_cells,22446
 sge_ingress,timed_endpoints,24375
 sge_ingress,wire_length_um,150659
+sge_ingress_1000,bench_block_change_cycles,1048
+sge_ingress_1000,bench_drain_latency,8
+sge_ingress_1000,bench_row_cycles,256
+sge_ingress_1000,cell_area_um2,3928.9
+sge_ingress_1000,core_area_um2,12917.2
+sge_ingress_1000,die_area_um2,12917.2
+sge_ingress_1000,excepted_endpoints,0
+sge_ingress_1000,exceptions,1
+sge_ingress_1000,hold_slack_ns,0.01179
+sge_ingress_1000,period_ns,1
+sge_ingress_1000,power_mw,21.3041
+sge_ingress_1000,setup_slack_ns,0.016327
+sge_ingress_1000,synth_cells,22446
+sge_ingress_1000,timed_endpoints,24375
+sge_ingress_1000,wire_length_um,150680
 sge_ingress_910,bench_block_change_cycles,1048
 sge_ingress_910,bench_drain_latency,8
 sge_ingress_910,bench_row_cycles,256
@@ -74,6 +104,21 @@ sge_lane,setup_slack_ns,0.068604
 sge_lane,synth_cells,24165
 sge_lane,timed_endpoints,22810
 sge_lane,wire_length_um,176110
+sge_lane_1000,bench_block_change_cycles,1048
+sge_lane_1000,bench_drain_latency,8
+sge_lane_1000,bench_row_cycles,256
+sge_lane_1000,cell_area_um2,3902.16
+sge_lane_1000,core_area_um2,13880.2
+sge_lane_1000,die_area_um2,13880.2
+sge_lane_1000,excepted_endpoints,0
+sge_lane_1000,exceptions,1
+sge_lane_1000,hold_slack_ns,0.014076
+sge_lane_1000,period_ns,1
+sge_lane_1000,power_mw,37.634
+sge_lane_1000,setup_slack_ns,0.012502
+sge_lane_1000,synth_cells,24165
+sge_lane_1000,timed_endpoints,22810
+sge_lane_1000,wire_length_um,176157
 sge_lane_910,bench_block_change_cycles,1048
 sge_lane_910,bench_drain_latency,8
 sge_lane_910,bench_row_cycles,256
