@@ -295,3 +295,55 @@ fixed in release 1.0.1 and recorded in the run named in the last column.
        in the lane, 36 of 144 in the ingress), with one draw.
      - Four further draws on every 875 MHz level and on the 910 MHz top.
      - ``runs/drc_seeds.rst``.
+
+Review of release 1.0.1
+-----------------------
+
+Release 1.0.1 was read again before the 1 GHz revision was built on it.
+Each finding is closed in release 1.1, with the run named in the last
+column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - major
+     - Output budgets were read two ways. Sign-off's timer takes the
+       reference register's late clock arrival for setup and its early one
+       for hold, with no common clock pessimism removed, while the layout
+       tool takes the early arrival for setup and the late one for hold,
+       less CRPR. On the top's ``scan_out`` paths the two stood 47.7 ps
+       apart, so an output that passed sign-off by less than that would
+       fail when the chip times it on the capture register's early arrival.
+     - The small case of ``tests/reference_pin/`` shows which arrival each
+       timer takes, for setup and for hold. ``make check-budgets`` times
+       every output budget of every level and revision on the strict
+       reading, with the level's own reference register and on sign-off's
+       extraction, and stands in for sign-off's output items. The 1 GHz
+       top was repaired to the strict reading, and the README and the
+       integration notes say that sign-off's reading is the optimistic one.
+     - ``runs/reference_pin.rst``, and ``check-budgets`` in every
+       revision's own checks of run clean-5.
+   * - R2
+     - major
+     - Flat timing was compared with the hierarchy on ten paths, none
+       through an SRAM pin or a clock-gate enable.
+     - ``make flat-hierarchy`` also compares the worst path of each kind
+       (SRAM clock to data out, SRAM address and data in, clock-gate enable,
+       partition input and output) for setup at SS and hold at FF, on the
+       top's sign-off reading and on each partition's own.
+     - ``runs/flat_hierarchy.rst``, and ``flat-hierarchy`` in the 1 GHz
+       own checks of run clean-5.
+   * - R3
+     - minor
+     - The clean ``make signoff`` of release 1.0.1 ran in a clone with no
+       locked limits beside it, so its lock item was not applicable.
+     - Release 1.1's clean ``make signoff`` runs in a fresh clone with the
+       locked limits beside it.
+     - Run clean-5 (``runs/release_11.rst``).

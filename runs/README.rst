@@ -389,6 +389,126 @@ ideal clocks and wire loads by fan-out, before any repair.
      - 0
      - 593
      - 5,214
+   * - ghz-1 lane, 1 GHz
+     - 578203c
+     - ECO, full sign-off without --record, all else passed
+     - 12.5
+     - 0
+     - 14.1
+     - 0
+     - 0
+     - 3,902
+     - 27,414
+   * - ghz-1 ingress, 1 GHz
+     - 578203c
+     - ECO, full sign-off without --record, all else passed
+     - 16.3
+     - 0
+     - 11.8
+     - 0
+     - 0
+     - 3,929
+     - 26,975
+   * - ghz-1 top, 1 GHz, 10 ps target
+     - 578203c
+     - ECO, full sign-off without --record, all but levels passed; flat setup -11.6
+     - 12.8
+     - 0
+     - 7.7
+     - 0
+     - 0
+     - 593
+     - 5,214
+   * - clean-5 lane
+     - 1f7ada1
+     - full sign-off, PASS
+     - 68.6
+     - 0
+     - 14.1
+     - 0
+     - 0
+     - 3,904
+     - 27,414
+   * - clean-5 ingress
+     - 1f7ada1
+     - full sign-off, PASS
+     - 87.3
+     - 0
+     - 11.8
+     - 0
+     - 0
+     - 3,929
+     - 26,975
+   * - clean-5 top
+     - 1f7ada1
+     - full sign-off, PASS
+     - 64.0
+     - 0
+     - 7.8
+     - 0
+     - 0
+     - 593
+     - 5,214
+   * - clean-5 lane, 910 MHz
+     - 1f7ada1
+     - ECO, full sign-off, PASS
+     - 26.7
+     - 0
+     - 14.1
+     - 0
+     - 0
+     - 3,904
+     - 27,414
+   * - clean-5 ingress, 910 MHz
+     - 1f7ada1
+     - ECO, full sign-off, PASS
+     - 45.4
+     - 0
+     - 11.8
+     - 0
+     - 0
+     - 3,929
+     - 26,975
+   * - clean-5 top, 910 MHz
+     - 1f7ada1
+     - ECO, full sign-off, PASS
+     - 49.2
+     - 0
+     - 7.8
+     - 0
+     - 0
+     - 593
+     - 5,214
+   * - clean-5 lane, 1 GHz
+     - 1f7ada1
+     - ECO, full sign-off, PASS
+     - 12.5
+     - 0
+     - 14.1
+     - 0
+     - 0
+     - 3,902
+     - 27,414
+   * - clean-5 ingress, 1 GHz
+     - 1f7ada1
+     - ECO, full sign-off, PASS
+     - 16.3
+     - 0
+     - 11.8
+     - 0
+     - 0
+     - 3,929
+     - 26,975
+   * - clean-5 top, 1 GHz
+     - 1f7ada1
+     - ECO, full sign-off, PASS
+     - 37.8
+     - 0
+     - 7.6
+     - 0
+     - 0
+     - 595
+     - 5,214
 
 Records
 -------
@@ -429,5 +549,13 @@ Records
   and the 910 MHz top.
 - ``eco_910.rst``: the 910 MHz ECO rounds of every level, a row a round,
   and the round that failed in clean-1.
+- ``eco_1000.rst``: the 1 GHz ECO rounds of every level, the worst paths'
+  stage split and threshold mix before and after, and why the top repairs
+  setup to 35 ps.
+- ``reference_pin.rst``: how each timer reads an output budget's reference
+  pin on a small case, and every output budget on the strict reading.
+- ``release_11.rst``: run clean-5, release 1.1, every level of the three
+  revisions from a fresh clone beside the locked limits, with the
+  hand-off and the release runs.
 - ``mutants.rst``: the verdict on every mutant that survived the testbench,
   and the tests added for them.
