@@ -9,17 +9,19 @@ synchronous reset, ``rst_n``. Every input is registered at its pin and every
 output comes from a register, with no logic but a buffer between pin and
 register.
 
-We deliver two revisions from the same RTL. The 875 MHz revision is the
-routed layout, and the 910 MHz revision is made from it by timing ECOs that
-only resize cells, swap threshold voltages and add buffers. Pins, outline,
-power grid and clock tree are the same in both, so a floorplan made for one
-takes the other. Both revisions are signed off at every level in run
-clean-4, the run of release 1.0.1 (see Sign-off results and 910 MHz
-revision below). Run clean-4 rebuilt the layouts of release 1.0's run
-clean-3 with the same contents, so the figures of the layouts themselves
-(clock arrival, scan chains, IR drop, power, latency) are the same in
-both runs, and where a section below names clean-3 its figures hold for
-clean-4 as well.
+We deliver three revisions from the same RTL. The 875 MHz revision is
+the routed layout, the 910 MHz revision is made from it by timing ECOs
+that only resize cells, swap threshold voltages and add buffers, and the
+1 GHz revision is made the same way from the 910 MHz one. Pins, outline,
+power grid and clock tree are the same in all three, so a floorplan made
+for one takes the others. The 875 and 910 MHz revisions are signed off at
+every level in run clean-4, the run of release 1.0.1, and all three in run
+clean-5, the run of release 1.1 (see Sign-off results, 910 MHz revision
+and 1 GHz revision below). Runs clean-4 and clean-5 rebuilt the 875 and
+910 MHz layouts of release 1.0's run clean-3 with the same contents, so
+the figures of the layouts themselves (clock arrival, scan chains, IR
+drop, power, latency) are the same in these runs, and where a section
+below names clean-3 or clean-4 its figures hold for clean-5 as well.
 
 The port protocol is in the interface specification and is not repeated
 here, apart from what the chip's reset, credit and drain logic must do.
@@ -30,11 +32,12 @@ Hand-off views
 ``make handoff`` writes the views of every level into
 ``build/handoff/<revision>/<level>/``, together with a generated README that
 lists the files, the inputs they came from and the clock arrival at each
-corner. ``make handoff REVISION=875`` or ``REVISION=910`` builds one
-revision and stops with a list of the missing inputs if that revision's
-layout, sign-off run or constraints are not there. Without ``REVISION`` the
-910 MHz revision joins as soon as any level has an ECO result. On the
-results of run clean-4 a plain ``make handoff`` builds both revisions.
+corner. ``make handoff REVISION=875``, ``REVISION=910`` or
+``REVISION=1000`` builds one revision and stops with a list of the missing
+inputs if that revision's layout, sign-off run or constraints are not
+there. Without ``REVISION`` an ECO revision joins as soon as any level has
+its result. On the results of run clean-5 a plain ``make handoff`` builds
+all three revisions.
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +69,7 @@ about 0.1 ps at most at every corner. Because the reference is an internal
 pin, the hand-off SDC serves for timing the netlist. A chip-level run on the
 Liberty view needs no port delays, because the view carries the arcs.
 
-.. figure-source: make handoff on the results of run clean-4, both revisions (build/handoff/README.rst)
+.. figure-source: make handoff on the results of run clean-5, all three revisions (build/handoff/README.rst)
 
 Every Liberty view is written by a run of its own, from the layout-mode
 constraints without the port drivers, because the timing model would
@@ -100,7 +103,8 @@ similarity unit (``u_sim.g_accumulate[3]``). The timer gives those
 registers 92.8 to 96.8 ps of slack, and the sign-off run gives the lane
 +68.6 ps. With clock reconvergence pessimism removal switched off
 the writer gave the period less 4 fs at 875 MHz as well, so the 910 MHz
-figure is the writer clamping at the period, not a path of the block. Every
+figure is the writer clamping at the period, not a path of the block. It
+clamped the same way at 1 GHz (999.996 ps). Every
 view now states the block's own minimum period in its place, the period
 less the worst register-to-register setup slack of the session that
 writes the view, with the clock uncertainty included. Port paths are left
@@ -108,7 +112,8 @@ out of it, because the chip times them through the view's arcs. The views'
 log gives both figures, and integration should read the view's figure as
 the block's limit. The top's own views state the largest minimum period
 of their cells when that is more than the top's register paths need, which
-is the lane's: 1,075.2 ps at 875 MHz and 1,073.2 ps at 910 MHz at SS. The
+is the lane's: 1,075.2 ps at 875 MHz, 1,073.2 ps at 910 MHz and
+987.7 ps at 1 GHz at SS. The
 writer had stated 940.7 and 938.7 ps there, under the lane's figure.
 
 ``make handoff`` checks its inputs and outputs. The sign-off run must have
@@ -116,11 +121,11 @@ read the layout that is handed off, every file must be present and not
 empty, and every SDC must hold plain SDC commands alone and read back in
 OpenSTA, with the netlist and the libraries, at each corner and without a
 warning. It also counts the free area on every layer that the abstract
-must block, as described above. On the results of run clean-4, at commit
-f8551fb, all 6 input checks and all 78 output checks pass for each
-revision.
+must block, as described above. On the results of run clean-5, at commit
+1f7ada1, all 6 input checks and all 78 output checks pass for each of the
+three revisions.
 
-.. figure-source: make handoff on the results of run clean-4 at commit f8551fb (build/handoff/875/ and build/handoff/910/, inputs.rpt and check.rpt)
+.. figure-source: make handoff on the results of run clean-5 at commit 1f7ada1 (build/handoff/875/, 910/ and 1000/, inputs.rpt and check.rpt)
 
 Ports and budgets
 -----------------
@@ -474,19 +479,19 @@ revision's period, so every figure rises a little with the clock.
 Sign-off results
 ----------------
 
-Run clean-4 built every level from a fresh clone of commit 97871d0 with one
-``make signoff``, and the sign-off command gives ``SIGNOFF PASS`` for every
-level at both revisions. The release runs below compared the locked limits
-as well. Hold is repaired once more after detailed routing, on the
-extracted wires and with 10 ps of margin by the layout's own timing, and
-the worst hold slack of every level lies at FF. The top is timed with
-partition views written from the partitions' sign-off extraction. The
-910 MHz configurations count one check more than their 875 MHz ones,
-because they also compare the ECO result with the 875 MHz layout it
-started from (logic, ports, pins, pin order, outline and clock tree, with
-no change found).
+Run clean-5 built every level of the three revisions from a fresh clone of
+commit 1f7ada1, beside the locked limits, with one ``make -j3 signoff``,
+and the sign-off command gives ``SIGNOFF PASS`` for every level of every
+revision. The release runs below applied the release bars as well. Hold
+is repaired once more after detailed routing, on the extracted wires and
+with 10 ps of margin by the layout's own timing, and the worst hold slack
+of every level lies at FF. The top is timed with partition views written
+from the partitions' sign-off extraction. The ECO revisions count one
+check more than the 875 MHz ones, because they also compare the result
+with the database it started from (logic, ports, pins, pin order, outline
+and clock tree, with no change found).
 
-.. figure-source: clean-4, report.json of each level and each level_910 and of their --release runs (verdict, figures setup_slack_func_SS_ns and hold_slack_ns)
+.. figure-source: clean-5, report.json of each level of each revision and of their --release runs (verdict, figures setup_slack_func_SS_ns and hold_slack_ns)
 
 .. list-table::
    :header-rows: 1
@@ -526,25 +531,47 @@ no change found).
      - 31
      - +49.2
      - +7.8
+   * - ``sge_lane_1000``
+     - SIGNOFF PASS
+     - 30
+     - +12.5
+     - +14.1
+   * - ``sge_ingress_1000``
+     - SIGNOFF PASS
+     - 30
+     - +16.3
+     - +11.8
+   * - ``sge_1000``
+     - SIGNOFF PASS
+     - 31
+     - +37.8
+     - +7.6
 
 The top's worst setup at 875 MHz is the output budget of ``scan_out[8]``
-from ``u_lane0``, and at 910 MHz the input path from ``scan_in[1]`` to the
-egress. Its worst hold at FF runs from ``scan_in[3]`` into the ingress.
-Both scan paths are timed in the functional mode as well. The top's
-minimum period check at ``u_lane0/clk`` passes by 67.6 ps at 875 MHz and
-25.7 ps at 910 MHz.
+from ``u_lane0``, and at 910 MHz and 1 GHz the input path from
+``scan_in[1]`` to the egress. Its worst hold at FF runs from ``scan_in[3]``
+into the ingress. Both scan paths are timed in the functional mode as
+well. The top's minimum period check at ``u_lane0/clk`` passes by 67.6 ps
+at 875 MHz, 25.7 ps at 910 MHz and 12.3 ps at 1 GHz.
+
+Sign-off reads the output budgets on the optimistic side (see What was
+not checked), so its output items are not taken as they stand. ``make
+check-budgets`` times every output budget on the strict reading, and its
+worst figures are the top's ``scan_out`` setup, +16.3 ps at 875 MHz,
++6.5 ps at 910 MHz and +29.4 ps at 1 GHz, where sign-off reads 47.7 ps
+more. Every partition output keeps 61.7 ps or more of setup and every
+output of every level 33.8 ps or more of hold on that reading.
 
 The checks that do not apply are the antenna check, because the kit has
 no antenna rules, the checks of rebuilt views and listed faults, which no
-configuration asks for, and the comparison of recorded figures. The
-partitions have no hardened level below them to check, and the 875 MHz
-configurations freeze nothing.
+configuration asks for, and the comparison of recorded figures, which
+``make signoff`` writes. The partitions have no hardened level below them
+to check, and the 875 MHz configurations freeze nothing.
 
-The project's own checks ran after the sign-off runs, ``make checks`` on
-the 875 MHz layouts and ``make checks REVISION=910`` on the ECO results,
+The project's own checks ran after each revision's top was signed off,
 and every one passed.
 
-.. figure-source: clean-4, build/checks/checks.rpt and build/checks_910/checks.rpt
+.. figure-source: clean-5, build/checks/checks.rpt, build/checks_910/checks.rpt and build/checks_1000/checks.rpt
 
 .. list-table::
    :header-rows: 1
@@ -552,52 +579,57 @@ and every one passed.
    * - check
      - 875 MHz
      - 910 MHz
-   * - ECO limits against the 875 MHz layout
+     - 1 GHz
+   * - ECO limits against the revision's start
      - not run
      - 12 of 12
+     - 12 of 12
    * - scan shift, every chain
+     - 30 of 30
      - 30 of 30
      - 30 of 30
    * - reset in four states
      - 8 of 8
      - 6 of 6
+     - 6 of 6
    * - flat timing across the hierarchy
      - 17 of 17
+     - 11 of 11
      - 11 of 11
    * - 910 MHz and derated SRAM estimates
      - 6 of 6
      - not run
+     - not run
    * - SLVT share
+     - 3 of 3
      - 3 of 3
      - 3 of 3
    * - clock arrival
      - 12 of 12
      - not run
+     - not run
    * - partition utilization and channels
      - 55 of 55
      - not run
+     - not run
+   * - output budgets on the strict reading
+     - 100 of 100
+     - 100 of 100
+     - 100 of 100
+   * - flat paths against the hierarchy, by kind
+     - not run
+     - not run
+     - 13 of 13
 
 Flat timing reads each level's netlist with the sign-off runs' own
 extraction of each corner. With the 875 MHz constraints on the 875 MHz
 layouts it gives +34.2 ps of setup at SS and +30.6 and +10.1 ps of hold at
-SS and FF. With the 910 MHz constraints on the ECO results it gives +25.5,
-+30.6 and +8.4 ps. The worst setup path runs from a register in
-``u_lane0`` to ``scan_out[8]`` at both revisions, a scan output that only
-shift mode reads. The worst path to a functional endpoint has +67.6 ps at
-875 MHz and +25.7 ps at 910 MHz, from ``u_stat.select_pipe[2]`` to a
-register of ``u_sim`` inside a lane, the path that limits the lane's own
-run.
-
-Flat timing reads the output budget of ``scan_out[8]`` about 30 ps more
-strictly than sign-off does. Sign-off's timer counts a budget's reference
-register at its late clock arrival with no pessimism removed, the layout
-tool at its early arrival with pessimism removed, and the flat session's
-mean over every register of the chip puts the reference 24.5 ps later than
-the top's own. The block meets its budgets under either reading.
-``runs/flat_hierarchy.rst`` splits the five worst setup and hold paths
-stage by stage against the hierarchy.
-
-.. figure-source: clean-4, build/checks/flat.rpt and build/checks_910/flat.rpt
+SS and FF, with the 910 MHz constraints on the ECO results +25.5, +30.6
+and +8.4 ps, and at 1 GHz +12.1, +30.6 and +8.5 ps. The worst setup path
+runs from a register in ``u_lane0`` to ``scan_out[8]`` at 875 and 910 MHz,
+a scan output that only shift mode reads, and at 1 GHz it is the lane's
+own worst register path. ``runs/flat_hierarchy.rst`` compares the worst
+flat paths, and the worst of each kind, with the hierarchy.
 
 910 MHz revision
 ----------------
@@ -649,14 +681,142 @@ The 910 MHz revision is signed off at every level (see Sign-off results),
 and its views are built by ``make handoff`` from its ECO results and its
 own sign-off parasitics.
 
+1 GHz revision
+--------------
+
+The 1 GHz revision (revision 1000) is the same block with the same pins,
+outline, power grid and clock tree, closed at a period of 1.000 ns by
+timing ECO rounds on the 910 MHz databases (``runs/eco_1000.rst``). The
+rounds resized cells and swapped them to SLVT, added no buffer and moved
+no cell by more than 1.8 um. A floorplan made for the other revisions
+takes this one.
+
+Its port budgets in func mode are those of 875 MHz scaled with the period
+and rounded up to 5 ps, while the uncertainty stays at 35 ps for setup and
+8 ps for hold. Shift mode is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - 1 GHz func (ps)
+   * - inputs (``w_valid``, ``w_data``, ``rst_n``, ``scan_en``, ``scan_in``)
+     - 500
+   * - ``e_rg_valid``, ``e_rg_data`` and the input ``e_rg_credit``
+     - 455
+   * - ``e_cg_valid``, ``e_cg_data``
+     - 400
+   * - other outputs (``w_ready``, ``scan_out``)
+     - 455
+   * - every partition port, outside the partition
+     - 600
+
+.. figure-source: constraints/sge.sdc and the partitions' SDC bodies, revision 1000
+
+The ECO keeps the clock tree, so the insertion delay is that of the other
+revisions within half a picosecond.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clock arrival SS (ps)
+     - TT (ps)
+     - FF (ps)
+     - minimum period at SS (ps)
+   * - ``sge_lane``
+     - 322.2
+     - 229.5
+     - 177.0
+     - 987.7
+   * - ``sge_ingress``
+     - 236.9
+     - 175.0
+     - 139.3
+     - 983.9
+   * - ``sge``
+     - 445.5
+     - 327.4
+     - 259.1
+     - 987.7
+
+.. figure-source: clean-5, figures clock_arrival_clk_func_{SS,TT,FF}_ns of each level_1000, and the slow views' logs of make handoff REVISION=1000
+
+The minimum period is the one that the slow views state. The writer of
+the lane's slow view gave 999.996 ps again, 4 fs under the period, where
+the lane's register paths need 987.7 ps, so the view states the
+latter, as at the other revisions (Hand-off views).
+
+Power at TT on the workload at 1 GHz, with the standard cells' leakage by
+threshold class (``make power-table``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, revision
+     - total (mW)
+     - internal (mW)
+     - switching (mW)
+     - SRAMs and blocks (mW)
+     - leakage RVT / LVT / SLVT (uW)
+   * - ``sge_lane``, 875 / 910 MHz
+     - 34.38 / 35.29
+     - 19.08 / 19.85
+     - 3.59 / 3.74
+     - 25.16 / 25.70
+     - 2.87 / 2.63 / 0
+   * - ``sge_lane``, 1 GHz
+     - 37.63
+     - 21.82
+     - 4.11
+     - 27.08
+     - 2.80 / 2.81 / 4.34
+   * - ``sge_ingress``, 875 / 910 MHz
+     - 19.56 / 20.05
+     - 10.39 / 10.80
+     - 1.90 / 1.98
+     - 12.01 / 12.20
+     - 2.69 / 4.74 / 0
+   * - ``sge_ingress``, 1 GHz
+     - 21.30
+     - 11.86
+     - 2.18
+     - 12.69
+     - 2.68 / 4.60 / 2.95
+   * - ``sge``, 875 / 910 MHz
+     - 158.93 / 163.13
+     - 1.22 / 1.27
+     - 0.62 / 0.64
+     - 157.09 / 161.22
+     - 0.63 / 0.48 / 0 (0.03 at 910 MHz)
+   * - ``sge``, 1 GHz
+     - 173.94
+     - 1.39
+     - 0.70
+     - 171.84
+     - 0.63 / 0.39 / 1.37
+
+.. figure-source: clean-5, make power-table (build/checks/power.rpt), from the power runs of each sign-off run
+
+The top's total holds the partitions, with the power of their own runs.
+The SLVT cells that the rounds brought in (and the SLVT fill beside them)
+leak more than the cells they replaced, so the lane's standard cells leak
+9.9 uW against 5.5 uW at 875 MHz, but that stays small against the SRAMs'
+902 uW in a lane. Power rises with the clock: the workload runs the same
+cycles in 11.3 us in place of 12.9 us. The static drop on the 1 GHz
+workload is 0.266% in the lane, 0.187% in the ingress and 1.450% at the
+top, against 0.4% and 1.6%, with the grid unchanged.
+
 What was not checked
 --------------------
 
 The following were left out or estimated by the sign-off runs or the
-project's own checks. Figures are from run clean-4 and hold for both
-revisions unless two are given.
+project's own checks. Figures are from run clean-4 and hold for the 875
+and 910 MHz revisions of run clean-5 as well, whose layouts are the same,
+unless two are given. The 1 GHz revision was run and judged the same way
+in clean-5.
 
-.. figure-source: clean-4, notes of the drc, lvs, slack, power, ir, rtl, crossings and mutants checks of each level and each level_910, and of their release runs
+.. figure-source: clean-4 and clean-5, notes of the drc, lvs, slack, power, ir, rtl, crossings and mutants checks of each level of each revision, and of their release runs
 
 * DRC ran on sampled windows alone: 173 of the top's 864, 36 of the lane's
   156 and 36 of the ingress's 144 in each draw. Four further draws of
@@ -677,25 +837,44 @@ revisions unless two are given.
   and it ran on the 875 MHz layouts alone.
 * At the top the partitions are timed through their Liberty views, not
   flat. Flat timing across the hierarchy is the project's own check
-  (``make check-flat``), not sign-off's, and it passes at both revisions
+  (``make check-flat``), not sign-off's, and it passes at every revision
   (see Sign-off results). The views were compared with flat timing on ten
   paths only, five of setup at SS and five of hold at FF in the functional
-  mode, and six of them stay inside a partition.
-* Sign-off's timer reads an output budget's reference register at its late
-  clock arrival without pessimism removal, about 48 ps more leniently on
-  ``scan_out[8]`` than the layout tool's early reading. Which reading the
-  budgets intend was not settled. Flat timing, with the strict reading,
-  passes at both revisions, but its reference register is the mean over
-  every register of the chip, which favours its output setup by about
-  16 ps, so ``scan_out[8]`` would have about +18 ps at 875 MHz and +9 ps at
-  910 MHz with the top's own reference. These two are estimates.
+  mode, and six of them stay inside a partition. From release 1.1 the
+  worst path of each kind (SRAM clock to data out, SRAM address and data
+  in, clock-gate enable, partition input and output) is compared as well,
+  at 875 and 910 MHz on a rebuild and at 1 GHz in run clean-5
+  (``runs/flat_hierarchy.rst``), for setup at SS and hold at FF only. A
+  partition's own port budgets read its scan ports more leniently than
+  flat timing does (by 75.1 ps in and 193.8 ps out in the lane at
+  875 MHz), which the top's sign-off covers.
+* Sign-off's timer reads an output budget's reference register on the
+  optimistic side, the late clock arrival for setup and the early one for
+  hold, with no common clock pessimism removed (``runs/reference_pin.rst``).
+  On the top's ``scan_out`` paths that is 47.7 ps more lenient for setup
+  and 17.2 ps for hold than the strict reading, which takes the early
+  arrival for setup and the late one for hold, less CRPR. The project's
+  own ``make check-budgets`` times every output budget of every level and
+  revision on the strict reading, on sign-off's extraction, and stands in
+  for sign-off's output items. It passes everywhere (Sign-off results).
+  Input budgets were not checked this way, and the check leaves out shift
+  mode, TT, setup at FF and hold at SS.
+* Flat timing takes each port budget from the register nearest the mean
+  clock arrival of the whole chip, a different register from the top's
+  own. At 1 GHz that put the input budget of ``scan_in[1]`` 24 ps later
+  than at the top, and the top's rounds repair setup to 35 ps so that both
+  readings pass (``runs/eco_1000.rst``).
+* The layout tool's own pick of the reference register differs from
+  sign-off's in five of the six sessions of each revision, so its rounds
+  time some budgets against another register than sign-off does. The
+  strict check gives it sign-off's register.
 * The views' minimum period is the timer's register-to-register figure
   and the cells' own, with the clock uncertainty. How the model's writer
   came to its higher figure in the lane's slow view was narrowed to one
   adder's registers but not explained further (Hand-off views).
-* The own checks of the 910 MHz revision leave out clock arrival and
-  channels, because the ECO keeps the tree and the outline, which the
-  sign-off command compares with the 875 MHz layout. The 910 MHz estimate
+* The own checks of the 910 MHz and 1 GHz revisions leave out clock
+  arrival and channels, because the ECO keeps the tree and the outline,
+  which the sign-off command compares with the revision's start. The 910 MHz estimate
   and the derated SRAM pass ran on the 875 MHz layouts only.
 * Power and IR drop are estimates. The SRAMs count with what their Liberty
   views state, the partitions at the top with the power of their own runs,
@@ -720,17 +899,17 @@ revisions unless two are given.
   survivors (lane 0, 12, 32 and 97, ingress 5 and 102, top 95, 96 and 103)
   are discussed one by one in the run record Mutant survivors.
 * The sign-off runs of ``make signoff`` in clean-4 ran from a clone away
-  from the locked limits, so their lock check had nothing to compare. The
-  release runs ran from a clone of the same commit beside them and passed
-  the lock check.
+  from the locked limits, so their lock check had nothing to compare. Run
+  clean-5 ran ``make signoff`` from a clone beside them, and every one of
+  its runs passed the lock check.
 
 Open misses
 -----------
 
-Neither revision has an open miss. Run clean-4 gives ``SIGNOFF PASS`` at
-every level of both revisions, in its own runs and in the release runs,
-the project's own checks of both pass, and ``signoff/pending`` holds no
-open item. The top's static drop, which missed its 1.6% share in run
-signoff-1, passes at both revisions (see Power).
+No revision has an open miss. Run clean-5 gives ``SIGNOFF PASS`` at every
+level of the three revisions, in its own runs and in the release runs,
+the project's own checks of every revision pass, and ``signoff/pending``
+holds no open item. The top's hold at FF, +7.6 to +7.8 ps, is under the
+10 ps that the layout repairs to, though over zero at every revision.
 
-.. figure-source: signoff/pending at commit f8551fb and run clean-4
+.. figure-source: signoff/pending at commit 1f7ada1 and run clean-5
