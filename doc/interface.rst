@@ -61,6 +61,14 @@ cycle. The first beat of every packet is held for at least two cycles
 while its type is decoded and its barrier is checked (the specification's
 barriers), so a packet is accepted or waits as a whole.
 
+Revision ``dir`` adds a one-beat loss-direction packet, type 5 with the key
+``0x0D1EC7ED`` in bits 63:32 and the direction code in bits 9:8 (0 or 3
+both sides, 1 rows only, 2 columns only). It waits like a config packet. A
+type-5 packet without the key is an ignored packet and is taken at once, as
+every type 5 was up to release 1.1 and still is in the other revisions. The
+formulas and special cases are in the specification, section Loss
+direction.
+
 During a row pass the engine takes a row beat at most every other cycle.
 A row packet at ``D = 1,024`` (65 beats) therefore needs at most 132 of the
 256 cycles of a pass, and a source that keeps ``w_valid`` high sustains one
@@ -133,6 +141,11 @@ Where requests meet
      - held until that row's pass has swapped the buffers
    * - a config while anything is in flight
      - held until no row, block load or drain is in flight
+   * - a keyed loss-direction packet while anything is in flight
+     - held as a config is, so the new direction applies to every later
+       row and to none before
+   * - an unkeyed type-5 packet, or any other ignored packet
+     - taken at once, so rows behind it keep their pace
    * - a stream that stops without a drain
      - the engine runs phase-B-only passes for the last two rows once their
        coefficients are ready, so every row's gradient leaves
@@ -158,6 +171,7 @@ The minimum length is 8 edges sampled low.
 * The engine's credit count is zero after reset. The receiver shares the
   reset, empties its buffer, and grants its credits afresh by pulses from
   cycle ``R + 16`` on. Pulses before cycle ``R + 16`` are not counted.
-* The configuration returns to its reset values, and the stationary
-  buffers and row staging keep stale data, so the stream must start with a
-  config and a block.
+* The configuration returns to its reset values, and in revision ``dir``
+  the loss direction to both sides (code 0). The stationary buffers and row
+  staging keep stale data, so the stream must start with a config and a
+  block.

@@ -62,6 +62,12 @@ reached by timing ECOs on the released databases, and every cycle figure of
 this document holds at each of them. Shift mode stays at 10 ns, and hold
 uncertainty at 8 ps.
 
+Revision ``dir`` is the 1 GHz database with the loss direction (below)
+added by a functional ECO. Its RTL change is a patch applied for that
+revision alone, so the frozen RTL stays as it is and revisions 875, 910 and
+1000 keep their function. It has the clock, uncertainty and budgets of
+revision 1000, and every cycle figure of this document holds for it too.
+
 .. list-table::
    :header-rows: 1
 
@@ -87,6 +93,13 @@ uncertainty at 8 ps.
      - 440
      - 495
    * - 1 GHz (revision 1000)
+     - 1.000
+     - 35
+     - 500
+     - 455
+     - 400
+     - 455
+   * - 1 GHz with loss direction (revision ``dir``)
      - 1.000
      - 35
      - 500
@@ -178,7 +191,8 @@ each step rounded as above:
 #. ``z_r = x - lse_row`` and ``z_c = x - lse_col[j]`` (additions of the
    negated LSE)
 #. ``e_r = exp(z_r)`` and ``e_c = exp(z_c)`` by the algorithm below
-#. ``u = e_r + e_c``
+#. ``u = e_r + e_c``, or ``u = e_r + e_r`` or ``u = e_c + e_c`` when the
+   loss direction is rows only or columns only (see Loss direction)
 #. ``v = u + (-2.0)`` when the row's global index equals the column's,
    else ``v = u``
 #. ``w = c * v``, where ``c = s / 2N`` is formed when the configuration
@@ -249,6 +263,10 @@ configured width, so there is no end-of-packet signal.
      - drain
      - 1
      - none
+   * - 5
+     - loss direction (revision ``dir``), ignored without the key
+     - 1
+     - 63:32 key ``0x0D1EC7ED``, 9:8 direction code
    * - other
      - ignored
      - 1
@@ -261,8 +279,9 @@ body beat ``b`` (``b = 0`` to ``D / 16 - 1``) holds ``I[16b + e]`` in bits
 ``16e + 15`` to ``16e``.
 
 After reset the configuration is ``D = 1,024``, ``N = 1``, ``s = 1.0``,
-``c = 0.5`` and both index bases 0. Reset does not clear the stationary
-buffers, so a block must be loaded after reset before rows are sent.
+``c = 0.5``, both index bases 0 and, in revision ``dir``, direction code 0.
+Reset does not clear the stationary buffers, so a block must be loaded
+after reset before rows are sent.
 
 Global indices
 ~~~~~~~~~~~~~~
@@ -274,6 +293,72 @@ force when the block's first beat was accepted, plus ``j``. Indices are
 32-bit and wrap. A block load does not touch the column-gradient
 accumulator: gradients of successive blocks add unless a drain separates
 them.
+
+Loss direction
+~~~~~~~~~~~~~~
+
+Revision ``dir`` can form the gradient of one side of the contrastive loss
+alone. A type-5 packet sets the direction when bits 63:32 of its beat hold
+the key ``0x0D1EC7ED``, and bits 9:8 then give the direction code. Every
+other bit is ignored. Up to release 1.1 type 5 was an ignored packet, and a
+type-5 packet without the key still is one. The key keeps the meaning of
+older streams, because a random type-5 beat carries it with a chance of
+2^-32. Revisions 875, 910 and 1000 ignore every type-5 packet.
+
+A keyed packet waits at the config packet's barrier, until no row, block
+load or drain is in flight, and is then taken in one beat. The ingress
+samples the barrier a cycle late for this packet, so it is taken one cycle
+after a config packet would be. The new code
+therefore applies to every later row and to none before. Reset returns the
+code to 0, as released, and a config packet leaves it as it is.
+
+With ``P_row = exp(x - lse_row)``, ``P_col = exp(x - lse_col[j])`` and
+``[i = j]`` equal to 1 where the row's global index equals the column's, the
+codes give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - direction
+     - ``u``
+     - ``G`` up to rounding
+   * - 0
+     - both (after reset)
+     - ``e_r + e_c``
+     - ``(s / 2N) (P_row + P_col - 2 [i = j])``
+   * - 1
+     - rows only
+     - ``e_r + e_r``
+     - ``(s / N) (P_row - [i = j])``
+   * - 2
+     - columns only
+     - ``e_c + e_c``
+     - ``(s / N) (P_col - [i = j])``
+   * - 3
+     - both, as code 0
+     - ``e_r + e_c``
+     - as code 0
+
+The later steps of the coefficient are unchanged. ``v`` subtracts 2.0 on a
+matching index, ``w = c * v`` with ``c = s / 2N``, and ``G = bf16(w)``
+feeds both the row gradient and the column-gradient accumulator. The
+probability unit still evaluates two exponentials per column, and a
+one-sided code gives both the same LSE, so ``u`` is the FP32 sum of two
+equal values. A one-sided code never reads the other side's LSE, so an
+infinite or NaN value there does not reach ``G``.
+
+Two results differ from the table's last column by more than rounding:
+
+* Doubling is exact unless it overflows. An exponential of 2^127 or more
+  doubles to ``+inf``, where ``e_r + e_c`` may stay finite. With ``S = 0``,
+  ``s = 1`` and ``lse_row = -88.5``, for example, ``e_r`` is about
+  2^127.7, so code 1 gives ``G = +inf`` while code 0 stays finite when
+  ``e_c`` is small.
+* ``c`` stays the quotient ``s / 2N`` formed at the config packet. Where it
+  flushes to zero and ``s / N`` would not (``s = 1.5 * 2^-126`` with
+  ``N = 1``), every coefficient is zero, or NaN where ``v`` is infinite
+  or NaN.
 
 Operation
 ---------
@@ -402,6 +487,9 @@ low) until its barrier clears:
   yet is simply overwritten, so two block packets in a row never deadlock.
 * A drain packet waits until every earlier row has finished phase B with its
   accumulator writes landed, and no earlier drain is still running.
+* A keyed loss-direction packet (revision ``dir``) waits as a config packet
+  does, and is taken one cycle after the barrier clears. Ignored packets, an unkeyed type-5 packet among them, are
+  taken without waiting.
 
 Row history
 ~~~~~~~~~~~
@@ -739,4 +827,6 @@ both partitions. From then on an RTL change needs a reason from a sign-off
 report, a review finding or a failing test, and its commit names it. The
 910 MHz revision changes no RTL. The 1 GHz revision may change RTL only
 where no implementation change can close a path, keeping every cycle
-figure and the testbench as they are.
+figure and the testbench as they are. Revision ``dir`` changes function
+through its own patch to the ingress (``ing_parse``, ``ing_prob`` and
+``sge_ingress``), which the frozen RTL and the other revisions never take.

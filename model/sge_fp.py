@@ -9,6 +9,9 @@ BF16_NAN = 0x7FC0
 LOG2_E = 0x3FB8AA3B
 LN2_Q16 = 45426
 
+# Loss direction codes
+BOTH_WAYS, ROWS_ONLY, COLUMNS_ONLY = range(3)
+
 _NAN, _INF, _ZERO, _NORMAL = range(4)
 
 
@@ -203,12 +206,19 @@ def exp_f32(z):
     return exp2_f32(f32_mul(z, LOG2_E))
 
 
-def coefficient(similarity, s, c, lse_row, lse_col, one_hot):
+def coefficient(similarity, s, c, lse_row, lse_col, one_hot, direction=BOTH_WAYS):
     """BF16 coefficient of one row and one column from the FP32 similarity."""
     logit = f32_mul(s, similarity)
-    z_row = f32_add(logit, f32_neg(lse_row))
-    z_col = f32_add(logit, f32_neg(lse_col))
-    u = f32_add(exp_f32(z_row), exp_f32(z_col))
+    e_row = exp_f32(f32_add(logit, f32_neg(lse_row)))
+    e_col = exp_f32(f32_add(logit, f32_neg(lse_col)))
+
+    # Codes 0 and 3 both take the two terms
+    if direction == ROWS_ONLY:
+        u = f32_add(e_row, e_row)
+    elif direction == COLUMNS_ONLY:
+        u = f32_add(e_col, e_col)
+    else:
+        u = f32_add(e_row, e_col)
     v = f32_add(u, F32_MINUS_TWO) if one_hot else u
     return f32_to_bf16(f32_mul(c, v))
 

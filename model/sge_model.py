@@ -1,6 +1,7 @@
 """Packet-level reference model of the engine: west beats in, east beats out."""
 
 from sge_fp import (
+    BOTH_WAYS,
     F32_ONE,
     bf16_mul,
     coefficient,
@@ -13,7 +14,8 @@ LANES = 4
 MAX_DIMS = 1024
 MASK32 = 0xFFFFFFFF
 
-CONFIG, BLOCK, ROW, DRAIN = 1, 2, 3, 4
+CONFIG, BLOCK, ROW, DRAIN, DIRECTION = 1, 2, 3, 4, 5
+DIRECTION_KEY = 0x0D1EC7ED
 
 
 class StaleData(Exception):
@@ -59,6 +61,11 @@ def drain_packet(filler=0):
     return [(filler & ~0xF) | DRAIN]
 
 
+def direction_packet(code, filler=0, key=DIRECTION_KEY):
+    used = (MASK32 << 32) | (0x3 << 8) | 0xF
+    return [(filler & ~used) | (key << 32) | ((code & 0x3) << 8) | DIRECTION]
+
+
 def field(word, low, width):
     return (word >> low) & ((1 << width) - 1)
 
@@ -82,6 +89,7 @@ class SgeEngine:
         self.c = coefficient_scale(self.scale, self.batch)
         self.row_base = 0
         self.col_base = 0
+        self.direction = BOTH_WAYS
         self.accumulator = [[0] * MAX_DIMS for _ in range(COLS)]
 
         # Stale contents stay, but nothing says which buffer is active after
@@ -125,6 +133,8 @@ class SgeEngine:
             self._row(packet)
         elif kind == DRAIN:
             self._drain()
+        elif kind == DIRECTION and field(packet[0], 32, 32) == DIRECTION_KEY:
+            self.direction = field(packet[0], 8, 2)
 
     def _config(self, beat):
         self.dims = 64 * (field(beat, 8, 4) + 1)
@@ -190,7 +200,8 @@ class SgeEngine:
             )
             one_hot = index == buffer["index"][j]
             coefficients.append(
-                coefficient(similarity, self.scale, self.c, lse_row, buffer["lse"][j], one_hot)
+                coefficient(similarity, self.scale, self.c, lse_row, buffer["lse"][j], one_hot,
+                            self.direction)
             )
         return coefficients
 

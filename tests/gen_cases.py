@@ -27,10 +27,12 @@ from sge_fp import (  # noqa: E402
 )
 from sge_model import (  # noqa: E402
     COLS,
+    DIRECTION_KEY,
     LANES,
     SgeEngine,
     block_packet,
     config_packet,
+    direction_packet,
     drain_packet,
     row_packet,
 )
@@ -120,6 +122,14 @@ class Case:
     def ignored(self, kind, gap=0):
         beat = (self.filler() & ~0xF) | kind
         self.send([beat], gap)
+
+    def direction(self, code, gap=0):
+        self.send(direction_packet(code, self.filler()), gap)
+
+    def unkeyed(self, key=None, gap=0):
+        while key is None or key == DIRECTION_KEY:
+            key = self.random.getrandbits(32)
+        self.send(direction_packet(self.random.getrandbits(2), self.filler(), key), gap)
 
     def beats_in_segment(self):
         beat_kinds = (BEAT, DRAIN_BEAT, FIRST_BEAT)
@@ -939,7 +949,139 @@ def lse_for_table_entry(entry):
         lse += 1.0 / 4096
 
 
-RUNS = [workload, narrow, drain, width, block, credit, reset, gap, flush, special]
+def direction():
+    case = Case("direction", credits=64, seed=111)
+    rng = case.random
+
+    def unkeyed_between():
+        # Mostly random keys, some one bit off the key, and bursts
+        for _ in range(rng.choice([1, 1, 2, 3, 8])):
+            if rng.random() < 0.25:
+                case.unkeyed(DIRECTION_KEY ^ (1 << rng.randrange(32)))
+            else:
+                case.unkeyed()
+
+    def rows(dims, count):
+        first = len(case.row_starts[0])
+        for index in range(count):
+            case.row(case.elements(dims), case.lse())
+            if index + 1 < count:
+                unkeyed_between()
+        return first
+
+    def wide_pace(first, count):
+        for row in range(first, first + count - 1):
+            case.pace(row, row + 1, 256)
+
+    # The packets between rows at D = 64 shift the second row of a pair,
+    # so only the pair-to-pair spacing is fixed
+    def narrow_pace(first, count):
+        for row in range(first, first + count - 2):
+            case.pace(row, row + 2, 80)
+
+    # Every code at D = 1,024. Each group of rows has its own block, and the
+    # row and column bases make the first rows of a block match columns.
+    # The keyed packets wait behind rows, a block load or a drain.
+    case.config(1024, batch=512, scale=12.0, row_base=0, col_base=0)
+    case.block(case.columns(1024), case.lse_set())
+    wide_pace(rows(1024, 6), 6)
+    case.direction(1)
+    case.block(case.columns(1024), case.lse_set())
+    wide_pace(rows(1024, 6), 6)
+    case.block(case.columns(1024), case.lse_set())
+    case.direction(2)
+    wide_pace(rows(1024, 6), 6)
+    case.drain()
+    case.direction(3)
+    case.block(case.columns(1024), case.lse_set())
+    wide_pace(rows(1024, 6), 6)
+    case.direction(0)
+    case.drain()
+    case.config(1024, batch=512, scale=12.0, row_base=7, col_base=5)
+    case.block(case.columns(1024), case.lse_set())
+    wide_pace(rows(1024, 6), 6)
+
+    # A config keeps the direction
+    case.direction(2)
+    case.config(1024, batch=100, scale=-6.0, row_base=2, col_base=0)
+    case.block(case.columns(1024), case.lse_set())
+    wide_pace(rows(1024, 6), 6)
+    case.drain()
+
+    # Every code at D = 64 with wrapping indices
+    case.config(64, batch=512, scale=12.0, row_base=0xFFFFFFFE, col_base=0xFFFFFFFF)
+    for code in (1, 2, 3, 0):
+        case.direction(code)
+        case.block(case.columns(64), case.lse_set())
+        narrow_pace(rows(64, 8), 8)
+    case.drain()
+
+    # A row whose body beat looks like a keyed header, so that only a header
+    # may act. The block is zero on the two dimensions of the key.
+    case.direction(1)
+    columns = case.columns(64)
+    for column in columns:
+        column[18:20] = [0, 0]
+    case.block(columns, case.lse_set())
+    elements = case.elements(64)
+    elements[16] = (elements[16] & 0xFFF0) | 5
+    elements[18:20] = [DIRECTION_KEY & 0xFFFF, DIRECTION_KEY >> 16]
+    case.row(elements, case.lse())
+    case.row(case.elements(64), case.lse())
+    case.drain()
+
+    # Zero rows make S = 0. An LSE of -88.5 gives an exponential above
+    # 2^127 that only a one-sided code doubles to infinity.
+    case.config(64, batch=1, scale=1.0, row_base=0, col_base=0)
+    case.block(case.columns(64, 0.3), [100.0, -88.5, 90.0, 3.0])
+    for code in (0, 1, 2, 3):
+        case.direction(code)
+        case.row([0] * 64, -88.5)
+        case.drain()
+        case.row([0] * 64, 2.0)
+        case.drain()
+
+    # Infinite and NaN LSE values on the side that a code ignores
+    case.block(case.columns(64, 0.3), [0x7FC00000, 0xFF800000, 0x7F800000, 1.5])
+    for code in (1, 2, 0):
+        case.direction(code)
+        for lse in (1.0, 0x7FC12345, 0xFF800000, 0x7F800000):
+            case.row(case.elements(64, 0.3), lse)
+            case.drain()
+
+    # A scale whose s / 2N flushes to zero where s / N would not
+    case.config(64, batch=1, scale=0x00C00000, row_base=0, col_base=0)
+    case.block(case.columns(64, 0.3), case.lse_set())
+    for code in (1, 2):
+        case.direction(code)
+        rows(64, 3)
+    case.drain()
+
+    # A reset in the middle of a row in columns-only mode
+    case.config(1024, batch=64, scale=8.0, row_base=1, col_base=0)
+    case.direction(2)
+    case.block(case.columns(1024), case.lse_set())
+    rows(1024, 3)
+    cut = case.beats_in_segment() + 30
+    rows(1024, 2)
+    case.reset(AFTER_BEATS, cut)
+
+    # After reset the direction is both ways again without a packet
+    case.config(1024, batch=64, scale=8.0, row_base=1, col_base=0)
+    case.block(case.columns(1024), case.lse_set())
+    rows(1024, 3)
+    case.drain()
+
+    # An idle engine with a keyed packet behind a lone row
+    case.wait_for_rows()
+    case.row(case.elements(1024), case.lse())
+    case.direction(1)
+    rows(1024, 2)
+    case.drain()
+    return case
+
+
+RUNS = [workload, narrow, drain, width, block, credit, reset, gap, flush, special, direction]
 
 
 def main():

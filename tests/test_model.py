@@ -9,13 +9,17 @@ import pytest
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
 
 from sge_fp import (  # noqa: E402
+    BOTH_WAYS,
+    COLUMNS_ONLY,
     EXP2_TABLE,
     F32_INF,
     F32_NAN,
     LOG2_E,
+    ROWS_ONLY,
     bf16_from_float,
     bf16_mul,
     bf16_to_float,
+    coefficient,
     coefficient_scale,
     exp2_f32,
     exp_f32,
@@ -27,10 +31,12 @@ from sge_fp import (  # noqa: E402
     f32_to_float,
 )
 from sge_model import (  # noqa: E402
+    DIRECTION_KEY,
     SgeEngine,
     StaleData,
     block_packet,
     config_packet,
+    direction_packet,
     drain_packet,
     row_packet,
 )
@@ -341,6 +347,161 @@ def test_engine_barrier_outcomes():
     first.reset()
     with pytest.raises(StaleData):
         first.feed_all(row_packet(lse[0], row * 16))
+
+
+# Loss direction
+
+def direction_stream(generator, codes, dims=64, scale=2.0, batch=4):
+    """Config, block and three rows after each code, where None sends no packet."""
+    columns = [[random_bf16(generator, 0.3) for _ in range(dims)] for _ in range(4)]
+    lse = [f32_from_float(generator.uniform(0.5, 3.0)) for _ in range(4)]
+    rows = [[random_bf16(generator, 0.3) for _ in range(dims)] for _ in range(3)]
+    row_lse = [f32_from_float(generator.uniform(0.5, 3.0)) for _ in range(3)]
+    stream = config_packet(dims // 64 - 1, batch, f32_from_float(scale), 1, 0)
+    stream += block_packet(lse, columns, dims)
+    for code in codes:
+        if code is not None:
+            stream += direction_packet(code, generator.getrandbits(256))
+        for row, value in zip(rows, row_lse):
+            stream += row_packet(value, row)
+    return stream + drain_packet()
+
+
+def run_stream(stream):
+    engine = SgeEngine()
+    engine.feed_all(stream)
+    return engine.rg_beats, engine.drains
+
+
+def test_direction_codes():
+    streams = {}
+    for code in (None, 0, 1, 2, 3):
+        streams[code] = run_stream(direction_stream(random.Random(30), [code]))
+    assert streams[0] == streams[None]
+    assert streams[3] == streams[0]
+    assert streams[1] != streams[0] and streams[2] != streams[0] and streams[1] != streams[2]
+
+    # Each keyed packet replaces the code, and only later rows see it
+    changed = run_stream(direction_stream(random.Random(30), [2, 1]))[0]
+    assert changed[:48] == run_stream(direction_stream(random.Random(30), [2, 2]))[0][:48]
+    assert changed[48:] == run_stream(direction_stream(random.Random(30), [1, 1]))[0][48:]
+
+
+def test_direction_against_double_precision():
+    generator = random.Random(31)
+    scale = f32_from_float(3.0)
+    c = coefficient_scale(scale, 8)
+    for _ in range(500):
+        similarity = f32_from_float(generator.uniform(-2.0, 2.0))
+        lse_row = f32_from_float(generator.uniform(0.0, 8.0))
+        lse_col = f32_from_float(generator.uniform(0.0, 8.0))
+        one_hot = generator.random() < 0.3
+        x = 3.0 * f32_to_float(similarity)
+        for direction, lse in ((ROWS_ONLY, lse_row), (COLUMNS_ONLY, lse_col)):
+            expected = 3.0 / 8 * (math.exp(x - f32_to_float(lse)) - (1.0 if one_hot else 0.0))
+            bits = coefficient(similarity, scale, c, lse_row, lse_col, one_hot, direction)
+            seen = bf16_to_float(bits)
+            assert abs(seen - expected) <= abs(expected) * 2.0 ** -8 + 2.0 ** -20
+
+
+def test_direction_doubling_overflows():
+    # exp(88.5) lies between 2^127 and 2^128, so its double overflows
+    lse_row = f32_from_float(-88.5)
+    lse_col = f32_from_float(100.0)
+    c = coefficient_scale(f32_from_float(1.0), 1)
+    e_row = exp_f32(f32_from_float(88.5))
+    assert exact_value(e_row) >= Fraction(2) ** 127 and e_row != F32_INF
+
+    both = coefficient(0, f32_from_float(1.0), c, lse_row, lse_col, False, BOTH_WAYS)
+    assert both == f32_to_bf16(f32_mul(c, e_row)) and both != 0x7F80
+    assert coefficient(0, f32_from_float(1.0), c, lse_row, lse_col, False, ROWS_ONLY) == 0x7F80
+    assert coefficient(0, f32_from_float(1.0), c, lse_row, lse_col, True, ROWS_ONLY) == 0x7F80
+    assert coefficient(0, f32_from_float(1.0), c, lse_row, lse_col, False, COLUMNS_ONLY) == 0
+
+
+def test_direction_scale_flushes():
+    # s / N is the smallest normal times 1.5, and s / 2N falls below it
+    scale = 0x00C00000
+    c = coefficient_scale(scale, 1)
+    assert c == 0 and f32_div_uint(scale, 1) == scale
+    lse = f32_from_float(1.0)
+    for direction in (ROWS_ONLY, COLUMNS_ONLY):
+        assert coefficient(0, scale, c, lse, lse, False, direction) == 0
+        assert coefficient(0, scale, c, lse, lse, True, direction) == 0x8000
+
+    # Every gradient of the engine is a zero
+    stream = direction_stream(random.Random(32), [ROWS_ONLY], scale=f32_to_float(scale), batch=1)
+    rg_beats, drains = run_stream(stream)
+    for beat in rg_beats + drains[0]:
+        for lane in range(4):
+            assert (beat >> (32 * lane)) & 0x7FFFFFFF == 0
+
+
+def test_direction_special_values():
+    one = f32_from_float(1.0)
+    c = coefficient_scale(one, 1)
+    lse = f32_from_float(2.0)
+    minus_inf = F32_INF | 0x80000000
+    for direction in (BOTH_WAYS, ROWS_ONLY, COLUMNS_ONLY):
+        assert coefficient(F32_NAN, one, c, lse, lse, False, direction) == 0x7FC0
+        assert coefficient(F32_INF, one, c, lse, lse, True, direction) == 0x7F80
+
+    # Each one-sided code ignores the other side's LSE, NaN included
+    assert coefficient(0, one, c, 0xFFC00001, lse, False, COLUMNS_ONLY) != 0x7FC0
+    assert coefficient(0, one, c, lse, 0x7FA00000, False, ROWS_ONLY) != 0x7FC0
+    assert coefficient(0, one, c, 0x7FA00000, lse, False, ROWS_ONLY) == 0x7FC0
+    assert coefficient(0, one, c, lse, F32_NAN, True, COLUMNS_ONLY) == 0x7FC0
+
+    # exp(+inf) is +inf and exp(-inf) is +0, so u doubles to +inf or +0
+    assert coefficient(0, one, c, minus_inf, lse, True, ROWS_ONLY) == 0x7F80
+    assert coefficient(0, one, c, lse, minus_inf, False, COLUMNS_ONLY) == 0x7F80
+    assert coefficient(0, one, c, F32_INF, lse, False, ROWS_ONLY) == 0
+    assert coefficient(0, one, c, F32_INF, lse, True, ROWS_ONLY) == bf16_from_float(-1.0)
+    assert coefficient(0, one, c, lse, F32_INF, False, COLUMNS_ONLY) == 0
+    assert coefficient(0, one, c, minus_inf, F32_INF, False, BOTH_WAYS) == 0x7F80
+
+
+def test_direction_needs_its_key():
+    generator = random.Random(33)
+    reference = run_stream(direction_stream(random.Random(34), [None]))
+
+    # A type-5 packet without the key is an ignored packet, whatever its bits
+    for _ in range(20):
+        key = generator.getrandbits(32)
+        if key == DIRECTION_KEY:
+            continue
+        stream = direction_stream(random.Random(34), [None])
+        stream[1:1] = direction_packet(generator.choice([1, 2]), generator.getrandbits(256), key)
+        assert run_stream(stream) == reference
+    moved = (DIRECTION_KEY << 64) | (1 << 8) | 5
+    stream = direction_stream(random.Random(34), [None])
+    stream[1:1] = [moved]
+    assert run_stream(stream) == reference
+    stream[1] = direction_packet(ROWS_ONLY, generator.getrandbits(256))[0]
+    assert run_stream(stream) != reference
+
+    # An unkeyed packet leaves the code that a keyed one set
+    rows_only = SgeEngine()
+    rows_only.feed_all(direction_packet(ROWS_ONLY))
+    rows_only.feed_all(direction_packet(COLUMNS_ONLY, key=DIRECTION_KEY ^ 1))
+    assert rows_only.direction == ROWS_ONLY
+
+
+def test_direction_reset():
+    engine = SgeEngine()
+    engine.feed_all(direction_packet(COLUMNS_ONLY, (1 << 256) - 1))
+    assert engine.direction == COLUMNS_ONLY
+    engine.reset()
+    assert engine.direction == BOTH_WAYS
+
+    generator = random.Random(35)
+    stream = direction_stream(random.Random(36), [None])
+    engine.feed_all(direction_packet(ROWS_ONLY, generator.getrandbits(256)))
+    engine.reset()
+    engine.rg_beats.clear()
+    engine.drains.clear()
+    engine.feed_all(stream)
+    assert (engine.rg_beats, engine.drains) == run_stream(stream)
 
 
 # Generated cases
