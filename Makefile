@@ -13,7 +13,16 @@ all: synth
 
 # Sources, as the level's design JSON lists them
 design_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' designs/$(1).json $(2))
-RTL_FILES = $(wildcard $(call design_list,$(LEVEL),files))
+FROZEN_RTL_FILES = $(wildcard $(call design_list,$(LEVEL),files))
+
+# Revision dir changes the ingress RTL by the patches in eco/dir, which are
+# applied to a copy of the sources. Every other revision and level reads the
+# frozen RTL as it is.
+PATCHED_REVISIONS := dir
+PATCHED_LEVELS := sge_ingress
+PATCHED = $(and $(filter $(PATCHED_REVISIONS),$(REVISION)),$(filter $(PATCHED_LEVELS),$(LEVEL)))
+PATCH_SOURCE = $(BUILD)/source_$(REVISION)
+RTL_FILES = $(if $(PATCHED),$(addprefix $(PATCH_SOURCE)/,$(FROZEN_RTL_FILES)),$(FROZEN_RTL_FILES))
 
 # Partitions are hardened blocks, so the top is built with them as black boxes.
 BLACKBOXES_sge := sge_ingress sge_lane
@@ -48,14 +57,14 @@ $(LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 	cp $< $@
 
 # Synthesis
-SYNTH_DIR = $(BUILD)/$(LEVEL)/synth
+SYNTH_DIR = $(BUILD)/$(LEVEL)/synth$(if $(PATCHED),_$(REVISION))
 SYNTH_NETLIST = $(SYNTH_DIR)/$(LEVEL).v
 SYNTH_SDC = $(SYNTH_DIR)/$(LEVEL).sdc
 SYNTH_INPUTS = $(RTL_FILES) constraints/$(LEVEL).sdc $(SYNTH_SCRIPT) tools/tools.mk
 
 # The stamp holds a hash of every input and setting, and changes only when
 # one of them does, so synthesis reruns on content and not on file times.
-$(SYNTH_DIR)/inputs.sha256: FORCE
+$(SYNTH_DIR)/inputs.sha256: $(if $(PATCHED),$(PATCH_SOURCE)/applied) FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum $(SYNTH_INPUTS); echo '$(BLACKBOXES_$(LEVEL)) $(MACROS_$(LEVEL)) $(SYNTH_VT) $(DONT_USE)'; } > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
@@ -65,6 +74,25 @@ synth: $(SYNTH_NETLIST) $(SYNTH_SDC)
 $(SYNTH_SDC): constraints/$(LEVEL).sdc
 	@mkdir -p $(@D)
 	cp $< $@
+
+# Patched sources
+# The copy of the RTL is made again only when a patch or a frozen file
+# changes its content.
+PATCH_FILES = $(sort $(wildcard eco/$(REVISION)/*.patch))
+
+.PRECIOUS: $(BUILD)/source_%/inputs.sha256 $(BUILD)/source_%/applied
+
+$(BUILD)/source_%/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@test -n "$(PATCH_FILES)" || { echo "no patches in eco/$*"; exit 1; }
+	@{ sha256sum $(PATCH_FILES); find rtl -type f | sort | xargs sha256sum; } > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(BUILD)/source_%/applied: $(BUILD)/source_%/inputs.sha256
+	rm -rf $(@D)/rtl
+	cp -r rtl $(@D)
+	for patch in $(PATCH_FILES); do patch -s -d $(@D) -p1 < $$patch || exit 1; done
+	touch $@
 
 clean-synth:
 	rm -rf $(SYNTH_DIR)
