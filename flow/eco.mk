@@ -6,7 +6,10 @@
 # to ECO_ROOT/LEVEL/ecoREVISION, where ECO_ROOT is build/ unless it is set.
 # The 910 MHz revision starts from the routed 875 MHz layout, and the 1 GHz
 # revision (REVISION=1000) from the 910 MHz result, the released database.
-ECO_ROUNDS ?= 2
+# Revision dir patches the 1 GHz ingress in its first round and repairs
+# timing in the second, and takes the lanes and the top as they are.
+ECO_ROUNDS_dir := 2
+ECO_ROUNDS ?= $(or $(ECO_ROUNDS_$(REVISION)),2)
 ECO_THREADS ?= 4
 ECO_ROOT ?= $(BUILD)
 eco_dir = $(ECO_ROOT)/$(1)/eco$(REVISION)
@@ -32,6 +35,7 @@ ECO_UTILIZATION_ROOM ?= 2
 # Start: the routed layout, or the ECO result of the revision before, and
 # its signed-off parasitics
 ECO_FROM_1000 := 910
+ECO_FROM_dir := 1000
 ECO_FROM = $(ECO_FROM_$(REVISION))
 ECO_START_DB = $(if $(ECO_FROM),$(ECO_ROOT)/$(LEVEL)/eco$(ECO_FROM)/$(LEVEL).odb,$(LAYOUT_RESULTS)/6_final.odb)
 ECO_START_SPEF = $(BUILD)/signoff/$(LEVEL)$(if $(ECO_FROM),_$(ECO_FROM))/parasitics
@@ -68,21 +72,16 @@ ECO_MIN_LAYER = $(shell sed -n 's/^export MIN_ROUTING_LAYER = //p' flow/common.m
 # Settings that the stamps follow besides the files
 ECO_SETTINGS = $(ECO_BUFFER_PCT) $(ECO_SLVT_CAP) $(ECO_MAX_MOVE) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) \
   $(ECO_UTILIZATION_ROOM) $(ECO_DONT_USE) $(ECO_FILL_CELLS) $(ECO_MIN_LAYER) $(ECO_MAX_LAYER)
-ECO_SCRIPTS = flow/eco.mk flow/eco.tcl flow/eco_util.tcl flow/stage_report.tcl flow/flow_util.tcl
+ECO_SCRIPTS = flow/eco.mk flow/eco.tcl flow/eco_util.tcl flow/stage_report.tcl flow/flow_util.tcl \
+  $(ECO_PATCH_SCRIPTS_$(REVISION))
 
-# RTL and test changes
-# Patches in eco/ are applied to a copy of the sources, which the proofs
-# then read. With no patch the proofs read the frozen RTL as it is.
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_SOURCE = $(ECO_DIR)/source
-ECO_RTL_FILES = $(if $(ECO_PATCHES),$(addprefix $(ECO_SOURCE)/,$(RTL_FILES)),$(RTL_FILES))
-
-$(ECO_SOURCE)/applied: $(ECO_PATCHES) $(RTL_FILES)
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r --parents rtl tb tests $(ECO_SOURCE)
-	for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCE) -p1 < $$patch || exit 1; done
-	touch $@
+# Netlist patches
+# A revision's first round may be a netlist patch, a script in eco/REVISION
+# that the patch stage sources. The proofs of every round then read the
+# RTL with that revision's patches (eco/REVISION/*.patch) applied.
+ECO_NETLIST_PATCH_dir := eco/dir/direction.tcl
+ECO_PATCH_SCRIPTS_dir := flow/eco_patch.tcl $(ECO_NETLIST_PATCH_dir)
+eco_script = $(if $(and $(filter 1,$(1)),$(ECO_NETLIST_PATCH_$(REVISION))),flow/eco_patch.tcl,flow/eco.tcl)
 
 # Start copy
 # The routed layout and the parasitics from its sign-off, copied once their
@@ -137,7 +136,8 @@ $(ECO_DIR)/round$(1)/6_final.odb: $(ECO_DIR)/round$(1)/inputs.sha256
 	ECO_MIN_LAYER=$$(ECO_MIN_LAYER) ECO_MAX_LAYER=$$(ECO_MAX_LAYER) ECO_MIN_CLOCK_LAYER=M4 \
 	ECO_BUFFER_PCT=$$(ECO_BUFFER_PCT) ECO_SLVT_CAP=$$(ECO_SLVT_CAP) ECO_MAX_MOVE=$$(ECO_MAX_MOVE) \
 	ECO_SETUP_MARGIN=$$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN) ECO_UTILIZATION_ROOM=$$(ECO_UTILIZATION_ROOM) \
-	  $$(PNR_EXE) -exit -no_init -threads $$(ECO_THREADS) flow/eco.tcl > $$(@D)/eco.log 2>&1 \
+	$$(if $$(ECO_NETLIST_PATCH_$$(REVISION)),ECO_NETLIST_PATCH=$$(ECO_NETLIST_PATCH_$$(REVISION))) \
+	  $$(PNR_EXE) -exit -no_init -threads $$(ECO_THREADS) $$(call eco_script,$(1)) > $$(@D)/eco.log 2>&1 \
 	  || { tail -30 $$(@D)/eco.log; rm -f $$@; exit 1; }
 
 # The merge streams the DEF of the results folder with the flow's own
@@ -152,11 +152,11 @@ $(ECO_DIR)/round$(1)/6_final.gds: $(ECO_DIR)/round$(1)/6_final.odb
 	mv $$(@D)/6_1_merged.gds $$@ && \
 	echo "GDS $$$$(( $$$$(date +%s) - start )) s" > $$(@D)/gds.time
 
-$(ECO_DIR)/round$(1)/equiv.pass: $(ECO_DIR)/round$(1)/6_final.odb $$(CELL_LIBS) $$(SLVT_LIBS) $$(if $$(ECO_PATCHES),$$(ECO_SOURCE)/applied)
+$(ECO_DIR)/round$(1)/equiv.pass: $(ECO_DIR)/round$(1)/6_final.odb $$(CELL_LIBS) $$(SLVT_LIBS) $$(if $$(PATCHED),$$(PATCH_SOURCE)/applied)
 	@rm -f $$@
 	@start=$$$$(date +%s); \
 	EQUIV_WORK=$$(@D)/equiv $$(EQUIV_RUN) $$(LEVEL) placed $$(@D)/equiv.v $$(SYNTH_DIR)/stages $$(ECO_THREADS) \
-	  '$$(EQUIV_LIBS) $$(SLVT_LIBS)' 'scan_out' $$(ECO_RTL_FILES) > $$(@D)/equiv.log 2>&1 \
+	  '$$(EQUIV_LIBS) $$(SLVT_LIBS)' 'scan_out' $$(RTL_FILES) > $$(@D)/equiv.log 2>&1 \
 	  || { cat $$(@D)/equiv.log; exit 1; }; \
 	{ grep -o 'Verdict: [A-Z]*' $$(@D)/equiv.log; echo "proof $$$$(( $$$$(date +%s) - start )) s"; } > $$@
 endef
@@ -173,8 +173,19 @@ eco-partitions:
 	  $(MAKE) --no-print-directory eco LEVEL=$$part REVISION=$(REVISION) ECO_ROOT=$(ECO_ROOT) || exit 1; \
 	done
 
-# Results of the last round
+# Levels that a revision takes as they are from the revision it starts
+# from: their databases, parasitics and views are copies, and only the top's
+# GDS is merged again with the revision's partitions.
+ECO_TAKEN_dir := sge_lane sge
+ECO_TAKEN = $(filter $(LEVEL),$(ECO_TAKEN_$(REVISION)))
+ECO_TAKEN_FROM = $(ECO_ROOT)/$(LEVEL)/eco$(ECO_FROM)
+
+ECO_VIEW_DIR = $(ECO_DIR)/views
+ECO_VIEWS = $(ECO_VIEW_DIR)/$(LEVEL).lef $(foreach corner,slow typical fast,$(ECO_VIEW_DIR)/$(LEVEL)_$(corner).lib)
 ECO_FINAL = $(addprefix $(ECO_DIR)/$(LEVEL).,odb def v spef gds)
+
+ifeq ($(ECO_TAKEN),)
+# Results of the last round
 
 $(ECO_DIR)/$(LEVEL).%: $(ECO_LAST)/6_final.%
 	cp $< $@
@@ -182,9 +193,6 @@ $(ECO_DIR)/$(LEVEL).%: $(ECO_LAST)/6_final.%
 # Partition views
 # LEF and Liberty per corner of the last round, one corner a session, as
 # the routed layout's views are written.
-ECO_VIEW_DIR = $(ECO_DIR)/views
-ECO_VIEWS = $(ECO_VIEW_DIR)/$(LEVEL).lef $(foreach corner,slow typical fast,$(ECO_VIEW_DIR)/$(LEVEL)_$(corner).lib)
-
 $(ECO_VIEWS) &: $(ECO_LAST)/6_final.odb $(ECO_LAST)/6_final.spef flow/abstract.tcl flow/abstract_lef.tcl flow/view_period.tcl
 	@mkdir -p $(ECO_VIEW_DIR)
 	@echo "ECO $(LEVEL) views"
@@ -198,13 +206,43 @@ $(ECO_VIEWS) &: $(ECO_LAST)/6_final.odb $(ECO_LAST)/6_final.spef flow/abstract.t
 	    > $(ECO_VIEW_DIR)/$$corner.log 2>&1 || { tail -20 $(ECO_VIEW_DIR)/$$corner.log; exit 1; }; \
 	done
 
+else
+$(ECO_DIR)/$(LEVEL).odb $(ECO_DIR)/$(LEVEL).def $(ECO_DIR)/$(LEVEL).v $(ECO_DIR)/$(LEVEL).spef: $(ECO_DIR)/$(LEVEL).%: $(ECO_TAKEN_FROM)/$(LEVEL).%
+	@mkdir -p $(@D)
+	cp $< $@
+
+ifeq ($(ECO_PARTITIONS),)
+$(ECO_DIR)/$(LEVEL).gds: $(ECO_TAKEN_FROM)/$(LEVEL).gds
+	cp $< $@
+
+$(ECO_VIEWS): $(ECO_VIEW_DIR)/%: $(ECO_TAKEN_FROM)/views/%
+	@mkdir -p $(@D)
+	cp $< $@
+else
+# The merge streams the taken DEF with the revision's partitions
+$(ECO_DIR)/merge/6_final.def: $(ECO_DIR)/$(LEVEL).def
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_DIR)/$(LEVEL).gds: $(ECO_DIR)/merge/6_final.def $(ECO_PARTITION_GDS) $(ECO_PARTITION_LEFS)
+	@mkdir -p $(ECO_DIR)/merge/logs $(ECO_DIR)/merge/objects
+	@$(ECO_ORFS) RESULTS_DIR=$(abspath $(ECO_DIR)/merge) OBJECTS_DIR=$(abspath $(ECO_DIR)/merge/objects) \
+	  LOG_DIR=$(abspath $(ECO_DIR)/merge/logs) REPORTS_DIR=$(abspath $(ECO_DIR)/merge/logs) \
+	  do-klayout_tech do-klayout do-gds-merged > $(ECO_DIR)/merge/gds.log 2>&1 || { tail -20 $(ECO_DIR)/merge/gds.log; exit 1; }
+	python3 flow/gds_pins.py $(ECO_DIR)/merge/6_1_merged.gds >> $(ECO_DIR)/merge/gds.log
+	mv $(ECO_DIR)/merge/6_1_merged.gds $@
+endif
+endif
+
 eco-views: $(if $(ECO_PARTITIONS),,$(ECO_VIEWS))
 
 # Figures of every round
-eco-report: eco-rounds
-	@for round in $(ECO_ROUND_LIST); do \
+eco-report: $(if $(ECO_TAKEN),$(ECO_FINAL),eco-rounds)
+	@{ $(if $(ECO_TAKEN),echo "$(LEVEL) of revision $(REVISION) taken as it is from revision $(ECO_FROM)"; \
+	  sha256sum $(ECO_TAKEN_FROM)/$(LEVEL).def $(ECO_DIR)/$(LEVEL).def;) \
+	  for round in $(if $(ECO_TAKEN),,$(ECO_ROUND_LIST)); do \
 	  cat $(ECO_DIR)/round$$round/round.rpt; \
 	  cat $(ECO_DIR)/round$$round/equiv.pass $(ECO_DIR)/round$$round/gds.time; echo; \
-	done | tee $(ECO_DIR)/rounds.rpt
+	done; } | tee $(ECO_DIR)/rounds.rpt
 
-eco: $(if $(ECO_PARTITIONS),eco-partitions) eco-rounds $(ECO_FINAL) eco-views eco-report
+eco: $(if $(ECO_PARTITIONS),eco-partitions) $(if $(ECO_TAKEN),,eco-rounds) $(ECO_FINAL) eco-views eco-report
