@@ -136,7 +136,8 @@ $(ECO_DIR)/round$(1)/6_final.odb: $(ECO_DIR)/round$(1)/inputs.sha256
 	ECO_MIN_LAYER=$$(ECO_MIN_LAYER) ECO_MAX_LAYER=$$(ECO_MAX_LAYER) ECO_MIN_CLOCK_LAYER=M4 \
 	ECO_BUFFER_PCT=$$(ECO_BUFFER_PCT) ECO_SLVT_CAP=$$(ECO_SLVT_CAP) ECO_MAX_MOVE=$$(ECO_MAX_MOVE) \
 	ECO_SETUP_MARGIN=$$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN) ECO_UTILIZATION_ROOM=$$(ECO_UTILIZATION_ROOM) \
-	$$(if $$(ECO_NETLIST_PATCH_$$(REVISION)),ECO_NETLIST_PATCH=$$(ECO_NETLIST_PATCH_$$(REVISION))) \
+	$$(if $$(ECO_NETLIST_PATCH_$$(REVISION)),ECO_NETLIST_PATCH=$$(ECO_NETLIST_PATCH_$$(REVISION)) \
+	  ECO_SCAN_CHAINS=$$(LAYOUT_RESULTS)/scan_chains.txt) \
 	  $$(PNR_EXE) -exit -no_init -threads $$(ECO_THREADS) $$(call eco_script,$(1)) > $$(@D)/eco.log 2>&1 \
 	  || { tail -30 $$(@D)/eco.log; rm -f $$@; exit 1; }
 
@@ -152,7 +153,7 @@ $(ECO_DIR)/round$(1)/6_final.gds: $(ECO_DIR)/round$(1)/6_final.odb
 	mv $$(@D)/6_1_merged.gds $$@ && \
 	echo "GDS $$$$(( $$$$(date +%s) - start )) s" > $$(@D)/gds.time
 
-$(ECO_DIR)/round$(1)/equiv.pass: $(ECO_DIR)/round$(1)/6_final.odb $$(CELL_LIBS) $$(SLVT_LIBS) $$(if $$(PATCHED),$$(PATCH_SOURCE)/applied)
+$(ECO_DIR)/round$(1)/equiv.pass: $(ECO_DIR)/round$(1)/6_final.odb $$(CELL_LIBS) $$(SLVT_LIBS) $$(if $$(PATCHED),$$(PATCH_SOURCE)/applied $$(SYNTH_NETLIST))
 	@rm -f $$@
 	@start=$$$$(date +%s); \
 	EQUIV_WORK=$$(@D)/equiv $$(EQUIV_RUN) $$(LEVEL) placed $$(@D)/equiv.v $$(SYNTH_DIR)/stages $$(ECO_THREADS) \
@@ -238,6 +239,8 @@ eco-views: $(if $(ECO_PARTITIONS),,$(ECO_VIEWS))
 
 # Figures of every round
 eco-report: $(if $(ECO_TAKEN),$(ECO_FINAL),eco-rounds)
+	$(if $(ECO_TAKEN),@cmp -s $(ECO_TAKEN_FROM)/$(LEVEL).def $(ECO_DIR)/$(LEVEL).def \
+	  || { echo "$(ECO_DIR)/$(LEVEL).def differs from $(ECO_TAKEN_FROM)/$(LEVEL).def"; exit 1; })
 	@{ $(if $(ECO_TAKEN),echo "$(LEVEL) of revision $(REVISION) taken as it is from revision $(ECO_FROM)"; \
 	  sha256sum $(ECO_TAKEN_FROM)/$(LEVEL).def $(ECO_DIR)/$(LEVEL).def;) \
 	  for round in $(if $(ECO_TAKEN),,$(ECO_ROUND_LIST)); do \

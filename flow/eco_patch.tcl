@@ -50,6 +50,7 @@ set ::patch_cells {}
 set ::patch_nets {}
 set ::patch_moves {}
 set ::patch_removed {}
+set ::patch_chain_after [dict create]
 
 proc patch_inst {name} {
   set inst [[ord::get_db_block] findInst $name]
@@ -264,6 +265,7 @@ proc patch_stitch {flop_name same_clock_as} {
     $net setDoNotTouch $touch
   }
   patch_move $best_next [[$flop findITerm QN] getNet]
+  dict set ::patch_chain_after [$best getName] $flop_name
   puts "ECO: $flop_name after [$best getName] on [[[$best findITerm CLK] getNet] getName], before [[$best_next getInst] getName]"
   return [$best getName]
 }
@@ -431,6 +433,44 @@ foreach name $::patch_cells {
   puts $file [join [list $name $master [format %.3f [expr {$x / double($units)}]] [format %.3f [expr {$y / double($units)}]]] \t]
 }
 close $file
+# Scan chains of the result: the start's list with each new flop after the
+# flop that it follows
+set file [open $::env(ECO_SCAN_CHAINS)]
+set chains [split [string trimright [read $file]] \n]
+close $file
+set lines {}
+set counts {}
+foreach line $chains {
+  if {[regexp {^chain } $line]} {
+    lappend lines $line
+    lappend counts [expr {[llength $lines] - 1}]
+    continue
+  }
+  set name [string trim $line]
+  lappend lines $line
+  while {[dict exists $::patch_chain_after $name]} {
+    set name [dict get $::patch_chain_after $name]
+    lappend lines "  $name"
+  }
+}
+set file [open $out/scan_chains.txt w]
+set index -1
+foreach line $lines {
+  if {[regexp {^chain (\S+) (\S+) (\S+) \d+$} $line -> chain input output]} {
+    set length 0
+    for {set next [expr {[lsearch -exact $lines $line] + 1}]} {$next < [llength $lines] && ![regexp {^chain } [lindex $lines $next]]} {incr next} {
+      incr length
+    }
+    set line "chain $chain $input $output $length"
+  }
+  puts $file $line
+}
+close $file
+set inserted [expr {[llength $lines] - [llength $chains]}]
+if {$inserted != [dict size $::patch_chain_after]} {
+  error "patch: [dict size $::patch_chain_after] flops stitched, $inserted placed in the chain list"
+}
+
 set file [open $out/patch_removed.txt w]
 puts $file [join $::patch_removed \n]
 close $file
