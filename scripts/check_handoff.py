@@ -456,7 +456,8 @@ def write_table(args):
     reasons = dict(note.split("=", 1) for note in args.missing)
     for revision in args.revisions:
         folder = os.path.join(args.dir, revision)
-        out += [f"{revision} MHz", "-" * (len(revision) + 4), ""]
+        title = f"{revision} MHz" if revision.isdigit() else f"Revision {revision}"
+        out += [title, "-" * len(title), ""]
         if not os.path.isfile(os.path.join(folder, "check.rpt")):
             out += [f"Not built: {reasons.get(revision, 'make handoff REVISION=' + revision + ' was not run')}.", ""]
             continue
