@@ -59,11 +59,12 @@ output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-# Revision dir takes the routed 1 GHz top as it is; only its GDS is
-# merged again with the patched ingress.
+# Revision dir takes the routed 1 GHz top as it is (make eco compares the
+# DEFs), so it keeps what the 1 GHz revision keeps against its start, the
+# routed 910 MHz database.
 [frozen]
-start = "build/sge/eco1000/sge.def"
-keep = ["netlist", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
+start = "build/sge/eco910/sge.def"
+keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
 
 # The partitions' timing views are written again from their own sign-off
 # runs' extraction (make signoff-views), so the top is timed on the same

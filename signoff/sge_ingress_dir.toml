@@ -41,6 +41,8 @@ load_ff = 10
 [frozen]
 start = "build/sge_ingress/eco1000/sge_ingress.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["u_parse.barrier_clear_q$_DFF_P_", "u_parse.direction_columns$_DFFE_PP_", "u_parse.direction_rows$_DFFE_PP_", "u_parse.header_unkeyed_q$_DFF_P_"]
+reason = "the four registers of the loss direction, each hung by the netlist patch on an existing leaf of the clock tree; no clock cell changes"
 
 [[macro]]
 name = "fakeram_256x128"

@@ -35,10 +35,12 @@ output_pct = [0, 60]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-# Revision dir takes the routed 1 GHz lane as it is.
+# Revision dir takes the routed 1 GHz lane as it is (make eco compares the
+# DEFs), so it keeps what the 1 GHz revision keeps against its start, the
+# routed 910 MHz database.
 [frozen]
-start = "build/sge_lane/eco1000/sge_lane.def"
-keep = ["netlist", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
+start = "build/sge_lane/eco910/sge_lane.def"
+keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
 
 [[macro]]
 name = "fakeram_256x64"
