@@ -249,3 +249,10 @@ eco-report: $(if $(ECO_TAKEN),$(ECO_FINAL),eco-rounds)
 	done; } | tee $(ECO_DIR)/rounds.rpt
 
 eco: $(if $(ECO_PARTITIONS),eco-partitions) $(if $(ECO_TAKEN),,eco-rounds) $(ECO_FINAL) eco-views eco-report
+
+# Picture of a netlist patch's cells over the merged GDS of the revision
+.PHONY: eco-picture
+eco-picture: $(ECO_DIR)/$(LEVEL).gds
+	@test -f $(ECO_DIR)/round1/patch_cells.tsv || { echo "no netlist patch in $(ECO_DIR)"; exit 1; }
+	$(PYTHON_EXE) scripts/patch_picture.py --gds $< --cells $(ECO_DIR)/round1/patch_cells.tsv \
+	  --lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) --png $(ECO_DIR)/patch.png
