@@ -256,3 +256,15 @@ eco-picture: $(ECO_DIR)/$(LEVEL).gds
 	@test -f $(ECO_DIR)/round1/patch_cells.tsv || { echo "no netlist patch in $(ECO_DIR)"; exit 1; }
 	$(PYTHON_EXE) scripts/patch_picture.py --gds $< --cells $(ECO_DIR)/round1/patch_cells.tsv \
 	  --lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) --png $(ECO_DIR)/patch.png
+
+# Worst paths through a netlist patch, on the revision's sign-off extraction
+.PHONY: eco-paths
+eco-paths: $(ECO_DIR)/$(LEVEL).odb
+	@test -f $(ECO_DIR)/round1/patch_cells.tsv || { echo "no netlist patch in $(ECO_DIR)"; exit 1; }
+	@PATCH_DB=$< PATCH_CELLS=$(ECO_DIR)/round1/patch_cells.tsv PATCH_SDC=constraints/$(LEVEL)_$(REVISION)_func.sdc \
+	PATCH_SPEF_SLOW=$(BUILD)/signoff/$(LEVEL)_$(REVISION)/parasitics/SS.spef \
+	PATCH_SPEF_FAST=$(BUILD)/signoff/$(LEVEL)_$(REVISION)/parasitics/FF.spef \
+	PATCH_LIBS_SLOW='$(ECO_LIBS_slow)' PATCH_LIBS_FAST='$(ECO_LIBS_fast)' \
+	  $(PNR_EXE) -exit -no_init -threads $(ECO_THREADS) flow/patch_paths.tcl > $(ECO_DIR)/patch_paths.rpt 2>&1 \
+	  || { tail -20 $(ECO_DIR)/patch_paths.rpt; exit 1; }
+	@grep -v -E '^read |STA-|LPN-' $(ECO_DIR)/patch_paths.rpt
