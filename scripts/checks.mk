@@ -1,18 +1,21 @@
 # The project's own checks, beside sign-off. Reports go to build/checks/,
-# or build/checks_910/ and build/checks_1000/ for the ECO revisions.
+# or build/checks_910/, build/checks_1000/ and build/checks_dir/ for the ECO
+# revisions.
 
 .PHONY: checks check-scan check-reset check-flat flat-hierarchy check-910 check-slvt check-clock check-channels check-eco check-env power-table path-mix
 
 # Revision
-# REVISION=910 or 1000 judges that revision's ECO results of every level
+# REVISION=910, 1000 or dir judges that revision's ECO results of every level
 # (ECO_ROOT/LEVEL/ecoREVISION/) against the database they start from, the
-# routed 875 MHz layout or the 910 MHz result.
+# routed 875 MHz layout, the 910 MHz result or the 1 GHz result. Revision dir
+# has the 1 GHz targets.
 CHECK_REVISION := $(or $(REVISION),875)
-CHECK_ECO := $(filter 910 1000,$(CHECK_REVISION))
+CHECK_ECO := $(filter 910 1000 dir,$(CHECK_REVISION))
 ECO_ROOT ?= $(BUILD)
 eco_results = $(ECO_ROOT)/$(1)/eco$(CHECK_REVISION)
 check_start_def_910 = $(call check_results,$(1))/6_final.def
 check_start_def_1000 = $(ECO_ROOT)/$(1)/eco910/$(1).def
+check_start_def_dir = $(ECO_ROOT)/$(1)/eco1000/$(1).def
 check_suffix = $(if $(CHECK_ECO),_$(CHECK_REVISION))
 
 CHECKS_DIR := $(BUILD)/checks$(check_suffix)
@@ -37,10 +40,11 @@ check_netlist = $(CHECKS_DIR)/netlist/$(1).v
 check_def = $(call check_placed_def,$(1))
 check_db = $(call check_results,$(1))/3_place.odb
 endif
-check_chains = $(call check_results,$(1))/scan_chains.txt
+check_chains = $(or $(call patch_file,$(1),scan_chains.txt),$(call check_results,$(1))/scan_chains.txt)
 
-# ECO results. The ECO keeps the scan chains, so their list is read from
-# the start.
+# ECO results. A timing ECO keeps the scan chains, so their list is read
+# from the start. A netlist patch (revision dir) stitches its new registers
+# into the chains, and its first round writes the list of the patched level.
 ifneq ($(CHECK_ECO),)
 ifneq ($(CHECK_STAGE),final)
 $(error REVISION=$(CHECK_REVISION) reads the ECO results, which have no CHECK_STAGE=$(CHECK_STAGE))
@@ -48,6 +52,7 @@ endif
 check_netlist = $(call eco_results,$(1))/$(1).v
 check_def = $(call eco_results,$(1))/$(1).def
 endif
+patch_file = $(if $(and $(filter $(PATCHED_REVISIONS),$(CHECK_REVISION)),$(filter $(PATCHED_LEVELS),$(1))),$(call eco_results,$(1))/round1/$(2))
 
 CHECK_MACROS_sge_lane := fakeram_256x64 fakeram7_128x64
 CHECK_MACROS_sge_ingress := fakeram_256x128
@@ -104,6 +109,14 @@ RESET_NETLISTS_910 = --netlist eco910=$(call check_netlist,sge),$(call check_net
 RESET_NETLISTS_1000 = --netlist eco1000=$(call check_netlist,sge),$(call check_netlist,sge_ingress),$(call check_netlist,sge_lane) \
   --period-ns 1.0
 
+# Revision dir runs its patched RTL, and watches the loss direction's
+# registers: the direction itself is reset, the key and barrier flags are
+# loaded every cycle and have no reset.
+RESET_NETLISTS_dir = --netlist ecodir=$(call check_netlist,sge),$(call check_netlist,sge_ingress),$(call check_netlist,sge_lane) \
+  --period-ns 1.0 --rtl-root $(BUILD)/source_dir \
+  --registers u_ingress.u_parse.direction_rows=0 u_ingress.u_parse.direction_columns=0 \
+  u_ingress.u_parse.header_unkeyed_q u_ingress.u_parse.barrier_clear_q
+
 check-reset:
 	@mkdir -p $(CHECKS_DIR)/reset
 	@$(CHECK_SIM_ENV) python3 scripts/check_reset.py --out $(CHECKS_DIR)/reset $(RESET_NETLISTS_$(CHECK_REVISION)) \
@@ -132,6 +145,7 @@ TIMING_RUN = $(if $(CHECK_PNR),CHECK_PNR='$(CHECK_PNR)') python3 scripts/check_t
 FLAT_SDC_875 = --sdc constraints/sge.sdc --sdc-910 constraints/sge_910.sdc
 FLAT_SDC_910 = --sdc-910 constraints/sge_910.sdc
 FLAT_SDC_1000 = --sdc-1000 constraints/sge_1000.sdc
+FLAT_SDC_dir = --sdc-1000 constraints/sge_dir.sdc
 
 check-flat: $(CHECK_NETLISTS)
 	@mkdir -p $(CHECKS_DIR)/flat
@@ -149,10 +163,12 @@ check-flat: $(CHECK_NETLISTS)
 HIERARCHY_SDC_875 := constraints/sge_func.sdc
 HIERARCHY_SDC_910 := constraints/sge_910_func.sdc
 HIERARCHY_SDC_1000 := constraints/sge_1000_func.sdc
+HIERARCHY_SDC_dir := constraints/sge_dir_func.sdc
 HIERARCHY_SIGNOFF_TIMER ?= openroad -exit -no_init -threads $(CHECK_THREADS)
 hierarchy_view_875 = $(BUILD)/$(1)/signoff_views/875/$(1)_{role}.lib
 hierarchy_view_910 = $(BUILD)/$(1)/signoff_views/910/$(1)_{role}.lib
 hierarchy_view_1000 = $(BUILD)/$(1)/signoff_views/1000/$(1)_{role}.lib
+hierarchy_view_dir = $(BUILD)/$(1)/signoff_views/dir/$(1)_{role}.lib
 
 flat-hierarchy:
 	@mkdir -p $(CHECKS_DIR)/flat_hierarchy
@@ -190,11 +206,18 @@ check-slvt:
 	@python3 scripts/check_slvt.py $(foreach level,$(CHECK_LEVELS),$(level)=$(or $(call check_def,$(level)),$(call check_results,$(level))/3_place.def)) \
 	  | tee $(CHECKS_DIR)/slvt.rpt; $(CHECK_TOTAL) $(CHECKS_DIR)/slvt.rpt
 
-# Moves, removed cells and added buffers of the ECO against its start
+# Moves, removed cells, added buffers and clock cells of the ECO against its
+# start. A netlist patch's own cells come from its round's lists, and a level
+# taken as it is must show no change.
+eco_patch = $(if $(call patch_file,$(1),patch_cells.tsv),$(1)=$(call patch_file,$(1),patch_cells.tsv)$(eco_comma)$(call patch_file,$(1),patch_removed.txt))
+eco_comma := ,
+ECO_PATCHES = $(strip $(foreach level,$(CHECK_LEVELS),$(call eco_patch,$(level))))
+
 check-eco:
 	@mkdir -p $(CHECKS_DIR)
 	@python3 scripts/check_eco.py \
 	  $(foreach level,$(CHECK_LEVELS),$(level)=$(call check_start_def_$(CHECK_REVISION),$(level)),$(call eco_results,$(level))/$(level).def) \
+	  $(if $(ECO_PATCHES),--patch $(ECO_PATCHES)) $(if $(ECO_TAKEN_$(CHECK_REVISION)),--same $(ECO_TAKEN_$(CHECK_REVISION))) \
 	  | tee $(CHECKS_DIR)/eco.rpt; $(CHECK_TOTAL) $(CHECKS_DIR)/eco.rpt
 
 # Partition utilization and the channels at the top, from the floorplan check
@@ -210,11 +233,12 @@ check-channels:
 
 # Every check, each to its own report, then one count
 # The ECO keeps the clock tree and the outline, which sign-off's frozen check
-# compares, so clock arrival and channels are not run again at 910 MHz and
-# 1 GHz.
-CHECK_TARGETS_875 := check-scan check-reset check-flat check-910 check-slvt check-clock check-channels check-budgets
-CHECK_TARGETS_910 := check-eco check-scan check-reset check-flat check-slvt check-budgets
+# compares, so clock arrival and channels are not run again at 910 MHz,
+# 1 GHz and in revision dir.
+CHECK_TARGETS_875 := check-scan check-reset check-flat check-910 check-slvt check-clock check-channels check-budgets flat-hierarchy
+CHECK_TARGETS_910 := check-eco check-scan check-reset check-flat check-slvt check-budgets flat-hierarchy
 CHECK_TARGETS_1000 := check-eco check-scan check-reset check-flat check-slvt check-budgets flat-hierarchy
+CHECK_TARGETS_dir := check-eco check-scan check-reset check-flat check-slvt check-budgets flat-hierarchy
 CHECK_TARGETS := $(CHECK_TARGETS_$(CHECK_REVISION))
 
 checks:
@@ -231,9 +255,10 @@ checks:
 check-env:
 	@echo "$(CHECK_SIM_ENV) CHECK_PNR='$(CHECK_PNR)'"
 
-# Power of every revision at TT on its workload, with leakage by threshold
-# class, from sign-off's own power runs
-POWER_REVISIONS ?= 875 910 1000
+# Power of every revision at TT on its workload, from sign-off's own power
+# runs, split into standard cells, SRAMs and partitions so that the columns
+# add up to the total, with the standard cells' leakage by threshold class
+POWER_REVISIONS ?= 875 910 1000 dir
 
 power-table:
 	@mkdir -p $(BUILD)/checks
@@ -273,6 +298,7 @@ path-mix:
 budget_view_lef_875 = $(BUILD)/$(1)/layout/views/$(1).lef
 budget_view_lef_910 = $(BUILD)/$(1)/eco910/views/$(1).lef
 budget_view_lef_1000 = $(BUILD)/$(1)/eco1000/views/$(1).lef
+budget_view_lef_dir = $(BUILD)/$(1)/ecodir/views/$(1).lef
 budget_lefs = $(filter-out $(CHECK_VIEW_LEFS),$(call check_lefs,$(1))) \
   $(if $(filter sge,$(1)),$(foreach part,sge_lane sge_ingress,$(call budget_view_lef_$(CHECK_REVISION),$(part))))
 budget_views = $(if $(filter sge,$(1)),--views $(foreach part,sge_lane sge_ingress,$(call hierarchy_view_$(CHECK_REVISION),$(part))))
