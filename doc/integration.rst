@@ -747,65 +747,160 @@ the lane's slow view gave 999.996 ps again, 4 fs under the period, where
 the lane's register paths need 987.7 ps, so the view states the
 latter, as at the other revisions (Hand-off views).
 
-Power at TT on the workload at 1 GHz, with the standard cells' leakage by
-threshold class (``make power-table``):
+Power at TT on the workload of each revision comes from the power check of
+each sign-off run (``make power-table``). That check gives the internal,
+switching and leakage power of every instance that has a Liberty view, the
+SRAMs included. Its macro figure holds the SRAMs a second time, each with
+the power that the sign-off limits add to it (``power.macro_mw``: 2.0 mW
+for a 256x64 SRAM, 1.2 mW for a 128x64 one and 3.5 mW for a 256x128 one),
+and at the top each partition at the total of its own run. The total is
+the standard cells and the macro figure. Sign-off's internal, switching and
+macro figures therefore overlap by the SRAMs' Liberty power, which is why
+the lane's 19.08, 3.59 and 25.16 mW at 875 MHz come to more than its
+34.38 mW.
+
+The table below splits the total into parts that add up to it: the
+standard cells' internal and switching power, the SRAMs' power by their
+Liberty views, the SRAM power that the limits add, and the partitions. The
+standard cells' leakage, at most 11 uW in a level, is below the table's
+rounding and is given by threshold class in the last column. The SRAMs'
+share counts both SRAM columns, and at the top the SRAMs inside the
+partitions.
 
 .. list-table::
    :header-rows: 1
 
    * - level, revision
      - total (mW)
-     - internal (mW)
-     - switching (mW)
-     - SRAMs and blocks (mW)
-     - leakage RVT / LVT / SLVT (uW)
-   * - ``sge_lane``, 875 / 910 MHz
-     - 34.38 / 35.29
-     - 19.08 / 19.85
-     - 3.59 / 3.74
-     - 25.16 / 25.70
-     - 2.87 / 2.63 / 0
+     - cells, internal (mW)
+     - cells, switching (mW)
+     - SRAMs, Liberty (mW)
+     - SRAMs, added (mW)
+     - partitions (mW)
+     - SRAMs' share
+     - cells' leakage RVT / LVT / SLVT (uW)
+   * - ``sge_lane``, 875 MHz
+     - 34.38
+     - 5.73
+     - 3.49
+     - 14.36
+     - 10.80
+     - –
+     - 73.2%
+     - 2.87 / 2.63 / 0.00
+   * - ``sge_lane``, 910 MHz
+     - 35.29
+     - 5.96
+     - 3.63
+     - 14.90
+     - 10.80
+     - –
+     - 72.8%
+     - 2.87 / 2.63 / 0.00
    * - ``sge_lane``, 1 GHz
      - 37.63
-     - 21.82
-     - 4.11
-     - 27.08
+     - 6.56
+     - 3.99
+     - 16.28
+     - 10.80
+     - –
+     - 71.9%
      - 2.80 / 2.81 / 4.34
-   * - ``sge_ingress``, 875 / 910 MHz
-     - 19.56 / 20.05
-     - 10.39 / 10.80
-     - 1.90 / 1.98
-     - 12.01 / 12.20
-     - 2.69 / 4.74 / 0
+   * - ``sge_lane``, dir
+     - 37.63
+     - 6.56
+     - 3.99
+     - 16.28
+     - 10.80
+     - –
+     - 71.9%
+     - 2.80 / 2.81 / 4.34
+   * - ``sge_ingress``, 875 MHz
+     - 19.56
+     - 5.66
+     - 1.87
+     - 5.01
+     - 7.00
+     - –
+     - 61.4%
+     - 2.69 / 4.74 / 0.00
+   * - ``sge_ingress``, 910 MHz
+     - 20.05
+     - 5.89
+     - 1.95
+     - 5.20
+     - 7.00
+     - –
+     - 60.9%
+     - 2.69 / 4.74 / 0.00
    * - ``sge_ingress``, 1 GHz
      - 21.30
-     - 11.86
-     - 2.18
-     - 12.69
+     - 6.47
+     - 2.14
+     - 5.69
+     - 7.00
+     - –
+     - 59.6%
      - 2.68 / 4.60 / 2.95
-   * - ``sge``, 875 / 910 MHz
-     - 158.93 / 163.13
-     - 1.22 / 1.27
-     - 0.62 / 0.64
-     - 157.09 / 161.22
-     - 0.63 / 0.48 / 0 (0.03 at 910 MHz)
+   * - ``sge_ingress``, dir
+     - 21.32
+     - 6.47
+     - 2.14
+     - 5.69
+     - 7.00
+     - –
+     - 59.5%
+     - 2.68 / 4.60 / 3.07
+   * - ``sge``, 875 MHz
+     - 158.93
+     - 1.22
+     - 0.62
+     - –
+     - –
+     - 157.09
+     - 70.9%
+     - 0.63 / 0.48 / 0.00
+   * - ``sge``, 910 MHz
+     - 163.13
+     - 1.27
+     - 0.64
+     - –
+     - –
+     - 161.22
+     - 70.5%
+     - 0.63 / 0.48 / 0.03
    * - ``sge``, 1 GHz
      - 173.94
      - 1.39
      - 0.70
+     - –
+     - –
      - 171.84
+     - 69.6%
+     - 0.63 / 0.39 / 1.37
+   * - ``sge``, dir
+     - 173.95
+     - 1.39
+     - 0.70
+     - –
+     - –
+     - 171.85
+     - 69.6%
      - 0.63 / 0.39 / 1.37
 
-.. figure-source: clean-5, make power-table (build/checks/power.rpt), from the power runs of each sign-off run
+.. figure-source: make power-table (build/checks/power.rpt), from the power checks of the sign-off runs of the release 1.1 build and of revision dir
 
-The top's total holds the partitions, with the power of their own runs.
-The SLVT cells that the rounds brought in (and the SLVT fill beside them)
-leak more than the cells they replaced, so the lane's standard cells leak
-9.9 uW against 5.5 uW at 875 MHz, but that stays small against the SRAMs'
-902 uW in a lane. Power rises with the clock: the workload runs the same
-cycles in 11.3 us in place of 12.9 us. The static drop on the 1 GHz
-workload is 0.266% in the lane, 0.187% in the ingress and 1.450% at the
-top, against 0.4% and 1.6%, with the grid unchanged.
+The SRAMs take most of the power at every revision, about 72% of a lane,
+60% of the ingress and 70% of the whole block. The limits' addition is
+10.8 mW of that in a lane and 7.0 mW in the ingress. The SLVT cells that
+the rounds brought in (and the SLVT fill beside them) leak more than the
+cells they replaced, so the lane's standard cells leak 9.9 uW against
+5.5 uW at 875 MHz, but that stays small against the SRAMs' 902 uW in a
+lane. Power rises with the clock: the workload runs the same cycles in
+11.3 us in place of 12.9 us. Revision dir takes the 1 GHz lane as it is,
+and its patched ingress draws 0.01 mW more than at 1 GHz. The static drop
+on the 1 GHz workload is 0.266% in the lane, 0.187% in the ingress and
+1.450% at the top, against 0.4% and 1.6%, with the grid unchanged.
 
 What was not checked
 --------------------
