@@ -1,5 +1,10 @@
 #!/usr/bin/env python3
-"""Output port budgets of one level on the strict reading of -reference_pin, beside sign-off's reading."""
+"""Output port budgets of one level on the strict reading of -reference_pin, beside sign-off's reading.
+
+The report also gives both timers' picks of the reference register, with the
+layout tool's clock arrival at each, and marks a gap over 5 ps. That gap is
+for information: the budgets are timed on sign-off's register either way.
+"""
 
 import argparse
 import os
@@ -18,6 +23,8 @@ VIEW_ROLE = {"SS": "slow", "FF": "fast"}
 READING_TOLERANCE_PS = 0.01
 CROSS_TOLERANCE_PS = 0.5
 SIGNOFF_TOLERANCE_PS = 0.1
+PICK_GAP_PS = 5.0
+TARGET_MHZ = {"875": 875, "910": 910, "1000": 1000, "dir": 1000}
 
 
 def tcl_words(text):
@@ -54,11 +61,11 @@ def run_session(name, out_dir, command, settings, timeout):
 
 def read_session(lines):
     session = {"periods": {}, "uncertainty": {}, "chosen": [], "budgets": {}, "common": {}, "groups": {},
-               "paths": [], "ports": {}}
+               "paths": [], "ports": {}, "picks": {}}
     for line in lines:
         tag, _, rest = line.partition(" ")
-        if tag not in ("PERIOD", "UNCERTAINTY", "CHOSEN", "BUDGET", "SINKS", "REFERENCE", "COMMON", "GROUP", "PATH",
-                       "PORT"):
+        if tag not in ("PERIOD", "UNCERTAINTY", "CHOSEN", "BUDGET", "SINKS", "REFERENCE", "PICK", "COMMON", "GROUP",
+                       "PATH", "PORT"):
             continue
         words = tcl_words(rest)
         try:
@@ -76,6 +83,8 @@ def read_session(lines):
                 session["sinks"] = int(words[0])
             elif tag == "REFERENCE":
                 session["reference"] = (words[0], float(words[1]), float(words[2]))
+            elif tag == "PICK":
+                session["picks"][words[0]] = (float(words[1]), float(words[2]))
             elif tag == "COMMON":
                 session["common"][words[0]] = (float(words[1]), float(words[2]))
             elif tag == "GROUP":
@@ -151,7 +160,7 @@ def signoff_facts(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
-    parser.add_argument("--revision", help="label of the revision (875, 910 or 1000)")
+    parser.add_argument("--revision", choices=sorted(TARGET_MHZ), help="the revision, whose targets give the clock")
     parser.add_argument("--def", dest="def_file", help="the routed DEF")
     parser.add_argument("--netlists", nargs="*", default=[], help="netlists, where no DEF is given")
     parser.add_argument("--top", help="top module of the netlists; the level by default")
@@ -201,12 +210,16 @@ def main():
         design["BUDGET_DEF"] = args.def_file
     else:
         design.update({"BUDGET_NETLISTS": args.netlists, "BUDGET_TOP": args.top or args.level})
-    title = f"{args.level} at {args.revision} MHz" if args.revision else args.level
+    title = args.level
+    if args.revision:
+        title += (f" at {TARGET_MHZ[args.revision]} MHz" if args.revision == str(TARGET_MHZ[args.revision])
+                  else f" of revision {args.revision} at {TARGET_MHZ[args.revision]} MHz")
     print(f"{title}: {args.def_file or ' '.join(args.netlists)}, {args.sdc}, "
           f"parasitics {args.spef or 'none'}")
 
     rows = []
     references = []
+    picks = []
     for check_kind, corner, side in CHECKS:
         libs = [lib.replace("{corner}", corner) for lib in args.libs] or corner_libs(corner, args.macros)
         settings = {**design, "BUDGET_SIDE": side,
@@ -245,6 +258,16 @@ def main():
               f"{signoff.get('sinks', 0)} clock sinks, {len(signoff['budgets'])} output budgets")
         if layout and layout["chosen"] != signoff["chosen"]:
             print(f"note: the layout tool's own pick was {' '.join(layout['chosen'])}, replaced by the reference above")
+
+        # Both picks at the layout tool's arrivals
+        if layout:
+            if len(layout["chosen"]) != 1 or layout["chosen"][0] not in layout["picks"]:
+                check(False, f"{label}: the layout tool's own pick of the reference register was not read "
+                             f"({' '.join(layout['chosen']) or 'none'})")
+            else:
+                pick = layout["chosen"][0]
+                picks.append((check_kind, corner, reference, (early, late), layout["reference"][1:], pick,
+                              layout["picks"][pick]))
         for text in unexplained[:5]:
             print(f"  {text}")
         check(not unexplained, f"{label}: every path's capture is one reading of the reference arrival"
@@ -315,6 +338,23 @@ def main():
               f"{round(worst['strict'] - worst['slack'], 1) + 0.0:7.1f} {worst['credit']:6.1f} {layout_text}  {worst['port']}, {worst['start']}")
     for check_kind, corner, reference in references:
         print(f"reference register for {check_kind} at {corner}: {reference}")
+
+    # Reference picks
+    if picks:
+        print()
+        print(f"Reference registers of {title}: sign-off's and the layout tool's own pick, with the clock arrival "
+              f"(early / late, ps) on sign-off's timer and on the layout tool, and the layout tool's pick less "
+              f"sign-off's on the layout tool")
+        for check_kind, corner, reference, signoff_arrival, layout_arrival, pick, pick_arrival in picks:
+            gap = [pick_arrival[side] - layout_arrival[side] for side in (0, 1)]
+            mean = sum(gap) / 2
+            over = max(abs(value) for value in gap) > PICK_GAP_PS
+            print(f"{check_kind} {corner} sign-off    {reference}: {signoff_arrival[0]:.2f} / {signoff_arrival[1]:.2f} "
+                  f"(layout tool {layout_arrival[0]:.2f} / {layout_arrival[1]:.2f})")
+            print(f"{check_kind} {corner} layout tool {pick}: {pick_arrival[0]:.2f} / {pick_arrival[1]:.2f}"
+                  + (" (the same register)" if pick == reference else ""))
+            print(f"{check_kind} {corner} difference {gap[0]:+.2f} early, {gap[1]:+.2f} late, {mean:+.2f} mean"
+                  + (f", over {PICK_GAP_PS:.0f} ps" if over else ""))
 
     print(f"{passed} passed, {failed} failed")
     return 0 if failed == 0 else 1

@@ -331,6 +331,12 @@ proc tree_object {name} {
 
 set clock_name [lindex [dict get $::budget::delays [list set_output_delay [lindex $outputs 0] $side]] 1]
 puts "REFERENCE [list $reference] [arrival [tree_object $reference] $clock_name]"
+
+# The register that the SDC's at_mean_arrival chose in this session, before
+# any override, so that both timers' picks can be compared
+foreach pin [dict keys $::budget::chosen] {
+  puts "PICK [list $pin] [arrival [tree_object $pin] $clock_name]"
+}
 foreach pin [lsort -unique [concat [dict keys $groups] [dict keys $input_groups]]] {
   if {$pin ne ""} {
     puts "COMMON [list $pin] [arrival [tree_object $pin] $clock_name]"

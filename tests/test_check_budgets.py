@@ -47,3 +47,27 @@ def test_session_out_of_time_fails(tmp_path):
     status, output = run(CASE + ["--sdc", "tests/reference_pin/refpin.sdc", "--timeout", "0"], tmp_path)
     assert status == 1, output
     assert "no result after 0 s" in output
+
+
+def test_reference_picks_of_both_timers_are_reported(tmp_path):
+    # The layout tool lacks OpenSTA's inner commands, so this SDC gives it
+    # another reference register than sign-off's timer, as at_mean_arrival may.
+    with open("tests/reference_pin/refpin.sdc") as handle:
+        body = handle.read().replace("[get_pins reference/CLK]", "[get_pins $::pick]")
+    sdc = tmp_path / "two_picks.sdc"
+    sdc.write_text('set ::pick [expr {[info commands ::sta::set_input_delay_cmd] eq "" ? "launch_far/CLK" : "reference/CLK"}]\n'
+                   + body)
+    status, output = run(CASE + ["--sdc", str(sdc), "--revision", "dir"], tmp_path / "out")
+    assert status == 0, output
+    assert "Reference registers of refpin of revision dir at 1000 MHz" in output
+    assert "setup SS sign-off    reference/CLK: 314.35 / 350.26 (layout tool 314.35 / 350.26)" in output
+    assert "setup SS layout tool launch_far/CLK: 197.48 / 220.01" in output
+    assert "setup SS difference -116.87 early, -130.25 late, -123.56 mean, over 5 ps" in output
+    assert re.search(r"^hold FF difference .* mean, over 5 ps$", output, re.M), output
+
+
+def test_same_reference_pick_is_reported(tmp_path):
+    status, output = run(CASE + ["--sdc", "tests/reference_pin/refpin.sdc"], tmp_path)
+    assert status == 0, output
+    assert "hold FF layout tool reference/CLK: 131.48 / 146.32 (the same register)" in output
+    assert "hold FF difference +0.00 early, +0.00 late, +0.00 mean\n" in output
