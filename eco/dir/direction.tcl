@@ -117,9 +117,11 @@ set cleared [gate INVx1 [dict create A $blocked]]
 # Hold a keyed header until the barrier has cleared: the decode's valid
 # becomes valid_q && !(keyed && !in_body && !barrier), one AO31 on QN nets.
 # The AO31 takes the place of the buffer that drove the decode from valid_q,
-# which is the cone that the patch replaces.
+# which is the cone that the patch replaces. A scan input behind that
+# buffer stays on valid_q, so the chain keeps shifting valid_q itself.
 set valid_q [q u_parse.valid_q]
 set loads {}
+set scan_loads {}
 set replaced {}
 foreach iterm [$valid_q getITerms] {
   if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SI"} {
@@ -129,7 +131,11 @@ foreach iterm [$valid_q getITerms] {
   if {[regexp {^BUF} [[$inst getMaster] getName]]} {
     lappend replaced $inst
     foreach load [[[$inst findITerm Y] getNet] getITerms] {
-      if {![$load isOutputSignal]} {
+      if {[$load isOutputSignal]} {
+        continue
+      } elseif {[[$load getMTerm] getName] eq "SI"} {
+        lappend scan_loads $load
+      } else {
         lappend loads $load
       }
     }
@@ -140,6 +146,9 @@ foreach iterm [$valid_q getITerms] {
 set seen_n [patch_cell AO31x2_ASAP7_75t_L dir_patch_hold [dict create A1 $keyed A2 [q u_parse.in_body] A3 $blocked B $valid_q]]
 foreach iterm $loads {
   patch_move $iterm $seen_n
+}
+foreach iterm $scan_loads {
+  patch_move $iterm $valid_q
 }
 foreach inst $replaced {
   patch_remove $inst
