@@ -126,6 +126,10 @@ class Case:
     def direction(self, code, gap=0):
         self.send(direction_packet(code, self.filler()), gap)
 
+    def keyed_other(self, kind, code, gap=0):
+        beat = direction_packet(code, self.filler())[0]
+        self.send([(beat & ~0xF) | kind], gap)
+
     def unkeyed(self, key=None, gap=0):
         while key is None or key == DIRECTION_KEY:
             key = self.random.getrandbits(32)
@@ -1028,6 +1032,40 @@ def direction():
     elements[18:20] = [DIRECTION_KEY & 0xFFFF, DIRECTION_KEY >> 16]
     case.row(elements, case.lse())
     case.row(case.elements(64), case.lse())
+    case.drain()
+
+    # Headers of other types that carry the key must leave the direction
+    # (rows only here) as it is: ignored types, rows whose LSE has the key's
+    # bits, and a config whose N is the key and whose width code puts 10 in
+    # bits 9:8
+    case.block(case.columns(64), case.lse_set())
+    for kind in (0, 6, 9, 15):
+        case.keyed_other(kind, 2)
+        rows(64, 2)
+    for _ in range(4):
+        case.row(case.elements(64), DIRECTION_KEY)
+    case.drain()
+    case.config(192, batch=DIRECTION_KEY, scale=12.0, row_base=0, col_base=0)
+    case.block(case.columns(192), case.lse_set())
+    rows(192, 4)
+    case.drain()
+
+    # Rows whose every body beat looks like a keyed header with code 2, sent
+    # with gaps so that beats wait at the pin register with w_ready low
+    # during a pass. The block is zero on the key's dimensions.
+    case.config(64, batch=512, scale=12.0, row_base=0, col_base=0)
+    columns = case.columns(64)
+    for column in columns:
+        for beat in range(4):
+            column[16 * beat + 2:16 * beat + 4] = [0, 0]
+    case.block(columns, case.lse_set())
+    gaps = case.random_gaps(0.5, 3)
+    for _ in range(16):
+        elements = case.elements(64)
+        for beat in range(4):
+            elements[16 * beat] = (elements[16 * beat] & 0xFCF0) | (2 << 8) | 5
+            elements[16 * beat + 2:16 * beat + 4] = [DIRECTION_KEY & 0xFFFF, DIRECTION_KEY >> 16]
+        case.row(elements, case.lse(), gap=rng.choice([0, 0, 1, 2]), inner_gaps=gaps)
     case.drain()
 
     # Zero rows make S = 0. An LSE of -88.5 gives an exponential above
