@@ -52,3 +52,51 @@ equiv: $(EQUIV_PLACED_NETLIST) $(SYNTH_NETLIST) $(SLVT_LIBS)
 	@echo 'eqcheck $(LEVEL) placed netlist'
 	@$(EQUIV_RUN) $(LEVEL) placed $(EQUIV_PLACED_NETLIST) $(SYNTH_DIR)/stages $(THREADS) \
 	  '$(EQUIV_LIBS) $(SLVT_LIBS)' 'scan_out' $(RTL_FILES)
+
+# Revision dir against the released RTL
+# The patched copy is cut back to the released decode (valid_seen read as
+# valid_q, item_select as item_kind) and proved register by register against
+# the frozen RTL and against its own bit-level form. The induction run shows
+# that both cuts hold in the patched decode from the clock after a reset on,
+# while no valid west beat carries a keyed direction header. With
+# DIR_KEY_FILTER=0 that filter is left out and the run has to fail.
+DIR_SOURCE ?= $(BUILD)/source_dir
+DIR_EQUIV = $(BUILD)/equiv/dir_rtl
+DIR_KEY_FILTER ?= 1
+DIR_RTL_FILES = $(wildcard $(call design_list,sge_ingress,files))
+DIR_MACRO_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+.PHONY: equiv-dir-rtl
+equiv-dir-rtl: $(CELL_LIBS)
+	@test -d $(DIR_SOURCE)/rtl || { echo "no patched sources in $(DIR_SOURCE)"; exit 1; }
+	@set -e; root=$$(pwd); patched=$$(realpath $(DIR_SOURCE)); work=$$(realpath -m $(DIR_EQUIV)); \
+	rm -rf $$work; mkdir -p $$work/in $$work/cut $$work/hold; \
+	cp -r $$patched/rtl $$work/cut/; \
+	sed -i 's/^  assign valid_seen = valid_q && !direction_wait;$$/  assign valid_seen = valid_q;/' $$work/cut/rtl/ingress/ing_parse.sv; \
+	sed -i 's/^  assign item_select = direction_columns || (item_kind && !direction_rows);$$/  assign item_select = item_kind;/' $$work/cut/rtl/ingress/ing_prob.sv; \
+	cuts=$$(diff -r $$patched/rtl $$work/cut/rtl | grep -c '^>' || true); \
+	test "$$cuts" = 2 || { echo "the cuts changed $$cuts lines of $(DIR_SOURCE)/rtl, not 2"; exit 1; }; \
+	echo 'gatesyn references: frozen and cut RTL'; \
+	$(SYNTH_EXE) ref --top sge_ingress --blackbox fakeram_256x128 -o $$work/in/frozen.v \
+	  --findings $$work/in/frozen.findings rtl/macros/fakeram_256x128.v $(DIR_RTL_FILES) > $$work/ref_frozen.log 2>&1 || { tail -20 $$work/ref_frozen.log; exit 1; }; \
+	$(SYNTH_EXE) ref --top sge_ingress --blackbox fakeram_256x128 -o $$work/in/cut.v \
+	  --findings $$work/in/cut.findings rtl/macros/fakeram_256x128.v $(addprefix $$work/cut/,$(DIR_RTL_FILES)) > $$work/ref_cut.log 2>&1 || { tail -20 $$work/ref_cut.log; exit 1; }; \
+	echo 'gatesyn cut RTL -> bit level'; \
+	$(SYNTH_EXE) --top sge_ingress $(addprefix --lib ,$(CELL_LIBS) $(DIR_MACRO_LIB)) --threads $(THREADS) \
+	  --same-polarity --registers keep --block --dump blast=$$work/in/cut.gates.v --stop-after blast \
+	  -o $$work/cut/sge_ingress.v $(addprefix $$work/cut/,$(DIR_RTL_FILES)) > $$work/blast.log 2>&1 || { tail -20 $$work/blast.log; exit 1; }; \
+	status=0; \
+	for golden in frozen cut; do \
+	  echo "eqcheck $$golden RTL against the cut bit level, register by register"; \
+	  sed -e "s|@GOLDEN@|$$golden|g" -e "s|@THREADS@|$(THREADS)|" -e "s|@BUDGET@|1800|" \
+	    tools/equiv/dir_rtl.yaml > $$work/$$golden.yaml; \
+	  (cd $$work && $(EQUIV_EXE) --config $$golden.yaml > $$golden.out 2>&1) || status=1; \
+	  grep -h 'Verdict' $$work/$$golden.out || tail -5 $$work/$$golden.out; \
+	done; \
+	echo "sby hold of the cuts, KEY_FILTER=$(DIR_KEY_FILTER)"; \
+	printf '%s\n' '[options]' 'mode prove' 'depth 4' '' '[engines]' 'smtbmc yices' '' '[script]' \
+	  "read_slang $$patched/rtl/common/sge_fp32_div.sv $$patched/rtl/ingress/ing_parse.sv $$root/eco/dir/unkeyed_west.sv $$root/eco/dir/direction_hold.sv --top direction_hold -G KEY_FILTER=$(DIR_KEY_FILTER)" \
+	  'prep -top direction_hold' > $$work/hold/hold.sby; \
+	(cd $$work/hold && sby -f hold.sby > sby.out 2>&1) || status=1; \
+	grep -E 'failed assertion|summary: successful|DONE' $$work/hold/sby.out || tail -5 $$work/hold/sby.out; \
+	exit $$status
