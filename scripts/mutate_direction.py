@@ -13,6 +13,9 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 PATCH = os.path.join(ROOT, "eco", "dir", "direction.patch")
 CASES = os.path.join(ROOT, "tests", "cases")
 BENCH_LIST = os.path.join(ROOT, "tb", "bench.f")
+UNIT_BENCH = os.path.join(ROOT, "tests", "unit", "direction_take.sv")
+UNIT_FILES = ["rtl/common/sge_fp32_div.sv", "rtl/ingress/ing_parse.sv"]
+SIMULATE = os.path.join(ROOT, "tools", "checks", "simulate.sh")
 DIRECTION_RUN = "direction"
 RELEASED_RUNS = ["block", "credit", "drain", "flush", "gap", "narrow", "reset", "special", "width", "workload"]
 PERIOD_NS = "1.0"
@@ -49,6 +52,9 @@ class Mutant:
     change: str
     edits: tuple
     released: bool = False
+    # The decode's unit bench times the keyed packet's acceptance, which the
+    # testbench does not
+    unit: bool = False
     # Why the mutant survives, where that is known
     reason: str = ""
 
@@ -68,8 +74,8 @@ MUTANTS = [
     Mutant("unkeyed_inverted", "header_unkeyed_q inverted",
            (Edit(PARSE, UNKEYED, UNKEYED.replace("<= !((", "<= ((")),), released=True),
     Mutant("barrier_direct", "wait reads config_clear, not its register",
-           (Edit(PARSE, WAIT, "assign direction_wait = !header_unkeyed_q && !in_body && !config_clear;"),),
-           reason="run misses it: a waiting keyed header is taken a cycle sooner, which no check times"),
+           (Edit(PARSE, WAIT, "assign direction_wait = !header_unkeyed_q && !in_body && !config_clear;"),), unit=True,
+           reason="the direction run misses it: a waiting keyed header is taken a cycle sooner, which no bench check times"),
     Mutant("barrier_stuck", "barrier_clear_q stuck at 1",
            (Edit(PARSE, BARRIER, "barrier_clear_q  <= 1'b1;"),)),
     Mutant("wait_in_body", "wait without !in_body",
@@ -85,7 +91,8 @@ MUTANTS = [
                  "assign header_visible = !in_body && valid_q && !ready_q && !w_ready;"),)),
     Mutant("load_in_body", "load without !in_body",
            (Edit(PARSE, LOAD, "assign direction_load = !header_unkeyed_q && valid_seen && !ready_q && !w_ready;"),),
-           reason="run misses it: its keyed-looking body beat comes while w_ready and ready_q are high"),
+           unit=True,
+           reason="the direction run misses it: its keyed-looking body beats come while w_ready or ready_q is high"),
     Mutant("load_unkeyed", "every header loads bits 9:8",
            (Edit(PARSE, LOAD, "assign direction_load = valid_seen && !in_body && !ready_q && !w_ready;"),),
            released=True),
@@ -224,6 +231,25 @@ def run_bench(work, test, timeout):
     return bench_result(result.returncode, result.stdout + result.stderr)
 
 
+def run_unit(work, timeout):
+    """The decode's unit bench on a copy, through the project's simulator wrapper."""
+    filelist = os.path.join(work, "unit.f")
+    with open(filelist, "w") as handle:
+        handle.write("\n".join([os.path.join(work, path) for path in UNIT_FILES] + [UNIT_BENCH]) + "\n")
+    log = os.path.join(work, "unit.log")
+    try:
+        result = subprocess.run([SIMULATE, log, filelist, "direction_take", "x"], cwd=ROOT, timeout=timeout)
+    except subprocess.TimeoutExpired:
+        return "timeout", f"no end after {timeout} s"
+    output = open(log).read() if os.path.exists(log) else ""
+    if result.returncode == 0 and "UNIT PASS" in output:
+        return "pass", ""
+    for line in output.splitlines():
+        if "UNIT FAIL" in line or "rror" in line:
+            return "fail", line.strip()
+    return "fail", f"exit {result.returncode}, no UNIT PASS"
+
+
 def runs_for(mutant, all_runs):
     if mutant.released or all_runs:
         return [DIRECTION_RUN] + RELEASED_RUNS
@@ -290,7 +316,11 @@ def main():
     if failing:
         print(f"the unmutated copy fails: {', '.join(failing)}")
         return 2
-    print(f"unmutated copy: {len(RELEASED_RUNS) + 1} runs pass ({time.time() - start:.0f} s)")
+    status, message = run_unit(base, args.timeout)
+    if status != "pass":
+        print(f"the unmutated copy fails the unit bench: {message}")
+        return 2
+    print(f"unmutated copy: {len(RELEASED_RUNS) + 1} runs and the unit bench pass ({time.time() - start:.0f} s)")
 
     # Mutants
     rows = [("mutant", "change", "runs", "result", "killed by", "first message or reason")]
@@ -308,6 +338,8 @@ def main():
         results = None
         if build(work, args.threads, args.timeout):
             results = {test: run_bench(work, test, args.timeout) for test in runs_for(mutant, args.all_runs)}
+            if mutant.unit:
+                results["unit"] = run_unit(work, args.timeout)
         result, killers = verdict(results)
         outcome[mutant.name] = result
         if results is None:
@@ -316,7 +348,7 @@ def main():
             message = results[killers[0]][1][:70]
         else:
             message = mutant.reason or "reason not known"
-        runs = "-" if results is None else ("direction" if len(results) == 1 else "all")
+        runs = "-" if results is None else ("all" if len(results) > 2 else "+".join(results))
         rows.append((mutant.name, mutant.change, runs, result, " ".join(killers) or "-", message))
         print(f"{mutant.name}: {result} ({time.time() - start:.0f} s)", flush=True)
 
