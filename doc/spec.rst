@@ -415,7 +415,10 @@ cycle to ``coef_valid`` at the lane ports, and the pass that needs the
 coefficients starts 8 cycles after they arrive. At ``D = 64`` rows therefore
 leave in pairs, the second row's first gradient beat 16 cycles after the
 first row's and each pair 80 cycles after the pair before
-(``+test=workload``).
+(``+test=workload``). That split holds for rows sent back to back. One-beat
+packets between the rows (ignored packets, for example) can move the second
+row of a pair within its 80 cycles, as the direction run shows, while row
+``r + 2`` still leaves 80 cycles after row ``r``.
 
 Pass cycles are issued in pairs aligned to a free-running pair toggle, so
 every pass starts on an even cycle and every stall (a credit stall in

@@ -364,13 +364,25 @@ at SS), so the check gives it sign-off's register. At the top both registers hav
 arrival at SS (416.2 and 476.2 ps), so there the pick does not change the
 setup result.
 
+From release 1.2 ``make check-budgets`` reports both registers of every
+session with their clock arrivals in the layout tool. Over the four
+revisions and three levels the two registers' early or late arrivals differ
+by at most 1.04 ps (the ingress's setup session in revision dir,
+``u_stage.u_stage_high.read_data[49]`` against
+``u_prob.u_exp.s4_entry[22]``) and their mean arrivals by at most 0.05 ps,
+and sign-off's timer and the layout tool agree within 0.16 ps on sign-off's
+register. Both pick a register at the mean arrival, and several lie within
+a picosecond of it, so the picks differ without changing a budget by more
+than that. No gap passes 5 ps, so no round times its budgets against
+sign-off's register.
+
 Not checked
 -----------
 
 Shift mode, the TT corner, setup at FF and hold at SS were not timed. The
 figures are from the dev build as it stood when the 1 GHz sign-off had
 written its timing, and they move with any later layout or ECO. Why the
-layout tool's ``at_mean_arrival`` picks another register was not looked
-into. The reading of the input budgets was not checked here beyond what
+layout tool's ``at_mean_arrival`` picks another register was not traced
+into its code; the arrivals above bound what it changes. The reading of the input budgets was not checked here beyond what
 ``runs/flat_hierarchy.rst`` shows (both timers take the reference's late
 arrival for the launch of a setup path).
