@@ -1,7 +1,7 @@
 #!/bin/bash
 # CI steps: the model's and the own checks' tests, the adder's proofs, the
 # testbench and its mutants at every level and on revision dir's patched
-# ingress, the lane through global
+# ingress with the proof of its RTL, the lane through global
 # placement with its equivalence proofs, early sign-off of every level and
 # the floorplan check. Each step logs to
 # build/ci/NAME.log.
@@ -46,6 +46,7 @@ for level in sge sge_ingress sge_lane; do
 done
 # Revision dir's bench, mutants included, on the patched RTL
 step patch_dir make build/source_dir/applied REVISION=dir
+step equiv_dir_rtl make equiv-dir-rtl REVISION=dir THREADS="$threads"
 step bench_sge_ingress_dir signoff run signoff/sge_ingress_dir.toml --only lock,design,bench,mutants \
   --out build/signoff/sge_ingress_dir.bench -j "$signoff_jobs"
 for level in sge sge_ingress; do
