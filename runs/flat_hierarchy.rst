@@ -722,3 +722,54 @@ inputs, where flat timing takes the budget from a later register, and by
 gives 31.9 ps against sign-off's 79.6 ps. The ten worst paths are the
 lane's own register paths at +12.1 ps flat (+16.6 and +12.5 ps in the
 lane's own sign-off) and hold into the ingress's scan inputs at +8.5 ps.
+
+At every revision
+-----------------
+
+From release 1.2 ``make signoff`` runs ``make flat-hierarchy`` in the own
+checks of every revision. On the layouts of run clean-5 (875, 910 and
+1000 MHz) and on revision dir of run dir-1 every revision gives 13 passed,
+0 failed. The worst path of each kind, flat slack in ps, setup at SS and
+hold at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind, group
+     - 875 MHz
+     - 910 MHz
+     - revision dir
+   * - SRAM clock to data out, ingress / lane
+     - 774.5, 168.0 / 785.5, 174.9
+     - 732.6, 168.0 / 743.6, 174.9
+     - 631.7, 168.0 / 642.7, 174.8
+   * - SRAM address, ingress / lane
+     - 766.1, 19.7 / 749.4, 19.9
+     - 724.2, 19.7 / 707.5, 19.9
+     - 623.3, 19.7 / 606.6, 19.9
+   * - SRAM data in, ingress / lane
+     - 743.0, 14.9 / 701.9, 19.1
+     - 701.1, 14.9 / 660.0, 19.1
+     - 600.2, 15.0 / 559.1, 19.1
+   * - clock-gate enable (lane)
+     - 278.4, 158.9
+     - 236.5, 158.9
+     - 135.5, 158.9
+   * - partition input, ingress / lane
+     - 172.6, 10.1 / 135.8, 28.3
+     - 151.9, 8.4 / 115.1, 26.6
+     - 67.1, 9.4 / 62.1, 27.3
+   * - partition output, ingress / lane
+     - 283.9, 70.1 / 34.2, 67.9
+     - 250.2, 68.4 / 25.5, 67.9
+     - 146.7, 69.4 / 50.0, 67.8
+
+.. figure-source: make flat-hierarchy REVISION=875, 910 and dir (build/checks*/flat_hierarchy.rpt)
+
+The lane's ``scan_out[8]`` reads 34.2 ps flat at 875 MHz against 16.2 ps on
+the layout tool's reading of the top and 64.0 ps on sign-off's (25.5, 6.4
+and 54.2 ps at 910 MHz), so sign-off's top is the optimistic reading there
+at every revision, as ``make check-budgets`` says. Revision dir reads within
+1 ps of revision 1000 (At 1 GHz, above) on every kind but the ingress's
+partition input, whose worst flat setup path now ends at the key compare's
+register and keeps 67.1 ps against 99.8 ps.
