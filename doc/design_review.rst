@@ -347,3 +347,121 @@ column.
      - Release 1.1's clean ``make signoff`` runs in a fresh clone with the
        locked limits beside it.
      - Run clean-5 (``runs/release_11.rst``).
+
+Review of the loss direction
+----------------------------
+
+The plan for revision ``dir`` was read against the repository before the
+change was built. Each finding is closed in release 1.2, with the run named
+in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - D1
+     - major
+     - The ECO rounds applied every patch in ``eco/`` to every level and
+       revision, so the unchanged 910 MHz and 1 GHz netlists would have been
+       proved against the patched RTL and failed.
+     - Patches apply to their own revision only (``eco/REVISION/``), and
+       only the ingress of revision ``dir`` reads the patched copy. The
+       1 GHz ingress netlist proved against the patched RTL is
+       NOT-EQUIVALENT, which is the failure that the old rule would have
+       caused.
+     - ``runs/eco_dir.rst`` (Proofs), and every 910 MHz and 1 GHz round's
+       proof against the frozen RTL in run clean-6.
+   * - D2
+     - major
+     - Built like the ECO revisions, revision ``dir`` would have started
+       the lane and the top from their 875 MHz layouts, or rounded the
+       1 GHz lane again.
+     - The lane and the top of revision ``dir`` are copies of the 1 GHz
+       results. ``make eco`` fails where a copied DEF differs from its
+       source, and their sign-off keeps the netlist, placement and clock
+       tree of the 1 GHz revision against its start.
+     - ``make eco LEVEL=sge REVISION=dir`` and ``sge_lane_dir`` and
+       ``sge_dir`` in run clean-6.
+   * - D3
+     - major
+     - A direction packet on an unused type that always waited at the
+       config barrier would hold a released source's filler of that type
+       behind the rows ahead of it and break the 256-cycle row pace, and
+       random filler bits would set the direction half the time.
+     - The packet acts only with a 32-bit key (chance 2^-32 for a random
+       beat). An unkeyed type-5 packet is an ignored packet taken at once,
+       and only a keyed one waits.
+     - The direction run, which sends unkeyed type-5 packets between rows
+       at full rate and checks the row pace, on every level's bench.
+   * - D4
+     - major
+     - The lane's sign-off bench simulated the frozen ingress RTL, which
+       ignores the direction, so the direction run could not pass there,
+       and the top's levels check wants each block's run on the top's RTL.
+     - ``sge_lane_dir`` signs off the 1 GHz lane with the patched ingress
+       and top RTL around it.
+     - ``sge_lane_dir`` in run clean-6.
+   * - D5
+     - minor
+     - Doubling an exponential of 2^127 or more overflows where
+       ``e_r + e_c`` may not, and ``c = s / 2N`` can flush to zero where
+       ``s / N`` would not.
+     - The specification states both (section Loss direction), and the
+       model carries them bit for bit.
+     - ``tests/test_model.py`` and the direction run's special cases.
+
+Review of release 1.1
+---------------------
+
+Release 1.1 was read again alongside the plan for revision ``dir``. Each
+finding is closed in release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - minor
+     - The power table gave internal, switching and "SRAMs and blocks"
+       columns that did not add up to the total (the lane at 875 MHz:
+       19.08 + 3.59 + 25.16 = 47.83 mW against 34.38 mW), and did not say
+       which overlapped.
+     - Sign-off's internal and switching figures hold the SRAMs' Liberty
+       power, and its macro figure holds it again with the power that the
+       limits add. The table now gives the standard cells, the SRAMs by
+       their views, the SRAM power added and the partitions, which add up
+       to the total, and the SRAMs' share (73.2% of the lane at 875 MHz).
+       ``make power-table`` fails where sign-off's own figures do not add
+       up.
+     - ``make power-table`` on run clean-6, ``doc/integration.rst``
+       (Power).
+   * - S2
+     - minor
+     - The layout tool and sign-off took different reference registers for
+       the port budgets in five of six sessions, and no record gave how
+       far apart their arrivals were.
+     - ``make check-budgets`` reports both registers of each level and
+       revision with their arrivals at SS and FF. They differ by at most
+       1.04 ps (the ingress's setup session in revision ``dir``), under the
+       5 ps at which the rounds would time the budgets against sign-off's
+       register.
+     - ``check-budgets`` in every revision's own checks of run clean-6,
+       ``runs/reference_pin.rst``.
+   * - S3
+     - minor
+     - Flat paths by kind were compared with the hierarchy at 875 and
+       910 MHz only on a rebuild.
+     - ``make signoff`` runs ``flat-hierarchy`` in the own checks of every
+       revision.
+     - ``flat-hierarchy`` in the own checks of run clean-6 (13 items at each
+       revision).

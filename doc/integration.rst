@@ -902,6 +902,53 @@ and its patched ingress draws 0.01 mW more than at 1 GHz. The static drop
 on the 1 GHz workload is 0.266% in the lane, 0.187% in the ingress and
 1.450% at the top, against 0.4% and 1.6%, with the grid unchanged.
 
+Revision dir
+------------
+
+Revision ``dir`` is the 1 GHz block with the loss direction of the
+specification (section Loss direction) added by a functional ECO. It has
+the same pins, outline, power grid, clock tree, clock and port budgets as
+revision 1000, so a floorplan and constraints made for that revision take
+this one. What integration gains is a one-beat packet on the west stream:
+type 5 with the key ``0x0D1EC7ED`` in bits 63:32 sets the direction code in
+bits 9:8 (both sides, rows only or columns only). No port changes. A keyed
+packet waits at the config barrier, and an unkeyed type-5 packet is still
+an ignored packet, so a stream written for the other revisions runs
+unchanged, cycle for cycle, unless a type-5 filler happens to carry the
+key (a chance of 2^-32 a packet).
+
+The lanes and the top are those of revision 1000, byte for byte in the
+DEF. The ingress gained 53 cells and lost one buffer
+(``runs/eco_dir.rst``), and its chains 0 to 2 are one or two flops longer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - revision 1000 flops
+     - revision dir flops
+   * - ingress chain 0 (``scan_in[0]``)
+     - 1,150
+     - 1,151
+   * - ingress chain 1
+     - 1,151
+     - 1,152
+   * - ingress chain 2
+     - 1,151
+     - 1,153
+   * - ingress chain 3
+     - 1,151
+     - 1,151
+
+.. figure-source: scan_chains.txt of the 875 MHz ingress layout and of round 1 of make eco LEVEL=sge_ingress REVISION=dir
+
+The longest chain of the block is therefore 1,153 flops, and a full load
+takes 1,153 shift cycles. In the views, the ingress's Liberty arcs and its
+LEF are written again from the patched layout, with the same pins and
+blockages. The top's views of revision dir differ from revision 1000's only
+through the ingress inside them. The hand-off folder holds them under
+``dir`` beside the other revisions.
+
 What was not checked
 --------------------
 
@@ -938,7 +985,7 @@ in clean-5.
   mode, and six of them stay inside a partition. From release 1.1 the
   worst path of each kind (SRAM clock to data out, SRAM address and data
   in, clock-gate enable, partition input and output) is compared as well,
-  at 875 and 910 MHz on a rebuild and at 1 GHz in run clean-5
+  in the own checks of every revision from release 1.2 on
   (``runs/flat_hierarchy.rst``), for setup at SS and hold at FF only. A
   partition's own port budgets read its scan ports more leniently than
   flat timing does (by 75.1 ps in and 193.8 ps out in the lane at
@@ -961,8 +1008,11 @@ in clean-5.
   readings pass (``runs/eco_1000.rst``).
 * The layout tool's own pick of the reference register differs from
   sign-off's in five of the six sessions of each revision, so its rounds
-  time some budgets against another register than sign-off does. The
-  strict check gives it sign-off's register.
+  time some budgets against another register than sign-off does. The two
+  registers' clock arrivals differ by at most 1.04 ps early or late and
+  0.05 ps in the mean, at SS and FF (``make check-budgets`` reports both),
+  so no round needed sign-off's register. The strict check gives it
+  sign-off's register.
 * The views' minimum period is the timer's register-to-register figure
   and the cells' own, with the clock uncertainty. How the model's writer
   came to its higher figure in the lane's slow view was narrowed to one
@@ -972,7 +1022,8 @@ in clean-5.
   which the sign-off command compares with the revision's start. The 910 MHz estimate
   and the derated SRAM pass ran on the 875 MHz layouts only.
 * Power and IR drop are estimates. The SRAMs count with what their Liberty
-  views state, the partitions at the top with the power of their own runs,
+  views state and the power that the limits add to each, the partitions at
+  the top with the power of their own runs,
   and switching activity comes from a simulation without cell delays, so
   glitch power is left out.
 * The IR analysis of a partition holds its M6 pin shapes (30 in the lane,
