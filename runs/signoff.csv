@@ -44,6 +44,21 @@ sge_910,setup_slack_ns,0.049158
 sge_910,synth_cells,1077
 sge_910,timed_endpoints,5394
 sge_910,wire_length_um,65263.8
+sge_dir,bench_block_change_cycles,1048
+sge_dir,bench_drain_latency,8
+sge_dir,bench_row_cycles,256
+sge_dir,cell_area_um2,594.543
+sge_dir,core_area_um2,83605.7
+sge_dir,die_area_um2,86175.5
+sge_dir,excepted_endpoints,0
+sge_dir,exceptions,1
+sge_dir,hold_slack_ns,0.007322
+sge_dir,period_ns,1
+sge_dir,power_mw,173.95
+sge_dir,setup_slack_ns,0.037807
+sge_dir,synth_cells,1077
+sge_dir,timed_endpoints,5394
+sge_dir,wire_length_um,65270.6
 sge_ingress,bench_block_change_cycles,1048
 sge_ingress,bench_drain_latency,8
 sge_ingress,bench_row_cycles,256
@@ -89,6 +104,21 @@ sge_ingress_910,setup_slack_ns,0.04542
 sge_ingress_910,synth_cells,22446
 sge_ingress_910,timed_endpoints,24375
 sge_ingress_910,wire_length_um,150659
+sge_ingress_dir,bench_block_change_cycles,1048
+sge_ingress_dir,bench_drain_latency,8
+sge_ingress_dir,bench_row_cycles,256
+sge_ingress_dir,cell_area_um2,3935.78
+sge_ingress_dir,core_area_um2,12917.2
+sge_ingress_dir,die_area_um2,12917.2
+sge_ingress_dir,excepted_endpoints,0
+sge_ingress_dir,exceptions,1
+sge_ingress_dir,hold_slack_ns,0.011785
+sge_ingress_dir,period_ns,1
+sge_ingress_dir,power_mw,21.3156
+sge_ingress_dir,setup_slack_ns,0.016353
+sge_ingress_dir,synth_cells,22453
+sge_ingress_dir,timed_endpoints,24395
+sge_ingress_dir,wire_length_um,152187
 sge_lane,bench_block_change_cycles,1048
 sge_lane,bench_drain_latency,8
 sge_lane,bench_row_cycles,256
@@ -134,3 +164,18 @@ sge_lane_910,setup_slack_ns,0.026704
 sge_lane_910,synth_cells,24165
 sge_lane_910,timed_endpoints,22810
 sge_lane_910,wire_length_um,176110
+sge_lane_dir,bench_block_change_cycles,1048
+sge_lane_dir,bench_drain_latency,8
+sge_lane_dir,bench_row_cycles,256
+sge_lane_dir,cell_area_um2,3902.16
+sge_lane_dir,core_area_um2,13880.2
+sge_lane_dir,die_area_um2,13880.2
+sge_lane_dir,excepted_endpoints,0
+sge_lane_dir,exceptions,1
+sge_lane_dir,hold_slack_ns,0.014076
+sge_lane_dir,period_ns,1
+sge_lane_dir,power_mw,37.634
+sge_lane_dir,setup_slack_ns,0.012502
+sge_lane_dir,synth_cells,24165
+sge_lane_dir,timed_endpoints,22810
+sge_lane_dir,wire_length_um,176157
