@@ -375,7 +375,7 @@ in the last column.
        NOT-EQUIVALENT, which is the failure that the old rule would have
        caused.
      - ``runs/eco_dir.rst`` (Proofs), and every 910 MHz and 1 GHz round's
-       proof against the frozen RTL in run clean-6.
+       proof against the frozen RTL in run clean-7.
    * - D2
      - major
      - Built like the ECO revisions, revision ``dir`` would have started
@@ -386,7 +386,7 @@ in the last column.
        source, and their sign-off keeps the netlist, placement and clock
        tree of the 1 GHz revision against its start.
      - ``make eco LEVEL=sge REVISION=dir`` and ``sge_lane_dir`` and
-       ``sge_dir`` in run clean-6.
+       ``sge_dir`` in run clean-7.
    * - D3
      - major
      - A direction packet on an unused type that always waited at the
@@ -405,7 +405,7 @@ in the last column.
        and the top's levels check wants each block's run on the top's RTL.
      - ``sge_lane_dir`` signs off the 1 GHz lane with the patched ingress
        and top RTL around it.
-     - ``sge_lane_dir`` in run clean-6.
+     - ``sge_lane_dir`` in run clean-7.
    * - D5
      - minor
      - Doubling an exponential of 2^127 or more overflows where
@@ -443,7 +443,7 @@ finding is closed in release 1.2.
        to the total, and the SRAMs' share (73.2% of the lane at 875 MHz).
        ``make power-table`` fails where sign-off's own figures do not add
        up.
-     - ``make power-table`` on run clean-6, ``doc/integration.rst``
+     - ``make power-table`` on run clean-7, ``doc/integration.rst``
        (Power).
    * - S2
      - minor
@@ -452,10 +452,10 @@ finding is closed in release 1.2.
        far apart their arrivals were.
      - ``make check-budgets`` reports both registers of each level and
        revision with their arrivals at SS and FF. They differ by at most
-       1.04 ps (the ingress's setup session in revision ``dir``), under the
+       0.41 ps (the ingress's setup session at 875 and 910 MHz), under the
        5 ps at which the rounds would time the budgets against sign-off's
        register.
-     - ``check-budgets`` in every revision's own checks of run clean-6,
+     - ``check-budgets`` in every revision's own checks of run clean-7,
        ``runs/reference_pin.rst``.
    * - S3
      - minor
@@ -463,5 +463,5 @@ finding is closed in release 1.2.
        910 MHz only on a rebuild.
      - ``make signoff`` runs ``flat-hierarchy`` in the own checks of every
        revision.
-     - ``flat-hierarchy`` in the own checks of run clean-6 (13 items at each
+     - ``flat-hierarchy`` in the own checks of run clean-7 (13 items at each
        revision).

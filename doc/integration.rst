@@ -9,19 +9,23 @@ synchronous reset, ``rst_n``. Every input is registered at its pin and every
 output comes from a register, with no logic but a buffer between pin and
 register.
 
-We deliver three revisions from the same RTL. The 875 MHz revision is
-the routed layout, the 910 MHz revision is made from it by timing ECOs
-that only resize cells, swap threshold voltages and add buffers, and the
-1 GHz revision is made the same way from the 910 MHz one. Pins, outline,
-power grid and clock tree are the same in all three, so a floorplan made
+We deliver four revisions. The 875 MHz revision is the routed layout,
+the 910 MHz revision is made from it by timing ECOs that only resize
+cells, swap threshold voltages and add buffers, and the 1 GHz revision is
+made the same way from the 910 MHz one; these three share one RTL.
+Revision dir is the 1 GHz design with the loss direction added by a
+functional ECO on the routed ingress (Revision dir below). Pins, outline,
+power grid and clock tree are the same in all four, so a floorplan made
 for one takes the others. The 875 and 910 MHz revisions are signed off at
-every level in run clean-4, the run of release 1.0.1, and all three in run
-clean-5, the run of release 1.1 (see Sign-off results, 910 MHz revision
-and 1 GHz revision below). Runs clean-4 and clean-5 rebuilt the 875 and
-910 MHz layouts of release 1.0's run clean-3 with the same contents, so
-the figures of the layouts themselves (clock arrival, scan chains, IR
-drop, power, latency) are the same in these runs, and where a section
-below names clean-3 or clean-4 its figures hold for clean-5 as well.
+every level in run clean-4, the run of release 1.0.1, the first three in
+run clean-5, the run of release 1.1, and all four in run clean-7, the run
+of release 1.2 (see Sign-off results, 910 MHz revision, 1 GHz revision and
+Revision dir below). Runs clean-4, clean-5 and clean-7 rebuilt the 875 and
+910 MHz layouts of release 1.0's run clean-3 with the same contents, and
+clean-7 the 1 GHz layouts of clean-5, so the figures of the layouts
+themselves (clock arrival, scan chains, IR drop, power, latency) are the
+same in these runs, and where a section below names clean-3, clean-4 or
+clean-5 its figures hold for clean-7 as well.
 
 The port protocol is in the interface specification and is not repeated
 here, apart from what the chip's reset, credit and drain logic must do.
@@ -32,12 +36,12 @@ Hand-off views
 ``make handoff`` writes the views of every level into
 ``build/handoff/<revision>/<level>/``, together with a generated README that
 lists the files, the inputs they came from and the clock arrival at each
-corner. ``make handoff REVISION=875``, ``REVISION=910`` or
-``REVISION=1000`` builds one revision and stops with a list of the missing
+corner. ``make handoff REVISION=875``, ``REVISION=910``, ``REVISION=1000``
+or ``REVISION=dir`` builds one revision and stops with a list of the missing
 inputs if that revision's layout, sign-off run or constraints are not
 there. Without ``REVISION`` an ECO revision joins as soon as any level has
-its result. On the results of run clean-5 a plain ``make handoff`` builds
-all three revisions.
+its result. On the results of run clean-7 a plain ``make handoff`` builds
+all four revisions.
 
 .. list-table::
    :header-rows: 1
@@ -69,7 +73,7 @@ about 0.1 ps at most at every corner. Because the reference is an internal
 pin, the hand-off SDC serves for timing the netlist. A chip-level run on the
 Liberty view needs no port delays, because the view carries the arcs.
 
-.. figure-source: make handoff on the results of run clean-5, all three revisions (build/handoff/README.rst)
+.. figure-source: make handoff on the results of run clean-7, all four revisions (build/handoff/README.rst)
 
 Every Liberty view is written by a run of its own, from the layout-mode
 constraints without the port drivers, because the timing model would
@@ -121,11 +125,11 @@ read the layout that is handed off, every file must be present and not
 empty, and every SDC must hold plain SDC commands alone and read back in
 OpenSTA, with the netlist and the libraries, at each corner and without a
 warning. It also counts the free area on every layer that the abstract
-must block, as described above. On the results of run clean-5, at commit
-1f7ada1, all 6 input checks and all 78 output checks pass for each of the
-three revisions.
+must block, as described above. On the results of run clean-7, at commit
+3ebc6e1, all 6 input checks and all 78 output checks pass for each of the
+four revisions.
 
-.. figure-source: make handoff on the results of run clean-5 at commit 1f7ada1 (build/handoff/875/, 910/ and 1000/, inputs.rpt and check.rpt)
+.. figure-source: make handoff on the results of run clean-7 at commit 3ebc6e1 (build/handoff/875/, 910/, 1000/ and dir/, inputs.rpt and check.rpt)
 
 Ports and budgets
 -----------------
@@ -479,8 +483,8 @@ revision's period, so every figure rises a little with the clock.
 Sign-off results
 ----------------
 
-Run clean-5 built every level of the three revisions from a fresh clone of
-commit 1f7ada1, beside the locked limits, with one ``make -j3 signoff``,
+Run clean-7 built every level of the four revisions from a fresh clone of
+commit 3ebc6e1, beside the locked limits, with one ``make -j3 signoff``,
 and the sign-off command gives ``SIGNOFF PASS`` for every level of every
 revision. The release runs below applied the release bars as well. Hold
 is repaired once more after detailed routing, on the extracted wires and
@@ -491,7 +495,7 @@ check more than the 875 MHz ones, because they also compare the result
 with the database it started from (logic, ports, pins, pin order, outline
 and clock tree, with no change found).
 
-.. figure-source: clean-5, report.json of each level of each revision and of their --release runs (verdict, figures setup_slack_func_SS_ns and hold_slack_ns)
+.. figure-source: clean-7, report.json of each level of each revision and of their --release runs (verdict, figures setup_slack_func_SS_ns and hold_slack_ns)
 
 .. list-table::
    :header-rows: 1
@@ -546,20 +550,35 @@ and clock tree, with no change found).
      - 31
      - +37.8
      - +7.6
+   * - ``sge_lane_dir``
+     - SIGNOFF PASS
+     - 30
+     - +12.5
+     - +14.1
+   * - ``sge_ingress_dir``
+     - SIGNOFF PASS
+     - 30
+     - +16.4
+     - +11.8
+   * - ``sge_dir``
+     - SIGNOFF PASS
+     - 31
+     - +37.8
+     - +7.3
 
 The top's worst setup at 875 MHz is the output budget of ``scan_out[8]``
 from ``u_lane0``, and at 910 MHz and 1 GHz the input path from
 ``scan_in[1]`` to the egress. Its worst hold at FF runs from ``scan_in[3]``
 into the ingress. Both scan paths are timed in the functional mode as
 well. The top's minimum period check at ``u_lane0/clk`` passes by 67.6 ps
-at 875 MHz, 25.7 ps at 910 MHz and 12.3 ps at 1 GHz.
+at 875 MHz, 25.7 ps at 910 MHz and 12.3 ps at 1 GHz and in revision dir.
 
 Sign-off reads the output budgets on the optimistic side (see What was
 not checked), so its output items are not taken as they stand. ``make
 check-budgets`` times every output budget on the strict reading, and its
 worst figures are the top's ``scan_out`` setup, +16.3 ps at 875 MHz,
-+6.5 ps at 910 MHz and +29.4 ps at 1 GHz, where sign-off reads 47.7 ps
-more. Every partition output keeps 61.7 ps or more of setup and every
++6.5 ps at 910 MHz and +29.4 ps at 1 GHz and in revision dir, where
+sign-off reads 47.7 ps more. Every partition output keeps 61.7 ps or more of setup and every
 output of every level 33.8 ps or more of hold on that reading.
 
 The checks that do not apply are the antenna check, because the kit has
@@ -571,7 +590,7 @@ to check, and the 875 MHz configurations freeze nothing.
 The project's own checks ran after each revision's top was signed off,
 and every one passed.
 
-.. figure-source: clean-5, build/checks/checks.rpt, build/checks_910/checks.rpt and build/checks_1000/checks.rpt
+.. figure-source: clean-7, build/checks/checks.rpt, build/checks_910/checks.rpt, build/checks_1000/checks.rpt and build/checks_dir/checks.rpt
 
 .. list-table::
    :header-rows: 1
@@ -580,11 +599,14 @@ and every one passed.
      - 875 MHz
      - 910 MHz
      - 1 GHz
-   * - ECO limits against the revision's start
+     - dir
+   * - ECO limits against the revision's start (in dir, the patch's)
      - not run
-     - 12 of 12
-     - 12 of 12
+     - 15 of 15
+     - 15 of 15
+     - 19 of 19
    * - scan shift, every chain
+     - 30 of 30
      - 30 of 30
      - 30 of 30
      - 30 of 30
@@ -592,15 +614,19 @@ and every one passed.
      - 8 of 8
      - 6 of 6
      - 6 of 6
+     - 6 of 6
    * - flat timing across the hierarchy
      - 17 of 17
+     - 11 of 11
      - 11 of 11
      - 11 of 11
    * - 910 MHz and derated SRAM estimates
      - 6 of 6
      - not run
      - not run
+     - not run
    * - SLVT share
+     - 3 of 3
      - 3 of 3
      - 3 of 3
      - 3 of 3
@@ -608,24 +634,29 @@ and every one passed.
      - 12 of 12
      - not run
      - not run
+     - not run
    * - partition utilization and channels
      - 55 of 55
+     - not run
      - not run
      - not run
    * - output budgets on the strict reading
      - 100 of 100
      - 100 of 100
      - 100 of 100
+     - 100 of 100
    * - flat paths against the hierarchy, by kind
-     - not run
-     - not run
+     - 13 of 13
+     - 13 of 13
+     - 13 of 13
      - 13 of 13
 
 Flat timing reads each level's netlist with the sign-off runs' own
 extraction of each corner. With the 875 MHz constraints on the 875 MHz
 layouts it gives +34.2 ps of setup at SS and +30.6 and +10.1 ps of hold at
 SS and FF, with the 910 MHz constraints on the ECO results +25.5, +30.6
-and +8.4 ps, and at 1 GHz +12.1, +30.6 and +8.5 ps. The worst setup path
+and +8.4 ps, at 1 GHz +12.1, +30.6 and +8.5 ps, and in revision dir
++12.1, +30.6 and +8.3 ps. The worst setup path
 runs from a register in ``u_lane0`` to ``scan_out[8]`` at 875 and 910 MHz,
 a scan output that only shift mode reads, and at 1 GHz it is the lane's
 own worst register path. ``runs/flat_hierarchy.rst`` compares the worst
@@ -888,7 +919,7 @@ partitions.
      - 69.6%
      - 0.63 / 0.39 / 1.37
 
-.. figure-source: make power-table (build/checks/power.rpt), from the power checks of the sign-off runs of the release 1.1 build and of revision dir
+.. figure-source: make power-table (build/checks/power.rpt) on run clean-7, from the power checks of its sign-off runs
 
 The SRAMs take most of the power at every revision, about 72% of a lane,
 60% of the ingress and 70% of the whole block. The limits' addition is
@@ -943,20 +974,34 @@ DEF. The ingress gained 53 cells and lost one buffer
 .. figure-source: scan_chains.txt of the 875 MHz ingress layout and of round 1 of make eco LEVEL=sge_ingress REVISION=dir
 
 The longest chain of the block is therefore 1,153 flops, and a full load
-takes 1,153 shift cycles. In the views, the ingress's Liberty arcs and its
-LEF are written again from the patched layout, with the same pins and
-blockages. The top's views of revision dir differ from revision 1000's only
-through the ingress inside them. The hand-off folder holds them under
-``dir`` beside the other revisions.
+takes 1,153 shift cycles. The hand-off folder holds revision dir's views
+under ``dir`` beside the other revisions. Compared file by file with
+revision 1000's in run clean-7:
+
+* The lane's files are the same, but for the date line of its parasitics.
+* Every file of the ingress is written again from the patched layout. Its
+  LEF has the same 810 pins and the same metal blockages, with the
+  threshold-implant shapes of the new cells added. Its SDC names
+  ``u_prob.u_logit.s2_full[47]`` in place of ``s2_full[45]`` as the
+  register nearest the mean clock arrival, which the four new flops moved
+  by 0.4 to 0.5 ps, so its port budgets count from a register 0.4 to
+  0.5 ps later.
+* The top's LEF, netlist and SDC are the same and its parasitics differ in
+  the date line alone. Its GDS and its Liberty views differ through the
+  ingress inside them: in sign-off the top's hold at FF is +7.3 ps against
+  +7.6 ps in revision 1000, on ``scan_in[3]`` into the ingress, whose view
+  states a 0.3 ps longer hold time there.
+
+.. figure-source: clean-7, cmp of build/handoff/1000/ and build/handoff/dir/, file by file
 
 What was not checked
 --------------------
 
 The following were left out or estimated by the sign-off runs or the
 project's own checks. Figures are from run clean-4 and hold for the 875
-and 910 MHz revisions of run clean-5 as well, whose layouts are the same,
-unless two are given. The 1 GHz revision was run and judged the same way
-in clean-5.
+and 910 MHz revisions of runs clean-5 and clean-7 as well, whose layouts
+are the same, unless two are given. The 1 GHz revision was run and judged
+the same way in clean-5 and clean-7, and revision dir in clean-7.
 
 .. figure-source: clean-4 and clean-5, notes of the drc, lvs, slack, power, ir, rtl, crossings and mutants checks of each level of each revision, and of their release runs
 
@@ -1009,8 +1054,8 @@ in clean-5.
 * The layout tool's own pick of the reference register differs from
   sign-off's in five of the six sessions of each revision, so its rounds
   time some budgets against another register than sign-off does. The two
-  registers' clock arrivals differ by at most 1.04 ps early or late and
-  0.05 ps in the mean, at SS and FF (``make check-budgets`` reports both),
+  registers' clock arrivals differ by at most 0.41 ps early or late and
+  0.05 ps in the mean in run clean-7, at SS and FF (``make check-budgets`` reports both),
   so no round needed sign-off's register. The strict check gives it
   sign-off's register.
 * The views' minimum period is the timer's register-to-register figure
@@ -1046,16 +1091,16 @@ in clean-5.
   are discussed one by one in the run record Mutant survivors.
 * The sign-off runs of ``make signoff`` in clean-4 ran from a clone away
   from the locked limits, so their lock check had nothing to compare. Run
-  clean-5 ran ``make signoff`` from a clone beside them, and every one of
-  its runs passed the lock check.
+  clean-5 and run clean-7 ran ``make signoff`` from a clone beside them,
+  and every one of their runs passed the lock check.
 
 Open misses
 -----------
 
-No revision has an open miss. Run clean-5 gives ``SIGNOFF PASS`` at every
-level of the three revisions, in its own runs and in the release runs,
+No revision has an open miss. Run clean-7 gives ``SIGNOFF PASS`` at every
+level of the four revisions, in its own runs and in the release runs,
 the project's own checks of every revision pass, and ``signoff/pending``
-holds no open item. The top's hold at FF, +7.6 to +7.8 ps, is under the
+holds no open item. The top's hold at FF, +7.3 to +7.8 ps, is under the
 10 ps that the layout repairs to, though over zero at every revision.
 
-.. figure-source: signoff/pending at commit 1f7ada1 and run clean-5
+.. figure-source: signoff/pending at commit 3ebc6e1 and run clean-7

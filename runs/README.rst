@@ -509,6 +509,36 @@ ideal clocks and wire loads by fan-out, before any repair.
      - 0
      - 595
      - 5,214
+   * - clean-7 lane, dir
+     - 3ebc6e1
+     - taken from 1 GHz, full sign-off, PASS
+     - 12.5
+     - 0
+     - 14.1
+     - 0
+     - 0
+     - 3,902
+     - 27,414
+   * - clean-7 ingress, dir
+     - 3ebc6e1
+     - netlist patch and ECO round, full sign-off, PASS
+     - 16.4
+     - 0
+     - 11.8
+     - 0
+     - 0
+     - 3,936
+     - 27,027
+   * - clean-7 top, dir
+     - 3ebc6e1
+     - taken from 1 GHz, full sign-off, PASS
+     - 37.8
+     - 0
+     - 7.3
+     - 0
+     - 0
+     - 595
+     - 5,214
 
 Records
 -------
@@ -559,3 +589,12 @@ Records
   hand-off and the release runs.
 - ``mutants.rst``: the verdict on every mutant that survived the testbench,
   and the tests added for them.
+- ``eco_dir.rst``: revision dir's functional ECO, the RTL patch, the
+  netlist patch and its replaced cone, a picture of the patched region,
+  timing before and after, the proofs and the mutants of the new logic,
+  with the first build of the patch (run dir-1) and the scan fault that
+  the own checks found there.
+- ``release_12.rst``: run clean-7, release 1.2, every level of the four
+  revisions from a fresh clone beside the locked limits, with the
+  hand-off, the release runs and CI. Its nine rows of revisions 875, 910
+  and 1000 equal clean-5's above, figure for figure, and are not repeated.

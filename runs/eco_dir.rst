@@ -8,8 +8,8 @@ this revision alone (``build/source_dir``). The frozen RTL and every script
 of revisions 875, 910 and 1000 read the RTL as it was. The netlist change
 is a scripted stage, round 1 of ``make eco LEVEL=sge_ingress REVISION=dir``,
 on the routed revision 1000 ingress. The lanes and the top are taken from
-revision 1000 as they are. Figures come from run clean-6 (commit
-b0a0e0c, ``runs/release_12.rst``) unless a row names run dir-1, this
+revision 1000 as they are. Figures come from run clean-7 (commit
+3ebc6e1, ``runs/release_12.rst``) unless a row names run dir-1, this
 machine's build of release 1.1 with the commits of revision dir on top,
 where the patch was first built and its first fault found.
 
@@ -155,8 +155,8 @@ endpoint. TNS is the layout tool's, on the same parasitics.
      - +37.8
      - 0
      - +31.4
-     - +26.3
-     - +7.6
+     - +25.9
+     - +7.3
 
 The worst paths of the ingress do not pass through the patch, and their
 stage split is that of revision 1000 (``make path-mix LEVEL=sge_ingress
@@ -173,7 +173,7 @@ REVISION=dir PATH_STAGE=start`` and ``result``):
       16.1   255.7  127.2   757.4   10.6   213.9  -33.2  -35.0   21.5   1/14/ 3  u_reduce.u_add_high.s2_leading_zeros[2] -> u_reduce.u_add_high.sum[17]
 
 The paths through the new cells (``make eco-paths LEVEL=sge_ingress
-REVISION=dir``, on sign-off's SS and FF extraction of run clean-6):
+REVISION=dir``, on sign-off's SS and FF extraction of run clean-7):
 
 .. code-block:: text
 
@@ -410,10 +410,12 @@ Sign-off
    * - ``sge_dir``
      - SIGNOFF PASS, 30 checks
      - the 1 GHz top's DEF byte for byte, GDS merged again with the patched
-       ingress, timed on the ingress's views of revision dir; every slack
-       figure as at revision 1000 (minimum period +12.3 ps at
-       ``u_lane0/clk``), IR 1.450%, power 173.95 mW against 173.94, so no
-       top round was needed
+       ingress, timed on the ingress's views of revision dir; setup,
+       hold at SS and the minimum period (+12.3 ps at ``u_lane0/clk``) as
+       at revision 1000, hold 0.4 ps less at TT and 0.3 ps less at FF
+       (+7.3 ps, ``scan_in[3]`` into the ingress, whose view states a
+       0.3 ps longer hold time there), IR 1.450%, power 173.95 mW against
+       173.94, so no top round was needed
 
 Not checked
 -----------
@@ -424,8 +426,11 @@ Not checked
   checks 80 cycles between row r and row r + 2 there; the split itself is
   checked by the workload run.
 * The key compare's hold margin was estimated in the patch session, on
-  placement parasitics of the new nets; sign-off reads 49.9 ps on the worst
-  key bit.
+  placement parasitics of the new nets. On the routed result sign-off's
+  timer reads +27.9 ps of setup at SS (``w_data[40]``) and +39.1 ps of hold
+  at FF (``w_data[44]``) into ``header_unkeyed_q``, where the layout tool's
+  session above reads +36.4 and +49.8 ps (``w_data[32]``); the 8 to 11 ps
+  between the two timers on these input paths was not traced.
 * The proof of the patched against the frozen RTL holds its assumption with
   a wrapper that never passes a keyed beat, so it says nothing of traffic
   whose body beats carry type 5 and the key in the same positions.

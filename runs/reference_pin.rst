@@ -367,9 +367,9 @@ setup result.
 From release 1.2 ``make check-budgets`` reports both registers of every
 session with their clock arrivals in the layout tool. Over the four
 revisions and three levels the two registers' early or late arrivals differ
-by at most 1.04 ps (the ingress's setup session in revision dir,
-``u_stage.u_stage_high.read_data[49]`` against
-``u_prob.u_exp.s4_entry[22]``) and their mean arrivals by at most 0.05 ps,
+by at most 0.41 ps (the ingress's setup session at 875 and 910 MHz,
+``u_sched.pass_slot[1]`` against ``u_prob.u_exp.s3_entry[22]``) and their
+mean arrivals by at most 0.05 ps, in run clean-7,
 and sign-off's timer and the layout tool agree within 0.16 ps on sign-off's
 register. Both pick a register at the mean arrival, and several lie within
 a picosecond of it, so the picks differ without changing a budget by more
@@ -381,7 +381,8 @@ Not checked
 
 Shift mode, the TT corner, setup at FF and hold at SS were not timed. The
 figures are from the dev build as it stood when the 1 GHz sign-off had
-written its timing, and they move with any later layout or ECO. Why the
+written its timing (the two registers' arrival gaps from run clean-7), and
+they move with any later layout or ECO. Why the
 layout tool's ``at_mean_arrival`` picks another register was not traced
 into its code; the arrivals above bound what it changes. The reading of the input budgets was not checked here beyond what
 ``runs/flat_hierarchy.rst`` shows (both timers take the reference's late
