@@ -16,6 +16,18 @@ MASK32 = 0xFFFFFFFF
 
 CONFIG, BLOCK, ROW, DRAIN, DIRECTION = 1, 2, 3, 4, 5
 DIRECTION_KEY = 0x0D1EC7ED
+DIRECTION_KEY_HIGH = 0x64C0DE64
+
+# Loss-direction key by revision, as (bits from 32 up, width). Revisions
+# without one ignore every type-5 packet.
+REVISION_KEYS = {
+    "875": None,
+    "910": None,
+    "1000": None,
+    "dir": (DIRECTION_KEY, 32),
+    "spare": (DIRECTION_KEY, 32),
+    "key": ((DIRECTION_KEY_HIGH << 32) | DIRECTION_KEY, 64),
+}
 
 
 class StaleData(Exception):
@@ -61,9 +73,14 @@ def drain_packet(filler=0):
     return [(filler & ~0xF) | DRAIN]
 
 
-def direction_packet(code, filler=0, key=DIRECTION_KEY):
+def direction_packet(code, filler=0, key=DIRECTION_KEY, key_high=None):
+    """Type 5 with key in 63:32, and key_high in 95:64 unless it is None."""
     used = (MASK32 << 32) | (0x3 << 8) | 0xF
-    return [(filler & ~used) | (key << 32) | ((code & 0x3) << 8) | DIRECTION]
+    fields = (key << 32) | ((code & 0x3) << 8) | DIRECTION
+    if key_high is not None:
+        used |= MASK32 << 64
+        fields |= key_high << 64
+    return [(filler & ~used) | fields]
 
 
 def field(word, low, width):
@@ -73,7 +90,11 @@ def field(word, low, width):
 # Engine
 
 class SgeEngine:
-    def __init__(self):
+    def __init__(self, revision="dir"):
+        if revision not in REVISION_KEYS:
+            raise ValueError(f"unknown revision {revision}")
+        self.revision = revision
+        self.key = REVISION_KEYS[revision]
         self.rg_beats = []
         self.drains = []
         self.reset()
@@ -133,8 +154,14 @@ class SgeEngine:
             self._row(packet)
         elif kind == DRAIN:
             self._drain()
-        elif kind == DIRECTION and field(packet[0], 32, 32) == DIRECTION_KEY:
+        elif kind == DIRECTION and self.keyed(packet[0]):
             self.direction = field(packet[0], 8, 2)
+
+    def keyed(self, beat):
+        if self.key is None:
+            return False
+        key, width = self.key
+        return field(beat, 32, width) == key
 
     def _config(self, beat):
         self.dims = 64 * (field(beat, 8, 4) + 1)

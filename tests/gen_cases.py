@@ -28,6 +28,7 @@ from sge_fp import (  # noqa: E402
 from sge_model import (  # noqa: E402
     COLS,
     DIRECTION_KEY,
+    DIRECTION_KEY_HIGH,
     LANES,
     SgeEngine,
     block_packet,
@@ -62,8 +63,9 @@ def as_bits(value):
 
 
 class Case:
-    def __init__(self, name, credits, seed, garbage=True):
+    def __init__(self, name, credits, seed, garbage=True, revision="dir"):
         self.name = name
+        self.revision = revision
         self.credits = credits
         self.random = random.Random(seed)
         self.garbage = garbage
@@ -79,7 +81,7 @@ class Case:
 
     def _new_segment(self):
         self.segment_start = len(self.entries)
-        self.engine = SgeEngine()
+        self.engine = SgeEngine(self.revision)
         self.segments.append(self.engine)
         self.row_starts.append([])
 
@@ -107,17 +109,20 @@ class Case:
         beats = config_packet(dims // 64 - 1, batch, as_bits(scale), row_base, col_base, self.filler())
         self.send(beats, gap)
 
-    def block(self, columns, lse, gap=0, inner_gaps=None):
+    def block(self, columns, lse, gap=0, inner_gaps=None, filler=None):
         dims = len(columns[0])
         lse_bits = [as_bits(value) for value in lse]
-        self.send(block_packet(lse_bits, columns, dims, self.filler()), gap, inner_gaps)
+        filler = self.filler() if filler is None else filler
+        self.send(block_packet(lse_bits, columns, dims, filler), gap, inner_gaps)
 
-    def row(self, elements, lse, gap=0, inner_gaps=None):
+    def row(self, elements, lse, gap=0, inner_gaps=None, filler=None):
         self.row_starts[-1].append(len(self.engine.rg_beats))
-        self.send(row_packet(as_bits(lse), elements, self.filler()), gap, inner_gaps)
+        filler = self.filler() if filler is None else filler
+        self.send(row_packet(as_bits(lse), elements, filler), gap, inner_gaps)
 
-    def drain(self, gap=0):
-        self.send(drain_packet(self.filler()), gap, drain=True)
+    def drain(self, gap=0, filler=None):
+        filler = self.filler() if filler is None else filler
+        self.send(drain_packet(filler), gap, drain=True)
 
     def ignored(self, kind, gap=0):
         beat = (self.filler() & ~0xF) | kind
@@ -126,9 +131,30 @@ class Case:
     def direction(self, code, gap=0):
         self.send(direction_packet(code, self.filler()), gap)
 
-    def keyed_other(self, kind, code, gap=0):
-        beat = direction_packet(code, self.filler())[0]
+    def keyed_other(self, kind, code, gap=0, key_high=None):
+        beat = direction_packet(code, self.filler(), key_high=key_high)[0]
         self.send([(beat & ~0xF) | kind], gap)
+
+    def full_key(self, code, gap=0):
+        self.send(direction_packet(code, self.filler(), DIRECTION_KEY, DIRECTION_KEY_HIGH), gap)
+
+    def half_key(self, code, low=None, high=None, gap=0):
+        """Type 5 with the given halves, where None draws a half that is not the key."""
+        low = self.other_word(DIRECTION_KEY) if low is None else low
+        high = self.other_word(DIRECTION_KEY_HIGH) if high is None else high
+        self.send(direction_packet(code, self.filler(), low, high), gap)
+
+    def other_word(self, key):
+        word = key
+        while word == key:
+            word = self.random.getrandbits(32)
+        return word
+
+    def keyed_filler(self, code):
+        """Random unused bits with both key halves in 95:32 and the code in 9:8."""
+        fields = (((DIRECTION_KEY_HIGH << 32) | DIRECTION_KEY) << 32) | (code << 8)
+        used = (((1 << 64) - 1) << 32) | (0x3 << 8)
+        return (self.filler() & ~used) | fields
 
     def unkeyed(self, key=None, gap=0):
         while key is None or key == DIRECTION_KEY:
@@ -1119,7 +1145,156 @@ def direction():
     return case
 
 
-RUNS = [workload, narrow, drain, width, block, credit, reset, gap, flush, special, direction]
+def key():
+    case = Case("key", credits=64, seed=112, revision="key")
+    rng = case.random
+
+    def other_code():
+        # A code whose effect differs from the direction in force, so that
+        # a half key taken by mistake shows in the gradients
+        return rng.choice([code for code in range(4) if code % 3 != case.engine.direction % 3])
+
+    def one_off(word):
+        return word ^ (1 << rng.randrange(32))
+
+    def half_keyed():
+        # One half exact, the other random or one bit off, and now and then
+        # neither half
+        for _ in range(rng.choice([1, 1, 2, 3, 6])):
+            pick = rng.random()
+            if pick < 0.35:
+                case.half_key(other_code(), low=DIRECTION_KEY, high=rng.choice([None, one_off(DIRECTION_KEY_HIGH)]))
+            elif pick < 0.7:
+                case.half_key(other_code(), low=rng.choice([None, one_off(DIRECTION_KEY)]), high=DIRECTION_KEY_HIGH)
+            elif pick < 0.85:
+                case.half_key(other_code(), low=one_off(DIRECTION_KEY), high=one_off(DIRECTION_KEY_HIGH))
+            else:
+                case.half_key(other_code())
+
+    def rows(dims, count):
+        first = len(case.row_starts[0])
+        for index in range(count):
+            case.row(case.elements(dims), case.lse())
+            if index + 1 < count:
+                half_keyed()
+        return first
+
+    def wide_pace(first, count):
+        for row in range(first, first + count - 1):
+            case.pace(row, row + 1, 256)
+
+    def narrow_pace(first, count):
+        for row in range(first, first + count - 2):
+            case.pace(row, row + 2, 80)
+
+    # Every code at D = 1,024 with the full key, behind rows, a block load
+    # or a drain, and half-keyed packets between rows at full rate
+    case.config(1024, batch=512, scale=12.0, row_base=0, col_base=0)
+    case.block(case.columns(1024), case.lse_set())
+    wide_pace(rows(1024, 4), 4)
+    case.full_key(1)
+    case.block(case.columns(1024), case.lse_set())
+    wide_pace(rows(1024, 4), 4)
+    case.block(case.columns(1024), case.lse_set())
+    case.full_key(2)
+    wide_pace(rows(1024, 4), 4)
+    case.drain()
+    case.full_key(3)
+    case.block(case.columns(1024), case.lse_set())
+    wide_pace(rows(1024, 4), 4)
+
+    # A drain and a config between keep the direction
+    case.full_key(1)
+    case.drain()
+    case.config(1024, batch=100, scale=-6.0, row_base=2, col_base=0)
+    case.block(case.columns(1024), case.lse_set())
+    wide_pace(rows(1024, 4), 4)
+    case.full_key(0)
+    wide_pace(rows(1024, 3), 3)
+    case.drain()
+
+    # Every code at D = 64 with wrapping indices and rows in flight around
+    # the half-keyed packets
+    case.config(64, batch=512, scale=12.0, row_base=0xFFFFFFFE, col_base=0xFFFFFFFF)
+    for code in (2, 1, 3, 0):
+        case.full_key(code)
+        case.block(case.columns(64), case.lse_set())
+        narrow_pace(rows(64, 6), 6)
+    case.drain()
+
+    # Headers of other types with both halves in 95:32 and code 2 leave
+    # rows only as it is: ignored types, a block, rows whose LSE is the
+    # first half, a drain, and a config whose N and s are the two halves.
+    # The config's s is huge, so its rows and block are tiny.
+    case.full_key(1)
+    case.block(case.columns(64), case.lse_set(), filler=case.keyed_filler(2))
+    for kind in (0, 6, 9, 15):
+        case.keyed_other(kind, 2, key_high=DIRECTION_KEY_HIGH)
+        rows(64, 2)
+    for _ in range(3):
+        case.row(case.elements(64), DIRECTION_KEY, filler=case.keyed_filler(2))
+    case.drain(filler=case.keyed_filler(2))
+    case.config(192, batch=DIRECTION_KEY, scale=DIRECTION_KEY_HIGH, row_base=0, col_base=0)
+    case.block(case.columns(192, 1e-12), case.lse_set())
+    for _ in range(3):
+        case.row(case.elements(192, 1e-12), case.lse())
+    case.drain()
+
+    # Body beats that look fully keyed with code 2: every row beat, and one
+    # block beat. Rows and block are zero where the other holds a key. The
+    # rows after the first come with gaps, so that beats wait at the pin
+    # register during a pass. The first finds the engine idle and is sent
+    # whole, because after a gap in the source the port can hold an idle
+    # row's last beats for a cycle, which the bench counts as an error.
+    case.config(64, batch=512, scale=12.0, row_base=0, col_base=0)
+    keyed_body = [DIRECTION_KEY & 0xFFFF, DIRECTION_KEY >> 16, DIRECTION_KEY_HIGH & 0xFFFF, DIRECTION_KEY_HIGH >> 16]
+    columns = case.columns(64)
+    for column in columns:
+        for beat in range(4):
+            column[16 * beat + 2:16 * beat + 6] = [0] * 4
+    columns[0][8] = (columns[0][8] & 0xFCF0) | (2 << 8) | 5
+    columns[2][8], columns[3][8] = keyed_body[0:2]
+    columns[0][9], columns[1][9] = keyed_body[2:4]
+    case.block(columns, case.lse_set())
+    gaps = case.random_gaps(0.5, 3)
+    for index in range(10):
+        elements = case.elements(64)
+        for beat in range(4):
+            elements[16 * beat] = (elements[16 * beat] & 0xFCF0) | (2 << 8) | 5
+            elements[16 * beat + 2:16 * beat + 6] = keyed_body
+        elements[8:10] = [0, 0]
+        if index == 0:
+            case.row(elements, case.lse())
+        else:
+            case.row(elements, case.lse(), gap=rng.choice([0, 0, 1, 2]), inner_gaps=gaps)
+    case.drain()
+
+    # A reset in the middle of a row in columns-only mode
+    case.config(1024, batch=64, scale=8.0, row_base=1, col_base=0)
+    case.full_key(2)
+    case.block(case.columns(1024), case.lse_set())
+    rows(1024, 3)
+    cut = case.beats_in_segment() + 30
+    rows(1024, 2)
+    case.reset(AFTER_BEATS, cut)
+
+    # Both ways again without a packet, then half keys on an idle engine
+    # and the full key behind a lone row
+    case.config(1024, batch=64, scale=8.0, row_base=1, col_base=0)
+    case.block(case.columns(1024), case.lse_set())
+    rows(1024, 3)
+    case.drain()
+    case.wait_for_rows()
+    case.half_key(1, low=DIRECTION_KEY)
+    case.half_key(2, high=DIRECTION_KEY_HIGH)
+    case.row(case.elements(1024), case.lse())
+    case.full_key(1)
+    rows(1024, 2)
+    case.drain()
+    return case
+
+
+RUNS = [workload, narrow, drain, width, block, credit, reset, gap, flush, special, direction, key]
 
 
 def main():

@@ -32,6 +32,9 @@ from sge_fp import (  # noqa: E402
 )
 from sge_model import (  # noqa: E402
     DIRECTION_KEY,
+    DIRECTION_KEY_HIGH,
+    MASK32,
+    REVISION_KEYS,
     SgeEngine,
     StaleData,
     block_packet,
@@ -367,8 +370,8 @@ def direction_stream(generator, codes, dims=64, scale=2.0, batch=4):
     return stream + drain_packet()
 
 
-def run_stream(stream):
-    engine = SgeEngine()
+def run_stream(stream, revision="dir"):
+    engine = SgeEngine(revision)
     engine.feed_all(stream)
     return engine.rg_beats, engine.drains
 
@@ -502,6 +505,84 @@ def test_direction_reset():
     engine.drains.clear()
     engine.feed_all(stream)
     assert (engine.rg_beats, engine.drains) == run_stream(stream)
+
+
+# Revision key
+
+def test_second_key_fits_the_spare_gates():
+    # 14 ones and 18 zeros: four 3-input NANDs and one 2-input NAND on the
+    # ones, six 3-input NORs on the zeros
+    ones = bin(DIRECTION_KEY_HIGH).count("1")
+    assert (ones, 32 - ones) == (14, 18)
+    assert 4 * 3 + 2 == ones and 6 * 3 == 32 - ones
+
+
+def test_direction_packet_halves():
+    filler = (1 << 256) - 1
+    beat = direction_packet(ROWS_ONLY, filler)[0]
+    assert (beat >> 64) & MASK32 == MASK32
+    beat = direction_packet(ROWS_ONLY, filler, key_high=DIRECTION_KEY_HIGH)[0]
+    assert (beat >> 32) & ((1 << 64) - 1) == (DIRECTION_KEY_HIGH << 32) | DIRECTION_KEY
+    assert beat & 0x30F == (ROWS_ONLY << 8) | 5 and beat >> 96 == (1 << 160) - 1
+
+
+def test_key_needs_both_halves():
+    generator = random.Random(37)
+    reference = run_stream(direction_stream(random.Random(38), [None]), "key")
+
+    def with_packet(low, high, code):
+        stream = direction_stream(random.Random(38), [None])
+        stream[1:1] = direction_packet(code, generator.getrandbits(256), low, high)
+        return run_stream(stream, "key")
+
+    # One half alone, or neither, is an ignored packet
+    for _ in range(10):
+        other_low = generator.getrandbits(32) | 1 << 31
+        other_high = DIRECTION_KEY_HIGH ^ (1 << generator.randrange(32))
+        code = generator.choice([ROWS_ONLY, COLUMNS_ONLY])
+        assert with_packet(DIRECTION_KEY, other_high, code) == reference
+        assert with_packet(other_low, DIRECTION_KEY_HIGH, code) == reference
+        assert with_packet(other_low, other_high, code) == reference
+    assert with_packet(DIRECTION_KEY, DIRECTION_KEY_HIGH, ROWS_ONLY) != reference
+
+    # The full key sets the code, and a half keeps it
+    engine = SgeEngine("key")
+    engine.feed_all(direction_packet(COLUMNS_ONLY, key_high=DIRECTION_KEY_HIGH))
+    assert engine.direction == COLUMNS_ONLY
+    engine.feed_all(direction_packet(ROWS_ONLY, generator.getrandbits(256)))
+    engine.feed_all(direction_packet(ROWS_ONLY, key=DIRECTION_KEY ^ 1, key_high=DIRECTION_KEY_HIGH))
+    assert engine.direction == COLUMNS_ONLY
+    engine.reset()
+    assert engine.direction == BOTH_WAYS
+
+
+def test_key_of_each_revision():
+    full = direction_packet(ROWS_ONLY, key_high=DIRECTION_KEY_HIGH)
+    low = direction_packet(ROWS_ONLY, key_high=DIRECTION_KEY_HIGH ^ 0x10)
+    taken = {}
+    for revision in REVISION_KEYS:
+        for name, packet in (("full", full), ("low", low)):
+            engine = SgeEngine(revision)
+            engine.feed_all(packet)
+            taken[revision, name] = engine.direction == ROWS_ONLY
+    assert taken == {
+        ("875", "full"): False, ("875", "low"): False,
+        ("910", "full"): False, ("910", "low"): False,
+        ("1000", "full"): False, ("1000", "low"): False,
+        ("dir", "full"): True, ("dir", "low"): True,
+        ("spare", "full"): True, ("spare", "low"): True,
+        ("key", "full"): True, ("key", "low"): False,
+    }
+    with pytest.raises(ValueError):
+        SgeEngine("keys")
+
+
+def test_default_revision_is_dir():
+    generator = random.Random(39)
+    stream = direction_stream(random.Random(40), [ROWS_ONLY, COLUMNS_ONLY, BOTH_WAYS])
+    stream[1:1] = direction_packet(COLUMNS_ONLY, generator.getrandbits(256))
+    assert run_stream(stream) == run_stream(stream, "dir") == run_stream(stream, "spare")
+    assert run_stream(stream, "key") != run_stream(stream)
 
 
 # Generated cases
