@@ -15,13 +15,19 @@ all: synth
 design_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' designs/$(1).json $(2))
 FROZEN_RTL_FILES = $(wildcard $(call design_list,$(LEVEL),files))
 
-# Revision dir changes the ingress RTL by the patches in eco/dir, which are
-# applied to a copy of the sources. Every other revision and level reads the
+# Revisions dir, spare and key change the ingress RTL by patch series, which
+# are applied in order to one copy of the sources for each series. Revision
+# spare has dir's function and reads dir's copy and synthesis; revision key
+# adds eco/key after eco/dir. Every other revision and level reads the
 # frozen RTL as it is.
-PATCHED_REVISIONS := dir
+PATCHED_REVISIONS := dir spare key
 PATCHED_LEVELS := sge_ingress
+PATCH_SERIES_dir := dir
+PATCH_SERIES_key := dir key
+PATCH_COPY_spare := dir
+PATCH_COPY = $(or $(PATCH_COPY_$(REVISION)),$(REVISION))
 PATCHED = $(and $(filter $(PATCHED_REVISIONS),$(REVISION)),$(filter $(PATCHED_LEVELS),$(LEVEL)))
-PATCH_SOURCE = $(BUILD)/source_$(REVISION)
+PATCH_SOURCE = $(BUILD)/source_$(PATCH_COPY)
 RTL_FILES = $(if $(PATCHED),$(addprefix $(PATCH_SOURCE)/,$(FROZEN_RTL_FILES)),$(FROZEN_RTL_FILES))
 
 # Partitions are hardened blocks, so the top is built with them as black boxes.
@@ -57,7 +63,7 @@ $(LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 	cp $< $@
 
 # Synthesis
-SYNTH_DIR = $(BUILD)/$(LEVEL)/synth$(if $(PATCHED),_$(REVISION))
+SYNTH_DIR = $(BUILD)/$(LEVEL)/synth$(if $(PATCHED),_$(PATCH_COPY))
 SYNTH_NETLIST = $(SYNTH_DIR)/$(LEVEL).v
 SYNTH_SDC = $(SYNTH_DIR)/$(LEVEL).sdc
 SYNTH_INPUTS = $(RTL_FILES) constraints/$(LEVEL).sdc $(SYNTH_SCRIPT) tools/tools.mk
@@ -77,21 +83,23 @@ $(SYNTH_SDC): constraints/$(LEVEL).sdc
 
 # Patched sources
 # The copy of the RTL is made again only when a patch or a frozen file
-# changes its content.
-PATCH_FILES = $(sort $(wildcard eco/$(REVISION)/*.patch))
+# changes its content. A copy is named after its series, so the rule reads
+# the series from the stem and not from REVISION.
+patch_files = $(foreach series,$(PATCH_SERIES_$(1)),$(sort $(wildcard eco/$(series)/*.patch)))
+PATCH_FILES = $(call patch_files,$(PATCH_COPY))
 
 .PRECIOUS: $(BUILD)/source_%/inputs.sha256 $(BUILD)/source_%/applied
 
 $(BUILD)/source_%/inputs.sha256: FORCE
 	@mkdir -p $(@D)
-	@test -n "$(PATCH_FILES)" || { echo "no patches in eco/$*"; exit 1; }
-	@{ sha256sum $(PATCH_FILES); find rtl -type f | sort | xargs sha256sum; } > $@.new
+	@test -n "$(call patch_files,$*)" || { echo "no patch series for source_$*"; exit 1; }
+	@{ sha256sum $(call patch_files,$*); find rtl -type f | sort | xargs sha256sum; } > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(BUILD)/source_%/applied: $(BUILD)/source_%/inputs.sha256
 	rm -rf $(@D)/rtl
 	cp -r rtl $(@D)
-	for patch in $(PATCH_FILES); do patch -s -d $(@D) -p1 < $$patch || exit 1; done
+	for patch in $(call patch_files,$*); do patch -s -d $(@D) -p1 < $$patch || exit 1; done
 	touch $@
 
 clean-synth:

@@ -9,6 +9,8 @@
 # Revision dir patches the 1 GHz ingress in its first round and repairs
 # timing in the second, and takes the lanes and the top as they are.
 ECO_ROUNDS_dir := 2
+ECO_ROUNDS_spare := 2
+ECO_ROUNDS_key := 1
 ECO_ROUNDS ?= $(or $(ECO_ROUNDS_$(REVISION)),2)
 ECO_THREADS ?= 4
 ECO_ROOT ?= $(BUILD)
@@ -36,6 +38,8 @@ ECO_UTILIZATION_ROOM ?= 2
 # its signed-off parasitics
 ECO_FROM_1000 := 910
 ECO_FROM_dir := 1000
+ECO_FROM_spare := dir
+ECO_FROM_key := spare
 ECO_FROM = $(ECO_FROM_$(REVISION))
 ECO_START_DB = $(if $(ECO_FROM),$(ECO_ROOT)/$(LEVEL)/eco$(ECO_FROM)/$(LEVEL).odb,$(LAYOUT_RESULTS)/6_final.odb)
 ECO_START_SPEF = $(BUILD)/signoff/$(LEVEL)$(if $(ECO_FROM),_$(ECO_FROM))/parasitics
@@ -81,7 +85,30 @@ ECO_SCRIPTS = flow/eco.mk flow/eco.tcl flow/eco_util.tcl flow/stage_report.tcl f
 # RTL with that revision's patches (eco/REVISION/*.patch) applied.
 ECO_NETLIST_PATCH_dir := eco/dir/direction.tcl
 ECO_PATCH_SCRIPTS_dir := flow/eco_patch.tcl $(ECO_NETLIST_PATCH_dir)
-eco_script = $(if $(and $(filter 1,$(1)),$(ECO_NETLIST_PATCH_$(REVISION))),flow/eco_patch.tcl,flow/eco.tcl)
+ECO_STAGE_dir := flow/eco_patch.tcl
+eco_script = $(if $(and $(filter 1,$(1)),$(ECO_NETLIST_PATCH_$(REVISION))),$(ECO_STAGE_$(REVISION)),flow/eco.tcl)
+
+# Revision spare puts spare cells into every level by the same stage, with
+# the level's clusters in flow/LEVEL/spares.tcl.
+ECO_NETLIST_PATCH_spare := flow/spare_cells.tcl
+ECO_STAGE_spare := flow/eco_patch.tcl
+ECO_PATCH_SCRIPTS_spare = flow/eco_patch.tcl $(ECO_NETLIST_PATCH_spare) flow/$(LEVEL)/spares.tcl
+
+# Revision key rewires spares of revision spare's ingress in its one round:
+# no cell is added, removed, resized or moved, so no timing round follows.
+ECO_NETLIST_PATCH_key := eco/key/metal.tcl
+ECO_STAGE_key := flow/eco_metal.tcl
+ECO_PATCH_SCRIPTS_key := flow/eco_metal.tcl $(ECO_NETLIST_PATCH_key)
+
+# Scan chains
+# A netlist patch may stitch flops into the chains, so each level reads the
+# chain list of the last revision before it that patched the level, and the
+# layout's own list where none did.
+ECO_PATCHED_LEVELS_dir := sge_ingress
+ECO_PATCHED_LEVELS_spare := sge_lane sge_ingress sge
+ECO_PATCHED_LEVELS_key := sge_ingress
+eco_chains = $(if $(2),$(if $(filter $(1),$(ECO_PATCHED_LEVELS_$(2))),$(ECO_ROOT)/$(1)/eco$(2)/round1/scan_chains.txt,$(call eco_chains,$(1),$(ECO_FROM_$(2)))),$(BUILD)/$(1)/layout/results/asap7/$(1)/base/scan_chains.txt)
+ECO_SCAN_CHAINS = $(call eco_chains,$(LEVEL),$(ECO_FROM))
 
 # Start copy
 # The routed layout and the parasitics from its sign-off, copied once their
@@ -137,7 +164,7 @@ $(ECO_DIR)/round$(1)/6_final.odb: $(ECO_DIR)/round$(1)/inputs.sha256
 	ECO_BUFFER_PCT=$$(ECO_BUFFER_PCT) ECO_SLVT_CAP=$$(ECO_SLVT_CAP) ECO_MAX_MOVE=$$(ECO_MAX_MOVE) \
 	ECO_SETUP_MARGIN=$$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN) ECO_UTILIZATION_ROOM=$$(ECO_UTILIZATION_ROOM) \
 	$$(if $$(ECO_NETLIST_PATCH_$$(REVISION)),ECO_NETLIST_PATCH=$$(ECO_NETLIST_PATCH_$$(REVISION)) \
-	  ECO_SCAN_CHAINS=$$(LAYOUT_RESULTS)/scan_chains.txt) \
+	  ECO_SCAN_CHAINS=$$(ECO_SCAN_CHAINS)) \
 	  $$(PNR_EXE) -exit -no_init -threads $$(ECO_THREADS) $$(call eco_script,$(1)) > $$(@D)/eco.log 2>&1 \
 	  || { tail -30 $$(@D)/eco.log; rm -f $$@; exit 1; }
 
@@ -178,6 +205,7 @@ eco-partitions:
 # from: their databases, parasitics and views are copies, and only the top's
 # GDS is merged again with the revision's partitions.
 ECO_TAKEN_dir := sge_lane sge
+ECO_TAKEN_key := sge_lane sge
 ECO_TAKEN = $(filter $(LEVEL),$(ECO_TAKEN_$(REVISION)))
 ECO_TAKEN_FROM = $(ECO_ROOT)/$(LEVEL)/eco$(ECO_FROM)
 
@@ -268,3 +296,14 @@ eco-paths: $(ECO_DIR)/$(LEVEL).odb
 	  $(PNR_EXE) -exit -no_init -threads $(ECO_THREADS) flow/patch_paths.tcl > $(ECO_DIR)/patch_paths.rpt 2>&1 \
 	  || { tail -20 $(ECO_DIR)/patch_paths.rpt; exit 1; }
 	@grep -v -E '^read |STA-|LPN-' $(ECO_DIR)/patch_paths.rpt
+
+# Spare cells of a level: count and area by type, utilization with and
+# without them, and the distance from every other cell to the nearest spare
+# of each type
+.PHONY: spare-report
+SPARE_CORE = $(if $(ECO_PARTITIONS),,$(shell sed -n 's/^export CORE_AREA = //p' flow/$(LEVEL)/config.mk))
+spare-report: $(ECO_DIR)/$(LEVEL).def
+	@python3 scripts/spare_report.py --level $(LEVEL) --def $< \
+	  --lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    $(foreach macro,$(ECO_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(ECO_PARTITION_LEFS) \
+	  $(if $(SPARE_CORE),--core $(SPARE_CORE)) | tee $(ECO_DIR)/spares.rpt

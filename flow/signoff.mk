@@ -67,7 +67,7 @@ define signoff_eco
 .PHONY: signoff-eco-$(1)-$(2)
 signoff-eco-$(1)-$(2): signoff-run-$(1)$(call signoff_suffix,$(signoff_from_$(2))) \
     $(if $(filter sge,$(1)),$(foreach part,$(SIGNOFF_PARTITIONS),signoff-eco-$(part)-$(2)))
-	$(if $(filter $(PATCHED_REVISIONS),$(2)),@$(SIGNOFF_MAKE) $(BUILD)/source_$(2)/applied REVISION=$(2))
+	$(if $(filter $(PATCHED_REVISIONS),$(2)),@$(SIGNOFF_MAKE) $(BUILD)/source_$(or $(PATCH_COPY_$(2)),$(2))/applied REVISION=$(2))
 	@$(SIGNOFF_MAKE) -j1 eco LEVEL=$(1) REVISION=$(2)
 endef
 
