@@ -100,3 +100,65 @@ equiv-dir-rtl: $(CELL_LIBS)
 	(cd $$work/hold && sby -f hold.sby > sby.out 2>&1) || status=1; \
 	grep -E 'failed assertion|summary: successful|DONE' $$work/hold/sby.out || tail -5 $$work/hold/sby.out; \
 	exit $$status
+
+# Revision key against the frozen RTL and against revision dir
+# Against the frozen RTL as for revision dir: a copy cut back to the
+# released decode, proved register by register, and an induction on the
+# decode while no valid west beat carries both key halves. Against dir: a
+# copy whose compare is cut back to dir's 32 bits, proved register by
+# register against dir's RTL, and an induction that the readers of
+# header_unkeyed_q act as on dir's compare while no valid type-5 beat
+# carries the low half alone. With KEY_FILTER=0 both inductions must fail.
+KEY_SOURCE ?= $(BUILD)/source_key
+KEY_EQUIV = $(BUILD)/equiv/key_rtl
+KEY_FILTER ?= 1
+
+.PHONY: equiv-key-rtl
+equiv-key-rtl: $(CELL_LIBS)
+	@for source in $(KEY_SOURCE) $(DIR_SOURCE); do \
+	  test -d $$source/rtl || { echo "no patched sources in $$source"; exit 1; }; \
+	done
+	@set -e; root=$$(pwd); key=$$(realpath $(KEY_SOURCE)); dir=$$(realpath $(DIR_SOURCE)); \
+	work=$$(realpath -m $(KEY_EQUIV)); \
+	rm -rf $$work; mkdir -p $$work/in $$work/frozen_cut $$work/dir_cut $$work/hold; \
+	cp -r $$key/rtl $$work/frozen_cut/; \
+	sed -i 's/^  assign valid_seen = valid_q && !direction_wait;$$/  assign valid_seen = valid_q;/' $$work/frozen_cut/rtl/ingress/ing_parse.sv; \
+	sed -i 's/^  assign item_select = direction_columns || (item_kind && !direction_rows);$$/  assign item_select = item_kind;/' $$work/frozen_cut/rtl/ingress/ing_prob.sv; \
+	cuts=$$(diff -r $$key/rtl $$work/frozen_cut/rtl | grep -c '^>' || true); \
+	test "$$cuts" = 2 || { echo "the frozen cut changed $$cuts lines of $(KEY_SOURCE)/rtl, not 2"; exit 1; }; \
+	cp -r $$key/rtl $$work/dir_cut/; \
+	sed -i '/(w_data\[63:32\] == DIRECTION_KEY) &&$$/{N;s/ &&\n *(w_data\[95:64\] == DIRECTION_KEY_HIGH));$$/);/}' $$work/dir_cut/rtl/ingress/ing_parse.sv; \
+	cuts=$$(diff -r $$key/rtl $$work/dir_cut/rtl | grep -c '^[<>]' || true); \
+	test "$$cuts" = 3 || { echo "the dir cut changed $$cuts lines of $(KEY_SOURCE)/rtl, not 2 into 1"; exit 1; }; \
+	for design in frozen frozen_cut dir dir_cut; do \
+	  case $$design in frozen) from=$$root ;; dir) from=$$dir ;; *) from=$$work/$$design ;; esac; \
+	  echo "gatesyn reference: $$design RTL"; \
+	  $(SYNTH_EXE) ref --top sge_ingress --blackbox fakeram_256x128 -o $$work/in/$$design.v \
+	    --findings $$work/in/$$design.findings rtl/macros/fakeram_256x128.v $(addprefix $$from/,$(DIR_RTL_FILES)) \
+	    > $$work/ref_$$design.log 2>&1 || { tail -20 $$work/ref_$$design.log; exit 1; }; \
+	done; \
+	for cut in frozen_cut dir_cut; do \
+	  echo "gatesyn $$cut RTL -> bit level"; \
+	  $(SYNTH_EXE) --top sge_ingress $(addprefix --lib ,$(CELL_LIBS) $(DIR_MACRO_LIB)) --threads $(THREADS) \
+	    --same-polarity --registers keep --block --dump blast=$$work/in/$$cut.gates.v --stop-after blast \
+	    -o $$work/$$cut/sge_ingress.v $(addprefix $$work/$$cut/,$(DIR_RTL_FILES)) > $$work/blast_$$cut.log 2>&1 \
+	    || { tail -20 $$work/blast_$$cut.log; exit 1; }; \
+	done; \
+	status=0; \
+	for pair in frozen:frozen_cut frozen_cut:frozen_cut dir:dir_cut dir_cut:dir_cut; do \
+	  golden=$${pair%%:*}; cut=$${pair#*:}; \
+	  echo "eqcheck $$golden RTL against the $$cut bit level, register by register"; \
+	  sed -e "s|@GOLDEN@|$$golden|g" -e "s|@CUT@|$$cut|g" -e "s|@JOB@|$${golden}_$$cut|g" \
+	    -e "s|@THREADS@|$(THREADS)|" -e "s|@BUDGET@|1800|" tools/equiv/key_rtl.yaml > $$work/$${golden}_$$cut.yaml; \
+	  (cd $$work && $(EQUIV_EXE) --config $${golden}_$$cut.yaml > $${golden}_$$cut.out 2>&1) || status=1; \
+	  grep -h 'Verdict' $$work/$${golden}_$$cut.out || tail -5 $$work/$${golden}_$$cut.out; \
+	done; \
+	for against in 0 1; do \
+	  echo "sby hold of the cuts, AGAINST_DIR=$$against KEY_FILTER=$(KEY_FILTER)"; \
+	  printf '%s\n' '[options]' 'mode prove' 'depth 4' '' '[engines]' 'smtbmc yices' '' '[script]' \
+	    "read_slang $$key/rtl/common/sge_fp32_div.sv $$key/rtl/ingress/ing_parse.sv $$root/eco/key/full_key_west.sv $$root/eco/key/half_key_west.sv $$root/eco/key/key_hold.sv --top key_hold -G AGAINST_DIR=$$against -G KEY_FILTER=$(KEY_FILTER)" \
+	    'prep -top key_hold' > $$work/hold/hold_$$against.sby; \
+	  (cd $$work/hold && sby -f hold_$$against.sby > sby_$$against.out 2>&1) || status=1; \
+	  grep -E 'failed assertion|summary: successful|DONE' $$work/hold/sby_$$against.out || tail -5 $$work/hold/sby_$$against.out; \
+	done; \
+	exit $$status
