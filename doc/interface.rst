@@ -61,13 +61,35 @@ cycle. The first beat of every packet is held for at least two cycles
 while its type is decoded and its barrier is checked (the specification's
 barriers), so a packet is accepted or waits as a whole.
 
-Revision ``dir`` adds a one-beat loss-direction packet, type 5 with the key
-``0x0D1EC7ED`` in bits 63:32 and the direction code in bits 9:8 (0 or 3
-both sides, 1 rows only, 2 columns only). It waits like a config packet. A
-type-5 packet without the key is an ignored packet and is taken at once, as
-every type 5 was up to release 1.1 and still is in the other revisions. The
-formulas and special cases are in the specification, section Loss
-direction.
+Revisions ``dir``, ``spare`` and ``key`` add a one-beat loss-direction
+packet, type 5 with the key in bits 63:32 and the direction code in bits
+9:8 (0 or 3 both sides, 1 rows only, 2 columns only). It waits like a
+config packet. The key depends on the revision:
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - bits 63:32
+     - bits 95:64
+   * - ``dir``, ``spare``
+     - ``0x0D1EC7ED``
+     - ignored
+   * - ``key``
+     - ``0x0D1EC7ED``
+     - ``0x64C0DE64``
+   * - 875, 910, 1000
+     - none, type 5 is always ignored
+     - ignored
+
+A type-5 packet without its revision's key is an ignored packet and is
+taken at once, as every type 5 was up to release 1.1 and still is in
+revisions 875, 910 and 1000. In revision ``key`` that includes a packet
+with only one of the two halves. A stream written for revision ``dir``
+must therefore add ``0x64C0DE64`` in bits 95:64 of its direction packets
+to keep its direction in revision ``key``. A packet with both halves sets
+the direction in all three revisions. The formulas and special cases are
+in the specification, section Loss direction.
 
 During a row pass the engine takes a row beat at most every other cycle.
 A row packet at ``D = 1,024`` (65 beats) therefore needs at most 132 of the
@@ -144,7 +166,7 @@ Where requests meet
    * - a keyed loss-direction packet while anything is in flight
      - held as a config is, so the new direction applies to every later
        row and to none before
-   * - an unkeyed type-5 packet, or any other ignored packet
+   * - an unkeyed or half-keyed type-5 packet, or any other ignored packet
      - taken at once, so rows behind it keep their pace
    * - a stream that stops without a drain
      - the engine runs phase-B-only passes for the last two rows once their
@@ -171,7 +193,7 @@ The minimum length is 8 edges sampled low.
 * The engine's credit count is zero after reset. The receiver shares the
   reset, empties its buffer, and grants its credits afresh by pulses from
   cycle ``R + 16`` on. Pulses before cycle ``R + 16`` are not counted.
-* The configuration returns to its reset values, and in revision ``dir``
-  the loss direction to both sides (code 0). The stationary buffers and row
+* The configuration returns to its reset values, and in revisions
+  ``dir``, ``spare`` and ``key`` the loss direction to both sides (code 0). The stationary buffers and row
   staging keep stale data, so the stream must start with a config and a
   block.

@@ -68,6 +68,13 @@ revision alone, so the frozen RTL stays as it is and revisions 875, 910 and
 1000 keep their function. It has the clock, uncertainty and budgets of
 revision 1000, and every cycle figure of this document holds for it too.
 
+Revision ``spare`` is revision ``dir`` with spare cells added to every
+level, and has dir's RTL and function. Revision ``key`` is a metal-only ECO
+on spare's ingress, built from those spare cells, that widens the direction
+key to 64 bits (see Loss direction). Its RTL change is a second patch,
+applied after dir's. Both revisions have the clock, uncertainty and budgets
+of revision 1000, and every cycle figure holds for them as well.
+
 .. list-table::
    :header-rows: 1
 
@@ -100,6 +107,20 @@ revision 1000, and every cycle figure of this document holds for it too.
      - 400
      - 455
    * - 1 GHz with loss direction (revision ``dir``)
+     - 1.000
+     - 35
+     - 500
+     - 455
+     - 400
+     - 455
+   * - 1 GHz with spare cells (revision ``spare``)
+     - 1.000
+     - 35
+     - 500
+     - 455
+     - 400
+     - 455
+   * - 1 GHz with the 64-bit direction key (revision ``key``)
      - 1.000
      - 35
      - 500
@@ -264,9 +285,11 @@ configured width, so there is no end-of-packet signal.
      - 1
      - none
    * - 5
-     - loss direction (revision ``dir``), ignored without the key
+     - loss direction (revisions ``dir``, ``spare`` and ``key``), ignored
+       without the key
      - 1
-     - 63:32 key ``0x0D1EC7ED``, 9:8 direction code
+     - 63:32 key ``0x0D1EC7ED``, 95:64 second key ``0x64C0DE64`` (revision
+       ``key``), 9:8 direction code
    * - other
      - ignored
      - 1
@@ -279,9 +302,9 @@ body beat ``b`` (``b = 0`` to ``D / 16 - 1``) holds ``I[16b + e]`` in bits
 ``16e + 15`` to ``16e``.
 
 After reset the configuration is ``D = 1,024``, ``N = 1``, ``s = 1.0``,
-``c = 0.5``, both index bases 0 and, in revision ``dir``, direction code 0.
-Reset does not clear the stationary buffers, so a block must be loaded
-after reset before rows are sent.
+``c = 0.5``, both index bases 0 and, in revisions ``dir``, ``spare`` and
+``key``, direction code 0. Reset does not clear the stationary buffers, so
+a block must be loaded after reset before rows are sent.
 
 Global indices
 ~~~~~~~~~~~~~~
@@ -297,13 +320,31 @@ them.
 Loss direction
 ~~~~~~~~~~~~~~
 
-Revision ``dir`` can form the gradient of one side of the contrastive loss
-alone. A type-5 packet sets the direction when bits 63:32 of its beat hold
-the key ``0x0D1EC7ED``, and bits 9:8 then give the direction code. Every
-other bit is ignored. Up to release 1.1 type 5 was an ignored packet, and a
-type-5 packet without the key still is one. The key keeps the meaning of
-older streams, because a random type-5 beat carries it with a chance of
-2^-32. Revisions 875, 910 and 1000 ignore every type-5 packet.
+Revisions ``dir``, ``spare`` and ``key`` can form the gradient of one side
+of the contrastive loss alone. A type-5 packet sets the direction when its
+beat carries the revision's key, and bits 9:8 then give the direction code.
+Every other bit is ignored. Up to release 1.1 type 5 was an ignored packet,
+and a type-5 packet without the key still is one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - key
+     - chance that a random type-5 beat carries it
+   * - 875, 910, 1000
+     - none, every type-5 packet is ignored
+     - 0
+   * - ``dir``, ``spare``
+     - ``0x0D1EC7ED`` in bits 63:32
+     - 2^-32
+   * - ``key``
+     - ``0x0D1EC7ED`` in bits 63:32 and ``0x64C0DE64`` in bits 95:64
+     - 2^-64
+
+In revision ``key`` a type-5 packet with either half alone, or with
+neither, is an ignored packet like any other packet without the key, and
+is taken at once.
 
 A keyed packet waits at the config packet's barrier, until no row, block
 load or drain is in flight, and is then taken in one beat. The ingress
@@ -359,6 +400,25 @@ Two results differ from the table's last column by more than rounding:
   flushes to zero and ``s / N`` would not (``s = 1.5 * 2^-126`` with
   ``N = 1``), every coefficient is zero, or NaN where ``v`` is infinite
   or NaN.
+
+The key keeps the meaning of older streams, whose type-5 packets may carry
+a random payload. With the 32-bit key, a source that sends one random
+type-5 header a cycle at 1 GHz switches the direction falsely every 2^32
+cycles, about every 4.3 s. Revision ``key`` adds the second half, which
+puts that at 2^64 cycles, about 585 years.
+
+The second key ``0x64C0DE64`` has 14 ones and 18 zeros. Revision ``key``
+changes only metal, so its compare must be built from the spare cells
+placed at the packet decode. The zero bits map onto six 3-input NOR gates
+and the one bits onto four 3-input and one 2-input NAND gates, which is
+what those spare cells are sized for, and that is the reason for the
+value.
+
+A stream written for revision ``dir`` needs the second half in bits 95:64
+of every direction packet to act in revision ``key``, where a packet
+without it is ignored, so integration must add it. A packet with both
+halves acts in revisions ``dir`` and ``spare`` as well, since they ignore
+bits 95:64.
 
 Operation
 ---------
@@ -490,9 +550,10 @@ low) until its barrier clears:
   yet is simply overwritten, so two block packets in a row never deadlock.
 * A drain packet waits until every earlier row has finished phase B with its
   accumulator writes landed, and no earlier drain is still running.
-* A keyed loss-direction packet (revision ``dir``) waits as a config packet
-  does, and is taken one cycle after the barrier clears. Ignored packets, an unkeyed type-5 packet among them, are
-  taken without waiting.
+* A keyed loss-direction packet (revisions ``dir``, ``spare`` and ``key``)
+  waits as a config packet does, and is taken one cycle after the barrier
+  clears. Ignored packets, an unkeyed or half-keyed type-5 packet among
+  them, are taken without waiting.
 
 Row history
 ~~~~~~~~~~~
@@ -833,3 +894,5 @@ where no implementation change can close a path, keeping every cycle
 figure and the testbench as they are. Revision ``dir`` changes function
 through its own patch to the ingress (``ing_parse``, ``ing_prob`` and
 ``sge_ingress``), which the frozen RTL and the other revisions never take.
+Revision ``spare`` takes that patch as it is, and revision ``key`` adds a
+second patch to ``ing_parse`` that widens the key compare.
