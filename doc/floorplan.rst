@@ -357,6 +357,170 @@ and power figures run clean-3 repeats exactly), in ps:
 Flat timing across the hierarchy (``make check-flat``) judges the balance
 at 875 and 910 MHz, setup at SS and hold at SS and FF.
 
+Spare cells
+-----------
+
+Revision spare adds spare cells to every level, so that a change found
+after a base tapeout can be made in the metal layers alone. A spare gate
+sits in the rows with every input on its cluster's tie cell (TIELO) and
+its output open, and a change rewires it from V1 up. The spares are
+dont_touch, so no later timing round resizes or removes them.
+
+What a late change needs
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Most late changes land in control logic, not in the datapaths, and are one
+or two gates deep: an extra term in an enable, a select that takes another
+condition, a counter limit, a flag that waits one more cycle. By level:
+
+* In the ingress, the packet decode and the pin registers take a new header
+  field or type, which means a compare of up to 32 bits joined into an
+  existing one. The schedulers (``u_sched``) and the probability unit's
+  selects (``u_prob.term_*``, ``u_prob.sequence_*``) take extra terms in
+  their issue and select logic.
+* In the lane, the lane control (``u_ctrl.stage*``), the accumulator
+  control (``u_cgrad.clear*``, ``drain_*``, ``line_*``), the row-gradient
+  and similarity pipelines' valids and the pin registers of the pass.
+* At the top, the egress valids and credit, and the credit and reset
+  pipelines in the channels, where a change is a stage more or an inverted
+  sense.
+
+Wire budget
+~~~~~~~~~~~
+
+A spare is further from its loads than a cell that placement put there, so
+its distance is what limits it. Every micron of M2 or M3 adds about
+0.17 fF, which an x1 SLVT gate drives at SS at about 4.4 ps per fF (NAND3x1
+at 20 ps input slew), so 0.75 ps per micron, and the next gate sees a
+slower edge on top. The worst 1 GHz control paths have 10 to 40 ps of
+slack, and the key compare into ``header_unkeyed_q`` about 28 ps at SS, so
+a change there has room for about 35 to 45 um of added wire. A spare put
+into a connection adds wire both to and from itself, about twice its
+distance from the cells it joins, so a spare should sit within about 20 um
+(Manhattan) of them.
+
+A grid of clusters with column pitch ``p_x`` and row pitch ``p_y`` puts every
+point within ``(p_x + p_y) / 2`` of a cluster centre. That gives the grids
+below:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - grid
+     - pitch (um)
+     - farthest point (um)
+   * - ``sge_ingress``
+     - 3 columns, 10 rows
+     - 18.3 x 23.5
+     - 20.9
+   * - ``sge_lane``
+     - 12 columns, 3 rows
+     - 21.4 x 18.0
+     - 19.7
+   * - ``sge`` (egress column)
+     - 1 column, 4 rows
+     - 34.3 x 58.9
+     - 46.6
+
+Grid points on an SRAM and its 2 um halo are dropped. At the top the grid
+covers the egress column only, since the rest of the top is partitions and
+channels. The egress is mostly output registers with 35 ps of slack at SS,
+so its wider pitch stands there.
+
+Clusters
+~~~~~~~~
+
+Four kinds of cluster are used, each with one tie cell. ASAP7 draws its
+2:1 multiplexer only at the xp sizes that the flow bars, so an AO22 with an
+inverter of the cluster serves as the multiplexer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cells
+     - threshold
+     - where
+   * - general
+     - INV, BUF, NAND2, NOR2, AND2, OR2, XOR2, XNOR2, AOI21, OAI21, NAND3,
+       NOR3, AO22, SDFH (14)
+     - LVT
+     - grid points
+   * - control
+     - 3 INV, 2 BUF, 2 NAND2, 2 NOR2, AND2, OR2, XOR2, XNOR2, AOI21, OAI21,
+       AOI22, OAI22, 2 NAND3, 2 NOR3, AO22, SDFH (23)
+     - SLVT
+     - control registers
+   * - decode
+     - 4 INV, 2 BUF, 2 NAND2, 2 NOR2, 5 NAND3, 7 NOR3, OR3, OR4, AND2, XNOR2,
+       AO22, 2 SDFH (29)
+     - SLVT
+     - ingress key register and high pin registers
+   * - channel
+     - INV, BUF, NAND2, NOR2, AND2, OR2, AO22, SDFH (8)
+     - SLVT
+     - top's channel registers
+
+Control and decode clusters stand at the mean place of the registers that
+``flow/LEVEL/spares.tcl`` names for them. Their gates are SLVT, because a
+change there lands on the level's tightest paths, where RVT gates miss on
+gate delay alone. The flops keep the layout's RVT SDFH.
+
+The decode clusters are sized for the case that the spares must carry: a
+compare of another 32-bit header field joined into an existing one. With
+3-input gates that is a tree of four or five gates in series, and it needs
+about 12 three-input gates, four 2-input gates and the join, far more than
+the one or two 3-input gates that an even spread of 2% gives a cluster.
+Two decode clusters stand in the ingress, one at ``header_unkeyed_q`` and one
+at the pin registers of bits 95:64, and hold 10 NAND3, 14 NOR3, 4 NAND2 and
+4 NOR2 between them.
+
+Every spare flop's D, SI and SE sit on the tie cell, and its clock pin is
+put on the leaf net of the nearest flop. A flop with its clock tied off
+would be an unclocked register, which sign-off's constrained check fails.
+No clock cell changes, so the tree's skew moves only by the new pins' load.
+
+Counts
+~~~~~~
+
+In the stage's first runs (spare-1 for the partitions, spare-2 for the top,
+``make spare-report``), counted against the level's standard cells with
+fill and taps left out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - spares with ties
+     - share
+     - spare area (um2)
+     - utilization without, with
+   * - ``sge_ingress``
+     - 31
+     - 558
+     - 2.06%
+     - 71.0
+     - 52.73%, 53.28%
+   * - ``sge_lane``
+     - 32
+     - 534
+     - 1.95%
+     - 67.6
+     - 54.00%, 54.48%
+   * - ``sge``
+     - 9
+     - 120
+     - 2.30%
+     - 14.7
+     - (partitions)
+
+The utilization targets (54% in the lane, 52% in the ingress) are the
+function's, and the spares add half a point. Half of the cells of each
+partition lie within 9.5 um of a spare of every common type, and 90% within
+16 um. The report gives the full spread by type.
+
 Layout results
 --------------
 

@@ -15,6 +15,7 @@ set core [$block getCoreArea]
 # Cluster contents
 # Masters without their threshold suffix; flops keep the layout's RVT.
 set spare_kinds [dict create \
+  channel {INVx2 BUFx2 NAND2x1 NOR2x1 AND2x2 OR2x2 AO22x1 SDFHx1} \
   general {INVx2 BUFx2 NAND2x1 NOR2x1 AND2x2 OR2x2 XOR2x1 XNOR2x1 AOI21x1 OAI21x1 NAND3x1 NOR3x1 AO22x1 SDFHx1} \
   control {INVx2 INVx2 INVx2 BUFx2 BUFx4 NAND2x1 NAND2x1 NOR2x1 NOR2x1 AND2x2 OR2x2 XOR2x1 XNOR2x1
     AOI21x1 OAI21x1 AOI22x1 OAI22x1 NAND3x1 NAND3x1 NOR3x1 NOR3x1 AO22x1 SDFHx1} \
