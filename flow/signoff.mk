@@ -5,8 +5,10 @@
 # revision follows by ECO rounds on the signed-off 875 MHz layouts, and the
 # 1 GHz revision by ECO rounds on the signed-off 910 MHz results; each round
 # reads the parasitics of its start's sign-off. Revision dir patches the
-# 1 GHz ingress and takes the 1 GHz lane and top as they are. Each sign-off
-# run writes its figures to runs/signoff.csv.
+# 1 GHz ingress and takes the 1 GHz lane and top as they are, revision spare
+# adds spare cells to every level of revision dir, and revision key rewires
+# spares of revision spare's ingress and takes its lane and top as they are.
+# Each sign-off run writes its figures to runs/signoff.csv.
 #
 # The steps form a graph, so that with make -j the partitions run side by
 # side and a revision's partitions start as soon as their own start is
@@ -17,13 +19,15 @@
 
 .PHONY: signoff signoff-synth
 
-SIGNOFF_REVISIONS := 875 910 1000 dir
+SIGNOFF_REVISIONS := 875 910 1000 dir spare key
 SIGNOFF_PARTITIONS := sge_lane sge_ingress
 signoff_suffix = $(if $(filter 875,$(1)),,_$(1))
 # The revision each ECO revision starts from
 signoff_from_910 := 875
 signoff_from_1000 := 910
 signoff_from_dir := 1000
+signoff_from_spare := dir
+signoff_from_key := spare
 SIGNOFF_VERDICTS = $(BUILD)/signoff/verdicts
 SIGNOFF_MAKE = $(MAKE) --no-print-directory THREADS=$(THREADS) LAYOUT_THREADS=$(LAYOUT_THREADS)
 
@@ -72,7 +76,7 @@ signoff-eco-$(1)-$(2): signoff-run-$(1)$(call signoff_suffix,$(signoff_from_$(2)
 endef
 
 $(foreach revision,$(SIGNOFF_REVISIONS),$(foreach level,$(SIGNOFF_LEVELS),$(eval $(call signoff_run,$(level),$(revision)))))
-$(foreach revision,910 1000 dir,$(foreach level,$(SIGNOFF_LEVELS),$(eval $(call signoff_eco,$(level),$(revision)))))
+$(foreach revision,910 1000 dir spare key,$(foreach level,$(SIGNOFF_LEVELS),$(eval $(call signoff_eco,$(level),$(revision)))))
 
 # Own checks of a revision, once its top is signed off
 .PHONY: $(addprefix signoff-checks-,$(SIGNOFF_REVISIONS))

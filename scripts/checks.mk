@@ -1,21 +1,22 @@
 # The project's own checks, beside sign-off. Reports go to build/checks/,
-# or build/checks_910/, build/checks_1000/ and build/checks_dir/ for the ECO
-# revisions.
+# or build/checks_REVISION/ for the ECO revisions.
 
 .PHONY: checks check-scan check-reset check-flat flat-hierarchy check-910 check-slvt check-clock check-channels check-eco check-env power-table path-mix
 
 # Revision
-# REVISION=910, 1000 or dir judges that revision's ECO results of every level
-# (ECO_ROOT/LEVEL/ecoREVISION/) against the database they start from, the
-# routed 875 MHz layout, the 910 MHz result or the 1 GHz result. Revision dir
-# has the 1 GHz targets.
+# REVISION=910, 1000, dir, spare or key judges that revision's ECO results of
+# every level (ECO_ROOT/LEVEL/ecoREVISION/) against the database they start
+# from, the routed 875 MHz layout or the result of the revision before.
+# Revisions dir, spare and key have the 1 GHz targets.
 CHECK_REVISION := $(or $(REVISION),875)
-CHECK_ECO := $(filter 910 1000 dir,$(CHECK_REVISION))
+CHECK_ECO := $(filter 910 1000 dir spare key,$(CHECK_REVISION))
 ECO_ROOT ?= $(BUILD)
 eco_results = $(ECO_ROOT)/$(1)/eco$(CHECK_REVISION)
 check_start_def_910 = $(call check_results,$(1))/6_final.def
 check_start_def_1000 = $(ECO_ROOT)/$(1)/eco910/$(1).def
 check_start_def_dir = $(ECO_ROOT)/$(1)/eco1000/$(1).def
+check_start_def_spare = $(ECO_ROOT)/$(1)/ecodir/$(1).def
+check_start_def_key = $(ECO_ROOT)/$(1)/ecospare/$(1).def
 check_suffix = $(if $(CHECK_ECO),_$(CHECK_REVISION))
 
 CHECKS_DIR := $(BUILD)/checks$(check_suffix)
@@ -40,11 +41,12 @@ check_netlist = $(CHECKS_DIR)/netlist/$(1).v
 check_def = $(call check_placed_def,$(1))
 check_db = $(call check_results,$(1))/3_place.odb
 endif
-check_chains = $(or $(call patch_file,$(1),scan_chains.txt),$(call check_results,$(1))/scan_chains.txt)
+check_chains = $(if $(CHECK_ECO),$(call eco_chains,$(1),$(CHECK_REVISION)),$(call check_results,$(1))/scan_chains.txt)
 
 # ECO results. A timing ECO keeps the scan chains, so their list is read
-# from the start. A netlist patch (revision dir) stitches its new registers
-# into the chains, and its first round writes the list of the patched level.
+# from the start. A netlist patch may stitch new registers into the chains,
+# and its first round writes the list of the patched level, which the
+# revisions after it read (eco_chains in flow/eco.mk).
 ifneq ($(CHECK_ECO),)
 ifneq ($(CHECK_STAGE),final)
 $(error REVISION=$(CHECK_REVISION) reads the ECO results, which have no CHECK_STAGE=$(CHECK_STAGE))
@@ -52,7 +54,9 @@ endif
 check_netlist = $(call eco_results,$(1))/$(1).v
 check_def = $(call eco_results,$(1))/$(1).def
 endif
-patch_file = $(if $(and $(filter $(PATCHED_REVISIONS),$(CHECK_REVISION)),$(filter $(PATCHED_LEVELS),$(1))),$(call eco_results,$(1))/round1/$(2))
+# Revisions whose first round adds cells: its lists of new and removed cells
+CELL_PATCH_REVISIONS := dir spare
+patch_file = $(if $(and $(filter $(CELL_PATCH_REVISIONS),$(CHECK_REVISION)),$(filter $(ECO_PATCHED_LEVELS_$(CHECK_REVISION)),$(1))),$(call eco_results,$(1))/round1/$(2))
 
 CHECK_MACROS_sge_lane := fakeram_256x64 fakeram7_128x64
 CHECK_MACROS_sge_ingress := fakeram_256x128
@@ -116,6 +120,8 @@ RESET_NETLISTS_dir = --netlist ecodir=$(call check_netlist,sge),$(call check_net
   --period-ns 1.0 --rtl-root $(BUILD)/source_dir \
   --registers u_ingress.u_parse.direction_rows=0 u_ingress.u_parse.direction_columns=0 \
   u_ingress.u_parse.header_unkeyed_q u_ingress.u_parse.barrier_clear_q
+RESET_NETLISTS_spare = $(subst ecodir=,ecospare=,$(RESET_NETLISTS_dir))
+RESET_NETLISTS_key = $(subst $(BUILD)/source_dir,$(BUILD)/source_key,$(subst ecodir=,ecokey=,$(RESET_NETLISTS_dir)))
 
 check-reset:
 	@mkdir -p $(CHECKS_DIR)/reset
@@ -146,6 +152,8 @@ FLAT_SDC_875 = --sdc constraints/sge.sdc --sdc-910 constraints/sge_910.sdc
 FLAT_SDC_910 = --sdc-910 constraints/sge_910.sdc
 FLAT_SDC_1000 = --sdc-1000 constraints/sge_1000.sdc
 FLAT_SDC_dir = --sdc-1000 constraints/sge_dir.sdc
+FLAT_SDC_spare = --sdc-1000 constraints/sge_spare.sdc
+FLAT_SDC_key = --sdc-1000 constraints/sge_key.sdc
 
 check-flat: $(CHECK_NETLISTS)
 	@mkdir -p $(CHECKS_DIR)/flat
@@ -164,11 +172,15 @@ HIERARCHY_SDC_875 := constraints/sge_func.sdc
 HIERARCHY_SDC_910 := constraints/sge_910_func.sdc
 HIERARCHY_SDC_1000 := constraints/sge_1000_func.sdc
 HIERARCHY_SDC_dir := constraints/sge_dir_func.sdc
+HIERARCHY_SDC_spare := constraints/sge_spare_func.sdc
+HIERARCHY_SDC_key := constraints/sge_key_func.sdc
 HIERARCHY_SIGNOFF_TIMER ?= openroad -exit -no_init -threads $(CHECK_THREADS)
 hierarchy_view_875 = $(BUILD)/$(1)/signoff_views/875/$(1)_{role}.lib
 hierarchy_view_910 = $(BUILD)/$(1)/signoff_views/910/$(1)_{role}.lib
 hierarchy_view_1000 = $(BUILD)/$(1)/signoff_views/1000/$(1)_{role}.lib
 hierarchy_view_dir = $(BUILD)/$(1)/signoff_views/dir/$(1)_{role}.lib
+hierarchy_view_spare = $(BUILD)/$(1)/signoff_views/spare/$(1)_{role}.lib
+hierarchy_view_key = $(BUILD)/$(1)/signoff_views/key/$(1)_{role}.lib
 
 flat-hierarchy:
 	@mkdir -p $(CHECKS_DIR)/flat_hierarchy
@@ -234,11 +246,13 @@ check-channels:
 # Every check, each to its own report, then one count
 # The ECO keeps the clock tree and the outline, which sign-off's frozen check
 # compares, so clock arrival and channels are not run again at 910 MHz,
-# 1 GHz and in revision dir.
+# 1 GHz and in revisions dir, spare and key.
 CHECK_TARGETS_875 := check-scan check-reset check-flat check-910 check-slvt check-clock check-channels check-budgets flat-hierarchy
 CHECK_TARGETS_910 := check-eco check-scan check-reset check-flat check-slvt check-budgets flat-hierarchy
 CHECK_TARGETS_1000 := check-eco check-scan check-reset check-flat check-slvt check-budgets flat-hierarchy
 CHECK_TARGETS_dir := check-eco check-scan check-reset check-flat check-slvt check-budgets flat-hierarchy
+CHECK_TARGETS_spare := $(CHECK_TARGETS_dir)
+CHECK_TARGETS_key := $(CHECK_TARGETS_dir)
 CHECK_TARGETS := $(CHECK_TARGETS_$(CHECK_REVISION))
 
 checks:
@@ -258,7 +272,7 @@ check-env:
 # Power of every revision at TT on its workload, from sign-off's own power
 # runs, split into standard cells, SRAMs and partitions so that the columns
 # add up to the total, with the standard cells' leakage by threshold class
-POWER_REVISIONS ?= 875 910 1000 dir
+POWER_REVISIONS ?= 875 910 1000 dir spare key
 
 power-table:
 	@mkdir -p $(BUILD)/checks
@@ -299,6 +313,8 @@ budget_view_lef_875 = $(BUILD)/$(1)/layout/views/$(1).lef
 budget_view_lef_910 = $(BUILD)/$(1)/eco910/views/$(1).lef
 budget_view_lef_1000 = $(BUILD)/$(1)/eco1000/views/$(1).lef
 budget_view_lef_dir = $(BUILD)/$(1)/ecodir/views/$(1).lef
+budget_view_lef_spare = $(BUILD)/$(1)/ecospare/views/$(1).lef
+budget_view_lef_key = $(BUILD)/$(1)/ecokey/views/$(1).lef
 budget_lefs = $(filter-out $(CHECK_VIEW_LEFS),$(call check_lefs,$(1))) \
   $(if $(filter sge,$(1)),$(foreach part,sge_lane sge_ingress,$(call budget_view_lef_$(CHECK_REVISION),$(part))))
 budget_views = $(if $(filter sge,$(1)),--views $(foreach part,sge_lane sge_ingress,$(call hierarchy_view_$(CHECK_REVISION),$(part))))

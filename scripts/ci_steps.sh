@@ -1,7 +1,7 @@
 #!/bin/bash
 # CI steps: the model's and the own checks' tests, the adder's proofs, the
-# testbench and its mutants at every level and on revision dir's patched
-# ingress with the proof of its RTL, the lane through global
+# testbench and its mutants at every level and on the patched ingress of
+# revisions dir and key with the proofs of their RTL, the lane through global
 # placement with its equivalence proofs, early sign-off of every level and
 # the floorplan check. Each step logs to
 # build/ci/NAME.log.
@@ -49,6 +49,11 @@ step patch_dir make build/source_dir/applied REVISION=dir
 step equiv_dir_rtl make equiv-dir-rtl REVISION=dir THREADS="$threads"
 step bench_sge_ingress_dir signoff run signoff/sge_ingress_dir.toml --only lock,design,bench,mutants \
   --out build/signoff/sge_ingress_dir.bench -j "$signoff_jobs"
+# Revision key's, on eco/dir and eco/key applied in turn
+step patch_key make build/source_key/applied REVISION=key
+step equiv_key_rtl make equiv-key-rtl REVISION=key THREADS="$threads"
+step bench_sge_ingress_key signoff run signoff/sge_ingress_key.toml --only lock,design,bench,mutants \
+  --out build/signoff/sge_ingress_key.bench -j "$signoff_jobs"
 for level in sge sge_ingress; do
   step "early_$level" make early LEVEL="$level" THREADS="$threads"
 done
