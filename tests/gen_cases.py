@@ -1294,7 +1294,46 @@ def key():
     return case
 
 
-RUNS = [workload, narrow, drain, width, block, credit, reset, gap, flush, special, direction, key]
+def idle_gap():
+    case = Case("idle_gap", credits=64, seed=113)
+    rng = case.random
+
+    def idle_row(dims, waits=None):
+        case.wait_for_rows()
+        inner_gaps = iter(waits).__next__ if waits else None
+        case.row(case.elements(dims), case.lse(), gap=rng.choice([0, 1, 2]), inner_gaps=inner_gaps)
+
+    def wide_waits(last):
+        waits = [rng.choice([0, 0, 1, 2, 3]) for _ in range(64)]
+        waits[-1] = last
+        return waits
+
+    # Each row waits for the one before it to leave, so the engine is idle
+    # at every row header. The waits are the source's idle cycles before
+    # body beats 1 to D / 16. An odd wait before the last beat held it on
+    # the frozen RTL, an even one or none did not.
+    case.config(64, batch=256, scale=12.0, row_base=0, col_base=0)
+    case.block(case.columns(64), case.lse_set())
+    idle_row(64)
+    for waits in ((0, 0, 0, 1), (0, 0, 0, 3), (1, 0, 2, 1), (2, 1, 3, 1), (1, 1, 1, 1),
+                  (0, 0, 0, 2), (3, 1, 2, 0)):
+        idle_row(64, waits)
+    idle_row(64)
+    case.wait_for_rows()
+    case.drain()
+
+    # The same at D = 1,024, whose body is 64 beats
+    case.config(1024, batch=256, scale=12.0, row_base=0, col_base=0)
+    case.block(case.columns(1024), case.lse_set())
+    idle_row(1024)
+    for last in (1, 3, 0):
+        idle_row(1024, wide_waits(last))
+    case.wait_for_rows()
+    case.drain()
+    return case
+
+
+RUNS = [workload, narrow, drain, width, block, credit, reset, gap, flush, special, direction, key, idle_gap]
 
 
 def main():
