@@ -182,8 +182,165 @@ checks this for every idle row. No released run or the
 direction run sends a gapped row into an idle engine in a pattern that
 triggers it. The key run now sends its first keyed-body row whole, and
 the gapped rows follow while the engine is busy. The RTL, the testbench
-and the interface text are left as they are. This is an open item for
-their owners.
+and the interface text are left as they are. The pattern now has a run of
+its own, ``idle_gap``, checked by ``tests/test_idle_gap.py``, and stays a
+listed miss of the frozen design (next section).
+
+The idle_gap run
+----------------
+
+Figures in this section come from run idle-1, this machine at commit
+fd4b7ed, at ``+period_ns=1.0``. The run ``idle_gap`` (seed 113, 64 credits,
+model at its default revision, no type-5 packet) sends 13 rows, each after
+the row before it has left, so the engine is idle at every row header and
+the bench checks every one of them. The source waits a chosen number of
+idle cycles before each body beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - D
+     - idle cycles before body beats 1 to D / 16
+     - frozen RTL
+   * - 0, 8
+     - 64
+     - none
+     - pass
+   * - 1
+     - 64
+     - 0, 0, 0, 1
+     - last beat held at cycle 367
+   * - 2
+     - 64
+     - 0, 0, 0, 3
+     - held at cycle 498
+   * - 3
+     - 64
+     - 1, 0, 2, 1
+     - held at cycle 628
+   * - 4
+     - 64
+     - 2, 1, 3, 1
+     - held at cycle 762
+   * - 5
+     - 64
+     - 1, 1, 1, 1
+     - held at cycle 894
+   * - 6
+     - 64
+     - 0, 0, 0, 2
+     - pass
+   * - 7
+     - 64
+     - 3, 1, 2, 0
+     - pass
+   * - 9
+     - 1,024
+     - none
+     - pass
+   * - 10
+     - 1,024
+     - 37 of 64 beats after a wait of 1 to 3, the last after 1
+     - held at cycle 2,601
+   * - 11
+     - 1,024
+     - 38 of 64, the last after 3
+     - held at cycle 3,353
+   * - 12
+     - 1,024
+     - 44 of 64, the last after none
+     - pass
+
+The run has 599 west entries, 1,168 row-gradient beats and 1,088 drain
+beats. Seven rows fail, each for exactly one cycle on its last body beat,
+and every gradient beat and drain beat is right. All 13 rows were timed as
+idle rows, and their first gradient beats leave on time, counted from the
+held beat.
+
+.. code-block:: text
+
+    case idle_gap: 1 segments, 64 credits, 1168 row-gradient beats, 1088 drain beats
+    BENCH FAIL: cycle 367: row beat held while the engine is idle
+    ...
+    BENCH FAIL: cycle 3353: row beat held while the engine is idle
+    13 rows sent into an idle engine were timed
+    6047 cycles, 7 errors
+    BENCH FAIL
+
+The locked testbench was built from ``tb/bench.f`` on each RTL, in the
+four-state simulator (``tools/checks/simulate.sh``, start state x) and in
+Verilator. Revisions ``dir`` and ``key`` were patched into copies by
+``make BUILD=/var/cache/ossett-sge/idlegap/build``. The output is the same
+line for line on all three, and the frozen RTL gives the same seven holds
+at the default period of 1.1428 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - four-state
+     - Verilator
+     - cycles
+   * - frozen
+     - fail, 7 rows held
+     - fail, 7 rows held
+     - 6,047
+   * - revision ``dir``
+     - fail, the same 7
+     - fail, the same 7
+     - 6,047
+   * - revision ``key``
+     - fail, the same 7
+     - fail, the same 7
+     - 6,047
+   * - scratch copy of the frozen RTL with the change below
+     - pass
+     - not run
+     - 6,041
+
+The cause is in the body ready logic of ``ing_parse``. ``w_ready`` is
+loaded from ``body_next``, which stays high only while ``outstanding``
+exceeds ``body_fire + ready_body``. ``body_fire`` is the beat in the pin
+register, and ``ready_body`` stands for a beat moving in the current
+cycle. It is counted whenever ``w_ready`` is high, whether ``w_valid`` is
+or not. With one beat left and the source idle, the compare fails and
+``w_ready`` falls. In the next cycle ``ready_body`` is 0, so it rises
+again, and the port alternates for as long as the source waits. A last
+beat offered after an odd number of idle cycles therefore meets
+``w_ready`` low and is taken one cycle later. With two or more beats left
+the compare holds, so only the last beat of a row is held, and only the
+wait just before it matters (rows 6 and 7). Revisions ``dir`` and ``key``
+build ``body_fire`` from ``valid_seen`` instead of ``valid_q``, and the two
+are equal inside a body, so they hold the same beats.
+
+A later revision can count the moving beat only when it is there, with
+``ready_body && w_valid`` in place of ``ready_body`` in ``body_next``. The
+count is then exact, and ``w_ready`` stays high over a gap. In a scratch
+copy (not committed) this one change passes ``idle_gap`` in 6,041 cycles
+and the ten released runs in the same cycles as the frozen RTL. It puts
+the ``w_valid`` pin into the cone of the ``w_ready`` and ``ready_body``
+registers. Written as a select by ``w_valid`` between two compares of
+registered terms, that path is one gate deep, but the interface
+specification (section Ports) has no logic between an input pin and its
+register, so it needs an exception there and a budget in the ingress
+constraints. No change that keeps the pin rule can remove the hold,
+because the pin register shows a beat one cycle after the edge at which
+the next ``w_ready`` must already be chosen. The other way out is to let
+the interface specification (section West stream) allow the one-cycle
+hold after a source gap and to change the bench with it. Either belongs to
+a later revision. For the frozen design the hold stays a listed miss.
+
+``tests/test_idle_gap.py`` runs ``idle_gap`` on the frozen RTL in the
+four-state simulator in about 2 s. It is marked as a strict expected
+failure that accepts only the seven hold lines at the cycles above and the
+closing ``7 errors``. We checked that it fails on bad inputs, each in a
+scratch copy of the test: pointed at the ``gap`` run, and at the scratch
+copy with the change above, both benches pass and the test fails with
+``XPASS(strict)`` and its note that the miss is gone. With the simulator
+path made absent it fails with ``simulator /opt/absent/sim not found``,
+and with the first listed cycle changed to 366 it fails on the list of
+holds. In the project's tree it reports ``1 xfailed``, next to 110 passed.
 
 Mutants
 -------
@@ -323,8 +480,9 @@ Not run or not checked
   ``+test=direction``. CI does not yet build ``source_key`` or run
   ``make equiv-key-rtl``, the mutants or the unit bench (the unit bench
   and its mutant checks run under pytest in ``tests/test_mutate_key.py``).
-* The tool notes in ``tools/`` do not yet list the new proof target, and
-  the cases folder's README does not yet name the key run.
 * Body beats that carry the low half alone are covered neither by the
   proof against dir nor by the key run.
-* The gapped idle row above is open.
+* The gapped idle row is a listed miss of the frozen design. The
+  ``idle_gap`` run is in no sign-off bench list, it was not run with the
+  monitors of ``tb/sge_watch.sv`` or on a netlist, and the change proposed
+  for it was neither synthesized nor timed.
