@@ -278,12 +278,16 @@ eco-report: $(if $(ECO_TAKEN),$(ECO_FINAL),eco-rounds)
 
 eco: $(if $(ECO_PARTITIONS),eco-partitions) $(if $(ECO_TAKEN),,eco-rounds) $(ECO_FINAL) eco-views eco-report
 
-# Picture of a netlist patch's cells over the merged GDS of the revision
+# Picture of a netlist patch's cells over the merged GDS of the revision.
+# Spares spread over a whole level are drawn with a halo to show.
+ECO_PICTURE_WIDTH ?= $(if $(filter spare,$(REVISION)),900,360)
+ECO_PICTURE_HALO ?= $(if $(filter spare,$(REVISION)),$(if $(filter sge,$(LEVEL)),1.5,0.4),0)
 .PHONY: eco-picture
 eco-picture: $(ECO_DIR)/$(LEVEL).gds
 	@test -f $(ECO_DIR)/round1/patch_cells.tsv || { echo "no netlist patch in $(ECO_DIR)"; exit 1; }
 	$(PYTHON_EXE) scripts/patch_picture.py --gds $< --cells $(ECO_DIR)/round1/patch_cells.tsv \
-	  --lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) --png $(ECO_DIR)/patch.png
+	  --lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) --png $(ECO_DIR)/patch.png \
+	  --width $(ECO_PICTURE_WIDTH) --mark-halo $(ECO_PICTURE_HALO)
 
 # Worst paths through a netlist patch, on the revision's sign-off extraction
 .PHONY: eco-paths

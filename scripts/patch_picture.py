@@ -32,6 +32,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="cell LEFs for the new cells' sizes")
     parser.add_argument("--png", required=True)
     parser.add_argument("--width", type=int, default=360)
+    parser.add_argument("--mark-halo", type=float, default=0.0,
+                        help="um drawn round each marked cell, so that single cells show on a whole level")
     args = parser.parse_args()
 
     sizes = lef_sizes(args.lef)
@@ -52,7 +54,7 @@ def main():
         width, height = sizes[master]
         box = db.DBox(float(x), float(y), float(x) + width, float(y) + height)
         boxes.append(box)
-        top.shapes(mark).insert(box.to_itype(unit))
+        top.shapes(mark).insert(box.enlarged(args.mark_halo, args.mark_halo).to_itype(unit))
 
     region = boxes[0]
     for box in boxes[1:]:

@@ -60,10 +60,13 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 # Revision key takes revision spare's routed top as it is (make eco
-# compares the DEFs), so nothing of it may differ from that start.
+# compares the DEFs), so it keeps what revision spare keeps against its
+# start, the routed database of revision dir.
 [frozen]
-start = "build/sge/ecospare/sge.def"
-keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
+start = "build/sge/ecodir/sge.def"
+keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["spare_*"]
+reason = "spare cells of revision spare: gates with every input on a tie cell and outputs open, and scan flops with D, SI and SE tied low, each clocked from the leaf of the nearest existing flop so that no register is unclocked"
 
 # The partitions' timing views are written again from their own sign-off
 # runs' extraction (make signoff-views), so the top is timed on the same

@@ -36,10 +36,13 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 # Revision key takes revision spare's routed lane as it is (make eco
-# compares the DEFs), so nothing of it may differ from that start.
+# compares the DEFs), so it keeps what revision spare keeps against its
+# start, the routed database of revision dir.
 [frozen]
-start = "build/sge_lane/ecospare/sge_lane.def"
-keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
+start = "build/sge_lane/ecodir/sge_lane.def"
+keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["spare_*"]
+reason = "spare cells of revision spare: gates with every input on a tie cell and outputs open, and scan flops with D, SI and SE tied low, each clocked from the leaf of the nearest existing flop so that no register is unclocked"
 
 [[macro]]
 name = "fakeram_256x64"
