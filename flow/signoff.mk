@@ -29,6 +29,13 @@ signoff_from_dir := 1000
 signoff_from_spare := dir
 signoff_from_key := spare
 SIGNOFF_VERDICTS = $(BUILD)/signoff/verdicts
+
+# Revisions signed off in full. SIGNOFF_FULL="spare key" runs only the
+# extraction of the others, which the ECOs after them start from, leaves
+# out their own checks, and compares their DEFs with the released ones in
+# runs/released_defs.txt. The six revisions in full take about six hours.
+SIGNOFF_FULL ?= $(SIGNOFF_REVISIONS)
+signoff_full = $(filter $(1),$(SIGNOFF_FULL))
 SIGNOFF_MAKE = $(MAKE) --no-print-directory THREADS=$(THREADS) LAYOUT_THREADS=$(LAYOUT_THREADS)
 
 signoff-synth:
@@ -59,7 +66,8 @@ signoff-run-$(1)$(call signoff_suffix,$(2)): $(if $(filter 875,$(2)),signoff-lay
 	  $(SIGNOFF_MAKE) signoff-views LEVEL=$$$$part REVISION=$(2) || status=1; \
 	done;) \
 	signoff run signoff/$(1)$(call signoff_suffix,$(2)).toml --out $(BUILD)/signoff/$(1)$(call signoff_suffix,$(2)) \
-	  -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > $(SIGNOFF_VERDICTS)/$(1)$(call signoff_suffix,$(2)).log 2>&1 || status=1; \
+	  -j $(SIGNOFF_JOBS) $(if $(call signoff_full,$(2)),$(SIGNOFF_RECORD),--only parasitics) \
+	  > $(SIGNOFF_VERDICTS)/$(1)$(call signoff_suffix,$(2)).log 2>&1 || status=1; \
 	tail -1 $(SIGNOFF_VERDICTS)/$(1)$(call signoff_suffix,$(2)).log; \
 	echo $$$$status > $(SIGNOFF_VERDICTS)/$(1)$(call signoff_suffix,$(2))
 endef
@@ -89,15 +97,39 @@ endef
 
 $(foreach revision,$(SIGNOFF_REVISIONS),$(eval $(call signoff_checks,$(revision))))
 
-SIGNOFF_NAMES = $(foreach revision,$(SIGNOFF_REVISIONS),$(foreach level,$(SIGNOFF_LEVELS),$(level)$(call signoff_suffix,$(revision))) checks_$(revision))
+SIGNOFF_NAMES = $(foreach revision,$(SIGNOFF_REVISIONS),$(foreach level,$(SIGNOFF_LEVELS),$(level)$(call signoff_suffix,$(revision))) \
+  $(if $(call signoff_full,$(revision)),checks_$(revision)))
+SIGNOFF_PARTIAL_NAMES = $(foreach revision,$(filter-out $(SIGNOFF_FULL),$(SIGNOFF_REVISIONS)),\
+  $(foreach level,$(SIGNOFF_LEVELS),$(level)$(call signoff_suffix,$(revision))))
+
+# DEFs of the revisions left out, against the released ones
+# make released-defs writes the list from a build of the release, whose
+# DEFs were first compared with the release run's own record.
+RELEASED_DEFS := runs/released_defs.txt
+RELEASED_REVISIONS := 875 910 1000 dir
+released_def = $(if $(filter 875,$(1)),$(BUILD)/$(2)/layout/results/asap7/$(2)/base/6_final.def,$(BUILD)/$(2)/eco$(1)/$(2).def)
+
+.PHONY: released-defs
+released-defs:
+	@{ echo "# DEFs of revisions $(RELEASED_REVISIONS), written by make released-defs"; \
+	  sha256sum $(foreach revision,$(RELEASED_REVISIONS),$(foreach level,$(SIGNOFF_LEVELS),$(call released_def,$(revision),$(level)))); } > $(RELEASED_DEFS)
+	@cat $(RELEASED_DEFS)
+.PHONY: signoff-defs
+signoff-defs:
+	@grep -v '^#' $(RELEASED_DEFS) | grep -E '$(subst $(eval) ,|,$(foreach revision,$(filter-out $(SIGNOFF_FULL),$(SIGNOFF_REVISIONS)),/$(if $(filter 875,$(revision)),layout,eco$(revision))/))' \
+	  | sha256sum -c - > $(SIGNOFF_VERDICTS)/released_defs.log 2>&1; status=$$?; \
+	grep -c ': OK$$' $(SIGNOFF_VERDICTS)/released_defs.log | sed 's/$$/ DEFs equal to the released ones/'; \
+	grep -v ': OK$$' $(SIGNOFF_VERDICTS)/released_defs.log || true; echo $$status > $(SIGNOFF_VERDICTS)/released_defs
 
 signoff:
 	@rm -rf $(SIGNOFF_VERDICTS)
-	@$(MAKE) --no-print-directory -k $(addprefix signoff-checks-,$(SIGNOFF_REVISIONS)); \
+	@$(MAKE) --no-print-directory -k $(foreach revision,$(SIGNOFF_REVISIONS),$(if $(call signoff_full,$(revision)),signoff-checks-$(revision),signoff-run-sge$(call signoff_suffix,$(revision)))); \
+	$(if $(SIGNOFF_PARTIAL_NAMES),$(MAKE) --no-print-directory signoff-defs;) \
 	failed=0; \
-	for name in $(SIGNOFF_NAMES); do \
+	for name in $(SIGNOFF_NAMES) $(if $(SIGNOFF_PARTIAL_NAMES),released_defs); do \
 	  verdict=$$(cat $(SIGNOFF_VERDICTS)/$$name 2>/dev/null || echo missing); \
-	  echo "$$name: $$(case $$verdict in 0) echo passed;; missing) echo 'not run';; *) echo failed;; esac)"; \
+	  partial=$$(case " $(SIGNOFF_PARTIAL_NAMES) " in *" $$name "*) echo ', extraction only';; esac); \
+	  echo "$$name: $$(case $$verdict in 0) echo passed;; missing) echo 'not run';; *) echo failed;; esac)$$partial"; \
 	  [ "$$verdict" = 0 ] || failed=1; \
 	done | tee $(BUILD)/signoff/verdicts.rpt; \
 	! grep -qE 'failed|not run' $(BUILD)/signoff/verdicts.rpt
