@@ -465,3 +465,108 @@ finding is closed in release 1.2.
        revision.
      - ``flat-hierarchy`` in the own checks of run clean-7 (13 items at each
        revision).
+
+Review of release 1.2 and of the spare cells
+--------------------------------------------
+
+Release 1.2 was read again alongside the plan for revisions ``spare`` and
+``key``, and that plan was read against the repository before the spare
+stage was written. Findings T1 to K5 are closed in release 1.3. Finding G1
+was found while the key run was written and stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - T1
+     - major
+     - Revision ``dir``'s 32-bit key matches a random type-5 header with a
+       chance of 2^-32. At one such header a cycle that is one false switch
+       of the direction about every 4.3 s per engine at 1 GHz, while the
+       specification says the key keeps the meaning of older streams.
+     - Revision ``key`` needs a second 32-bit key, ``0x64C0DE64`` in bits
+       95:64, so the chance is 2^-64, beyond 500 years at that rate. It is
+       made by a metal-only change on revision ``spare``.
+     - The key run on every level's bench, ``make equiv-key-rtl`` (two
+       proofs) and the metal-only stage's own proof
+       (``runs/key_function.rst``, ``runs/eco_key.rst``).
+   * - T2
+     - minor
+     - The layout tool read +36.4 ps of setup on ``header_unkeyed_q`` and
+       sign-off +27.9 ps, and the gap was never traced.
+     - The patch report kept the first path that it found into an
+       endpoint and read the SDC before the extraction, which moved the
+       input budgets' reference register 1.1 ps early. It now reads the
+       extraction first and keeps each endpoint's worst path, and reads
+       +27.8 ps. The metal-only stage reads its extraction first too.
+     - ``runs/timing_gap.rst`` (runs t2-1 to t2-6), ``make eco-paths`` on
+       revisions ``dir`` and ``key``.
+   * - K1
+     - major
+     - Spare flops with every input tied, the clock pin included, are
+       unclocked registers, and sign-off's constrained check fails them.
+     - Each spare flop takes the clock leaf of the nearest existing flop,
+       with D, SI and SE on the tie cell. ``[frozen]`` excepts the spares
+       with their reason.
+     - The constrained and frozen checks of all six new configurations.
+   * - K2
+     - major
+     - The key compare is five SLVT gates deep with +27.9 ps at SS. In
+       metal alone each bit of the high half crosses five gates on spare
+       sites with room for only 35 to 45 um of added wire, and spares
+       spread evenly at 2% give a cluster one or two 3-input gates.
+     - The spacing comes from a wire budget, and two SLVT decode clusters
+       of 29 cells stand at the key register and at the pin registers of
+       bits 95:64 (``doc/floorplan.rst``, Spare cells). The stage also
+       moves every key tap ahead of hold buffers where hold allows.
+     - ``runs/eco_key.rst``: the key register reads +23.7 ps of setup at
+       SS on sign-off's extraction.
+   * - K3
+     - minor
+     - The third fallback, the high half into its own spare flop, adds a
+       register that the RTL lacks, so equivalence fails on a header that
+       carries the low half alone.
+     - Not needed: the first attempt met timing. A fallback that changes
+       the registers must change ``eco/key/``'s RTL with it and redo its
+       proofs and bench runs.
+     - ``runs/eco_key.rst``.
+   * - K4
+     - minor
+     - The checks and rounds read a patched chain list and patch for
+       revision ``dir`` alone, so revision ``spare`` would shift the
+       875 MHz chains without dir's four flops and prove its rounds
+       against the frozen RTL.
+     - Each revision reads its own patch series from one patched copy, and
+       each ECO stage and check takes its chain list from the last revision
+       that patched the level.
+     - ``check-scan`` of revisions ``spare`` and ``key`` (the ingress chains
+       at dir's lengths, 1,151 to 1,153 flops), and every round's proof.
+   * - K5
+     - minor
+     - Six revisions take about 5 h 40 min of ``make signoff`` and 6.5 to
+       7 h with hand-off and release runs, past the time in which a session
+       must land.
+     - ``make signoff SIGNOFF_FULL="spare key"`` signs off the new revisions
+       in full, runs only the extraction of the older ones, and compares
+       their twelve DEFs with ``runs/released_defs.txt``.
+     - ``runs/release_13.rst``.
+   * - G1
+     - minor, open
+     - A row sent into an idle engine with a gap in the source before its
+       last body beat has that beat held one cycle, while the interface
+       specification says every body beat of such a row moves in the cycle
+       in which it is offered. ``ready_body`` counts a raised ``w_ready`` as
+       a beat whether or not ``w_valid`` is high.
+     - None in this release: every revision keeps its function. Counting
+       ``ready_body && w_valid`` fixes it in a scratch copy, but puts
+       ``w_valid`` into logic ahead of a register, which the interface
+       specification's port rule does not allow. The choice between an
+       exception and a relaxed interface rule is left to a later revision.
+     - The ``idle_gap`` run (7 of 13 idle rows held on the frozen, dir and
+       key RTL) and ``tests/test_idle_gap.py``, which fails once the miss
+       is gone (``runs/key_function.rst``).

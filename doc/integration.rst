@@ -9,13 +9,16 @@ synchronous reset, ``rst_n``. Every input is registered at its pin and every
 output comes from a register, with no logic but a buffer between pin and
 register.
 
-We deliver four revisions. The 875 MHz revision is the routed layout,
+We deliver six revisions. The 875 MHz revision is the routed layout,
 the 910 MHz revision is made from it by timing ECOs that only resize
 cells, swap threshold voltages and add buffers, and the 1 GHz revision is
 made the same way from the 910 MHz one; these three share one RTL.
 Revision dir is the 1 GHz design with the loss direction added by a
-functional ECO on the routed ingress (Revision dir below). Pins, outline,
-power grid and clock tree are the same in all four, so a floorplan made
+functional ECO on the routed ingress (Revision dir below). Revision spare
+is revision dir with spare cells in every level, and revision key widens
+the direction's key to 64 bits by a metal-only change on revision spare's
+ingress (Revisions spare and key below). Pins, outline,
+power grid and clock tree are the same in all six, so a floorplan made
 for one takes the others. The 875 and 910 MHz revisions are signed off at
 every level in run clean-4, the run of release 1.0.1, the first three in
 run clean-5, the run of release 1.1, and all four in run clean-7, the run
@@ -993,6 +996,41 @@ revision 1000's in run clean-7:
   states a 0.3 ps longer hold time there.
 
 .. figure-source: clean-7, cmp of build/handoff/1000/ and build/handoff/dir/, file by file
+
+Revisions spare and key
+-----------------------
+
+Revision ``spare`` is revision ``dir`` with about 2% of spare cells in every
+level, and revision ``key`` is revision ``spare`` with a 64-bit direction
+key, made by a metal-only change on the ingress. Both have the pins,
+outline, power grid, clock, port budgets and targets of revisions 1000 and
+``dir``, so a floorplan and constraints made for those take these too. No
+port changes.
+
+What integration gains from revision ``spare`` is a base that takes later
+fixes in the metal layers alone. Each level holds clusters of tied-off
+gates (inverters, buffers, NAND, NOR, AND, OR, XOR, XNOR, AOI, OAI, an AO22
+as multiplexer) and scan flops, on a grid about 20 um apart and, larger and
+in SLVT, at the control logic where late changes land (``doc/floorplan.rst``,
+section Spare cells). The spare flops sit on the clock tree with their D,
+SI and SE tied low and are in no chain, so the chains keep revision
+``dir``'s lengths (1,153 flops at most), and the block behaves exactly as
+revision ``dir`` does. The spares add 0.5 points of utilization in each
+partition.
+
+Revision ``key`` changes what a stream must send to set the direction. A
+type-5 packet acts only when bits 63:32 hold ``0x0D1EC7ED`` and bits 95:64
+hold ``0x64C0DE64``, so a random type-5 beat sets it with a chance of 2^-64
+in place of 2^-32. A stream written for revision ``dir`` must add the second
+half to its direction packets, or the engine ignores them and stays at both
+sides. A packet with either half alone is ignored and taken at once, as an
+unkeyed one is. Streams that send no direction packet run unchanged.
+
+The lane and the top of revision ``key`` are revision ``spare``'s, byte for
+byte in the DEF, and the ingress differs from revision ``spare``'s in its
+wiring alone: every cell, fill included, keeps its master and place, so the
+base layers of revision ``spare`` serve both. Eighteen of the ingress's
+spares were used (``runs/eco_key.rst``).
 
 What was not checked
 --------------------

@@ -598,3 +598,20 @@ Records
   revisions from a fresh clone beside the locked limits, with the
   hand-off, the release runs and CI. Its nine rows of revisions 875, 910
   and 1000 equal clean-5's above, figure for figure, and are not repeated.
+- ``timing_gap.rst``: why the patch report read 8.5 ps more setup on the
+  key register than sign-off (runs t2-1 to t2-6), and the fix.
+- ``key_function.rst``: revision key's function, the key run, the bench on
+  the key RTL, the mutants of the widened compare and the proofs of its RTL
+  (run key-1), and the idle_gap run that holds idle rows on every RTL
+  (run idle-1), a listed miss.
+- ``eco_spare.rst``: revision spare's spare cells at every level, their
+  pictures, and timing before and after (runs spare-1 and spare-2).
+- ``eco_key.rst``: revision key's metal-only change, the spares used, the
+  taps, timing at the key register, the proofs and the frozen items (run
+  metal-1).
+- ``release_13.rst``: run clean-8, release 1.3, revisions spare and key
+  signed off in full from a fresh clone, the older revisions' extraction
+  with their twelve DEFs compared with ``released_defs.txt``, hand-off and
+  the release runs.
+- ``released_defs.txt``: the DEFs of revisions 875, 910, 1000 and dir as
+  released, written by ``make released-defs``.
