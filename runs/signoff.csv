@@ -119,6 +119,51 @@ sge_ingress_dir,setup_slack_ns,0.016353
 sge_ingress_dir,synth_cells,22453
 sge_ingress_dir,timed_endpoints,24395
 sge_ingress_dir,wire_length_um,152187
+sge_ingress_key,bench_block_change_cycles,1048
+sge_ingress_key,bench_drain_latency,8
+sge_ingress_key,bench_row_cycles,256
+sge_ingress_key,cell_area_um2,4006.77
+sge_ingress_key,core_area_um2,12917.2
+sge_ingress_key,die_area_um2,12917.2
+sge_ingress_key,excepted_endpoints,0
+sge_ingress_key,exceptions,1
+sge_ingress_key,hold_slack_ns,0.011785
+sge_ingress_key,period_ns,1
+sge_ingress_key,power_mw,21.3709
+sge_ingress_key,setup_slack_ns,0.016424
+sge_ingress_key,synth_cells,22416
+sge_ingress_key,timed_endpoints,24395
+sge_ingress_key,wire_length_um,152774
+sge_ingress_spare,bench_block_change_cycles,1048
+sge_ingress_spare,bench_drain_latency,8
+sge_ingress_spare,bench_row_cycles,256
+sge_ingress_spare,cell_area_um2,4006.77
+sge_ingress_spare,core_area_um2,12917.2
+sge_ingress_spare,die_area_um2,12917.2
+sge_ingress_spare,excepted_endpoints,0
+sge_ingress_spare,exceptions,1
+sge_ingress_spare,hold_slack_ns,0.011785
+sge_ingress_spare,period_ns,1
+sge_ingress_spare,power_mw,21.3693
+sge_ingress_spare,setup_slack_ns,0.016353
+sge_ingress_spare,synth_cells,22453
+sge_ingress_spare,timed_endpoints,24395
+sge_ingress_spare,wire_length_um,152560
+sge_key,bench_block_change_cycles,1048
+sge_key,bench_drain_latency,8
+sge_key,bench_row_cycles,256
+sge_key,cell_area_um2,609.254
+sge_key,core_area_um2,83605.7
+sge_key,die_area_um2,86175.5
+sge_key,excepted_endpoints,0
+sge_key,exceptions,1
+sge_key,hold_slack_ns,0.007691
+sge_key,period_ns,1
+sge_key,power_mw,174.18
+sge_key,setup_slack_ns,0.037322
+sge_key,synth_cells,1077
+sge_key,timed_endpoints,5394
+sge_key,wire_length_um,65381.3
 sge_lane,bench_block_change_cycles,1048
 sge_lane,bench_drain_latency,8
 sge_lane,bench_row_cycles,256
@@ -179,3 +224,48 @@ sge_lane_dir,setup_slack_ns,0.012502
 sge_lane_dir,synth_cells,24165
 sge_lane_dir,timed_endpoints,22810
 sge_lane_dir,wire_length_um,176157
+sge_lane_key,bench_block_change_cycles,1048
+sge_lane_key,bench_drain_latency,8
+sge_lane_key,bench_row_cycles,256
+sge_lane_key,cell_area_um2,3969.77
+sge_lane_key,core_area_um2,13880.2
+sge_lane_key,die_area_um2,13880.2
+sge_lane_key,excepted_endpoints,0
+sge_lane_key,exceptions,1
+sge_lane_key,hold_slack_ns,0.014076
+sge_lane_key,period_ns,1
+sge_lane_key,power_mw,37.6735
+sge_lane_key,setup_slack_ns,0.013035
+sge_lane_key,synth_cells,24165
+sge_lane_key,timed_endpoints,22810
+sge_lane_key,wire_length_um,176614
+sge_lane_spare,bench_block_change_cycles,1048
+sge_lane_spare,bench_drain_latency,8
+sge_lane_spare,bench_row_cycles,256
+sge_lane_spare,cell_area_um2,3969.77
+sge_lane_spare,core_area_um2,13880.2
+sge_lane_spare,die_area_um2,13880.2
+sge_lane_spare,excepted_endpoints,0
+sge_lane_spare,exceptions,1
+sge_lane_spare,hold_slack_ns,0.014076
+sge_lane_spare,period_ns,1
+sge_lane_spare,power_mw,37.6735
+sge_lane_spare,setup_slack_ns,0.013035
+sge_lane_spare,synth_cells,24165
+sge_lane_spare,timed_endpoints,22810
+sge_lane_spare,wire_length_um,176614
+sge_spare,bench_block_change_cycles,1048
+sge_spare,bench_drain_latency,8
+sge_spare,bench_row_cycles,256
+sge_spare,cell_area_um2,609.254
+sge_spare,core_area_um2,83605.7
+sge_spare,die_area_um2,86175.5
+sge_spare,excepted_endpoints,0
+sge_spare,exceptions,1
+sge_spare,hold_slack_ns,0.007691
+sge_spare,period_ns,1
+sge_spare,power_mw,174.178
+sge_spare,setup_slack_ns,0.037322
+sge_spare,synth_cells,1077
+sge_spare,timed_endpoints,5394
+sge_spare,wire_length_um,65381.3
