@@ -21,9 +21,11 @@ ingress (Revisions spare and key below). Pins, outline,
 power grid and clock tree are the same in all six, so a floorplan made
 for one takes the others. The 875 and 910 MHz revisions are signed off at
 every level in run clean-4, the run of release 1.0.1, the first three in
-run clean-5, the run of release 1.1, and all four in run clean-7, the run
-of release 1.2 (see Sign-off results, 910 MHz revision, 1 GHz revision and
-Revision dir below). Runs clean-4, clean-5 and clean-7 rebuilt the 875 and
+run clean-5, the run of release 1.1, all four in run clean-7, the run
+of release 1.2, and revisions spare and key in run clean-8, the run of
+release 1.3, which rebuilt the other twelve DEFs byte for byte (see
+Sign-off results, 910 MHz revision, 1 GHz revision, Revision dir and
+Revisions spare and key below). Runs clean-4, clean-5 and clean-7 rebuilt the 875 and
 910 MHz layouts of release 1.0's run clean-3 with the same contents, and
 clean-7 the 1 GHz layouts of clean-5, so the figures of the layouts
 themselves (clock arrival, scan chains, IR drop, power, latency) are the
@@ -39,12 +41,13 @@ Hand-off views
 ``make handoff`` writes the views of every level into
 ``build/handoff/<revision>/<level>/``, together with a generated README that
 lists the files, the inputs they came from and the clock arrival at each
-corner. ``make handoff REVISION=875``, ``REVISION=910``, ``REVISION=1000``
-or ``REVISION=dir`` builds one revision and stops with a list of the missing
+corner. ``make handoff REVISION=875``, ``REVISION=910``, ``REVISION=1000``,
+``REVISION=dir``, ``spare`` or ``key`` builds one revision and stops with a list of the missing
 inputs if that revision's layout, sign-off run or constraints are not
 there. Without ``REVISION`` an ECO revision joins as soon as any level has
 its result. On the results of run clean-7 a plain ``make handoff`` builds
-all four revisions.
+all four revisions of release 1.2, and on those of run clean-8 ``make
+handoff REVISION=spare`` and ``REVISION=key`` build the two new ones.
 
 .. list-table::
    :header-rows: 1
@@ -130,7 +133,8 @@ OpenSTA, with the netlist and the libraries, at each corner and without a
 warning. It also counts the free area on every layer that the abstract
 must block, as described above. On the results of run clean-7, at commit
 3ebc6e1, all 6 input checks and all 78 output checks pass for each of the
-four revisions.
+four revisions, and on those of run clean-8, at commit 2a6484a, for
+revisions spare and key.
 
 .. figure-source: make handoff on the results of run clean-7 at commit 3ebc6e1 (build/handoff/875/, 910/, 1000/ and dir/, inputs.rpt and check.rpt)
 
@@ -1032,6 +1036,17 @@ wiring alone: every cell, fill included, keeps its master and place, so the
 base layers of revision ``spare`` serve both. Eighteen of the ingress's
 spares were used (``runs/eco_key.rst``).
 
+Run clean-8 signed off both revisions at every level, in ``make signoff``
+and in the release runs (``runs/release_13.rst``). Their timing is revision
+``dir``'s within half a picosecond at the partitions: setup at SS +13.0 ps
+in the lane, +16.4 ps in the ingress and +37.3 ps at the top, hold at FF
++14.1, +11.8 and +7.7 ps. The top's hold at FF, on ``scan_in[3]`` into the
+ingress, is under the 10 ps that the layout repairs to but over zero, as in
+revision ``dir`` (+7.3 ps). Power at TT on the workload is 174.18 mW and
+the static drop 1.451% at the top, against 173.95 mW and 1.450% in
+revision ``dir``. The hand-off folder holds both revisions' views under
+``spare`` and ``key``.
+
 What was not checked
 --------------------
 
@@ -1135,10 +1150,22 @@ the same way in clean-5 and clean-7, and revision dir in clean-7.
 Open misses
 -----------
 
-No revision has an open miss. Run clean-7 gives ``SIGNOFF PASS`` at every
-level of the four revisions, in its own runs and in the release runs,
-the project's own checks of every revision pass, and ``signoff/pending``
-holds no open item. The top's hold at FF, +7.3 to +7.8 ps, is under the
-10 ps that the layout repairs to, though over zero at every revision.
+No revision has an open sign-off miss. Run clean-7 gives ``SIGNOFF PASS``
+at every level of the four revisions of release 1.2, and run clean-8 at
+every level of revisions spare and key, in their own runs and in the
+release runs. The project's own checks of every revision pass, and
+``signoff/pending`` holds no open item. The top's hold at FF, +7.3 to
++7.8 ps, is under the 10 ps that the layout repairs to, though over zero at
+every revision.
 
-.. figure-source: signoff/pending at commit 3ebc6e1 and run clean-7
+One listed miss of the function stands in every revision, since all of
+them keep the frozen design's ready logic. A row sent into an idle engine
+with a gap in the source just before its last body beat has that beat held
+for one cycle, where the interface specification says every body beat of
+such a row moves in the cycle in which it is offered (finding G1 of the
+design review). No beat is lost, because the source holds the beat valid until it is
+taken, and a source that sends rows without gaps is not affected. The ``idle_gap`` run
+holds 7 of its 13 idle rows this way, and ``tests/test_idle_gap.py`` fails
+once that is no longer so.
+
+.. figure-source: signoff/pending at commit 2a6484a, runs clean-7 and clean-8, and run idle-1

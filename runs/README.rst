@@ -539,6 +539,66 @@ ideal clocks and wire loads by fan-out, before any repair.
      - 0
      - 595
      - 5,214
+   * - clean-8 lane, spare
+     - 2a6484a
+     - spare stage and ECO round, full sign-off, PASS
+     - 13.0
+     - 0
+     - 14.1
+     - 0
+     - 0
+     - 3,970
+     - 27,948
+   * - clean-8 ingress, spare
+     - 2a6484a
+     - spare stage and ECO round, full sign-off, PASS
+     - 16.4
+     - 0
+     - 11.8
+     - 0
+     - 0
+     - 4,007
+     - 27,585
+   * - clean-8 top, spare
+     - 2a6484a
+     - spare stage and ECO round, full sign-off, PASS
+     - 37.3
+     - 0
+     - 7.7
+     - 0
+     - 0
+     - 609
+     - 5,334
+   * - clean-8 lane, key
+     - 2a6484a
+     - taken from spare, full sign-off, PASS
+     - 13.0
+     - 0
+     - 14.1
+     - 0
+     - 0
+     - 3,970
+     - 27,948
+   * - clean-8 ingress, key
+     - 2a6484a
+     - metal-only change, full sign-off, PASS
+     - 16.4
+     - 0
+     - 11.8
+     - 0
+     - 0
+     - 4,007
+     - 27,585
+   * - clean-8 top, key
+     - 2a6484a
+     - taken from spare, full sign-off, PASS
+     - 37.3
+     - 0
+     - 7.7
+     - 0
+     - 0
+     - 609
+     - 5,334
 
 Records
 -------

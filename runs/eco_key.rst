@@ -153,11 +153,19 @@ Sign-off and own checks
 
 ``sge_ingress_key`` passes every check but ``record`` (no row of it in
 ``runs/signoff.csv`` before a release run). The key run and the released
-runs pass on its bench. @TOP_KEY@
+runs pass on its bench. ``sge_lane_key`` passed every check but
+``frozen`` and ``record`` in its first run, since its frozen start was
+then revision ``spare``'s DEF, which sign-off refuses as equal to the final
+layout. It now compares with revision ``dir``'s, as revision ``spare``
+does, and passes. The top's first run, ``sge_key``, failed ``levels`` and
+``record`` alone, for the cause given in ``runs/eco_spare.rst``, and read
++37.3 ps of setup at SS and +7.7 ps of hold at FF, as revision ``spare``.
 
 The own checks of revision ``key``: ``check-eco`` 17 items (no cell added,
 removed or moved at any level, the lane and the top unchanged from revision
-``spare``), ``check-scan`` 30, ``check-slvt`` 3, @KEY_CHECKS@
+``spare``), ``check-scan`` 30 (the chains as revision ``spare`` left them),
+``check-reset`` 6, ``check-flat`` 11, ``check-slvt`` 3, ``check-budgets``
+100 and ``flat-hierarchy`` 13, all passed.
 
 Not checked
 -----------

@@ -133,9 +133,9 @@ In ps:
      - +14.1
    * - ``sge``
      - +37.8
-     - @TOP_SETUP@
+     - +37.3
      - +7.3
-     - @TOP_HOLD@
+     - +7.7
 
 The worst five setup paths of each partition are the same paths before and
 after, with the same stage split (``make path-mix PATH_STAGE=start`` and
@@ -161,10 +161,18 @@ Sign-off and own checks
 ``record``, which fails because ``runs/signoff.csv`` has no row of these
 configurations before a release run writes them. Their frozen check
 compares with revision ``dir``'s DEF, keeps logic, ports, pins, pin order,
-outline and clock tree, and excepts ``spare_*``. The proofs (equiv and rtl)
-pass: the spare gates drive nothing and the spare flops have constant
-inputs and no load, so the checker leaves them out of every compared cone.
-@TOP_SIGNOFF@
+outline and clock tree, and excepts ``spare_*``. The proofs pass. Each
+round's own proof against dir's patched RTL compares the outputs with the
+registers free, not paired one to one (EQUIVALENT, 11 s for the ingress's
+round 1), and the spares reach no output and no register, so no compared
+point depends on them. Sign-off's equiv and rtl pass with the spare flops
+in the netlist, since nothing reads them.
+The top's first sign-off run passed every check but ``levels``
+and ``record``. Its partitions' GDS had been streamed again, with equal
+DEFs, after their own runs, so no run of theirs had judged those files,
+and its power left the partitions out for that reason. The release run
+builds them in order. The top's hold at FF, +7.7 ps, is on ``scan_in[3]``
+into the ingress, the path that gave +7.3 ps in revision ``dir``.
 
 The own checks of revision ``spare`` pass: ``check-eco`` 21 items,
 ``check-scan`` 30 (every chain shifted at dir's lengths, the ingress's at
