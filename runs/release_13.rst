@@ -9,7 +9,8 @@ THREADS=4 LAYOUT_THREADS=8 SIGNOFF_JOBS=5`` from a fresh clone of commit
 run --release`` on the six new configurations, each with its own
 ``--out``. ``make signoff`` ran from 16:12 to 18:21 UTC (2 h 8 min). The release
 runs of the partitions started as soon as their verdicts stood, beside the
-rest of the graph.
+rest of the graph, and every release run and hand-off had ended by 19:06
+UTC. All six release runs give ``SIGNOFF PASS``.
 
 The six revisions in full would have taken about six hours of ``make
 signoff`` and seven with hand-off and release runs, from run clean-7's
@@ -127,7 +128,7 @@ Every configuration of the graph gave its verdict (``build/signoff/verdicts.rpt`
      - 0.187%
    * - ``sge_key``
      - PASS, 30 passed
-     - @RELKEY@
+     - PASS, 31 passed
      - +37.3
      - +31.6 / +26.5 / +7.7
      - 174.18
