@@ -15,15 +15,16 @@ all: synth
 design_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' designs/$(1).json $(2))
 FROZEN_RTL_FILES = $(wildcard $(call design_list,$(LEVEL),files))
 
-# Revisions dir, spare and key change the ingress RTL by patch series, which
-# are applied in order to one copy of the sources for each series. Revision
-# spare has dir's function and reads dir's copy and synthesis; revision key
-# adds eco/key after eco/dir. Every other revision and level reads the
-# frozen RTL as it is.
-PATCHED_REVISIONS := dir spare key
+# Revisions dir, spare, key and ready change the ingress RTL by patch series,
+# which are applied in order to one copy of the sources for each series.
+# Revision spare has dir's function and reads dir's copy and synthesis;
+# revision key adds eco/key after eco/dir, and revision ready adds eco/ready
+# after both. Every other revision and level reads the frozen RTL as it is.
+PATCHED_REVISIONS := dir spare key ready
 PATCHED_LEVELS := sge_ingress
 PATCH_SERIES_dir := dir
 PATCH_SERIES_key := dir key
+PATCH_SERIES_ready := dir key ready
 PATCH_COPY_spare := dir
 PATCH_COPY = $(or $(PATCH_COPY_$(REVISION)),$(REVISION))
 PATCHED = $(and $(filter $(PATCHED_REVISIONS),$(REVISION)),$(filter $(PATCHED_LEVELS),$(LEVEL)))
