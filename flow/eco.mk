@@ -11,6 +11,7 @@
 ECO_ROUNDS_dir := 2
 ECO_ROUNDS_spare := 2
 ECO_ROUNDS_key := 1
+ECO_ROUNDS_ready := 1
 ECO_ROUNDS ?= $(or $(ECO_ROUNDS_$(REVISION)),2)
 ECO_THREADS ?= 4
 ECO_ROOT ?= $(BUILD)
@@ -40,6 +41,7 @@ ECO_FROM_1000 := 910
 ECO_FROM_dir := 1000
 ECO_FROM_spare := dir
 ECO_FROM_key := spare
+ECO_FROM_ready := key
 ECO_FROM = $(ECO_FROM_$(REVISION))
 ECO_START_DB = $(if $(ECO_FROM),$(ECO_ROOT)/$(LEVEL)/eco$(ECO_FROM)/$(LEVEL).odb,$(LAYOUT_RESULTS)/6_final.odb)
 ECO_START_SPEF = $(BUILD)/signoff/$(LEVEL)$(if $(ECO_FROM),_$(ECO_FROM))/parasitics
@@ -100,10 +102,16 @@ ECO_NETLIST_PATCH_key := eco/key/metal.tcl
 ECO_STAGE_key := flow/eco_metal.tcl
 ECO_PATCH_SCRIPTS_key := flow/eco_metal.tcl $(ECO_NETLIST_PATCH_key)
 
+# Revision ready rewires spares of revision key's ingress in the same way.
+ECO_NETLIST_PATCH_ready := eco/ready/metal.tcl
+ECO_STAGE_ready := flow/eco_metal.tcl
+ECO_PATCH_SCRIPTS_ready := flow/eco_metal.tcl $(ECO_NETLIST_PATCH_ready)
+
 # Scan chains
 # A netlist patch may stitch flops into the chains, so each level reads the
 # chain list of the last revision before it that patched the level, and the
-# layout's own list where none did.
+# layout's own list where none did. Revision ready adds no flop, so its
+# ingress reads revision key's list.
 ECO_PATCHED_LEVELS_dir := sge_ingress
 ECO_PATCHED_LEVELS_spare := sge_lane sge_ingress sge
 ECO_PATCHED_LEVELS_key := sge_ingress
@@ -206,6 +214,7 @@ eco-partitions:
 # GDS is merged again with the revision's partitions.
 ECO_TAKEN_dir := sge_lane sge
 ECO_TAKEN_key := sge_lane sge
+ECO_TAKEN_ready := sge_lane sge
 ECO_TAKEN = $(filter $(LEVEL),$(ECO_TAKEN_$(REVISION)))
 ECO_TAKEN_FROM = $(ECO_ROOT)/$(LEVEL)/eco$(ECO_FROM)
 

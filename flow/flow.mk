@@ -160,12 +160,12 @@ views: gds
 # Once a partition is signed off, its views are written again from the same
 # layout and the sign-off run's own extraction of each corner, and the top's
 # sign-off reads these. On the layout tool's extraction the lane's slow view
-# was 5.1 ps short on its clk to scan_out[2] arc. REVISION=910, 1000, dir, spare or key
+# was 5.1 ps short on its clk to scan_out[2] arc. REVISION=910, 1000, dir, spare, key or ready
 # writes those of the revision's ECO result. The top's layout and ECO rounds
 # keep the views above.
 SIGNOFF_VIEW_REVISION := $(or $(REVISION),875)
 SIGNOFF_VIEW_DIR = $(BUILD)/$(LEVEL)/signoff_views/$(SIGNOFF_VIEW_REVISION)
-ifneq ($(filter 910 1000 dir spare key,$(SIGNOFF_VIEW_REVISION)),)
+ifneq ($(filter 910 1000 dir spare key ready,$(SIGNOFF_VIEW_REVISION)),)
 SIGNOFF_VIEW_ODB = $(BUILD)/$(LEVEL)/eco$(SIGNOFF_VIEW_REVISION)/$(LEVEL).odb
 SIGNOFF_VIEW_SDC = constraints/$(LEVEL)_$(SIGNOFF_VIEW_REVISION).sdc
 SIGNOFF_VIEW_RUN = $(BUILD)/signoff/$(LEVEL)_$(SIGNOFF_VIEW_REVISION)

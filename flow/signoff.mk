@@ -6,8 +6,9 @@
 # 1 GHz revision by ECO rounds on the signed-off 910 MHz results; each round
 # reads the parasitics of its start's sign-off. Revision dir patches the
 # 1 GHz ingress and takes the 1 GHz lane and top as they are, revision spare
-# adds spare cells to every level of revision dir, and revision key rewires
-# spares of revision spare's ingress and takes its lane and top as they are.
+# adds spare cells to every level of revision dir, revision key rewires
+# spares of revision spare's ingress and takes its lane and top as they are,
+# and revision ready does the same on revision key.
 # Each sign-off run writes its figures to runs/signoff.csv.
 #
 # The steps form a graph, so that with make -j the partitions run side by
@@ -19,7 +20,7 @@
 
 .PHONY: signoff signoff-synth
 
-SIGNOFF_REVISIONS := 875 910 1000 dir spare key
+SIGNOFF_REVISIONS := 875 910 1000 dir spare key ready
 SIGNOFF_PARTITIONS := sge_lane sge_ingress
 signoff_suffix = $(if $(filter 875,$(1)),,_$(1))
 # The revision each ECO revision starts from
@@ -28,12 +29,13 @@ signoff_from_1000 := 910
 signoff_from_dir := 1000
 signoff_from_spare := dir
 signoff_from_key := spare
+signoff_from_ready := key
 SIGNOFF_VERDICTS = $(BUILD)/signoff/verdicts
 
-# Revisions signed off in full. SIGNOFF_FULL="spare key" runs only the
+# Revisions signed off in full. SIGNOFF_FULL="ready" runs only the
 # extraction of the others, which the ECOs after them start from, leaves
 # out their own checks, and compares their DEFs with the released ones in
-# runs/released_defs.txt. The six revisions in full take about six hours.
+# runs/released_defs.txt. The seven revisions in full take about seven hours.
 SIGNOFF_FULL ?= $(SIGNOFF_REVISIONS)
 signoff_full = $(filter $(1),$(SIGNOFF_FULL))
 SIGNOFF_MAKE = $(MAKE) --no-print-directory THREADS=$(THREADS) LAYOUT_THREADS=$(LAYOUT_THREADS)
@@ -84,7 +86,7 @@ signoff-eco-$(1)-$(2): signoff-run-$(1)$(call signoff_suffix,$(signoff_from_$(2)
 endef
 
 $(foreach revision,$(SIGNOFF_REVISIONS),$(foreach level,$(SIGNOFF_LEVELS),$(eval $(call signoff_run,$(level),$(revision)))))
-$(foreach revision,910 1000 dir spare key,$(foreach level,$(SIGNOFF_LEVELS),$(eval $(call signoff_eco,$(level),$(revision)))))
+$(foreach revision,910 1000 dir spare key ready,$(foreach level,$(SIGNOFF_LEVELS),$(eval $(call signoff_eco,$(level),$(revision)))))
 
 # Own checks of a revision, once its top is signed off
 .PHONY: $(addprefix signoff-checks-,$(SIGNOFF_REVISIONS))
@@ -106,7 +108,7 @@ SIGNOFF_PARTIAL_NAMES = $(foreach revision,$(filter-out $(SIGNOFF_FULL),$(SIGNOF
 # make released-defs writes the list from a build of the release, whose
 # DEFs were first compared with the release run's own record.
 RELEASED_DEFS := runs/released_defs.txt
-RELEASED_REVISIONS := 875 910 1000 dir
+RELEASED_REVISIONS := 875 910 1000 dir spare key
 released_def = $(if $(filter 875,$(1)),$(BUILD)/$(2)/layout/results/asap7/$(2)/base/6_final.def,$(BUILD)/$(2)/eco$(1)/$(2).def)
 
 .PHONY: released-defs

@@ -4,12 +4,12 @@
 .PHONY: checks check-scan check-reset check-flat flat-hierarchy check-910 check-slvt check-clock check-channels check-eco check-env power-table path-mix
 
 # Revision
-# REVISION=910, 1000, dir, spare or key judges that revision's ECO results of
+# REVISION=910, 1000, dir, spare, key or ready judges that revision's ECO results of
 # every level (ECO_ROOT/LEVEL/ecoREVISION/) against the database they start
 # from, the routed 875 MHz layout or the result of the revision before.
-# Revisions dir, spare and key have the 1 GHz targets.
+# Revisions dir, spare, key and ready have the 1 GHz targets.
 CHECK_REVISION := $(or $(REVISION),875)
-CHECK_ECO := $(filter 910 1000 dir spare key,$(CHECK_REVISION))
+CHECK_ECO := $(filter 910 1000 dir spare key ready,$(CHECK_REVISION))
 ECO_ROOT ?= $(BUILD)
 eco_results = $(ECO_ROOT)/$(1)/eco$(CHECK_REVISION)
 check_start_def_910 = $(call check_results,$(1))/6_final.def
@@ -17,6 +17,7 @@ check_start_def_1000 = $(ECO_ROOT)/$(1)/eco910/$(1).def
 check_start_def_dir = $(ECO_ROOT)/$(1)/eco1000/$(1).def
 check_start_def_spare = $(ECO_ROOT)/$(1)/ecodir/$(1).def
 check_start_def_key = $(ECO_ROOT)/$(1)/ecospare/$(1).def
+check_start_def_ready = $(ECO_ROOT)/$(1)/ecokey/$(1).def
 check_suffix = $(if $(CHECK_ECO),_$(CHECK_REVISION))
 
 CHECKS_DIR := $(BUILD)/checks$(check_suffix)
@@ -122,6 +123,7 @@ RESET_NETLISTS_dir = --netlist ecodir=$(call check_netlist,sge),$(call check_net
   u_ingress.u_parse.header_unkeyed_q u_ingress.u_parse.barrier_clear_q
 RESET_NETLISTS_spare = $(subst ecodir=,ecospare=,$(RESET_NETLISTS_dir))
 RESET_NETLISTS_key = $(subst $(BUILD)/source_dir,$(BUILD)/source_key,$(subst ecodir=,ecokey=,$(RESET_NETLISTS_dir)))
+RESET_NETLISTS_ready = $(subst $(BUILD)/source_dir,$(BUILD)/source_ready,$(subst ecodir=,ecoready=,$(RESET_NETLISTS_dir)))
 
 check-reset:
 	@mkdir -p $(CHECKS_DIR)/reset
@@ -154,6 +156,7 @@ FLAT_SDC_1000 = --sdc-1000 constraints/sge_1000.sdc
 FLAT_SDC_dir = --sdc-1000 constraints/sge_dir.sdc
 FLAT_SDC_spare = --sdc-1000 constraints/sge_spare.sdc
 FLAT_SDC_key = --sdc-1000 constraints/sge_key.sdc
+FLAT_SDC_ready = --sdc-1000 constraints/sge_ready.sdc
 
 check-flat: $(CHECK_NETLISTS)
 	@mkdir -p $(CHECKS_DIR)/flat
@@ -174,6 +177,7 @@ HIERARCHY_SDC_1000 := constraints/sge_1000_func.sdc
 HIERARCHY_SDC_dir := constraints/sge_dir_func.sdc
 HIERARCHY_SDC_spare := constraints/sge_spare_func.sdc
 HIERARCHY_SDC_key := constraints/sge_key_func.sdc
+HIERARCHY_SDC_ready := constraints/sge_ready_func.sdc
 HIERARCHY_SIGNOFF_TIMER ?= openroad -exit -no_init -threads $(CHECK_THREADS)
 hierarchy_view_875 = $(BUILD)/$(1)/signoff_views/875/$(1)_{role}.lib
 hierarchy_view_910 = $(BUILD)/$(1)/signoff_views/910/$(1)_{role}.lib
@@ -181,6 +185,7 @@ hierarchy_view_1000 = $(BUILD)/$(1)/signoff_views/1000/$(1)_{role}.lib
 hierarchy_view_dir = $(BUILD)/$(1)/signoff_views/dir/$(1)_{role}.lib
 hierarchy_view_spare = $(BUILD)/$(1)/signoff_views/spare/$(1)_{role}.lib
 hierarchy_view_key = $(BUILD)/$(1)/signoff_views/key/$(1)_{role}.lib
+hierarchy_view_ready = $(BUILD)/$(1)/signoff_views/ready/$(1)_{role}.lib
 
 flat-hierarchy:
 	@mkdir -p $(CHECKS_DIR)/flat_hierarchy
@@ -246,13 +251,14 @@ check-channels:
 # Every check, each to its own report, then one count
 # The ECO keeps the clock tree and the outline, which sign-off's frozen check
 # compares, so clock arrival and channels are not run again at 910 MHz,
-# 1 GHz and in revisions dir, spare and key.
+# 1 GHz and in revisions dir, spare, key and ready.
 CHECK_TARGETS_875 := check-scan check-reset check-flat check-910 check-slvt check-clock check-channels check-budgets flat-hierarchy
 CHECK_TARGETS_910 := check-eco check-scan check-reset check-flat check-slvt check-budgets flat-hierarchy
 CHECK_TARGETS_1000 := check-eco check-scan check-reset check-flat check-slvt check-budgets flat-hierarchy
 CHECK_TARGETS_dir := check-eco check-scan check-reset check-flat check-slvt check-budgets flat-hierarchy
 CHECK_TARGETS_spare := $(CHECK_TARGETS_dir)
 CHECK_TARGETS_key := $(CHECK_TARGETS_dir)
+CHECK_TARGETS_ready := $(CHECK_TARGETS_dir)
 CHECK_TARGETS := $(CHECK_TARGETS_$(CHECK_REVISION))
 
 checks:
@@ -272,7 +278,7 @@ check-env:
 # Power of every revision at TT on its workload, from sign-off's own power
 # runs, split into standard cells, SRAMs and partitions so that the columns
 # add up to the total, with the standard cells' leakage by threshold class
-POWER_REVISIONS ?= 875 910 1000 dir spare key
+POWER_REVISIONS ?= 875 910 1000 dir spare key ready
 
 power-table:
 	@mkdir -p $(BUILD)/checks
@@ -315,6 +321,7 @@ budget_view_lef_1000 = $(BUILD)/$(1)/eco1000/views/$(1).lef
 budget_view_lef_dir = $(BUILD)/$(1)/ecodir/views/$(1).lef
 budget_view_lef_spare = $(BUILD)/$(1)/ecospare/views/$(1).lef
 budget_view_lef_key = $(BUILD)/$(1)/ecokey/views/$(1).lef
+budget_view_lef_ready = $(BUILD)/$(1)/ecoready/views/$(1).lef
 budget_lefs = $(filter-out $(CHECK_VIEW_LEFS),$(call check_lefs,$(1))) \
   $(if $(filter sge,$(1)),$(foreach part,sge_lane sge_ingress,$(call budget_view_lef_$(CHECK_REVISION),$(part))))
 budget_views = $(if $(filter sge,$(1)),--views $(foreach part,sge_lane sge_ingress,$(call hierarchy_view_$(CHECK_REVISION),$(part))))

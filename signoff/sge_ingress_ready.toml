@@ -1,0 +1,74 @@
+# Ingress partition, revision ready: full-rate idle rows after a source gap, by a metal-only change on revision key's ingress
+include = "signoff/sge_ingress_ready.limits.toml"
+design = "designs/sge_ingress_ready.json"
+
+[files]
+synth = "build/sge_ingress/synth_ready/sge_ingress.v"
+def = "build/sge_ingress/ecoready/sge_ingress.def"
+gds = "build/sge_ingress/ecoready/sge_ingress.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sge_ingress_ready_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sge_ingress_ready_shift.sdc"]
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.035]
+
+# Partition ports: at most 40% of the period inside, so 60% outside
+[[timing.port]]
+name = "*"
+input_pct = [0, 60]
+output_pct = [0, 60]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# The metal-only rule stands in the locked limits. The start is revision
+# key's routed ingress, and no cell is excepted.
+[frozen]
+start = "build/sge_ingress/ecokey/sge_ingress.def"
+
+[[macro]]
+name = "fakeram_256x128"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib"
+model = ["rtl/macros/fakeram_256x128.v"]
+
+# SRAMs of the other partition, which the top-level testbench simulates too
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/macros/fakeram7_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for scan flops after the floorplan and the chains are stitched after global placement"
+
+# The bench again with the monitors of tb/sge_watch.sv, which check from
+# inside what the ports cannot show: stopped lane clocks while idle, each
+# SRAM read against its schedule and the order of internal terms
+[[extra_bench]]
+top = "sge_tb"
+files = ["build/source_ready/rtl/top/*.sv", "build/source_ready/rtl/lane/*.sv", "tb/sge_watch.sv", "tb/sge_tb.sv"]
+plusargs = ["+test=block", "+test=credit", "+test=key", "+test=drain", "+test=flush", "+test=gap", "+test=idle_gap", "+test=narrow", "+test=reset", "+test=special", "+test=width", "+test=workload"]
+
+# The workload runs at the revision's period
+[power]
+workload = "test=workload +period_ns=1.0"
