@@ -521,6 +521,101 @@ function's, and the spares add half a point. Half of the cells of each
 partition lie within 9.5 um of a spare of every common type, and 90% within
 16 um. The report gives the full spread by type.
 
+Budget of revision ready's change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision ready reads ``w_valid`` ahead of its pin register, so the change
+has to carry the port's input path across the ingress to the ready
+registers. We read the places and slacks below from revision key's routed
+ingress with its extraction from run clean-8, before the stage was written.
+Places are cell origins in um, and the port is at the south end of the
+west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - what
+     - cell
+     - place
+   * - ``w_valid`` port
+     - 
+     - (0.0, 1.0)
+   * - input buffer
+     - ``input403`` (BUFx2)
+     - (2.9, 27.8)
+   * - hold buffers into the pin register
+     - ``hold4545``, ``hold4546``, ``hold4925`` (BUFx2)
+     - (40.8 to 41.3, 79.4 to 79.9)
+   * - pin register ``valid_q``
+     - SDFH
+     - (40.7, 79.7)
+   * - ``ready_body`` and ``w_ready``
+     - SDFH
+     - (40.7, 137.2) and (40.6, 138.0)
+   * - body counter ``outstanding``
+     - SDFH
+     - (44.5 to 47.8, 141.5 to 143.9)
+   * - unused SLVT control clusters
+     - ``block_control``, ``parse_count``, ``sched_rows``, ``sched_issue``
+     - (33.6 to 48.6, 136.9 to 141.8)
+   * - unused SLVT control cluster halfway
+     - ``decode_control``
+     - (40.6 to 43.4, 114.2 to 115.3)
+
+The input buffer's run to the hold buffers is already 90 um long, and the
+ready registers sit 58 um further north, so ``w_valid`` reaches them over
+about 150 um of wire from the input buffer. The rest of the cone (the
+count compare, ``in_body``, ``body_open``, the reset term) stands within
+5 um of the ready registers, so the owed term is formed there from
+registers and ``w_valid`` joins it at the last gate.
+
+Setup at SS counts from the input buffer's output, 932.8 ps after the
+edge (258.3 ps of clock latency, the 600 ps input budget, the port and
+the buffer). ``ready_body`` requires its input by 1,154.9 ps, so 222 ps
+remain for wire and gates. With about 0.17 fF and 32 ohm a micron on M2
+to M4, the 58 um branch adds about 10 fF and 2 kohm, which a BUFx2
+drives at SS in about 30 ps. An x1 SLVT gate with its output beside the
+registers takes 15 to 30 ps, and the ``w_ready`` register's AO21 another
+25 ps. From a tap after the hold buffers (1,043 ps at SS), that leaves
+about 50 ps at ``w_ready``, and each hold buffer skipped gives back 25 to
+60 ps.
+
+Hold at FF sets how far ahead of the hold buffers the tap may go. After
+all three, ``w_valid`` arrives at 209.3 ps and ``ready_body`` needs it
+after 165.4 ps, so one x1 gate of about 10 ps leaves about 54 ps in
+sign-off's constraints. The layout's constraints give the west inputs
+25 ps more hold than sign-off, for the chip's port buffers in the narrow
+column west of the ingress, so about 29 ps there. Each hold buffer skipped
+costs 11.5 to 30 ps at FF. The stage moves the tap ahead one buffer at a
+time while the estimate in the layout's constraints stays at or above
+15 ps, which we expect to skip the last buffer only.
+
+The change takes SLVT control spares within 4 um of the ready registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - spare
+     - inputs
+   * - count above the firing beat, out of reset
+     - NOR3 of ``sched_rows``
+     - count zero, last beat firing, reset
+   * - in a body, open and ready raised
+     - NOR3 of ``block_control``
+     - ``in_body`` and ``ready_body`` (QN), body closed
+   * - owed term, low when owed
+     - NAND3 of ``block_control``
+     - the two above and the compare's "not above"
+   * - last gate into ``ready_body``
+     - OAI21 of ``block_control``
+     - owed term, ``w_valid``, the old term (low when it would raise)
+
+The ``w_ready`` register's AO21 takes the OAI21's output in place of the
+old ``ready_body`` term. If setup had not fit, the next steps were a spare
+BUFx4 of ``decode_control`` as a repeater halfway, or the tap ahead of
+more hold buffers.
+
 Layout results
 --------------
 

@@ -48,20 +48,55 @@ Ports
      - 1, 128
      - column-gradient drain, no backpressure
 
-Every input is registered at its pin and every output comes from a
-register, with no logic between pin and register.
+Every input is registered at its pin, and every output comes from a
+register. An input that the engine must act on in the cycle it arrives
+may also feed a short cone of logic into other registers. Each such input
+is listed below with the registers it reaches, the depth of its cone and
+the distance from its pin, and each is timed against its input budget,
+setup at SS and hold at FF, in its revision's sign-off. No output has
+logic between its register and its pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revisions
+     - input
+     - register
+     - gates
+     - from the pin (um)
+   * - ``dir``, ``spare``, ``key``, ``ready``
+     - ``w_data[3:0]``, ``w_data[63:32]``
+     - ``header_unkeyed_q``
+     - 3 to 5
+     - 7 to 15
+   * - ``key``, ``ready``
+     - ``w_data[95:64]``
+     - ``header_unkeyed_q``
+     - 4 or 5
+     - 14 to 21
+   * - ``ready``
+     - ``w_valid``
+     - ``ready_body``, ``w_ready``
+     - 1, 2
+     - 177, 178
+
+Gates count every cell on the longest path from the input buffer to the
+register, buffers left out, and distances are Manhattan from the pin to
+the register, on each revision's routed ingress. The first two rows are
+the direction key's compare, which the key register takes a cycle early
+so that the header decode does not wait for it.
 
 West stream
 -----------
 
 A beat moves at a clock edge at which ``w_valid`` and ``w_ready`` are both
 high. Once ``w_valid`` is raised, it and ``w_data`` must hold until the
-beat has moved. ``w_ready`` does not depend on ``w_valid`` in the same
-cycle. The first beat of every packet is held for at least two cycles
+beat has moved. ``w_ready`` comes from a register and does not depend on
+``w_valid`` in the same cycle. The first beat of every packet is held for at least two cycles
 while its type is decoded and its barrier is checked (the specification's
 barriers), so a packet is accepted or waits as a whole.
 
-Revisions ``dir``, ``spare`` and ``key`` add a one-beat loss-direction
+Revisions ``dir``, ``spare``, ``key`` and ``ready`` add a one-beat loss-direction
 packet, type 5 with the key in bits 63:32 and the direction code in bits
 9:8 (0 or 3 both sides, 1 rows only, 2 columns only). It waits like a
 config packet. The key depends on the revision:
@@ -75,7 +110,7 @@ config packet. The key depends on the revision:
    * - ``dir``, ``spare``
      - ``0x0D1EC7ED``
      - ignored
-   * - ``key``
+   * - ``key``, ``ready``
      - ``0x0D1EC7ED``
      - ``0x64C0DE64``
    * - 875, 910, 1000
@@ -84,11 +119,12 @@ config packet. The key depends on the revision:
 
 A type-5 packet without its revision's key is an ignored packet and is
 taken at once, as every type 5 was up to release 1.1 and still is in
-revisions 875, 910 and 1000. In revision ``key`` that includes a packet
-with only one of the two halves. A stream written for revision ``dir``
-must therefore add ``0x64C0DE64`` in bits 95:64 of its direction packets
-to keep its direction in revision ``key``. A packet with both halves sets
-the direction in all three revisions. The formulas and special cases are
+revisions 875, 910 and 1000. In revisions ``key`` and ``ready`` that
+includes a packet with only one of the two halves. A stream written for
+revision ``dir`` must therefore add ``0x64C0DE64`` in bits 95:64 of its
+direction packets to keep its direction in revisions ``key`` and
+``ready``. A packet with both halves sets the direction in all four
+revisions. The formulas and special cases are
 in the specification, section Loss direction.
 
 During a row pass the engine takes a row beat at most every other cycle.
@@ -97,7 +133,22 @@ A row packet at ``D = 1,024`` (65 beats) therefore needs at most 132 of the
 row every 256 cycles. A row whose first beat is taken while the engine is
 idle (every earlier row has sent its gradient, every drain its beats, and
 no block beat is still due) is taken at full rate: each of its body beats
-moves in the cycle in which it is first offered.
+moves in the cycle in which it is first offered, whether or not the source
+paused before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - idle row with a source gap before a body beat
+   * - ``ready``
+     - every body beat moves in the cycle in which it is first offered
+   * - 875, 910, 1000, ``dir``, ``spare``, ``key``
+     - after an odd number of idle cycles, the last body beat is held for
+       one cycle (a listed miss of these revisions)
+
+Revision ``ready`` differs from ``key`` only there, so a stream written for
+revision ``key`` runs unchanged on revision ``ready``.
 
 Row-gradient stream
 -------------------
@@ -194,6 +245,6 @@ The minimum length is 8 edges sampled low.
   reset, empties its buffer, and grants its credits afresh by pulses from
   cycle ``R + 16`` on. Pulses before cycle ``R + 16`` are not counted.
 * The configuration returns to its reset values, and in revisions
-  ``dir``, ``spare`` and ``key`` the loss direction to both sides (code 0). The stationary buffers and row
+  ``dir``, ``spare``, ``key`` and ``ready`` the loss direction to both sides (code 0). The stationary buffers and row
   staging keep stale data, so the stream must start with a config and a
   block.

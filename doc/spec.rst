@@ -75,6 +75,16 @@ key to 64 bits (see Loss direction). Its RTL change is a second patch,
 applied after dir's. Both revisions have the clock, uncertainty and budgets
 of revision 1000, and every cycle figure holds for them as well.
 
+Revision ``ready`` is a second metal-only ECO, on key's ingress, with key's
+function except at the west port. A row taken while the engine is idle
+must move each body beat in the cycle in which it is first offered (see
+West packet stream in the interface document). Revision ``ready`` keeps
+that rule after a source gap. Every other revision holds the last body
+beat for one cycle when an odd number of idle source cycles comes before
+it, a listed miss of those revisions. Its RTL change is a third patch,
+applied after dir's and key's, and its clock, uncertainty and budgets are
+revision 1000's.
+
 .. list-table::
    :header-rows: 1
 
@@ -121,6 +131,13 @@ of revision 1000, and every cycle figure holds for them as well.
      - 400
      - 455
    * - 1 GHz with the 64-bit direction key (revision ``key``)
+     - 1.000
+     - 35
+     - 500
+     - 455
+     - 400
+     - 455
+   * - 1 GHz with full-rate idle rows after a gap (revision ``ready``)
      - 1.000
      - 35
      - 500
@@ -285,11 +302,11 @@ configured width, so there is no end-of-packet signal.
      - 1
      - none
    * - 5
-     - loss direction (revisions ``dir``, ``spare`` and ``key``), ignored
-       without the key
+     - loss direction (revisions ``dir``, ``spare``, ``key`` and
+       ``ready``), ignored without the key
      - 1
-     - 63:32 key ``0x0D1EC7ED``, 95:64 second key ``0x64C0DE64`` (revision
-       ``key``), 9:8 direction code
+     - 63:32 key ``0x0D1EC7ED``, 95:64 second key ``0x64C0DE64`` (revisions
+       ``key`` and ``ready``), 9:8 direction code
    * - other
      - ignored
      - 1
@@ -302,8 +319,8 @@ body beat ``b`` (``b = 0`` to ``D / 16 - 1``) holds ``I[16b + e]`` in bits
 ``16e + 15`` to ``16e``.
 
 After reset the configuration is ``D = 1,024``, ``N = 1``, ``s = 1.0``,
-``c = 0.5``, both index bases 0 and, in revisions ``dir``, ``spare`` and
-``key``, direction code 0. Reset does not clear the stationary buffers, so
+``c = 0.5``, both index bases 0 and, in revisions ``dir``, ``spare``,
+``key`` and ``ready``, direction code 0. Reset does not clear the stationary buffers, so
 a block must be loaded after reset before rows are sent.
 
 Global indices
@@ -320,7 +337,7 @@ them.
 Loss direction
 ~~~~~~~~~~~~~~
 
-Revisions ``dir``, ``spare`` and ``key`` can form the gradient of one side
+Revisions ``dir``, ``spare``, ``key`` and ``ready`` can form the gradient of one side
 of the contrastive loss alone. A type-5 packet sets the direction when its
 beat carries the revision's key, and bits 9:8 then give the direction code.
 Every other bit is ignored. Up to release 1.1 type 5 was an ignored packet,
@@ -338,11 +355,11 @@ and a type-5 packet without the key still is one.
    * - ``dir``, ``spare``
      - ``0x0D1EC7ED`` in bits 63:32
      - 2^-32
-   * - ``key``
+   * - ``key``, ``ready``
      - ``0x0D1EC7ED`` in bits 63:32 and ``0x64C0DE64`` in bits 95:64
      - 2^-64
 
-In revision ``key`` a type-5 packet with either half alone, or with
+In revisions ``key`` and ``ready`` a type-5 packet with either half alone, or with
 neither, is an ignored packet like any other packet without the key, and
 is taken at once.
 
@@ -415,7 +432,7 @@ what those spare cells are sized for, and that is the reason for the
 value.
 
 A stream written for revision ``dir`` needs the second half in bits 95:64
-of every direction packet to act in revision ``key``, where a packet
+of every direction packet to act in revisions ``key`` and ``ready``, where a packet
 without it is ignored, so integration must add it. A packet with both
 halves acts in revisions ``dir`` and ``spare`` as well, since they ignore
 bits 95:64.
@@ -550,7 +567,7 @@ low) until its barrier clears:
   yet is simply overwritten, so two block packets in a row never deadlock.
 * A drain packet waits until every earlier row has finished phase B with its
   accumulator writes landed, and no earlier drain is still running.
-* A keyed loss-direction packet (revisions ``dir``, ``spare`` and ``key``)
+* A keyed loss-direction packet (revisions ``dir``, ``spare``, ``key`` and ``ready``)
   waits as a config packet does, and is taken one cycle after the barrier
   clears. Ignored packets, an unkeyed or half-keyed type-5 packet among
   them, are taken without waiting.
@@ -895,4 +912,6 @@ figure and the testbench as they are. Revision ``dir`` changes function
 through its own patch to the ingress (``ing_parse``, ``ing_prob`` and
 ``sge_ingress``), which the frozen RTL and the other revisions never take.
 Revision ``spare`` takes that patch as it is, and revision ``key`` adds a
-second patch to ``ing_parse`` that widens the key compare.
+second patch to ``ing_parse`` that widens the key compare. Revision
+``ready`` adds a third to ``ing_parse``, which keeps idle rows at full rate
+after a source gap.
