@@ -1333,7 +1333,113 @@ def idle_gap():
     return case
 
 
-RUNS = [workload, narrow, drain, width, block, credit, reset, gap, flush, special, direction, key, idle_gap]
+# The stream does not depend on the revision, so expectations for the frozen
+# RTL and revision dir can be written from the same stream
+def random_gap(revision="key"):
+    case = Case("random_gap", credits=64, seed=114, revision=revision)
+    rng = case.random
+    case.credit_delays = [rng.randint(1, 24) if rng.random() < 0.9 else rng.randint(40, 160) for _ in range(101)]
+    body_gaps = case.random_gaps(0.3, 4)
+    small_gaps = case.random_gaps(0.1, 2)
+    after_drain = 0
+
+    def head_gap():
+        return rng.choice([0, 0, 1, 2, 3, 5, 8, 21])
+
+    # An odd wait before the last body beat holds an idle row on the
+    # released RTL. The bench stops at its tenth error, so only nine idle
+    # rows get one and the rest wait an even number of cycles or none.
+    def last_wait(odd):
+        return rng.choice([1, 3, 5, 7] if odd else [0, 2, 2, 4, 6])
+
+    def ignored(low_half):
+        pick = rng.random()
+        if pick < 0.4:
+            case.ignored(rng.choice([0] + list(range(6, 16))), gap=head_gap())
+        elif pick < 0.6:
+            case.half_key(rng.randrange(4), high=DIRECTION_KEY_HIGH, gap=head_gap())
+        elif pick < 0.8 or not low_half:
+            case.half_key(rng.randrange(4), gap=head_gap())
+        else:
+            case.half_key(rng.randrange(4), low=DIRECTION_KEY, gap=head_gap())
+
+    def settle():
+        # A row sent within a drain's beats is not an idle row
+        nonlocal after_drain
+        gap, after_drain = after_drain, 0
+        return gap
+
+    # Packets between the wait and an idle row. Revision dir takes the low
+    # half alone as a key and holds it at the barrier, so it is sent only
+    # here and never between paced rows.
+    def idle_row(dims, odd):
+        case.wait_for_rows()
+        steps = []
+        if rng.random() < 0.35:
+            steps.append(lambda: case.full_key(rng.randrange(4), gap=head_gap()))
+        if rng.random() < 0.4:
+            steps.extend(lambda: ignored(True) for _ in range(rng.randint(1, 3)))
+        if rng.random() < 0.15:
+            steps.append(lambda: case.config(dims, batch=rng.choice([64, 256, 512]),
+                                             scale=rng.choice([8.0, 12.0, 16.0]), gap=head_gap()))
+        if rng.random() < 0.2:
+            steps.append(lambda: case.block(case.columns(dims), case.lse_set(), gap=head_gap(),
+                                            inner_gaps=body_gaps))
+        rng.shuffle(steps)
+        waits = [body_gaps() for _ in range(dims // 16)]
+        waits[-1] = last_wait(odd)
+        gap = settle() + head_gap()
+        for step in steps:
+            step()
+        case.row(case.elements(dims), case.lse(), gap=gap, inner_gaps=iter(waits).__next__)
+
+    def burst(dims, count):
+        first = len(case.row_starts[0])
+        settle()
+        for index in range(count):
+            if index and rng.random() < 0.5:
+                for _ in range(rng.randint(1, 3)):
+                    ignored(False)
+            waits = [small_gaps() for _ in range(dims // 16)]
+            waits[-1] = rng.choice([0, 0, 2])
+            case.row(case.elements(dims), case.lse(), gap=rng.choice([0, 0, 1, 2]), inner_gaps=iter(waits).__next__)
+        if dims == 1024:
+            for row in range(first, first + count - 1):
+                case.pace(row, row + 1, 256)
+
+    def send_drain(dims):
+        nonlocal after_drain
+        if rng.random() < 0.5:
+            case.wait_for_rows()
+        if rng.random() < 0.3:
+            case.full_key(rng.randrange(4), gap=head_gap())
+        case.drain(gap=head_gap())
+        after_drain = dims + 16
+
+    # Idle rows, bursts and drains in random order, with a fixed number of
+    # idle rows at each width
+    for dims, idle, odd, bursts, longest, drains in ((1024, 12, 3, 5, 6, 3), (64, 40, 6, 6, 8, 8)):
+        case.wait_for_rows()
+        case.config(dims, batch=512, scale=12.0, gap=settle() + head_gap())
+        case.block(case.columns(dims), case.lse_set(), gap=head_gap(), inner_gaps=body_gaps)
+        episodes = ["idle"] * idle + ["burst"] * bursts + ["drain"] * drains
+        rng.shuffle(episodes)
+        odd_rows = set(rng.sample(range(idle), odd))
+        idle_count = 0
+        for episode in episodes:
+            if episode == "idle":
+                idle_row(dims, idle_count in odd_rows)
+                idle_count += 1
+            elif episode == "burst":
+                burst(dims, rng.randint(3, longest))
+            else:
+                send_drain(dims)
+        send_drain(dims)
+    return case
+
+
+RUNS = [workload, narrow, drain, width, block, credit, reset, gap, flush, special, direction, key, idle_gap,
+        random_gap]
 
 
 def main():
