@@ -38,6 +38,7 @@
       "+test=gap",
       "+test=idle_gap",
       "+test=narrow",
+      "+test=random_gap",
       "+test=reset",
       "+test=special",
       "+test=width",

@@ -37,6 +37,7 @@
       "+test=gap",
       "+test=idle_gap",
       "+test=narrow",
+      "+test=random_gap",
       "+test=reset",
       "+test=special",
       "+test=width",

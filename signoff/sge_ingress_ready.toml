@@ -67,7 +67,7 @@ reason = "the flops are swapped for scan flops after the floorplan and the chain
 [[extra_bench]]
 top = "sge_tb"
 files = ["build/source_ready/rtl/top/*.sv", "build/source_ready/rtl/lane/*.sv", "tb/sge_watch.sv", "tb/sge_tb.sv"]
-plusargs = ["+test=block", "+test=credit", "+test=key", "+test=drain", "+test=flush", "+test=gap", "+test=idle_gap", "+test=narrow", "+test=reset", "+test=special", "+test=width", "+test=workload"]
+plusargs = ["+test=block", "+test=credit", "+test=key", "+test=drain", "+test=flush", "+test=gap", "+test=idle_gap", "+test=narrow", "+test=random_gap", "+test=reset", "+test=special", "+test=width", "+test=workload"]
 
 # The workload runs at the revision's period
 [power]

@@ -136,4 +136,4 @@ sources.VSS = [
 [[extra_bench]]
 top = "sge_tb"
 files = ["tb/sge_watch.sv", "tb/sge_tb.sv"]
-plusargs = ["+test=block", "+test=credit", "+test=key", "+test=drain", "+test=flush", "+test=gap", "+test=idle_gap", "+test=narrow", "+test=reset", "+test=special", "+test=width", "+test=workload"]
+plusargs = ["+test=block", "+test=credit", "+test=key", "+test=drain", "+test=flush", "+test=gap", "+test=idle_gap", "+test=narrow", "+test=random_gap", "+test=reset", "+test=special", "+test=width", "+test=workload"]
