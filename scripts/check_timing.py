@@ -86,6 +86,9 @@ def main():
     parser.add_argument("--macros", nargs="*", default=[])
     parser.add_argument("--boundary", nargs="*", default=[])
     parser.add_argument("--tree-built", action="store_true")
+    parser.add_argument("--path", nargs="*", default=[], metavar="NAME=FROM,THROUGH,TO",
+                        help="a path from a port through a pin to a pin, which must exist and meet setup at SS and "
+                             "hold at FF in func mode")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -109,6 +112,13 @@ def main():
         for path in sorted({item.split("=", 1)[1].replace("{corner}", corner) for item in args.spef}):
             if not os.path.exists(path):
                 check(False, f"missing {path}: the {corner} sessions read this extraction")
+    paths = []
+    for item in args.path:
+        name, _, ends = item.partition("=")
+        if len(ends.split(",")) != 3 or not name:
+            check(False, f"--path {item}: give NAME=FROM,THROUGH,TO")
+            continue
+        paths.append((name, *ends.split(",")))
     if failed:
         print(f"{passed} passed, {failed} failed")
         return 1
@@ -144,6 +154,8 @@ def main():
         print(f"{'constraints':<8} {'mode':<6} {'corner':<6} {'setup WNS':>10} {'TNS':>10} {'hold WNS':>10} {'TNS':>10} {'time':>6}")
         boundary_rows = []
         functional_rows = []
+        path_rows = []
+        path_settings = {"TIMING_PATHS": [end for path in paths for end in path]} if paths else {}
         for frequency, sdc in (("875", sdc_875), ("910", sdc_910), ("1000", sdc_1000)):
             if sdc is None:
                 continue
@@ -151,7 +163,8 @@ def main():
                 for corner in ("SS", "FF"):
                     figures = session(f"flat_{frequency}_{mode}_{corner}", frequency, corner,
                                       TIMING_SDC=sdc, TIMING_MODE=mode, TIMING_MACRO_LATE=MACRO_LATE["nominal"],
-                                      TIMING_BOUNDARY=args.boundary, TIMING_FUNCTIONAL=1)
+                                      TIMING_BOUNDARY=args.boundary, TIMING_FUNCTIONAL=1,
+                                      **(path_settings if mode == "func" else {}))
                     if "_error" in figures:
                         continue
                     setup = corner == "SS"
@@ -169,6 +182,18 @@ def main():
                             continue
                         slack, start, end = value.split(" ", 2)
                         functional_rows.append((frequency, mode, corner, kind, slack, start, end))
+                    if mode == "func":
+                        kind = "setup" if setup else "hold"
+                        for name, *_ in paths:
+                            value = figures.get(f"path/{name}/{kind}")
+                            if value is None:
+                                check(False, f"{label}: no figure for path {name} in {figures['_log']}")
+                                continue
+                            slack, start, end = value.split(" ", 2)
+                            path_rows.append((frequency, corner, kind, name, slack, start, end))
+                            check(slack != "none" and number(slack) >= 0,
+                                  f"{label}: {kind} of path {name} at {slack} ps" if slack != "none"
+                                  else f"{label}: no {kind} path {name}")
                     for key, value in figures.items():
                         if key.startswith("boundary/"):
                             instance, direction, kind = key.split("/")[1:]
@@ -191,6 +216,12 @@ def main():
             for (frequency, mode, instance, direction), row in table.items():
                 print(f"{frequency:<4} {mode:<6} {instance:<10} {direction:<7} {row.get('setup SS', '-'):>9} "
                       f"{row.get('hold SS', '-'):>8} {row.get('hold FF', '-'):>8}  {row.get('path', '')}")
+        if path_rows:
+            print()
+            print("Named paths (ps), func mode: setup at SS and hold at FF")
+            print(f"{'MHz':<4} {'corner':<6} {'check':<6} {'path':<24} {'slack':>8}  from -> to")
+            for frequency, corner, kind, name, slack, start, end in path_rows:
+                print(f"{frequency:<4} {corner:<6} {kind:<6} {name:<24} {slack:>8}  {start} -> {end}")
         if functional_rows:
             print()
             print("Worst functional endpoint (ps), for information: neither a scan_out port nor SI or SE of a scan flop")

@@ -129,6 +129,23 @@ foreach instance [env_or TIMING_BOUNDARY ""] {
   }
 }
 
+# Named paths: from a port, through a pin, to a pin
+foreach {name from through to} [env_or TIMING_PATHS ""] {
+  foreach {side check} {max setup min hold} {
+    set paths [find_timing_paths -from [get_ports $from] -through [get_pins $through] -to [get_pins $to] \
+      -path_delay $side -group_path_count 1]
+    if {![llength $paths]} {
+      figure path/$name/$check "none - -"
+      continue
+    }
+    set path [lindex $paths 0]
+    figure path/$name/$check \
+      "[format %.1f [get_property $path slack]] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]"
+    report_checks -path_delay $side -from [get_ports $from] -through [get_pins $through] -to [get_pins $to] \
+      -format full -digits 1
+  }
+}
+
 # Worst functional endpoint
 # The scan_out ports and the SI and SE pins of scan flops keep their budgets
 # in func mode, and they hold the worst paths, so the worst path to any other

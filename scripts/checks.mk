@@ -158,9 +158,15 @@ FLAT_SDC_spare = --sdc-1000 constraints/sge_spare.sdc
 FLAT_SDC_key = --sdc-1000 constraints/sge_key.sdc
 FLAT_SDC_ready = --sdc-1000 constraints/sge_ready.sdc
 
+# Revision ready's w_valid path from the top's pin through the last spare
+# gate into both ready registers
+READY_GATE := u_ingress/spare_block_control_14/Y
+FLAT_PATHS_ready = --path 'w_valid_ready_body=w_valid,$(READY_GATE),u_ingress/u_parse.ready_body$$_SDFF_PP0_/D' \
+  'w_valid_w_ready=w_valid,$(READY_GATE),u_ingress/u_parse.w_ready$$_SDFF_PP0_/D'
+
 check-flat: $(CHECK_NETLISTS)
 	@mkdir -p $(CHECKS_DIR)/flat
-	@$(TIMING_RUN) flat --level sge $(TIMING_INPUTS_FLAT) $(FLAT_SDC_$(CHECK_REVISION)) \
+	@$(TIMING_RUN) flat --level sge $(TIMING_INPUTS_FLAT) $(FLAT_SDC_$(CHECK_REVISION)) $(FLAT_PATHS_$(CHECK_REVISION)) \
 	  --macros $(CHECK_MACROS_sge_lane) $(CHECK_MACROS_sge_ingress) --boundary $(PARTITION_INSTANCES) --out $(CHECKS_DIR)/flat \
 	  | tee $(CHECKS_DIR)/flat.rpt; $(CHECK_TOTAL) $(CHECKS_DIR)/flat.rpt
 

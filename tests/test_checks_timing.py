@@ -56,3 +56,17 @@ def test_flat_fails_on_missing_corner_extraction(tmp_path):
     assert status == 1, output
     assert f"FAIL missing {tmp_path}/FF.spef: the FF sessions read this extraction" in output
     assert "SS.spef" not in output
+
+
+def test_flat_fails_on_missing_named_path(tmp_path):
+    # r0 registers d, so no path runs from d through the partition to r1
+    path = "d_through_part=d,u_part/b0/Y,r1/D"
+    status, output = run(["scripts/check_timing.py", "flat", *NETLIST, *SDC_910, "--path", path], tmp_path)
+    assert status == 1, output
+    assert "FAIL 910 MHz func SS: no setup path d_through_part" in output
+    assert "FAIL 910 MHz func FF: no hold path d_through_part" in output
+
+
+def test_flat_refuses_malformed_named_path(tmp_path):
+    status, output = run(["scripts/check_timing.py", "flat", *DESIGN, "--path", "d_to_r0=d,r0/D"], tmp_path)
+    assert status == 1 and "FAIL --path d_to_r0=d,r0/D: give NAME=FROM,THROUGH,TO" in output
