@@ -162,3 +162,76 @@ equiv-key-rtl: $(CELL_LIBS)
 	  grep -E 'failed assertion|summary: successful|DONE' $$work/hold/sby_$$against.out || tail -5 $$work/hold/sby_$$against.out; \
 	done; \
 	exit $$status
+
+# Revision ready against revision key and against the frozen RTL
+# An induction on the decode shows that its body count equals the beats
+# still owed and that w_ready rises for a body beat exactly when one is owed.
+# For the equivalences a copy of the ready RTL has the new term cut out
+# (body_next_ready read as body_next), and for the frozen RTL the two cuts
+# of revision key as well. Each cut is proved register by register against
+# key's or the frozen RTL, and an induction shows that the term never acts
+# while w_valid is high in every cycle in which ready_body is. With
+# READY_FAIL=1 the count is proved on key's decode and the hold inductions
+# lose the w_valid filter, and all three must fail.
+READY_SOURCE ?= $(BUILD)/source_ready
+READY_EQUIV = $(BUILD)/equiv/ready_rtl
+READY_FAIL ?= 0
+
+.PHONY: equiv-ready-rtl
+equiv-ready-rtl: $(CELL_LIBS)
+	@for source in $(READY_SOURCE) $(KEY_SOURCE); do \
+	  test -d $$source/rtl || { echo "no patched sources in $$source"; exit 1; }; \
+	done
+	@set -e; root=$$(pwd); ready=$$(realpath $(READY_SOURCE)); key=$$(realpath $(KEY_SOURCE)); \
+	work=$$(realpath -m $(READY_EQUIV)); \
+	rm -rf $$work; mkdir -p $$work/in $$work/key_cut $$work/frozen_cut $$work/hold; \
+	cp -r $$ready/rtl $$work/key_cut/; \
+	sed -i 's/^  assign body_next_ready = body_next || (body_owed \&\& !w_valid);$$/  assign body_next_ready = body_next;/' $$work/key_cut/rtl/ingress/ing_parse.sv; \
+	cuts=$$(diff -r $$ready/rtl $$work/key_cut/rtl | grep -c '^>' || true); \
+	test "$$cuts" = 1 || { echo "the key cut changed $$cuts lines of $(READY_SOURCE)/rtl, not 1"; exit 1; }; \
+	cp -r $$work/key_cut/rtl $$work/frozen_cut/; \
+	sed -i 's/^  assign valid_seen = valid_q && !direction_wait;$$/  assign valid_seen = valid_q;/' $$work/frozen_cut/rtl/ingress/ing_parse.sv; \
+	sed -i 's/^  assign item_select = direction_columns || (item_kind && !direction_rows);$$/  assign item_select = item_kind;/' $$work/frozen_cut/rtl/ingress/ing_prob.sv; \
+	cuts=$$(diff -r $$ready/rtl $$work/frozen_cut/rtl | grep -c '^>' || true); \
+	test "$$cuts" = 3 || { echo "the frozen cut changed $$cuts lines of $(READY_SOURCE)/rtl, not 3"; exit 1; }; \
+	for design in frozen frozen_cut key key_cut; do \
+	  case $$design in frozen) from=$$root ;; key) from=$$key ;; *) from=$$work/$$design ;; esac; \
+	  echo "gatesyn reference: $$design RTL"; \
+	  $(SYNTH_EXE) ref --top sge_ingress --blackbox fakeram_256x128 -o $$work/in/$$design.v \
+	    --findings $$work/in/$$design.findings rtl/macros/fakeram_256x128.v $(addprefix $$from/,$(DIR_RTL_FILES)) \
+	    > $$work/ref_$$design.log 2>&1 || { tail -20 $$work/ref_$$design.log; exit 1; }; \
+	done; \
+	for cut in frozen_cut key_cut; do \
+	  echo "gatesyn $$cut RTL -> bit level"; \
+	  $(SYNTH_EXE) --top sge_ingress $(addprefix --lib ,$(CELL_LIBS) $(DIR_MACRO_LIB)) --threads $(THREADS) \
+	    --same-polarity --registers keep --block --dump blast=$$work/in/$$cut.gates.v --stop-after blast \
+	    -o $$work/$$cut/sge_ingress.v $(addprefix $$work/$$cut/,$(DIR_RTL_FILES)) > $$work/blast_$$cut.log 2>&1 \
+	    || { tail -20 $$work/blast_$$cut.log; exit 1; }; \
+	done; \
+	status=0; \
+	for pair in frozen:frozen_cut frozen_cut:frozen_cut key:key_cut key_cut:key_cut; do \
+	  golden=$${pair%%:*}; cut=$${pair#*:}; \
+	  echo "eqcheck $$golden RTL against the $$cut bit level, register by register"; \
+	  sed -e "s|@GOLDEN@|$$golden|g" -e "s|@CUT@|$$cut|g" -e "s|@JOB@|$${golden}_$$cut|g" \
+	    -e "s|@THREADS@|$(THREADS)|" -e "s|@BUDGET@|1800|" tools/equiv/ready_rtl.yaml > $$work/$${golden}_$$cut.yaml; \
+	  (cd $$work && $(EQUIV_EXE) --config $${golden}_$$cut.yaml > $${golden}_$$cut.out 2>&1) || status=1; \
+	  grep -h 'Verdict' $$work/$${golden}_$$cut.out || tail -5 $$work/$${golden}_$$cut.out; \
+	done; \
+	decode=$$ready; name=ready; \
+	if [ "$(READY_FAIL)" = 1 ]; then decode=$$key; name=key; fi; \
+	echo "sby count of the body beats on $$name's decode"; \
+	printf '%s\n' '[options]' 'mode prove' 'depth 12' '' '[engines]' 'smtbmc yices' '' '[script]' \
+	  "read_slang $$decode/rtl/common/sge_fp32_div.sv $$decode/rtl/ingress/ing_parse.sv $$root/eco/ready/ready_count.sv --top ready_count" \
+	  'prep -top ready_count' > $$work/hold/count.sby; \
+	(cd $$work/hold && sby -f count.sby > sby_count.out 2>&1) || status=1; \
+	grep -E 'failed assertion|summary: successful|DONE' $$work/hold/sby_count.out || tail -5 $$work/hold/sby_count.out; \
+	filter=$$([ "$(READY_FAIL)" = 1 ] && echo 0 || echo 1); \
+	for against in 0 1; do \
+	  echo "sby hold of the cuts, AGAINST_FROZEN=$$against VALID_FILTER=$$filter"; \
+	  printf '%s\n' '[options]' 'mode prove' 'depth 12' '' '[engines]' 'smtbmc yices' '' '[script]' \
+	    "read_slang $$ready/rtl/common/sge_fp32_div.sv $$ready/rtl/ingress/ing_parse.sv $$root/eco/key/full_key_west.sv $$root/eco/ready/steady_west.sv $$root/eco/ready/ready_hold.sv --top ready_hold -G AGAINST_FROZEN=$$against -G VALID_FILTER=$$filter" \
+	    'prep -top ready_hold' > $$work/hold/hold_$$against.sby; \
+	  (cd $$work/hold && sby -f hold_$$against.sby > sby_$$against.out 2>&1) || status=1; \
+	  grep -E 'failed assertion|summary: successful|DONE' $$work/hold/sby_$$against.out || tail -5 $$work/hold/sby_$$against.out; \
+	done; \
+	exit $$status
