@@ -1,10 +1,9 @@
 #!/bin/bash
 # CI steps: the model's and the own checks' tests, the adder's proofs, the
 # testbench and its mutants at every level and on the patched ingress of
-# revisions dir and key with the proofs of their RTL, the lane through global
-# placement with its equivalence proofs, early sign-off of every level and
-# the floorplan check. Each step logs to
-# build/ci/NAME.log.
+# revisions dir, key and ready with the proofs of their RTL, the lane through
+# global placement with its equivalence proofs, early sign-off of every level
+# and the floorplan check. Each step logs to build/ci/NAME.log.
 
 threads=${THREADS:-3}
 signoff_jobs=${SIGNOFF_JOBS:-$threads}
@@ -54,6 +53,11 @@ step patch_key make build/source_key/applied REVISION=key
 step equiv_key_rtl make equiv-key-rtl REVISION=key THREADS="$threads"
 step bench_sge_ingress_key signoff run signoff/sge_ingress_key.toml --only lock,design,bench,mutants \
   --out build/signoff/sge_ingress_key.bench -j "$signoff_jobs"
+# Revision ready's, on eco/dir, eco/key and eco/ready applied in turn
+step patch_ready make build/source_ready/applied REVISION=ready
+step equiv_ready_rtl make equiv-ready-rtl REVISION=ready THREADS="$threads"
+step bench_sge_ingress_ready signoff run signoff/sge_ingress_ready.toml --only lock,design,bench,mutants \
+  --out build/signoff/sge_ingress_ready.bench -j "$signoff_jobs"
 for level in sge sge_ingress; do
   step "early_$level" make early LEVEL="$level" THREADS="$threads"
 done
