@@ -556,7 +556,7 @@ was found while the key run was written and stays open.
        their twelve DEFs with ``runs/released_defs.txt``.
      - ``runs/release_13.rst``.
    * - G1
-     - minor, open
+     - minor, open in every revision but ``ready``
      - A row sent into an idle engine with a gap in the source before its
        last body beat has that beat held one cycle, while the interface
        specification says every body beat of such a row moves in the cycle
@@ -570,3 +570,72 @@ was found while the key run was written and stays open.
      - The ``idle_gap`` run (7 of 13 idle rows held on the frozen, dir and
        key RTL) and ``tests/test_idle_gap.py``, which fails once the miss
        is gone (``runs/key_function.rst``).
+
+Review of revision ready
+------------------------
+
+The plan of revision ``ready`` was read against the repository before its
+change was made. Each finding is fixed in the revision and checked by the
+test or run in the last column. G1 is closed for revision ``ready`` and
+stays a listed miss of every other revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding
+     - severity
+     - problem
+     - fix
+     - test or run
+   * - P1
+     - major
+     - The fix needs ``w_valid`` at both ``w_ready`` and ``ready_body``.
+       ``w_valid`` enters at the south end of the west edge, the ready
+       registers sit with the body counter 58 um north of its pin
+       register, and the cone runs through the count compare. About
+       220 ps remain at SS after the input buffer, so ``w_valid`` at the
+       head of the compare, or a long detour, would not fit in metal.
+     - The owed term is formed from registers by three spares beside the
+       counter, and ``w_valid`` joins it at the last gate, a spare OAI21
+       beside the two registers. The path was budgeted from the database
+       before the stage (``doc/floorplan.rst``, Spare cells).
+     - ``runs/eco_ready.rst``: +81.6 ps of setup at SS into
+       ``ready_body``, +70.9 ps into ``w_ready``, and at least +54.2 ps of
+       hold at FF, on sign-off's extraction.
+   * - P2
+     - minor
+     - A safety proof that every beat that moves is a header being taken
+       or an owed body beat already holds on revision key's RTL, so it
+       passes with or without the fix.
+     - The proof states the exact count and that ``w_ready`` rises exactly
+       when a beat is owed, and is seen to fail on key's decode.
+     - ``make equiv-ready-rtl`` (``runs/ready_function.rst``).
+   * - P3
+     - minor
+     - A random stream with gaps is almost never idle at a row header, and
+       G1 needs a gap just before an idle row's last beat, so the key
+       run's gapped rows passed because the engine was busy.
+     - The random gap run sends a fixed share of rows into an idle engine
+       and counts those with a gap before their last beat.
+     - The ``random_gap`` run (``runs/random_gap.rst``).
+   * - W1
+     - minor
+     - Revisions ``dir``, ``spare`` and ``key`` compare west data into
+       ``header_unkeyed_q`` ahead of the pin register, up to five gates,
+       while the interface and the plan said that no input has logic
+       between pin and register, and G1 cited that rule against its fix.
+     - The interface states the port rule afresh and lists every input
+       read ahead of its pin register by revision, with its register,
+       gate depth and distance from the pin (interface document, Ports).
+     - Each listed input is timed in its revision's sign-off, and the
+       table's figures come from each routed ingress.
+   * - G1
+     - minor, closed in ``ready``
+     - See the review of the loss direction above.
+     - Revision ``ready`` counts the beat in flight only where ``w_valid``
+       is high, with ``w_valid`` at the last gate. Every other revision
+       keeps the miss.
+     - The ``idle_gap`` and ``random_gap`` runs pass on the ready RTL and
+       in revision ``ready``'s sign-off. ``tests/test_idle_gap.py`` keeps
+       the seven holds on the frozen, dir and key RTL and expects none on
+       the ready RTL.

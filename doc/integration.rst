@@ -6,10 +6,13 @@ Inside it the ingress partition and the four lane partitions are hardened
 blocks of their own, and the egress, the reset stages and the credit
 pipeline are flat top-level logic. There is one clock, ``clk``, and one
 synchronous reset, ``rst_n``. Every input is registered at its pin and every
-output comes from a register, with no logic but a buffer between pin and
-register.
+output comes from a register, with no logic but a buffer between a register
+and an output pin. A few inputs also feed a short cone into other
+registers, which the interface specification lists by revision (section
+Ports): the direction key's compare in revisions dir to ready and
+``w_valid`` into the ready registers in revision ready.
 
-We deliver six revisions. The 875 MHz revision is the routed layout,
+We deliver seven revisions. The 875 MHz revision is the routed layout,
 the 910 MHz revision is made from it by timing ECOs that only resize
 cells, swap threshold voltages and add buffers, and the 1 GHz revision is
 made the same way from the 910 MHz one; these three share one RTL.
@@ -17,8 +20,10 @@ Revision dir is the 1 GHz design with the loss direction added by a
 functional ECO on the routed ingress (Revision dir below). Revision spare
 is revision dir with spare cells in every level, and revision key widens
 the direction's key to 64 bits by a metal-only change on revision spare's
-ingress (Revisions spare and key below). Pins, outline,
-power grid and clock tree are the same in all six, so a floorplan made
+ingress (Revisions spare and key below). Revision ready keeps idle rows
+at full rate after a source gap by a second metal-only change, on
+revision key's ingress (Revision ready below). Pins, outline,
+power grid and clock tree are the same in all seven, so a floorplan made
 for one takes the others. The 875 and 910 MHz revisions are signed off at
 every level in run clean-4, the run of release 1.0.1, the first three in
 run clean-5, the run of release 1.1, all four in run clean-7, the run
@@ -42,7 +47,7 @@ Hand-off views
 ``build/handoff/<revision>/<level>/``, together with a generated README that
 lists the files, the inputs they came from and the clock arrival at each
 corner. ``make handoff REVISION=875``, ``REVISION=910``, ``REVISION=1000``,
-``REVISION=dir``, ``spare`` or ``key`` builds one revision and stops with a list of the missing
+``REVISION=dir``, ``spare``, ``key`` or ``ready`` builds one revision and stops with a list of the missing
 inputs if that revision's layout, sign-off run or constraints are not
 there. Without ``REVISION`` an ECO revision joins as soon as any level has
 its result. On the results of run clean-7 a plain ``make handoff`` builds

@@ -673,5 +673,13 @@ Records
   signed off in full from a fresh clone, the older revisions' extraction
   with their twelve DEFs compared with ``released_defs.txt``, hand-off and
   the release runs.
-- ``released_defs.txt``: the DEFs of revisions 875, 910, 1000 and dir as
-  released, written by ``make released-defs``.
+- ``released_defs.txt``: the DEFs of revisions 875, 910, 1000, dir, spare
+  and key as released, written by ``make released-defs``.
+- ``random_gap.rst``: the random gap run, its stream, the idle rows with a
+  gap before their last beat, and the misses by kind on the frozen, dir,
+  key and ready RTL (run random-1).
+- ``ready_function.rst``: revision ready's proofs of its RTL and the
+  mutants of its new lines.
+- ``eco_ready.rst``: revision ready's metal-only change, the spares used,
+  the ``w_valid`` tap, the new path's timing and the frozen items (run
+  ready-1).
