@@ -38,7 +38,6 @@
       "+test=gap",
       "+test=idle_gap",
       "+test=narrow",
-      "+test=random_gap",
       "+test=reset",
       "+test=special",
       "+test=width",

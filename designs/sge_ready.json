@@ -37,7 +37,6 @@
       "+test=gap",
       "+test=idle_gap",
       "+test=narrow",
-      "+test=random_gap",
       "+test=reset",
       "+test=special",
       "+test=width",

@@ -636,6 +636,19 @@ stays a listed miss of every other revision.
        is high, with ``w_valid`` at the last gate. Every other revision
        keeps the miss.
      - The ``idle_gap`` and ``random_gap`` runs pass on the ready RTL and
-       in revision ``ready``'s sign-off. ``tests/test_idle_gap.py`` keeps
+       in revision ``ready``'s sign-off, the first in the bench and the
+       second in the bench with monitors. ``tests/test_idle_gap.py`` keeps
        the seven holds on the frozen, dir and key RTL and expects none on
        the ready RTL.
+   * - R1
+     - minor
+     - Sign-off's bench takes twelve runs at most. Revision ``key``'s
+       eleven with ``idle_gap`` and ``random_gap`` make thirteen, and the
+       design check failed the first release run of revision ``ready`` on
+       that count.
+     - ``idle_gap`` joins the eleven in the bench, and ``random_gap``
+       stands in the second bench, with the monitors, which sign-off runs
+       in its coverage and mutant checks but does not count at a release.
+       ``tests/test_random_gap.py`` runs it in CI on the key and ready RTL.
+     - The design, bench and coverage checks of the three ``ready``
+       configurations (``runs/release_14.rst``).

@@ -218,10 +218,15 @@ Sign-off and own checks
 
 ``sge_ingress_ready`` and ``sge_lane_ready`` pass every check but
 ``record`` (no row of theirs in ``runs/signoff.csv`` before a release run).
+Sign-off's bench takes twelve runs at most, so the ``idle_gap`` run joins
+revision ``key``'s eleven in the bench of each level and the
+``random_gap`` run stands in the second bench, with the monitors, which
+sign-off runs in its coverage and mutant checks. A first release run with
+both in the first bench failed the design check on that count alone.
 The ingress's frozen check, with the locked metal-only rule, passes its six
 items: ports, pins, pin order, outline, clock tree and base layers. The
-``idle_gap`` and ``random_gap`` runs pass on the benches of all three
-levels with the released runs and the key run. The top's first run read
+``idle_gap`` run passes on the benches of all three levels with the
+released runs and the key run, and ``random_gap`` on the second benches. The top's first run read
 the ingress's report before the ingress's own run had written it, so its
 power and IR items stopped there. The release run orders them.
 

@@ -287,5 +287,10 @@ Not run or not checked
   gaps are small. Widths other than 64 and 1,024 and resets are not in the
   run, and block beats have no rate to check.
 * The variants for the frozen RTL and revision ``dir`` are not committed,
-  and no test runs them. The run is in no sign-off bench list and was not
-  run on a netlist or with the monitors of ``tb/sge_watch.sv``.
+  and no test runs them.
+* Sign-off's bench holds twelve runs at most, and revision ``ready``'s
+  holds revision ``key``'s eleven and ``idle_gap``. The random_gap run
+  stands in revision ``ready``'s second bench, the one with the monitors
+  of ``tb/sge_watch.sv``, which sign-off runs in its coverage and mutant
+  checks on the RTL and not on a netlist. There it passes in 31,877
+  cycles. A release run does not count that bench.
