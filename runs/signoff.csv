@@ -134,6 +134,21 @@ sge_ingress_key,setup_slack_ns,0.016424
 sge_ingress_key,synth_cells,22416
 sge_ingress_key,timed_endpoints,24395
 sge_ingress_key,wire_length_um,152774
+sge_ingress_ready,bench_block_change_cycles,1048
+sge_ingress_ready,bench_drain_latency,8
+sge_ingress_ready,bench_row_cycles,256
+sge_ingress_ready,cell_area_um2,4006.77
+sge_ingress_ready,core_area_um2,12917.2
+sge_ingress_ready,die_area_um2,12917.2
+sge_ingress_ready,excepted_endpoints,0
+sge_ingress_ready,exceptions,1
+sge_ingress_ready,hold_slack_ns,0.011785
+sge_ingress_ready,period_ns,1
+sge_ingress_ready,power_mw,21.3717
+sge_ingress_ready,setup_slack_ns,0.016424
+sge_ingress_ready,synth_cells,22705
+sge_ingress_ready,timed_endpoints,24395
+sge_ingress_ready,wire_length_um,152861
 sge_ingress_spare,bench_block_change_cycles,1048
 sge_ingress_spare,bench_drain_latency,8
 sge_ingress_spare,bench_row_cycles,256
@@ -239,6 +254,21 @@ sge_lane_key,setup_slack_ns,0.013035
 sge_lane_key,synth_cells,24165
 sge_lane_key,timed_endpoints,22810
 sge_lane_key,wire_length_um,176614
+sge_lane_ready,bench_block_change_cycles,1048
+sge_lane_ready,bench_drain_latency,8
+sge_lane_ready,bench_row_cycles,256
+sge_lane_ready,cell_area_um2,3969.77
+sge_lane_ready,core_area_um2,13880.2
+sge_lane_ready,die_area_um2,13880.2
+sge_lane_ready,excepted_endpoints,0
+sge_lane_ready,exceptions,1
+sge_lane_ready,hold_slack_ns,0.014076
+sge_lane_ready,period_ns,1
+sge_lane_ready,power_mw,37.6735
+sge_lane_ready,setup_slack_ns,0.013035
+sge_lane_ready,synth_cells,24165
+sge_lane_ready,timed_endpoints,22810
+sge_lane_ready,wire_length_um,176614
 sge_lane_spare,bench_block_change_cycles,1048
 sge_lane_spare,bench_drain_latency,8
 sge_lane_spare,bench_row_cycles,256
@@ -254,6 +284,21 @@ sge_lane_spare,setup_slack_ns,0.013035
 sge_lane_spare,synth_cells,24165
 sge_lane_spare,timed_endpoints,22810
 sge_lane_spare,wire_length_um,176614
+sge_ready,bench_block_change_cycles,1048
+sge_ready,bench_drain_latency,8
+sge_ready,bench_row_cycles,256
+sge_ready,cell_area_um2,609.254
+sge_ready,core_area_um2,83605.7
+sge_ready,die_area_um2,86175.5
+sge_ready,excepted_endpoints,0
+sge_ready,exceptions,1
+sge_ready,hold_slack_ns,0.007112
+sge_ready,period_ns,1
+sge_ready,power_mw,174.181
+sge_ready,setup_slack_ns,0.037322
+sge_ready,synth_cells,1077
+sge_ready,timed_endpoints,5394
+sge_ready,wire_length_um,65381.3
 sge_spare,bench_block_change_cycles,1048
 sge_spare,bench_drain_latency,8
 sge_spare,bench_row_cycles,256
