@@ -27,10 +27,12 @@ power grid and clock tree are the same in all seven, so a floorplan made
 for one takes the others. The 875 and 910 MHz revisions are signed off at
 every level in run clean-4, the run of release 1.0.1, the first three in
 run clean-5, the run of release 1.1, all four in run clean-7, the run
-of release 1.2, and revisions spare and key in run clean-8, the run of
-release 1.3, which rebuilt the other twelve DEFs byte for byte (see
-Sign-off results, 910 MHz revision, 1 GHz revision, Revision dir and
-Revisions spare and key below). Runs clean-4, clean-5 and clean-7 rebuilt the 875 and
+of release 1.2, revisions spare and key in run clean-8, the run of
+release 1.3, which rebuilt the other twelve DEFs byte for byte, and
+revision ready in run clean-9, the run of release 1.4, which rebuilt the
+other eighteen the same way (see Sign-off results, 910 MHz revision, 1 GHz
+revision, Revision dir, Revisions spare and key and Revision ready
+below). Runs clean-4, clean-5 and clean-7 rebuilt the 875 and
 910 MHz layouts of release 1.0's run clean-3 with the same contents, and
 clean-7 the 1 GHz layouts of clean-5, so the figures of the layouts
 themselves (clock arrival, scan chains, IR drop, power, latency) are the
@@ -51,8 +53,10 @@ corner. ``make handoff REVISION=875``, ``REVISION=910``, ``REVISION=1000``,
 inputs if that revision's layout, sign-off run or constraints are not
 there. Without ``REVISION`` an ECO revision joins as soon as any level has
 its result. On the results of run clean-7 a plain ``make handoff`` builds
-all four revisions of release 1.2, and on those of run clean-8 ``make
-handoff REVISION=spare`` and ``REVISION=key`` build the two new ones.
+all four revisions of release 1.2, on those of run clean-8 ``make
+handoff REVISION=spare`` and ``REVISION=key`` build the two new ones, and
+on those of run clean-9 ``make handoff REVISION=ready`` builds revision
+ready.
 
 .. list-table::
    :header-rows: 1
@@ -138,8 +142,9 @@ OpenSTA, with the netlist and the libraries, at each corner and without a
 warning. It also counts the free area on every layer that the abstract
 must block, as described above. On the results of run clean-7, at commit
 3ebc6e1, all 6 input checks and all 78 output checks pass for each of the
-four revisions, and on those of run clean-8, at commit 2a6484a, for
-revisions spare and key.
+four revisions, on those of run clean-8, at commit 2a6484a, for
+revisions spare and key, and on those of run clean-9, at commit ff13760,
+for revision ready.
 
 .. figure-source: make handoff on the results of run clean-7 at commit 3ebc6e1 (build/handoff/875/, 910/, 1000/ and dir/, inputs.rpt and check.rpt)
 
@@ -1052,6 +1057,53 @@ the static drop 1.451% at the top, against 173.95 mW and 1.450% in
 revision ``dir``. The hand-off folder holds both revisions' views under
 ``spare`` and ``key``.
 
+Revision ready
+--------------
+
+Revision ``ready`` is revision ``key`` with one change at the west port: a
+row sent into an idle engine keeps its full rate when the source pauses
+before a body beat. In every other revision the last body beat of such a
+row waits one cycle when an odd number of idle cycles comes before it.
+No beat is lost there, since the source holds the beat valid, but a chip
+that paces its sends on the interface's full-rate rule sees the row take
+one cycle more. In revision ``ready`` each body beat moves in the cycle in
+which it is first offered, gaps or not, so streams written for revision
+``key`` run unchanged and idle rows finish on the cycle that the rule
+gives.
+
+What integration sees besides:
+
+* No port, pin, outline, power grid, clock tree, clock or budget changes.
+  The lane and the top are revision ``key``'s, byte for byte in the DEF,
+  and the ingress differs in its wiring alone, so revision ``key``'s base
+  layers serve revision ``ready`` as well.
+* ``w_valid`` now feeds the ready registers through one spare gate, beside
+  its pin register, 177 um from the pin. ``w_ready`` still comes from a
+  register and does not depend on ``w_valid`` in the same cycle. The
+  interface specification lists every input read ahead of its pin
+  register by revision (section Ports), the direction key's compare among
+  them. Each is timed against its port budget in the revision's sign-off.
+* From the top's ``w_valid`` pin, flat timing gives the new path +104.8 ps
+  of setup at SS into ``w_ready`` and +44.0 ps of hold at FF into
+  ``ready_body``, so the budget of ``w_valid`` stays the one in Ports and
+  budgets. The pin register's own input lost setup to the new branch
+  (+59.9 ps in the ingress, from +108.6 ps), and gained hold.
+* The scan chains are revision ``key``'s, since the change adds no flop.
+
+Four spares of the ingress were used (``runs/eco_ready.rst``). The
+hand-off folder holds the revision's views under ``ready``.
+
+Run clean-9 signed off revision ready at every level, in ``make signoff``
+and in the release runs (``runs/release_14.rst``). Its partitions' timing,
+power and drop are revision ``key``'s to the tenth of a picosecond and of a
+milliwatt: setup at SS +13.0 ps in the lane, +16.4 ps in the ingress and
++37.3 ps at the top, hold at FF +14.1, +11.8 and +7.1 ps. The top's hold at
+FF, on ``scan_in[3]`` into the ingress, is 0.6 ps under revision
+``key``'s, because the new wire slows a clock buffer of the ingress by that
+much at FF. It stays over zero and under the 10 ps that the layout repairs
+to. Power at TT on the workload is 174.18 mW and the static drop 1.451% at
+the top.
+
 What was not checked
 --------------------
 
@@ -1156,21 +1208,23 @@ Open misses
 -----------
 
 No revision has an open sign-off miss. Run clean-7 gives ``SIGNOFF PASS``
-at every level of the four revisions of release 1.2, and run clean-8 at
-every level of revisions spare and key, in their own runs and in the
-release runs. The project's own checks of every revision pass, and
-``signoff/pending`` holds no open item. The top's hold at FF, +7.3 to
-+7.8 ps, is under the 10 ps that the layout repairs to, though over zero at
-every revision.
+at every level of the four revisions of release 1.2, run clean-8 at
+every level of revisions spare and key, and run clean-9 at every level of
+revision ready, in their own runs and in the release runs. The project's
+own checks of every revision pass, and ``signoff/pending`` holds no open
+item. The top's hold at FF, +7.1 to +7.8 ps, is under the 10 ps that the
+layout repairs to, though over zero at every revision.
 
-One listed miss of the function stands in every revision, since all of
-them keep the frozen design's ready logic. A row sent into an idle engine
+One listed miss of the function stands in every revision but ready, since
+they keep the frozen design's ready logic. A row sent into an idle engine
 with a gap in the source just before its last body beat has that beat held
 for one cycle, where the interface specification says every body beat of
 such a row moves in the cycle in which it is offered (finding G1 of the
-design review). No beat is lost, because the source holds the beat valid until it is
-taken, and a source that sends rows without gaps is not affected. The ``idle_gap`` run
-holds 7 of its 13 idle rows this way, and ``tests/test_idle_gap.py`` fails
-once that is no longer so.
+design review). No beat is lost, because the source holds the beat valid
+until it is taken, and a source that sends rows without gaps is not
+affected. The ``idle_gap`` run holds 7 of its 13 idle rows this way on the
+frozen, dir and key RTL, and the ``random_gap`` run 9 of its 52 idle rows
+on the key RTL. Revision ready passes both, and ``tests/test_idle_gap.py``
+and ``tests/test_random_gap.py`` fail once either changes.
 
-.. figure-source: signoff/pending at commit 2a6484a, runs clean-7 and clean-8, and run idle-1
+.. figure-source: signoff/pending at commit ff13760, runs clean-7, clean-8 and clean-9, and runs idle-1 and random-1

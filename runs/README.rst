@@ -599,6 +599,46 @@ ideal clocks and wire loads by fan-out, before any repair.
      - 0
      - 609
      - 5,334
+   * - ready-1 ingress
+     - f805856
+     - metal-only change, sign-off but record
+     - 16.4
+     - 0
+     - 11.8
+     - 0
+     - 0
+     - 4,007
+     - 27,585
+   * - clean-9 lane, ready
+     - ff13760
+     - taken from key, full sign-off, PASS
+     - 13.0
+     - 0
+     - 14.1
+     - 0
+     - 0
+     - 3,970
+     - 27,948
+   * - clean-9 ingress, ready
+     - ff13760
+     - metal-only change, full sign-off, PASS
+     - 16.4
+     - 0
+     - 11.8
+     - 0
+     - 0
+     - 4,007
+     - 27,585
+   * - clean-9 top, ready
+     - ff13760
+     - taken from key, full sign-off, PASS
+     - 37.3
+     - 0
+     - 7.1
+     - 0
+     - 0
+     - 609
+     - 5,334
 
 Records
 -------
@@ -673,6 +713,10 @@ Records
   signed off in full from a fresh clone, the older revisions' extraction
   with their twelve DEFs compared with ``released_defs.txt``, hand-off and
   the release runs.
+- ``release_14.rst``: run clean-9, release 1.4, revision ready signed off
+  in full from a fresh clone, the older revisions' extraction with their
+  eighteen DEFs compared with ``released_defs.txt``, hand-off and the
+  release runs.
 - ``released_defs.txt``: the DEFs of revisions 875, 910, 1000, dir, spare
   and key as released, written by ``make released-defs``.
 - ``random_gap.rst``: the random gap run, its stream, the idle rows with a
