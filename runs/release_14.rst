@@ -176,7 +176,14 @@ Continuous integration
 ``THREADS=3``, beside run clean-9, gave 23 passed and 0 failed in 27
 minutes (22:47 to 23:14 UTC). The ready ingress's bench with its mutants,
 ``make equiv-ready-rtl``, ``tests/test_idle_gap.py`` and
-``tests/test_random_gap.py`` are among its steps.
+``tests/test_random_gap.py`` are among its steps. On commit 3f5bfaa,
+whose changes after ff13760 are records alone, ``.ci/run`` gave 23 passed
+and 0 failed in 21 minutes (00:56 to 01:17 UTC).
+
+The proof harnesses of ``eco/ready/`` instantiate ``ing_parse`` as those of
+``eco/dir/`` and ``eco/key/`` do, and ``scripts/mutate_ready.py`` repeats
+the scaffolding of ``scripts/mutate_key.py``. A shared harness and one
+mutation driver would serve all three revisions, and were not written.
 
 Not checked
 -----------
