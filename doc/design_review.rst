@@ -312,7 +312,7 @@ column.
      - failing case
      - fix
      - covered by
-   * - R1
+   * - R6
      - major
      - Output budgets were read two ways. Sign-off's timer takes the
        reference register's late clock arrival for setup and its early one
@@ -330,7 +330,7 @@ column.
        integration notes say that sign-off's reading is the optimistic one.
      - ``runs/reference_pin.rst``, and ``check-budgets`` in every
        revision's own checks of run clean-5.
-   * - R2
+   * - R7
      - major
      - Flat timing was compared with the hierarchy on ten paths, none
        through an SRAM pin or a clock-gate enable.
@@ -340,7 +340,7 @@ column.
        top's sign-off reading and on each partition's own.
      - ``runs/flat_hierarchy.rst``, and ``flat-hierarchy`` in the 1 GHz
        own checks of run clean-5.
-   * - R3
+   * - R8
      - minor
      - The clean ``make signoff`` of release 1.0.1 ran in a clone with no
        locked limits beside it, so its lock item was not applicable.
@@ -576,8 +576,8 @@ Review of revision ready
 
 The plan of revision ``ready`` was read against the repository before its
 change was made. Each finding is fixed in the revision and checked by the
-test or run in the last column. G1 is closed for revision ``ready`` and
-stays a listed miss of every other revision.
+test or run in the last column. Row G2 closes finding G1 for revision
+``ready``, and G1 stays a listed miss of every other revision.
 
 .. list-table::
    :header-rows: 1
@@ -629,9 +629,9 @@ stays a listed miss of every other revision.
        gate depth and distance from the pin (interface document, Ports).
      - Each listed input is timed in its revision's sign-off, and the
        table's figures come from each routed ingress.
-   * - G1
+   * - G2
      - minor, closed in ``ready``
-     - See the review of the loss direction above.
+     - Finding G1 of the review of release 1.2 above.
      - Revision ``ready`` counts the beat in flight only where ``w_valid``
        is high, with ``w_valid`` at the last gate. Every other revision
        keeps the miss.
@@ -640,7 +640,7 @@ stays a listed miss of every other revision.
        second in the bench with monitors. ``tests/test_idle_gap.py`` keeps
        the seven holds on the frozen, dir and key RTL and expects none on
        the ready RTL.
-   * - R1
+   * - R9
      - minor
      - Sign-off's bench takes twelve runs at most. Revision ``key``'s
        eleven with ``idle_gap`` and ``random_gap`` make thirteen, and the
@@ -652,3 +652,54 @@ stays a listed miss of every other revision.
        ``tests/test_random_gap.py`` runs it in CI on the key and ready RTL.
      - The design, bench and coverage checks of the three ``ready``
        configurations (``runs/release_14.rst``).
+
+Review of derivative tall
+-------------------------
+
+Derivative ``tall`` lays the block out afresh in a portrait outline, 1.5
+times as long from south to north as it is wide, at 875 MHz with revision
+``ready``'s function. Its plan was read against the requirements and
+against the released floorplan, interface and run records before the
+layout was started. Two faults were found. Both are fixed in the plan, the
+second also in the ingress area goal, and each is checked by the run in the
+last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - A1
+     - major
+     - The scan ports keep the chip's functional budgets and were already
+       the block's tightest paths. Lane 0's chain end to ``scan_out[8]``
+       had +34.2 ps flat and +16.3 ps on the strict reading at 875 MHz,
+       with about 500 ps inside the lane and about 320 ps over 184 um at
+       the top. With the scan pins on the short south edge, lane 0 moves
+       about 84 um farther from them and lane 1 about 56 um. At about
+       1.5 ps per um, ``scan_out`` of lanes 0 and 1 would end about 90 ps
+       short and ``scan_in`` into lane 0 would fall to about +8 ps. The
+       clock tree cannot rebalance this, because the lane clock launches
+       one of these paths and captures the other.
+     - The scan ports are budgeted with the other spans from the first
+       placement, and scan-only retiming flops are added where they are
+       short.
+     - The span table of the first placement and the flat check's named
+       scan paths of derivative ``tall`` (``runs/tall.rst``).
+   * - A2
+     - minor
+     - At the released ingress area a full-height column is 36.288 um
+       wide. The carried-over ingress with spares (6,882 um2 in revision
+       ``spare``, 53.28% of 12,917 um2) would start at 53.5%, too close to
+       the floorplan check's 54% before the taller clock tree, the chains
+       and the repeaters are in. The released ingress grew by 3.5 points
+       from placement to routing.
+     - The ingress is 36.72 um wide (13,008 um2, about 52.9% with spares)
+       and the egress column gives up the 0.432 um (13.392 um wide), so the
+       die is unchanged. The ingress area goal is 13,008 um2.
+     - The floorplan check on the placed and routed ingress of derivative
+       ``tall``, and sign-off's ``die_area_um2`` goal (``runs/tall.rst``).

@@ -62,7 +62,7 @@ Sign-off
 --------
 
 Every run of ``make signoff`` passed, and the lock check compared the
-locked limits in each (finding R3 of the design review). Slack in ps:
+locked limits in each (finding R8 of the design review). Slack in ps:
 
 .. list-table::
    :header-rows: 1

@@ -15,7 +15,7 @@ had ended by 00:53 UTC. All three release runs give ``SIGNOFF PASS``.
 A first attempt from commit 74f9a64, at 22:03, listed thirteen bench runs
 for revision ready, and sign-off's design check, which allows twelve,
 failed the two partitions on that alone (28 other checks passed each). We
-stopped it, moved the ``random_gap`` run to the second bench (finding R1
+stopped it, moved the ``random_gap`` run to the second bench (finding R9
 of ``doc/design_review.rst``) and started clean-9 from the fix.
 
 Revisions 875 to key were built only as far as their sign-off
