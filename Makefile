@@ -19,13 +19,16 @@ FROZEN_RTL_FILES = $(wildcard $(call design_list,$(LEVEL),files))
 # which are applied in order to one copy of the sources for each series.
 # Revision spare has dir's function and reads dir's copy and synthesis;
 # revision key adds eco/key after eco/dir, and revision ready adds eco/ready
-# after both. Every other revision and level reads the frozen RTL as it is.
-PATCHED_REVISIONS := dir spare key ready
+# after both. Derivative tall lays out revision ready's function afresh and
+# reads ready's copy and synthesis. Every other revision and level reads the
+# frozen RTL as it is.
+PATCHED_REVISIONS := dir spare key ready tall
 PATCHED_LEVELS := sge_ingress
 PATCH_SERIES_dir := dir
 PATCH_SERIES_key := dir key
 PATCH_SERIES_ready := dir key ready
 PATCH_COPY_spare := dir
+PATCH_COPY_tall := ready
 PATCH_COPY = $(or $(PATCH_COPY_$(REVISION)),$(REVISION))
 PATCHED = $(and $(filter $(PATCHED_REVISIONS),$(REVISION)),$(filter $(PATCHED_LEVELS),$(LEVEL)))
 PATCH_SOURCE = $(BUILD)/source_$(PATCH_COPY)
@@ -133,3 +136,4 @@ include tools/tools.mk
 -include scripts/checks.mk
 -include flow/eco.mk
 -include flow/signoff.mk
+-include flow/spans.mk

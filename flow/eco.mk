@@ -12,6 +12,7 @@ ECO_ROUNDS_dir := 2
 ECO_ROUNDS_spare := 2
 ECO_ROUNDS_key := 1
 ECO_ROUNDS_ready := 1
+ECO_ROUNDS_tall := 2
 ECO_ROUNDS ?= $(or $(ECO_ROUNDS_$(REVISION)),2)
 ECO_THREADS ?= 4
 ECO_ROOT ?= $(BUILD)
@@ -31,8 +32,12 @@ ECO_MAX_MOVE := 5
 # At 1 GHz flat timing takes the top's input budgets from a register about
 # 24 ps later than the top alone does, so the top repairs setup to 35 ps.
 ECO_SETUP_MARGIN_sge_1000 := 35
-ECO_SETUP_MARGIN ?= $(or $(ECO_SETUP_MARGIN_$(LEVEL)_$(REVISION)),10)
-ECO_HOLD_MARGIN ?= 10
+# Derivative tall's spare stage and the timing round after it keep the
+# layout's repair margins (flow/common.mk).
+ECO_SETUP_MARGIN_tall := 50
+ECO_HOLD_MARGIN_tall := 15
+ECO_SETUP_MARGIN ?= $(or $(ECO_SETUP_MARGIN_$(LEVEL)_$(REVISION)),$(ECO_SETUP_MARGIN_$(REVISION)),10)
+ECO_HOLD_MARGIN ?= $(or $(ECO_HOLD_MARGIN_$(REVISION)),10)
 ECO_UTILIZATION_ROOM ?= 2
 
 # Start: the routed layout, or the ECO result of the revision before, and
@@ -45,6 +50,11 @@ ECO_FROM_ready := key
 ECO_FROM = $(ECO_FROM_$(REVISION))
 ECO_START_DB = $(if $(ECO_FROM),$(ECO_ROOT)/$(LEVEL)/eco$(ECO_FROM)/$(LEVEL).odb,$(LAYOUT_RESULTS)/6_final.odb)
 ECO_START_SPEF = $(BUILD)/signoff/$(LEVEL)$(if $(ECO_FROM),_$(ECO_FROM))/parasitics
+# Derivative tall starts from its own routed layout, not from a signed-off
+# revision, so its first round reads the layout's extraction at both
+# corners, as every later round reads its round's.
+ECO_START_SLOW = $(if $(filter tall,$(REVISION)),$(LAYOUT_RESULTS)/6_final.spef,$(ECO_START_SPEF)/SS.spef)
+ECO_START_FAST = $(if $(filter tall,$(REVISION)),$(LAYOUT_RESULTS)/6_final.spef,$(ECO_START_SPEF)/FF.spef)
 ECO_SDC = constraints/$(LEVEL)_$(REVISION).sdc
 
 # Libraries
@@ -52,7 +62,7 @@ ECO_SDC = constraints/$(LEVEL)_$(REVISION).sdc
 ECO_VT := RVT LVT SLVT
 eco_cell_libs = $(foreach vt,$(ECO_VT),$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_2201*.lib* \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_211120.lib.gz))
-ECO_MACROS = $(shell sed -n 's/^LAYOUT_MACROS = //p' flow/$(LEVEL)/config.mk)
+ECO_MACROS = $(shell sed -n 's/^LAYOUT_MACROS = //p' flow/$(LAYOUT_NAME)/config.mk)
 ECO_MACRO_LIBS = $(foreach macro,$(ECO_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 ECO_SLVT_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
@@ -72,7 +82,7 @@ ECO_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ECO_FILL_CELLS := $(foreach vt,R L SL,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ \
   DECAPx1_ASAP7_75t_ DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))
 
-ECO_MAX_LAYER = $(shell sed -n 's/^export MAX_ROUTING_LAYER = //p' flow/$(LEVEL)/config.mk)
+ECO_MAX_LAYER = $(shell sed -n 's/^export MAX_ROUTING_LAYER = //p' flow/$(LAYOUT_NAME)/config.mk)
 ECO_MIN_LAYER = $(shell sed -n 's/^export MIN_ROUTING_LAYER = //p' flow/common.mk)
 
 # Settings that the stamps follow besides the files
@@ -96,6 +106,13 @@ ECO_NETLIST_PATCH_spare := flow/spare_cells.tcl
 ECO_STAGE_spare := flow/eco_patch.tcl
 ECO_PATCH_SCRIPTS_spare = flow/eco_patch.tcl $(ECO_NETLIST_PATCH_spare) flow/$(LEVEL)/spares.tcl
 
+# Derivative tall puts its spare cells in by the same stage on its routed
+# layout, with clusters from its own floorplan in flow/LEVEL_tall/spares.tcl.
+ECO_NETLIST_PATCH_tall := flow/spare_cells.tcl
+ECO_STAGE_tall := flow/eco_patch.tcl
+ECO_PATCH_SCRIPTS_tall = flow/eco_patch.tcl $(ECO_NETLIST_PATCH_tall) flow/$(LEVEL)_tall/spares.tcl
+ECO_SPARES_tall = flow/$(LEVEL)_tall/spares.tcl
+
 # Revision key rewires spares of revision spare's ingress in its one round:
 # no cell is added, removed, resized or moved, so no timing round follows.
 ECO_NETLIST_PATCH_key := eco/key/metal.tcl
@@ -115,7 +132,8 @@ ECO_PATCH_SCRIPTS_ready := flow/eco_metal.tcl $(ECO_NETLIST_PATCH_ready)
 ECO_PATCHED_LEVELS_dir := sge_ingress
 ECO_PATCHED_LEVELS_spare := sge_lane sge_ingress sge
 ECO_PATCHED_LEVELS_key := sge_ingress
-eco_chains = $(if $(2),$(if $(filter $(1),$(ECO_PATCHED_LEVELS_$(2))),$(ECO_ROOT)/$(1)/eco$(2)/round1/scan_chains.txt,$(call eco_chains,$(1),$(ECO_FROM_$(2)))),$(BUILD)/$(1)/layout/results/asap7/$(1)/base/scan_chains.txt)
+ECO_PATCHED_LEVELS_tall := sge_lane sge_ingress sge
+eco_chains = $(if $(2),$(if $(filter $(1),$(ECO_PATCHED_LEVELS_$(2))),$(ECO_ROOT)/$(1)/eco$(2)/round1/scan_chains.txt,$(call eco_chains,$(1),$(ECO_FROM_$(2)))),$(BUILD)/$(1)$(LAYOUT_SUFFIX)/layout/results/asap7/$(1)$(LAYOUT_SUFFIX)/base/scan_chains.txt)
 ECO_SCAN_CHAINS = $(call eco_chains,$(LEVEL),$(ECO_FROM))
 
 # Start copy
@@ -125,16 +143,18 @@ $(ECO_DIR)/round0/inputs.sha256: FORCE
 	@mkdir -p $(@D)
 	@test -f $(ECO_SDC) || { echo "no constraints $(ECO_SDC) for revision $(REVISION)"; exit 1; }
 	@test -f $(ECO_START_DB) || { echo "no start layout $(ECO_START_DB): run make $(if $(ECO_FROM),eco LEVEL=$(LEVEL) REVISION=$(ECO_FROM),layout LEVEL=$(LEVEL))"; exit 1; }
-	@test -f $(ECO_START_SPEF)/SS.spef -a -f $(ECO_START_SPEF)/FF.spef \
-	  || { echo "no signed-off parasitics in $(ECO_START_SPEF): run the level's sign-off"; exit 1; }
-	@test $(ECO_START_SPEF)/SS.spef -nt $(ECO_START_DB) -a $(ECO_START_SPEF)/FF.spef -nt $(ECO_START_DB) \
+	@test -f $(ECO_START_SLOW) -a -f $(ECO_START_FAST) \
+	  || { echo "no parasitics $(ECO_START_SLOW) and $(ECO_START_FAST): run the level's sign-off"; exit 1; }
+	@test $(ECO_START_SLOW) -nt $(ECO_START_DB) -o $(ECO_START_SLOW) -ef $(LAYOUT_RESULTS)/6_final.spef \
 	  || { echo "parasitics in $(ECO_START_SPEF) are older than $(ECO_START_DB): run the level's sign-off again"; exit 1; }
-	@sha256sum $(ECO_START_DB) $(ECO_START_SPEF)/SS.spef $(ECO_START_SPEF)/FF.spef > $@.new
+	@test $(ECO_START_FAST) -nt $(ECO_START_DB) -o $(ECO_START_FAST) -ef $(LAYOUT_RESULTS)/6_final.spef \
+	  || { echo "parasitics in $(ECO_START_SPEF) are older than $(ECO_START_DB): run the level's sign-off again"; exit 1; }
+	@sha256sum $(ECO_START_DB) $(ECO_START_SLOW) $(ECO_START_FAST) > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(ECO_DIR)/round0/6_final.odb: $(ECO_DIR)/round0/inputs.sha256
-	cp $(ECO_START_SPEF)/SS.spef $(@D)/slow.spef
-	cp $(ECO_START_SPEF)/FF.spef $(@D)/fast.spef
+	cp $(ECO_START_SLOW) $(@D)/slow.spef
+	cp $(ECO_START_FAST) $(@D)/fast.spef
 	cp $(ECO_START_DB) $@
 
 eco_spef = $(if $(filter 0,$(1)),$(ECO_DIR)/round0/$(2).spef,$(ECO_DIR)/round$(1)/6_final.spef)
@@ -143,7 +163,7 @@ eco_spef = $(if $(filter 0,$(1)),$(ECO_DIR)/round0/$(2).spef,$(ECO_DIR)/round$(1
 # Round N starts from round N-1. Each round writes its layout, its GDS
 # through the flow's merge and a proof against the RTL.
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/$(LEVEL)/config.mk) \
+  DESIGN_CONFIG=$(abspath flow/$(LAYOUT_NAME)/config.mk) \
   LAYOUT_SYNTH_DIR=$(abspath $(SYNTH_DIR)) LAYOUT_VIEWS=$(abspath $(BUILD)) \
   ASAP7_USE_VT='$(ECO_VT)' \
   $(if $(ECO_PARTITIONS),ADDITIONAL_LEFS='$(abspath $(ECO_PARTITION_LEFS)) $(foreach vt,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)' \
@@ -171,6 +191,7 @@ $(ECO_DIR)/round$(1)/6_final.odb: $(ECO_DIR)/round$(1)/inputs.sha256
 	ECO_MIN_LAYER=$$(ECO_MIN_LAYER) ECO_MAX_LAYER=$$(ECO_MAX_LAYER) ECO_MIN_CLOCK_LAYER=M4 \
 	ECO_BUFFER_PCT=$$(ECO_BUFFER_PCT) ECO_SLVT_CAP=$$(ECO_SLVT_CAP) ECO_MAX_MOVE=$$(ECO_MAX_MOVE) \
 	ECO_SETUP_MARGIN=$$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN) ECO_UTILIZATION_ROOM=$$(ECO_UTILIZATION_ROOM) \
+	$$(if $$(ECO_SPARES_$$(REVISION)),ECO_SPARES=$$(ECO_SPARES_$$(REVISION))) \
 	$$(if $$(ECO_NETLIST_PATCH_$$(REVISION)),ECO_NETLIST_PATCH=$$(ECO_NETLIST_PATCH_$$(REVISION)) \
 	  ECO_SCAN_CHAINS=$$(ECO_SCAN_CHAINS)) \
 	  $$(PNR_EXE) -exit -no_init -threads $$(ECO_THREADS) $$(call eco_script,$(1)) > $$(@D)/eco.log 2>&1 \
@@ -314,7 +335,7 @@ eco-paths: $(ECO_DIR)/$(LEVEL).odb
 # without them, and the distance from every other cell to the nearest spare
 # of each type
 .PHONY: spare-report
-SPARE_CORE = $(if $(ECO_PARTITIONS),,$(shell sed -n 's/^export CORE_AREA = //p' flow/$(LEVEL)/config.mk))
+SPARE_CORE = $(if $(ECO_PARTITIONS),,$(shell sed -n 's/^export CORE_AREA = //p' flow/$(LAYOUT_NAME)/config.mk))
 spare-report: $(ECO_DIR)/$(LEVEL).def
 	@python3 scripts/spare_report.py --level $(LEVEL) --def $< \
 	  --lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \

@@ -2,10 +2,15 @@
 
 .PHONY: floorplan gpl place cts route gds layout views signoff-views check-floorplan layout-picture gds-picture
 
-LAYOUT_DIR = $(BUILD)/$(LEVEL)/layout
-LAYOUT_RESULTS = $(LAYOUT_DIR)/results/asap7/$(LEVEL)/base
-LAYOUT_LOGS = $(LAYOUT_DIR)/logs/asap7/$(LEVEL)/base
-LAYOUT_REPORTS = $(LAYOUT_DIR)/reports/asap7/$(LEVEL)/base
+# Derivative tall (REVISION=tall) lays every level out afresh in its own
+# outline: its settings stand in flow/LEVEL_tall and its layout in
+# build/LEVEL_tall. Every other revision's layout is the level's own.
+LAYOUT_SUFFIX = $(if $(filter tall,$(REVISION)),_tall)
+LAYOUT_NAME = $(LEVEL)$(LAYOUT_SUFFIX)
+LAYOUT_DIR = $(BUILD)/$(LAYOUT_NAME)/layout
+LAYOUT_RESULTS = $(LAYOUT_DIR)/results/asap7/$(LAYOUT_NAME)/base
+LAYOUT_LOGS = $(LAYOUT_DIR)/logs/asap7/$(LAYOUT_NAME)/base
+LAYOUT_REPORTS = $(LAYOUT_DIR)/reports/asap7/$(LAYOUT_NAME)/base
 LAYOUT_STAMPS = $(LAYOUT_DIR)/stamps
 LAYOUT_SYNTH_DIR ?= $(SYNTH_DIR)
 LAYOUT_THREADS ?= 4
@@ -14,7 +19,7 @@ LAYOUT_THREADS ?= 4
 # Its synthesis step is never run: the netlist is copied in by the synth
 # stamp below, and -o keeps make from rebuilding it.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/$(LEVEL)/config.mk) \
+  DESIGN_CONFIG=$(abspath flow/$(LAYOUT_NAME)/config.mk) \
   WORK_HOME=$(abspath $(LAYOUT_DIR)) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(LAYOUT_THREADS) \
   LAYOUT_SYNTH_DIR=$(abspath $(LAYOUT_SYNTH_DIR)) \
@@ -39,13 +44,14 @@ endef
 
 # The top's floorplan also follows the partitions' views.
 LEVEL_VIEWS_sge = $(foreach part,sge_ingress sge_lane,$(foreach view,$(part).lef $(part)_slow.lib $(part)_fast.lib,\
-  $(BUILD)/$(part)/layout/views/$(view)))
+  $(BUILD)/$(part)$(LAYOUT_SUFFIX)/layout/views/$(view)))
 
-FLOORPLAN_INPUTS = flow/flow.mk flow/common.mk flow/$(LEVEL)/config.mk \
+FLOORPLAN_INPUTS = flow/flow.mk flow/common.mk flow/$(LAYOUT_NAME)/config.mk \
   flow/$(LEVEL)/pins.tcl flow/$(LEVEL)/macros.tcl flow/flow_util.tcl \
   flow/scan_swap.tcl flow/macro_check.tcl flow/stage_def.tcl flow/pdn_check.tcl \
-  $(wildcard flow/pdn_*.tcl) $(LEVEL_VIEWS_$(LEVEL))
-PLACE_INPUTS = flow/$(LEVEL)/place.mk flow/scan_stitch.tcl flow/resize_check.tcl \
+  $(wildcard flow/pdn_*.tcl) $(LEVEL_VIEWS_$(LEVEL)) \
+  $(if $(LAYOUT_SUFFIX),$(filter-out %/spares.tcl,$(wildcard flow/$(LAYOUT_NAME)/*.tcl)))
+PLACE_INPUTS = flow/$(LAYOUT_NAME)/place.mk flow/scan_stitch.tcl flow/resize_check.tcl \
   flow/place_report.tcl
 CTS_INPUTS = flow/route.mk flow/cts_pre.tcl flow/cts_post.tcl flow/stage_report.tcl
 ROUTE_INPUTS = flow/grt_pre.tcl flow/grt_post.tcl
@@ -164,8 +170,10 @@ views: gds
 # writes those of the revision's ECO result. The top's layout and ECO rounds
 # keep the views above.
 SIGNOFF_VIEW_REVISION := $(or $(REVISION),875)
+# Derivative tall's partitions are signed off with their spare cells in,
+# from the result of its spare stage (flow/eco.mk), as the ECO revisions are.
 SIGNOFF_VIEW_DIR = $(BUILD)/$(LEVEL)/signoff_views/$(SIGNOFF_VIEW_REVISION)
-ifneq ($(filter 910 1000 dir spare key ready,$(SIGNOFF_VIEW_REVISION)),)
+ifneq ($(filter 910 1000 dir spare key ready tall,$(SIGNOFF_VIEW_REVISION)),)
 SIGNOFF_VIEW_ODB = $(BUILD)/$(LEVEL)/eco$(SIGNOFF_VIEW_REVISION)/$(LEVEL).odb
 SIGNOFF_VIEW_SDC = constraints/$(LEVEL)_$(SIGNOFF_VIEW_REVISION).sdc
 SIGNOFF_VIEW_RUN = $(BUILD)/signoff/$(LEVEL)_$(SIGNOFF_VIEW_REVISION)
@@ -193,7 +201,7 @@ signoff-views:
 
 # Floorplan and scan targets, on the placed DEF and the settings
 CHECK_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_[RL]_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram*.lef \
-  $(BUILD)/sge_lane/layout/views/sge_lane.lef $(BUILD)/sge_ingress/layout/views/sge_ingress.lef
+  $(BUILD)/sge_lane$(LAYOUT_SUFFIX)/layout/views/sge_lane.lef $(BUILD)/sge_ingress$(LAYOUT_SUFFIX)/layout/views/sge_ingress.lef
 
 # The newer of the placed and the globally placed DEF, so the check follows
 # make gpl in CI as well as make place.
@@ -202,7 +210,7 @@ CHECK_DEF = $(shell ls -t $(LAYOUT_RESULTS)/3_place.def $(LAYOUT_RESULTS)/3_3_pl
 check-floorplan:
 	@test -n "$(CHECK_DEF)" || { echo "no placed DEF for $(LEVEL): run make gpl or make place"; exit 1; }
 	python3 scripts/check_floorplan.py --level $(LEVEL) --def $(CHECK_DEF) \
-	  --settings flow/common.mk flow/$(LEVEL)/config.mk --chains $(LAYOUT_RESULTS)/scan_chains.txt \
+	  --settings flow/common.mk flow/$(LAYOUT_NAME)/config.mk --chains $(LAYOUT_RESULTS)/scan_chains.txt \
 	  --lef $(CHECK_LEFS) $(if $(findstring 3_3_place_gp,$(CHECK_DEF)),--global-placement) \
 	  $(if $(and $(filter sge,$(LEVEL)),$(wildcard $(LAYOUT_RESULTS)/6_final.def)),--routed-def $(LAYOUT_RESULTS)/6_final.def)
 
@@ -224,14 +232,16 @@ layout-picture:
 # Picture of a level from its merged GDS. The SRAMs have no layout, so
 # their outlines, and those of the partitions, are drawn from the placement
 # and the LEF sizes.
+# Derivative tall is drawn from the result of its spare stage.
+GDS_PICTURE_GDS = $(if $(LAYOUT_SUFFIX),$(BUILD)/$(LEVEL)/eco$(REVISION)/$(LEVEL).gds,$(LAYOUT_RESULTS)/6_final.gds)
 GDS_PICTURE_PNG ?= $(LAYOUT_DIR)/$(LEVEL)_gds.png
 GDS_PICTURE_WIDTH ?= 600
 GDS_PICTURE_HEIGHT ?= 400
 GDS_PICTURE_LEFS = $(foreach macro,$(MACROS_sge_lane) $(MACROS_sge_ingress),$(PLATFORM_DIR)/lef/$(macro).lef) \
-  $(if $(BLACKBOXES_$(LEVEL)),$(BUILD)/sge_lane/layout/views/sge_lane.lef $(BUILD)/sge_ingress/layout/views/sge_ingress.lef)
+  $(if $(BLACKBOXES_$(LEVEL)),$(BUILD)/sge_lane$(LAYOUT_SUFFIX)/layout/views/sge_lane.lef $(BUILD)/sge_ingress$(LAYOUT_SUFFIX)/layout/views/sge_ingress.lef)
 
 gds-picture:
-	$(PYTHON_EXE) scripts/gds_picture.py --gds $(LAYOUT_RESULTS)/6_final.gds --lef $(GDS_PICTURE_LEFS) \
+	$(PYTHON_EXE) scripts/gds_picture.py --gds $(GDS_PICTURE_GDS) --lef $(GDS_PICTURE_LEFS) \
 	  $(if $(BLACKBOXES_$(LEVEL)),--partitions $(BLACKBOXES_$(LEVEL))) --png $(GDS_PICTURE_PNG) \
 	  --width $(GDS_PICTURE_WIDTH) --height $(GDS_PICTURE_HEIGHT)
 	convert $(GDS_PICTURE_PNG) -colors 32 PNG8:$(GDS_PICTURE_PNG)

@@ -1,6 +1,6 @@
 # Hand-off views for chip integration, included from the root Makefile
 
-HANDOFF_ALL_REVISIONS := 875 910 1000 dir spare key ready
+HANDOFF_ALL_REVISIONS := 875 910 1000 dir spare key ready tall
 
 .PHONY: handoff check-handoff $(addprefix handoff-,$(HANDOFF_ALL_REVISIONS)) $(addprefix check-handoff-,$(HANDOFF_ALL_REVISIONS))
 
@@ -15,8 +15,9 @@ HANDOFF_PNR = $(PNR_EXE) -exit -no_init -threads $(HANDOFF_THREADS)
 # patched 1 GHz ingress with the 1 GHz lane and top, revision spare dir's
 # levels with spare cells, revision key spare's levels with the key's
 # metal-only change in the ingress, and revision ready key's levels with
-# its own metal-only change there. Parasitics come from each revision's own
-# sign-off run.
+# its own metal-only change there. Derivative tall is the result of its
+# spare stage on its own routed layout in the portrait outline. Parasitics
+# come from each revision's own sign-off run.
 handoff_layout_875 = $(BUILD)/$(1)/layout/results/asap7/$(1)/base/6_final
 handoff_layout_910 = $(BUILD)/$(1)/eco910/$(1)
 handoff_layout_1000 = $(BUILD)/$(1)/eco1000/$(1)
@@ -24,6 +25,7 @@ handoff_layout_dir = $(BUILD)/$(1)/ecodir/$(1)
 handoff_layout_spare = $(BUILD)/$(1)/ecospare/$(1)
 handoff_layout_key = $(BUILD)/$(1)/ecokey/$(1)
 handoff_layout_ready = $(BUILD)/$(1)/ecoready/$(1)
+handoff_layout_tall = $(BUILD)/$(1)/ecotall/$(1)
 handoff_signoff_875 = $(BUILD)/signoff/$(1)
 handoff_signoff_910 = $(BUILD)/signoff/$(1)_910
 handoff_signoff_1000 = $(BUILD)/signoff/$(1)_1000
@@ -31,6 +33,7 @@ handoff_signoff_dir = $(BUILD)/signoff/$(1)_dir
 handoff_signoff_spare = $(BUILD)/signoff/$(1)_spare
 handoff_signoff_key = $(BUILD)/signoff/$(1)_key
 handoff_signoff_ready = $(BUILD)/signoff/$(1)_ready
+handoff_signoff_tall = $(BUILD)/signoff/$(1)_tall
 handoff_constraints_875 = constraints/$(1)
 handoff_constraints_910 = constraints/$(1)_910
 handoff_constraints_1000 = constraints/$(1)_1000
@@ -38,6 +41,7 @@ handoff_constraints_dir = constraints/$(1)_dir
 handoff_constraints_spare = constraints/$(1)_spare
 handoff_constraints_key = constraints/$(1)_key
 handoff_constraints_ready = constraints/$(1)_ready
+handoff_constraints_tall = constraints/$(1)_tall
 
 # Layers of each level
 # The LEF blocks the routing layers up to MAX_ROUTING_LAYER and the power
@@ -54,14 +58,14 @@ handoff_inputs = $(foreach level,$(HANDOFF_LEVELS), \
   $(addprefix $(call handoff_constraints_$(1),$(level)),.sdc _func.sdc _shift.sdc))
 
 # Revisions
-# REVISION=875, 910, 1000, dir, spare, key or ready builds that revision alone and fails when any
+# REVISION=875, 910, 1000, dir, spare, key, ready or tall builds that revision alone and fails when any
 # of its inputs is missing. Without it an ECO revision joins as soon as any
 # level has its result, so that a half-finished ECO fails here too.
 handoff_eco_results = $(wildcard $(foreach level,$(HANDOFF_LEVELS),$(call handoff_layout_$(1),$(level)).odb))
 ifneq ($(filter command line environment,$(origin REVISION)),)
 HANDOFF_REVISIONS := $(REVISION)
 else
-HANDOFF_REVISIONS := 875 $(foreach revision,910 1000 dir spare key ready,$(if $(call handoff_eco_results,$(revision)),$(revision)))
+HANDOFF_REVISIONS := 875 $(foreach revision,910 1000 dir spare key ready tall,$(if $(call handoff_eco_results,$(revision)),$(revision)))
 endif
 
 # Libraries at each corner
@@ -185,7 +189,7 @@ $(addprefix check-handoff-,$(HANDOFF_ALL_REVISIONS)): check-handoff-%:
 # The README covers every revision whose views stand in the folder.
 handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 	@$(HANDOFF_CHECK) table --dir $(HANDOFF_DIR) --levels $(HANDOFF_LEVELS) --revisions $(HANDOFF_ALL_REVISIONS) \
-	  --missing $(foreach revision,910 1000 dir spare key ready,'$(revision)=no ECO result in $(call handoff_layout_$(revision),<level>).odb') \
+	  --missing $(foreach revision,910 1000 dir spare key ready tall,'$(revision)=no ECO result in $(call handoff_layout_$(revision),<level>).odb') \
 	  > $(HANDOFF_DIR)/README.rst
 	@cat $(HANDOFF_DIR)/README.rst
 

@@ -18,8 +18,13 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # M7 pairs every 5.4 um, so that no point of a partition's M6 pins lies more
 # than 2.7 um from a strap of its rail. The offset puts a pair astride the
 # lanes' centre line (x = 195.48), where the drop analysis feeds each
-# partition's current into its M6 pins (doc/floorplan.rst).
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 3.776
+# partition's current into its M6 pins (doc/floorplan.rst). An outline
+# with another lane centre sets its offset as PDN_M7_OFFSET.
+set m7_offset 3.776
+if {[info exists ::env(PDN_M7_OFFSET)]} {
+  set m7_offset $::env(PDN_M7_OFFSET)
+}
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.6 -pitch 7.2 -offset 4.0
 # M9 runs north to south with a strap of each rail every 12.5 um, so that
 # every bump of the two 50 um bump grids lands on a strap of its own rail:

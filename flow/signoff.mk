@@ -8,7 +8,9 @@
 # 1 GHz ingress and takes the 1 GHz lane and top as they are, revision spare
 # adds spare cells to every level of revision dir, revision key rewires
 # spares of revision spare's ingress and takes its lane and top as they are,
-# and revision ready does the same on revision key.
+# and revision ready does the same on revision key. Derivative tall lays
+# revision ready's function out afresh in the portrait outline, from
+# synthesis, and puts its spare cells in by revision spare's stage.
 # Each sign-off run writes its figures to runs/signoff.csv.
 #
 # The steps form a graph, so that with make -j the partitions run side by
@@ -20,7 +22,7 @@
 
 .PHONY: signoff signoff-synth
 
-SIGNOFF_REVISIONS := 875 910 1000 dir spare key ready
+SIGNOFF_REVISIONS := 875 910 1000 dir spare key ready tall
 SIGNOFF_PARTITIONS := sge_lane sge_ingress
 signoff_suffix = $(if $(filter 875,$(1)),,_$(1))
 # The revision each ECO revision starts from
@@ -32,7 +34,7 @@ signoff_from_key := spare
 signoff_from_ready := key
 SIGNOFF_VERDICTS = $(BUILD)/signoff/verdicts
 
-# Revisions signed off in full. SIGNOFF_FULL="ready" runs only the
+# Revisions signed off in full. SIGNOFF_FULL="tall" runs only the
 # extraction of the others, which the ECOs after them start from, leaves
 # out their own checks, and compares their DEFs with the released ones in
 # runs/released_defs.txt. The seven revisions in full take about seven hours.
@@ -88,6 +90,24 @@ endef
 $(foreach revision,$(SIGNOFF_REVISIONS),$(foreach level,$(SIGNOFF_LEVELS),$(eval $(call signoff_run,$(level),$(revision)))))
 $(foreach revision,910 1000 dir spare key ready,$(foreach level,$(SIGNOFF_LEVELS),$(eval $(call signoff_eco,$(level),$(revision)))))
 
+# Layouts of derivative tall, from revision ready's sources, and its spare
+# stage on each. The top is laid out on its partitions' routed views, and
+# its spare stage times them with theirs.
+.PHONY: $(addprefix signoff-layout-tall-,$(SIGNOFF_LEVELS)) $(addprefix signoff-eco-,$(addsuffix -tall,$(SIGNOFF_LEVELS)))
+$(addprefix signoff-layout-tall-,$(SIGNOFF_PARTITIONS)): signoff-layout-tall-%: signoff-synth
+	@$(SIGNOFF_MAKE) $(BUILD)/source_ready/applied REVISION=tall
+	@$(SIGNOFF_MAKE) synth LEVEL=$* REVISION=tall
+	@$(SIGNOFF_MAKE) views LEVEL=$* REVISION=tall
+
+signoff-layout-tall-sge: $(addprefix signoff-layout-tall-,$(SIGNOFF_PARTITIONS))
+	@$(SIGNOFF_MAKE) layout LEVEL=sge REVISION=tall
+
+$(addprefix signoff-eco-,$(addsuffix -tall,$(SIGNOFF_PARTITIONS))): signoff-eco-%-tall: signoff-layout-tall-%
+	@$(SIGNOFF_MAKE) -j1 eco LEVEL=$* REVISION=tall
+
+signoff-eco-sge-tall: signoff-layout-tall-sge $(addprefix signoff-eco-,$(addsuffix -tall,$(SIGNOFF_PARTITIONS)))
+	@$(SIGNOFF_MAKE) -j1 eco LEVEL=sge REVISION=tall
+
 # Own checks of a revision, once its top is signed off
 .PHONY: $(addprefix signoff-checks-,$(SIGNOFF_REVISIONS))
 define signoff_checks
@@ -108,7 +128,7 @@ SIGNOFF_PARTIAL_NAMES = $(foreach revision,$(filter-out $(SIGNOFF_FULL),$(SIGNOF
 # make released-defs writes the list from a build of the release, whose
 # DEFs were first compared with the release run's own record.
 RELEASED_DEFS := runs/released_defs.txt
-RELEASED_REVISIONS := 875 910 1000 dir spare key
+RELEASED_REVISIONS := 875 910 1000 dir spare key ready
 released_def = $(if $(filter 875,$(1)),$(BUILD)/$(2)/layout/results/asap7/$(2)/base/6_final.def,$(BUILD)/$(2)/eco$(1)/$(2).def)
 
 .PHONY: released-defs

@@ -6,7 +6,12 @@
 # flops hang on the clock leaf of the nearest flop, since a flop with its
 # clock tied is an unclocked register.
 
-source [file join [file dirname [info script]] $::env(ECO_DESIGN) spares.tcl]
+# The level's clusters, or those that ECO_SPARES names for another outline
+if {[info exists ::env(ECO_SPARES)]} {
+  source $::env(ECO_SPARES)
+} else {
+  source [file join [file dirname [info script]] $::env(ECO_DESIGN) spares.tcl]
+}
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
