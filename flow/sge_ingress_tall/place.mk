@@ -1,0 +1,3 @@
+# Ingress placement settings, derivative tall
+
+export PLACE_DENSITY = 0.62

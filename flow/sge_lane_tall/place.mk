@@ -1,0 +1,3 @@
+# Lane placement settings, derivative tall
+
+export PLACE_DENSITY = 0.62

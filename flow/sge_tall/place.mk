@@ -1,0 +1,3 @@
+# Top placement settings, derivative tall
+
+export PLACE_DENSITY = 0.55
