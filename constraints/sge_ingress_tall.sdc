@@ -1,0 +1,2 @@
+# Ingress partition, derivative tall: layout constraints of its spare stage, the 875 MHz targets
+source constraints/sge_ingress.sdc

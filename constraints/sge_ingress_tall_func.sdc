@@ -1,0 +1,3 @@
+# Ingress partition, derivative tall: func mode for sign-off, the 875 MHz targets
+set ::sdc_mode func
+source constraints/sge_ingress.sdc

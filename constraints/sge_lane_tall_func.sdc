@@ -1,0 +1,3 @@
+# Lane partition, derivative tall: func mode for sign-off, the 875 MHz targets
+set ::sdc_mode func
+source constraints/sge_lane.sdc
