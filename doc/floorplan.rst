@@ -616,6 +616,442 @@ old ``ready_body`` term. If setup had not fit, the next steps were a spare
 BUFx4 of ``decode_control`` as a repeater halfway, or the tap ahead of
 more hold buffers.
 
+Derivative tall
+---------------
+
+Derivative ``tall`` is revision ``ready``'s function laid out afresh from
+RTL at 875 MHz in a portrait outline. The released die is turned a quarter,
+so it is 1.5 times as long from south to north as it is wide, and its area
+stays within the released die's. The blocks keep their roles and their
+order from west to east: the ingress is a full-height column at the west
+edge, the four lanes are strips stacked east of it with lane 0 at the north,
+and the egress is a column at the east edge. Every pin keeps its edge. The
+west stream enters on the west edge, the east streams leave on the east
+edge, and ``clk``, ``rst_n``, ``scan_en`` and the scan ports are on the south
+edge, which is now the short one. The settings are in ``flow/sge_tall``,
+``flow/sge_lane_tall`` and ``flow/sge_ingress_tall``, and ``make ...
+REVISION=tall`` builds each level in ``build/LEVEL_tall``. The lane's pin and
+macro scripts, the ingress's macro script and both power grid scripts are
+the released ones, since they derive from the outline.
+
+Outline of the portrait die
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Coordinates stay on the released grids, multiples of 2.16 um vertically and
+0.432 um horizontally.
+
+.. list-table::
+   :header-rows: 1
+
+   * - block
+     - size (um)
+     - lower left at the top (um)
+   * - top die
+     - 239.76 x 358.56
+     - 0, 0
+   * - top core (margin 2.16)
+     - 235.44 x 354.24
+     - 2.16, 2.16
+   * - port buffer column (top rows)
+     - 3.456 wide, rows 2.376 of it
+     - 2.16, 2.16
+   * - ``u_ingress``
+     - 36.72 x 354.24
+     - 5.616, 2.16
+   * - ``u_lane0`` to ``u_lane3``
+     - 168.912 x 82.08 each
+     - 48.816, 274.32 / 185.76 / 97.2 / 8.64
+   * - egress column (top rows)
+     - 13.392 east of a 6.48 channel
+     - 224.208, 2.16
+
+The width is the released height, 239.76 um (555 sites). A 1:1.5 die then
+asks for 1.5 x 239.76 = 359.64 um of height, which is 166.5 steps of
+2.16 um. 167 steps (360.72 um) would give 86,486 um2, more than the released
+86,176 um2, so the die is 166 steps high: 358.56 um, 85,968 um2 and a ratio
+of 1.4955, 0.3% under 1.5. The floorplan check allows 0.5%.
+
+From west to east the die is 2.16 + 3.456 + 36.72 + 6.48 + 168.912 + 6.48 +
+13.392 + 2.16 = 239.76 um: margin, port buffer column, ingress, channel,
+lanes, channel, egress column and margin. The lanes take the width that the
+ingress, the channels and the egress column leave, 235.44 - 3.456 - 36.72 -
+2 x 6.48 - 13.392 = 168.912 um (391 sites). Up the die the core is
+354.24 um (1,312 rows), which is also the height of the ingress. A lane is
+82.08 um high (304 rows), so four lanes and three channels take 4 x 82.08 +
+3 x 6.48 = 347.76 um. The remaining 6.48 um is a fourth channel under lane 3
+along the south edge, where the clock, reset and scan ports enter. Lane 3
+therefore starts at y = 8.64 um, the lanes repeat every 88.56 um, and lane 0
+ends flush with the ingress at y = 356.4 um.
+
+Partition sizes
+~~~~~~~~~~~~~~~
+
+Each partition is sized from its routed area as released, with room for its
+spare cells at its utilization target. The released lane's routed design
+holds 7,494 um2, and at 54% it asks for 13,878 um2 (the area goal is
+13,881 um2). At the width of 168.912 um, 304 rows give 13,864 um2, which puts
+the released lane's routed area at 54.05% and about 54.5% with its spares. A lane one
+step of 2.16 um higher would not fit four times into the core.
+
+The ingress is a full-height column, so its area sets its width. At the
+released ingress area (12,917 um2) the column would be 36.288 um wide (84
+sites). The released ingress with its spares holds 6,882 um2 (53.28% in
+revision spare), and in that column it would start at 53.5%. That is too
+close to the floorplan check's 54% before the taller clock tree, the scan
+chains and the repeaters go in, since the released ingress grew by 3.5
+points from placement to routing (design review, finding A2). The column is
+therefore one site wider, 36.72 um (85 sites, 13,008 um2, about 52.9% with
+spares), and the egress column gives up the 0.432 um, so the die stays as
+derived above. The ingress area goal is 13,008 um2.
+
+Macros in the new shapes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane's macro row is the released one (Lane above): five columns of
+16.72 um and three pin channels of 5.616 um, 100.448 um wide and 43.632 um
+deep at the bank pairs, flush with the north edge. In the 82.08 um strip it
+leaves 38.4 um of rows under it, where the released lane had about 10 um.
+The row starts where the west units' share of the cell area ends. In the
+tall lane the two shares are nearly equal, so the row stands at x =
+34.128 um with about 34 um of rows on either side of it (run tall-1).
+
+The ingress's two staging macros (16.72 x 84 um) stand flush with the west
+edge in the middle of the height as released, 0.432 um apart, with
+``u_stage_high`` at y = 93.12 um and ``u_stage_low`` above it at
+177.552 um. Their pins face east into the 20 um of rows that the column
+keeps beside them. The west stream enters above and below them.
+
+Pins
+~~~~
+
+Each script spreads its pins evenly over a span in the order below, from
+south to north on the west and east edges and from west to east on the
+south edge. Spans are in the level's own coordinates, and no level has pins
+on its north edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 6 22 54
+
+   * - level
+     - edge
+     - layer
+     - span (um)
+     - pins from south or west
+   * - ``sge``
+     - west
+     - M4
+     - y 3.16 to 91.28
+     - ``w_valid``, ``w_ready``, ``w_data[128]`` to ``w_data[255]``
+   * - ``sge``
+     - west
+     - M4
+     - y 267.28 to 355.4
+     - ``w_data[0]`` to ``w_data[127]``
+   * - ``sge``
+     - east
+     - M4
+     - lane k's bottom + 2 to its top - 2
+     - ``e_rg_data[32k]`` to ``e_rg_data[32k+31]``, ``e_cg_data[32k]`` to
+       ``e_cg_data[32k+31]``, level with lane k
+   * - ``sge``
+     - east
+     - M4
+     - y 181.52 to 183.52
+     - ``e_rg_valid``, ``e_rg_credit``, ``e_cg_valid``, in the channel
+       between lanes 1 and 2
+   * - ``sge``
+     - south
+     - M5
+     - x 42.312 to 57.312
+     - ``scan_in[0]`` to ``scan_in[21]``, ``scan_en``, ``rst_n``, ``clk``,
+       ``scan_out[0]`` to ``scan_out[21]``
+   * - ``sge_ingress``
+     - west
+     - M4
+     - y 1.0 to 89.12
+     - ``w_valid``, ``w_ready``, ``w_data[128]`` to ``w_data[255]``
+   * - ``sge_ingress``
+     - west
+     - M4
+     - y 265.12 to 353.24
+     - ``w_data[0]`` to ``w_data[127]``
+   * - ``sge_ingress``
+     - east
+     - M4
+     - y 157.36 to 203.36
+     - ``part_data[0]`` to ``part_data[127]``, ``part_valid[0]`` to
+       ``part_valid[3]``, ``crd_valid``, ``coef_data[0]`` to
+       ``coef_data[63]``, ``coef_valid``, ``row_drain``, ``row_first``,
+       ``row_last``, ``row_phase_a``, ``row_phase_b``, ``row_swap``,
+       ``row_valid``, ``row_width[0]`` to ``row_width[3]``, ``blk_addr[0]``
+       to ``blk_addr[7]``, ``blk_valid``
+   * - ``sge_ingress``
+     - east
+     - M4
+     - lane 3: y 7.48 to 86.56, lane 2: 96.04 to 155.36, lane 1: 205.36 to
+       264.68, lane 0: 273.16 to 353.24
+     - for lane k, ``row_elem[16k]`` to ``row_elem[16k+15]``,
+       ``blk_data[64k]`` to ``blk_data[64k+63]``
+   * - ``sge_ingress``
+     - south
+     - M5
+     - x 28.12 to 29.79, 30.402 to 32.49 and 33.102 to 35.19
+     - ``scan_en``, ``rst_n``, ``w_rst_n`` in the first span, ``scan_in[0]``
+       to ``scan_in[3]`` and ``clk`` in the second, ``scan_out[0]`` to
+       ``scan_out[3]`` in the third
+   * - ``sge_lane``
+     - west
+     - M4
+     - y 1.0 to 81.08
+     - ``part_valid``, ``part_data[31]`` to ``part_data[0]``,
+       ``coef_valid``, ``coef_data[63]`` to ``coef_data[0]``,
+       ``row_width[3]`` to ``row_width[0]``, ``row_valid``, ``row_swap``,
+       ``row_phase_b``, ``row_phase_a``, ``row_last``, ``row_first``,
+       ``row_elem[15]`` to ``row_elem[0]``, ``row_drain``, ``blk_valid``,
+       ``blk_data[63]`` to ``blk_data[0]``, ``blk_addr[7]`` to
+       ``blk_addr[0]``
+   * - ``sge_lane``
+     - east
+     - M4
+     - y 4.0 to 78.08
+     - ``cg_valid``, ``cg_data[31]`` to ``cg_data[0]``, ``rg_valid``,
+       ``rg_data[31]`` to ``rg_data[0]``
+   * - ``sge_lane``
+     - south
+     - M5
+     - x 0.702 to 2.79 and 3.402 to 5.49
+     - ``scan_en``, ``rst_n``, ``scan_in[0]`` to ``scan_in[3]`` in the
+       first span, ``clk``, ``scan_out[0]`` to ``scan_out[3]`` in the second
+
+The lane's
+pins are those of the released script on the new outline, so its west side
+still reads north to south as block words, row stream, coefficients and
+partials. The ingress's middle span is centred on the channel between
+lanes 1 and 2 (y = 180.36 um in the ingress, 182.52 um at the top), where
+the credit pipeline arrives, and the spans of lanes 1 and 2 beside it stop
+2 um short of it. The top's west pins are level with the ingress's, 2.16 um
+higher. The top's south pins start 0.024 um west of the channel between the
+ingress and the lanes and run on under lane 3, so ``clk`` (x = 50.14 um)
+stands 1.3 um east of the channel.
+
+Channels and the egress column
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every channel is 6.48 um wide, under the floorplan check's 12 um:
+
+* between the ingress and the lanes (x = 42.336 to 48.816 um), which carries
+  the clock trunk,
+* between lanes 3 and 2, 2 and 1, and 1 and 0 (y = 90.72, 179.28 and
+  267.84 um to 6.48 um above each),
+* under lane 3 along the south edge (y = 2.16 to 8.64 um), where the scan,
+  clock and reset ports enter,
+* between the lanes and the egress column (x = 217.728 to 224.208 um).
+
+The top's rows come within 1.08 um of the partitions, so every channel keeps
+16 rows for the reset stages, the credit pipeline and repeaters. The credit
+pipeline runs in the channel between lanes 1 and 2, level with the
+ingress's ``crd_valid`` pin and the top's ``e_rg_credit`` pin. The egress
+column (x = 224.208 to 237.6 um) runs the full height of the core and holds
+the egress registers, and each lane's slice of the east words leaves level
+with its lane.
+
+Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+The partitions' grids are the released ones. The top's grid is the released
+one too, with one setting for the new outline. Its M7 pairs stand every
+5.4 um, and ``PDN_M7_OFFSET`` = 0.968 um puts one pair astride the lanes'
+centre line, x = 48.816 + 168.912 / 2 = 133.272 um, as the released offset
+of 3.776 um did at x = 195.48 um. In run tall-1's floorplan the VSS strap of
+that pair spans x = 132.456 to 133.0 um and the VDD strap 133.544 to
+134.088 um, so the line runs through the middle of the gap. M8 and M9 are
+as released. The M9 straps run north to south, VSS centred at x = 11.7 +
+12.5k and VDD at x = 17.95 + 12.5k.
+
+The bumps keep the released 50 um grids, each bump on an M9 strap of its
+rail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - bump centres (um)
+     - bumps
+   * - VDD
+     - (30.45 + 50i, 25 + 50j), i = 0 to 4, j = 0 to 6
+     - 35
+   * - VSS
+     - (49.2 + 50i, 50 + 50j), i = 0 to 3, j = 0 to 6
+     - 28
+
+That is the released count, five columns by seven rows of VDD bumps and
+four by seven of VSS where the landscape die had seven by five and seven by
+four. As released, sign-off's power analysis feeds each bump at three
+points 7 um apart along its strap, the length over which the 16 um pad
+touches it.
+
+Clock trunk
+~~~~~~~~~~~
+
+The top's tree is built as released, by the tree builder with skew bounded
+at 25 ps and the clock wires estimated on M5. It starts at ``clk`` on the
+south edge and runs as a trunk up the channel between the ingress and the
+lanes, with a tap to each partition's clock pin. The ingress's pin is on
+its south edge near its east end, and each lane's pin is on its south edge
+3.4 um from its west end, so every lane tap leaves the channel at the
+lane's south-west corner. The channel is 354 um long, and the trunk climbs
+it as far as lane 0's tap. Distances from the port to the clock pins are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock pin
+     - place (um)
+     - Manhattan distance from ``clk`` (um)
+   * - ``u_ingress/clk``
+     - (38.1, 2.2)
+     - 14.2
+   * - ``u_lane3/clk``
+     - (52.2, 8.7)
+     - 10.8
+   * - ``u_lane2/clk``
+     - (52.2, 97.2)
+     - 99.3
+   * - ``u_lane1/clk``
+     - (52.2, 185.8)
+     - 187.9
+   * - ``u_lane0/clk``
+     - (52.2, 274.4)
+     - 276.4
+
+Lane 0's pin is 91 um farther from the port than on the released die
+(185.7 um there, from the released pin scripts). As released, the tree
+builder balances the partitions' insertion delays, which their views carry,
+against the top's own registers, so lane 0's tap has to arrive about as
+early as lane 3's over 266 um more of trunk. The span report gives the late
+arrival at every partition's clock pin once the tree is built (``make
+spans REVISION=tall SPAN_STAGE=4_cts``).
+
+Spare clusters
+~~~~~~~~~~~~~~
+
+The spares keep the released cluster kinds and anchors
+(``flow/LEVEL_tall/spares.tcl``). The grids are laid out afresh, so that the
+clusters stay about 20 um apart in the new shapes. The partitions keep
+their number of grid points, 36 in the lane and 30 in the ingress, and the
+egress column, now 354 um long, takes six for the released four:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - grid
+     - pitch (um)
+     - farthest point (um)
+   * - ``sge_ingress``
+     - 2 columns, 15 rows
+     - 18.4 x 23.6
+     - 21.0
+   * - ``sge_lane``
+     - 9 columns, 4 rows
+     - 18.8 x 20.5
+     - 19.6
+   * - ``sge`` (egress column, x = 224.208 to 237.6 um)
+     - 1 column, 6 rows
+     - 13.4 x 59.0
+     - 36.2
+
+Grid points on an SRAM and its halo are dropped as released, which in the
+lane takes the points under the macro row.
+
+Scan retiming flops
+~~~~~~~~~~~~~~~~~~~
+
+The scan ports keep the chip's functional budgets, and in the portrait die
+lane 0's scan pins are about 280 um from the top's scan ports (design
+review, finding A1). The tall lane's scan stage (``flow/sge_lane_tall/
+scan_retime.tcl``) therefore stitches the four chains as released and then
+adds a scan-only retiming flop at both ends of each chain, an SDFHx1 placed
+at the lane's ``scan_in`` or ``scan_out`` pin. Both its D and SI take the
+chain, so it shifts in either mode, its SE is on ``scan_en``, and its QN
+feeds only the chain's next SI or the ``scan_out`` pin. The top's scan paths
+then end at a flop beside the lane's pin, without the lane's own wire to a
+chain end deep in the strip.
+
+Every lane chain is two flops longer than released, 1,089, 1,090, 1,089 and
+1,090 flops, and the chain list written after the stage has them at both
+ends. Because each SDFH inverts, the two added stages leave the inversion of
+a shifted pattern as it was. The ingress and top chains are as released.
+
+Spans of the first placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make spans REVISION=tall`` reads a placed top and a placed ingress with
+placement parasitics and reports every span of the new outline. A span is
+given by its driver and load places, the Manhattan distance between them
+and the worst setup slack at SS through it (``flow/span_report.tcl``). A bus
+is given by its worst bit and its longest bit. The figures below are from
+run tall-1, on the first top placement
+(``build/sge_tall/layout/results/asap7/sge_tall/base/3_place.odb``, before
+the lane retiming flops, timed with the partition views it was placed with)
+and its ingress placement
+(``build/sge_ingress_tall/layout/results/asap7/sge_ingress_tall/base/3_place.odb``),
+at the ideal clock and with the layout's constraints. Slack is in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 22 34
+
+   * - span
+     - length (um)
+     - worst setup at SS
+   * - ``scan_in`` ports to lane 0's ``scan_in`` pins
+     - 280.4 to 280.7
+     - -10.8 (``scan_in[7]``), then +14.6, +108.7, +122.1
+   * - lane 0's ``scan_out`` pins to the ``scan_out`` ports
+     - 274.7 to 275.2
+     - +6.4 (``scan_out[7]``), then +65.5, +81.9, +145.8
+   * - lane 1, ``scan_in`` / ``scan_out``
+     - 190.6 to 190.8 / 186.1 to 186.7
+     - +86.7 / +83.2
+   * - lane 2, ``scan_in`` / ``scan_out``
+     - 100.7 to 100.9 / 98.9 to 99.5
+     - +225.4 / +202.2
+   * - lane 3, ``scan_in`` / ``scan_out``
+     - 10.8 to 11.1 / 11.7 to 12.2
+     - +301.9 / +336.9
+   * - coefficients and shared controls, ingress to lane 0 / lane 3
+     - up to 158.1 (``blk_addr``) / 184.8 (``coef_valid``)
+     - +509.5 (``row_drain``) / +492.2 (``row_width``)
+   * - partials, lane 0 / lane 3 to the ingress
+     - up to 135.4 / 184.2
+     - +619.6 / +591.0
+   * - lanes' ``rg_valid`` and ``cg_valid`` to the egress valid registers
+     - 7.6 to 173.2 (lane 3's ``cg_valid``)
+     - +601.9 (lane 3's ``cg_valid``)
+   * - ``e_rg_credit`` to ``u_egress.credit_q``
+     - 49.6
+     - +489.1
+   * - ``u_egress.crd_valid`` through ``credit_pipe`` to the ingress's
+       ``crd_valid``
+     - 69.9, 0.4, 70.1 and 10.7 by stage
+     - +794.8
+   * - ingress pin registers to the east pins, lane 0 ``row_elem`` /
+       ``blk_data``
+     - up to 91.4 / 38.7
+     - +194.7 / +209.5
+   * - the same, lane 3 ``row_elem`` / ``blk_data``
+     - up to 63.4 / 17.2
+     - +152.5 / +162.9
+
+Only the scan ports of lane 0 come near zero, and every other span has more
+than 80 ps at placement. The three worst figures are those of the layout's
+own placement report for that database (-10.8, +6.4 and +14.6 ps), so the
+span report times the placement as the layout did. In the ingress the row
+elements of lanes 1 and 2 leave within 34 um of their pins and their block
+words within 18 um.
+
 Layout results
 --------------
 
