@@ -211,7 +211,7 @@ check-floorplan:
 	@test -n "$(CHECK_DEF)" || { echo "no placed DEF for $(LEVEL): run make gpl or make place"; exit 1; }
 	python3 scripts/check_floorplan.py --level $(LEVEL) --def $(CHECK_DEF) \
 	  --settings flow/common.mk flow/$(LAYOUT_NAME)/config.mk --chains $(LAYOUT_RESULTS)/scan_chains.txt \
-	  --lef $(CHECK_LEFS) $(if $(findstring 3_3_place_gp,$(CHECK_DEF)),--global-placement) \
+	  --lef $(CHECK_LEFS) $(if $(findstring 3_3_place_gp,$(CHECK_DEF)),--global-placement) $(if $(LAYOUT_SUFFIX),--portrait) \
 	  $(if $(and $(filter sge,$(LEVEL)),$(wildcard $(LAYOUT_RESULTS)/6_final.def)),--routed-def $(LAYOUT_RESULTS)/6_final.def)
 
 # Layout picture of a level at a saved stage, drawn by the open tools. A

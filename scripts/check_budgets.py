@@ -24,7 +24,8 @@ READING_TOLERANCE_PS = 0.01
 CROSS_TOLERANCE_PS = 0.5
 SIGNOFF_TOLERANCE_PS = 0.1
 PICK_GAP_PS = 5.0
-TARGET_MHZ = {"875": 875, "910": 910, "1000": 1000, "dir": 1000, "spare": 1000, "key": 1000, "ready": 1000}
+TARGET_MHZ = {"875": 875, "910": 910, "1000": 1000, "dir": 1000, "spare": 1000, "key": 1000, "ready": 1000,
+              "tall": 875}
 
 
 def tcl_words(text):

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold a placed level and its layout settings to the floorplan and scan targets."""
+"""Hold a placed or routed level and its layout settings to the floorplan and scan targets."""
 
 import argparse
 import glob
@@ -18,7 +18,8 @@ PIN_LAYERS = {"sge_lane": {"M4", "M5"}, "sge_ingress": {"M4", "M5"}, "sge": {"M4
 SUPPLY_PIN_LAYER = {"sge_lane": "M6", "sge_ingress": "M6", "sge": "M9"}
 SCAN_CHAINS = {"sge_lane": 4, "sge_ingress": 4, "sge": 2}
 
-# The die is a 1.5:1 rectangle, and partitions face each other across
+# The die is a 1.5:1 rectangle, long from west to east, or from south to
+# north in a portrait outline, and partitions face each other across
 # channels of at most 12 um
 ASPECT_RATIO = {"sge": 1.5}
 ASPECT_TOLERANCE = 0.005
@@ -72,6 +73,8 @@ def read_lef_sizes(paths):
                     sizes[macro] = (float(words[1]), float(words[3]))
                 elif macro and len(words) >= 2 and words[0] == "CLASS":
                     sizes[macro + ":class"] = words[1]
+                    if len(words) >= 3 and words[2] == "SPACER":
+                        sizes[macro + ":spacer"] = True
     return sizes
 
 
@@ -226,6 +229,12 @@ def footprint(component, sizes):
     return component["x"], component["y"], component["x"] + width, component["y"] + height
 
 
+def read_spares(path):
+    """Names of the spare cells, the first column of the spare stage's cell list."""
+    with open(path) as handle:
+        return {line.split()[0].replace("\\", "") for line in handle if line.strip()}
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
@@ -237,6 +246,9 @@ def main():
     parser.add_argument("--routed-def", help="routed DEF of the top, for its wires over the partitions")
     parser.add_argument("--global-placement", action="store_true",
                         help="cells are not legalized yet, so only rows are held to the keep-outs")
+    parser.add_argument("--portrait", action="store_true", help="the die is long from south to north")
+    parser.add_argument("--spares", help="the spare cells' list, whose share of the utilization is given apart "
+                                         "and whose flops stay out of the chains")
     args = parser.parse_args()
 
     level = args.level
@@ -244,6 +256,7 @@ def main():
     sizes = read_lef_sizes([path for pattern in args.lef for path in glob.glob(pattern)])
     design = read_def(args.def_file)
     checker = Checker()
+    spares = read_spares(args.spares) if args.spares else set()
 
     core = tuple(float(value) for value in settings["CORE_AREA"].split())
     core_area = (core[2] - core[0]) * (core[3] - core[1])
@@ -261,9 +274,11 @@ def main():
         return 1
 
     # Utilization: cells, taps and macros over the core
+    # Fillers and decaps fill the rows after routing and are left out.
     if level in UTILIZATION_TARGET:
-        used = sum(sizes[component["master"]][0] * sizes[component["master"]][1]
-                   for component in macros + cells)
+        area = lambda component: sizes[component["master"]][0] * sizes[component["master"]][1]
+        used = sum(area(component) for component in macros + cells
+                   if not sizes.get(component["master"] + ":spacer"))
         utilization = 100.0 * used / core_area
         target = UTILIZATION_TARGET[level]
         low = target - UTILIZATION_TOLERANCE - (0.0 if args.routed else PLACEMENT_GROWTH)
@@ -271,14 +286,26 @@ def main():
         checker.check("utilization", low <= utilization <= high,
                       f"{utilization:.1f}% against {low:.1f}% to {high:.1f}% "
                       f"({'routed' if args.routed else 'placed'}, target {target:.0f}%)")
+        if args.spares:
+            spare_cells = [component for component in cells if component["name"] in spares]
+            spare_area = sum(area(component) for component in spare_cells)
+            print(f"utilization without spares: {100.0 * (used - spare_area) / core_area:.1f}%, "
+                  f"the {len(spare_cells)} spare cells take {spare_area:.1f} um2, "
+                  f"{100.0 * spare_area / core_area:.2f} points of the {utilization:.1f}%")
 
     # Outline and channels
     if level in ASPECT_RATIO:
-        ratio = (die[2] - die[0]) / (die[3] - die[1])
         wanted = ASPECT_RATIO[level]
-        checker.check("aspect ratio", abs(ratio / wanted - 1.0) <= ASPECT_TOLERANCE,
-                      f"{die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um is {ratio:.4f}:1, "
-                      f"wanted {wanted}:1 within {100 * ASPECT_TOLERANCE:.1f}%")
+        if args.portrait:
+            ratio = (die[3] - die[1]) / (die[2] - die[0])
+            checker.check("outline", abs(ratio / wanted - 1.0) <= ASPECT_TOLERANCE,
+                          f"{die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um is 1:{ratio:.4f}, "
+                          f"wanted 1:{wanted} long from south to north within {100 * ASPECT_TOLERANCE:.1f}%")
+        else:
+            ratio = (die[2] - die[0]) / (die[3] - die[1])
+            checker.check("aspect ratio", abs(ratio / wanted - 1.0) <= ASPECT_TOLERANCE,
+                          f"{die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um is {ratio:.4f}:1, "
+                          f"wanted {wanted}:1 within {100 * ASPECT_TOLERANCE:.1f}%")
         wide = []
         boxes = [(macro["name"], footprint(macro, sizes)) for macro in macros]
         for name, box in boxes:
@@ -395,8 +422,10 @@ def main():
                   f"MAX_ROUTING_LAYER {settings.get('MAX_ROUTING_LAYER')}, wanted {TOP_LAYER[level]}")
 
     # Scan: every flop a scan flop, and the chains as planned
+    # Spare flops have their scan input tied and stay out of the chains.
     plain = [cell["name"] for cell in cells if cell["master"].startswith("DFF")]
     scan = [cell for cell in cells if cell["master"].startswith("SDFH")]
+    spare_flops = [cell for cell in scan if cell["name"] in spares]
     checker.check("scan flops", not plain and scan, f"{len(scan)} scan flops"
                   + (f", {len(plain)} plain flops such as {plain[0]}" if plain else ""))
     lengths = []
@@ -405,9 +434,10 @@ def main():
             lengths = [int(line.split()[4]) for line in handle if line.startswith("chain ")]
     wanted = SCAN_CHAINS[level]
     checker.check("scan chains", len(lengths) == wanted == int(settings.get("SCAN_CHAINS", "0"))
-                  and sum(lengths) == len(scan),
+                  and sum(lengths) == len(scan) - len(spare_flops),
                   f"{len(lengths)} chains of {', '.join(map(str, lengths))} flops, wanted {wanted} "
-                  f"holding all {len(scan)}")
+                  f"holding all {len(scan) - len(spare_flops)}"
+                  + (f" (the {len(spare_flops)} spare flops left out)" if args.spares else ""))
 
     print(f"{checker.passed} passed, {checker.failed} failed")
     return 1 if checker.failed else 0

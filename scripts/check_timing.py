@@ -8,7 +8,9 @@ flat   the top linked with its partitions' netlists and parasitics, per corner
        on tests/cases/timing/, a two-level design whose path across the
        partition boundary misses setup. The worst path to a functional
        endpoint (neither a scan_out port nor SI or SE of a scan flop) is
-       given too, for information.
+       given too, for information. Named paths (--path, and --chain-paths
+       into the first and out of the last flop of every chain of an order
+       file) must exist and meet setup at SS and hold at FF in func mode.
 910    each level alone: WNS and TNS with the 910 MHz constraints, endpoints
        under 42 ps of setup slack at 875 MHz, and a pass with a 1.45 late
        derate on the SRAM macros. Both passes are estimates and fail on
@@ -27,11 +29,39 @@ import subprocess
 import sys
 import time
 
+from check_scan import read_chains
+
 MARGIN_PS = 42
 PERIOD_PS = {("875", "func"): 1142.8, ("910", "func"): 1098.9, ("1000", "func"): 1000.0,
              ("875", "shift"): 10000.0, ("910", "shift"): 10000.0, ("1000", "shift"): 10000.0}
 MACRO_LATE = {"nominal": "1.10", "derated": "1.45"}
 CORNERS = {"flat": ("SS", "FF"), "910": ("SS",), "clock": ("SS", "FF")}
+
+# Named paths that start at a pin, end at a port or end at several pins
+# The session script times paths from a port to one pin, so these are timed
+# by a script that sources it and then reads TIMING_END_PATHS.
+END_PATHS_TCL = """source {session}
+proc path_end {{name}} {{
+  if {{[string first / $name] < 0}} {{
+    return [get_ports $name]
+  }}
+  return [get_pins $name]
+}}
+foreach {{name from through to}} $::env(TIMING_END_PATHS) {{
+  foreach {{side check}} {{max setup min hold}} {{
+    set ends [list -from [path_end $from] -through [get_pins $through] -to [path_end $to]]
+    set paths [find_timing_paths {{*}}$ends -path_delay $side -group_path_count 1]
+    if {{![llength $paths]}} {{
+      figure path/$name/$check "none - -"
+      continue
+    }}
+    set path [lindex $paths 0]
+    figure path/$name/$check \\
+      "[format %.1f [get_property $path slack]] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]"
+    report_checks {{*}}$ends -path_delay $side -format full -digits 1
+  }}
+}}
+"""
 
 
 def corner_libs(corner, macros):
@@ -44,12 +74,12 @@ def corner_libs(corner, macros):
     return libs + [f"{platform}/{macro}.lib" for macro in macros]
 
 
-def run_session(name, out_dir, settings):
+def run_session(name, out_dir, settings, script="scripts/check_timing.tcl"):
     log = os.path.join(out_dir, f"{name}.log")
     env = dict(os.environ)
     env.update({key: " ".join(value) if isinstance(value, list) else str(value)
                 for key, value in settings.items()})
-    command = shlex.split(os.environ.get("CHECK_PNR", "openroad -exit -no_init")) + ["scripts/check_timing.tcl"]
+    command = shlex.split(os.environ.get("CHECK_PNR", "openroad -exit -no_init")) + [script]
     started = time.time()
     with open(log, "w") as handle:
         result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, env=env)
@@ -72,6 +102,31 @@ def number(value):
     return float("inf") if value in ("INF", "none", "-") else float(value)
 
 
+def chain_paths(item):
+    """Named paths of a partition instance's chains: from the top's scan_in port into
+    each chain's first flop, and from its last flop out to the top's scan_out port.
+    A retiming flop takes the chain at D as well as at SI, so both are ends."""
+    instance, _, rest = item.partition("=")
+    chains, _, port = rest.rpartition(",")
+    paths = []
+    for chain in read_chains(chains):
+        if not chain["flops"]:
+            continue
+        index = chain["index"]
+        top_port = int(port) + index
+        name = instance[2:] if instance.startswith("u_") else instance
+        first = f"{instance}/{chain['flops'][0]}"
+        paths.append((f"{name}_scan_in_{index}", f"scan_in[{top_port}]", f"{instance}/scan_in[{index}]",
+                      f"{first}/D {first}/SI"))
+        paths.append((f"{name}_scan_out_{index}", f"{instance}/{chain['flops'][-1]}/CLK",
+                      f"{instance}/scan_out[{index}]", f"scan_out[{top_port}]"))
+    return paths
+
+
+def tcl_list(words):
+    return " ".join("{" + word + "}" for word in words)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("check", choices=["flat", "910", "clock"])
@@ -87,8 +142,11 @@ def main():
     parser.add_argument("--boundary", nargs="*", default=[])
     parser.add_argument("--tree-built", action="store_true")
     parser.add_argument("--path", nargs="*", default=[], metavar="NAME=FROM,THROUGH,TO",
-                        help="a path from a port through a pin to a pin, which must exist and meet setup at SS and "
-                             "hold at FF in func mode")
+                        help="a path from a port or pin through a pin to a pin or port, which must exist and meet "
+                             "setup at SS and hold at FF in func mode; a name without '/' is a port")
+    parser.add_argument("--chain-paths", nargs="*", default=[], metavar="INSTANCE=CHAINS,PORT",
+                        help="named paths into the first and out of the last flop of every chain of the instance's "
+                             "order file, whose chain 0 is on the top's scan ports PORT")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -119,6 +177,15 @@ def main():
             check(False, f"--path {item}: give NAME=FROM,THROUGH,TO")
             continue
         paths.append((name, *ends.split(",")))
+    for item in args.chain_paths:
+        try:
+            found = chain_paths(item)
+        except (OSError, ValueError) as error:
+            check(False, f"--chain-paths {item}: {error}")
+            continue
+        if not found:
+            check(False, f"--chain-paths {item}: no chain with flops")
+        paths += found
     if failed:
         print(f"{passed} passed, {failed} failed")
         return 1
@@ -136,10 +203,10 @@ def main():
         instance, path = item.split("=", 1)
         print(f"parasitics of {instance or args.level}: {path}")
 
-    def session(name, frequency, corner, **settings):
+    def session(name, frequency, corner, script="scripts/check_timing.tcl", **settings):
         spef = [item.replace("{corner}", corner) for item in args.spef]
         figures = run_session(name, args.out, {**base, "TIMING_SPEF": spef, "TIMING_LIBS": corner_libs(corner, args.macros),
-                                               **settings})
+                                               **settings}, script)
         if "_error" in figures:
             check(False, f"{name}: {figures['_error']}")
             return figures
@@ -155,7 +222,16 @@ def main():
         boundary_rows = []
         functional_rows = []
         path_rows = []
-        path_settings = {"TIMING_PATHS": [end for path in paths for end in path]} if paths else {}
+        port_paths = [path for path in paths if "/" not in path[1] and "/" in path[3] and " " not in path[3]]
+        end_paths = [path for path in paths if path not in port_paths]
+        path_settings = {"TIMING_PATHS": [end for path in port_paths for end in path]} if port_paths else {}
+        script = "scripts/check_timing.tcl"
+        if end_paths:
+            script = os.path.join(args.out, "end_paths.tcl")
+            with open(script, "w") as handle:
+                handle.write(END_PATHS_TCL.format(
+                    session=os.path.join(os.path.dirname(os.path.abspath(__file__)), "check_timing.tcl")))
+            path_settings["TIMING_END_PATHS"] = tcl_list(end for path in end_paths for end in path)
         for frequency, sdc in (("875", sdc_875), ("910", sdc_910), ("1000", sdc_1000)):
             if sdc is None:
                 continue
@@ -164,7 +240,7 @@ def main():
                     figures = session(f"flat_{frequency}_{mode}_{corner}", frequency, corner,
                                       TIMING_SDC=sdc, TIMING_MODE=mode, TIMING_MACRO_LATE=MACRO_LATE["nominal"],
                                       TIMING_BOUNDARY=args.boundary, TIMING_FUNCTIONAL=1,
-                                      **(path_settings if mode == "func" else {}))
+                                      **({"script": script, **path_settings} if mode == "func" else {}))
                     if "_error" in figures:
                         continue
                     setup = corner == "SS"

@@ -1,18 +1,23 @@
 # The project's own checks, beside sign-off. Reports go to build/checks/,
-# or build/checks_REVISION/ for the ECO revisions.
+# or build/checks_REVISION/ for the ECO revisions and derivative tall.
 
-.PHONY: checks check-scan check-reset check-flat flat-hierarchy check-910 check-slvt check-clock check-channels check-eco check-env power-table path-mix
+.PHONY: checks check-scan check-reset check-flat flat-hierarchy check-910 check-slvt check-clock check-channels check-eco check-env power-table path-mix \
+  check-floorplan-routed
 
 # Revision
 # REVISION=910, 1000, dir, spare, key or ready judges that revision's ECO results of
 # every level (ECO_ROOT/LEVEL/ecoREVISION/) against the database they start
 # from, the routed 875 MHz layout or the result of the revision before.
 # Revisions dir, spare, key and ready have the 1 GHz targets.
+# Derivative tall (REVISION=tall) is laid out afresh in its own outline
+# (build/LEVEL_tall/layout/) and judged on the result of its spare stage,
+# which starts from that layout, at the 875 MHz targets.
 CHECK_REVISION := $(or $(REVISION),875)
-CHECK_ECO := $(filter 910 1000 dir spare key ready,$(CHECK_REVISION))
+CHECK_ECO := $(filter 910 1000 dir spare key ready tall,$(CHECK_REVISION))
 ECO_ROOT ?= $(BUILD)
 eco_results = $(ECO_ROOT)/$(1)/eco$(CHECK_REVISION)
 check_start_def_910 = $(call check_results,$(1))/6_final.def
+check_start_def_tall = $(call check_results,$(1))/6_final.def
 check_start_def_1000 = $(ECO_ROOT)/$(1)/eco910/$(1).def
 check_start_def_dir = $(ECO_ROOT)/$(1)/eco1000/$(1).def
 check_start_def_spare = $(ECO_ROOT)/$(1)/ecodir/$(1).def
@@ -31,7 +36,8 @@ PARTITION_INSTANCES := u_ingress u_lane0 u_lane1 u_lane2 u_lane3
 # The checks read the routed layout. CHECK_STAGE=place reads the newest
 # placed DEF instead, for an estimate before routing.
 CHECK_STAGE ?= final
-check_results = $(BUILD)/$(1)/layout/results/asap7/$(1)/base
+check_layout = $(1)$(if $(filter tall,$(CHECK_REVISION)),_tall)
+check_results = $(BUILD)/$(call check_layout,$(1))/layout/results/asap7/$(call check_layout,$(1))/base
 check_placed_def = $(firstword $(shell ls -t $(call check_results,$(1))/3_place.def $(call check_results,$(1))/3_3_place_gp.def 2>/dev/null))
 ifeq ($(CHECK_STAGE),final)
 check_netlist = $(call check_results,$(1))/6_final.v
@@ -56,13 +62,13 @@ check_netlist = $(call eco_results,$(1))/$(1).v
 check_def = $(call eco_results,$(1))/$(1).def
 endif
 # Revisions whose first round adds cells: its lists of new and removed cells
-CELL_PATCH_REVISIONS := dir spare
+CELL_PATCH_REVISIONS := dir spare tall
 patch_file = $(if $(and $(filter $(CELL_PATCH_REVISIONS),$(CHECK_REVISION)),$(filter $(ECO_PATCHED_LEVELS_$(CHECK_REVISION)),$(1))),$(call eco_results,$(1))/round1/$(2))
 
 CHECK_MACROS_sge_lane := fakeram_256x64 fakeram7_128x64
 CHECK_MACROS_sge_ingress := fakeram_256x128
 CHECK_MACROS_sge :=
-CHECK_VIEW_LEFS := $(BUILD)/sge_lane/layout/views/sge_lane.lef $(BUILD)/sge_ingress/layout/views/sge_ingress.lef
+CHECK_VIEW_LEFS := $(foreach part,sge_lane sge_ingress,$(BUILD)/$(call check_layout,$(part))/layout/views/$(part).lef)
 check_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,$(CHECK_MACROS_$(1)),$(PLATFORM_DIR)/lef/$(macro).lef) \
@@ -125,6 +131,12 @@ RESET_NETLISTS_spare = $(subst ecodir=,ecospare=,$(RESET_NETLISTS_dir))
 RESET_NETLISTS_key = $(subst $(BUILD)/source_dir,$(BUILD)/source_key,$(subst ecodir=,ecokey=,$(RESET_NETLISTS_dir)))
 RESET_NETLISTS_ready = $(subst $(BUILD)/source_dir,$(BUILD)/source_ready,$(subst ecodir=,ecoready=,$(RESET_NETLISTS_dir)))
 
+# Derivative tall runs revision ready's RTL at 875 MHz.
+RESET_NETLISTS_tall = --netlist ecotall=$(call check_netlist,sge),$(call check_netlist,sge_ingress),$(call check_netlist,sge_lane) \
+  --period-ns 1.1428 --rtl-root $(BUILD)/source_ready \
+  --registers u_ingress.u_parse.direction_rows=0 u_ingress.u_parse.direction_columns=0 \
+  u_ingress.u_parse.header_unkeyed_q u_ingress.u_parse.barrier_clear_q
+
 check-reset:
 	@mkdir -p $(CHECKS_DIR)/reset
 	@$(CHECK_SIM_ENV) python3 scripts/check_reset.py --out $(CHECKS_DIR)/reset $(RESET_NETLISTS_$(CHECK_REVISION)) \
@@ -157,12 +169,21 @@ FLAT_SDC_dir = --sdc-1000 constraints/sge_dir.sdc
 FLAT_SDC_spare = --sdc-1000 constraints/sge_spare.sdc
 FLAT_SDC_key = --sdc-1000 constraints/sge_key.sdc
 FLAT_SDC_ready = --sdc-1000 constraints/sge_ready.sdc
+FLAT_SDC_tall = --sdc constraints/sge_tall.sdc
 
 # Revision ready's w_valid path from the top's pin through the last spare
 # gate into both ready registers
 READY_GATE := u_ingress/spare_block_control_14/Y
 FLAT_PATHS_ready = --path 'w_valid_ready_body=w_valid,$(READY_GATE),u_ingress/u_parse.ready_body$$_SDFF_PP0_/D' \
   'w_valid_w_ready=w_valid,$(READY_GATE),u_ingress/u_parse.w_ready$$_SDFF_PP0_/D'
+
+# Derivative tall synthesizes the ready logic, so w_valid reaches both ready
+# registers through the ingress's own pin. Every lane chain is timed from the
+# top's scan_in port into its first flop and from its last flop out to the
+# top's scan_out port, with the flops read from the chain lists.
+FLAT_PATHS_tall = --path 'w_valid_ready_body=w_valid,u_ingress/w_valid,u_ingress/u_parse.ready_body$$_SDFF_PP0_/D' \
+  'w_valid_w_ready=w_valid,u_ingress/w_valid,u_ingress/u_parse.w_ready$$_SDFF_PP0_/D' \
+  --chain-paths $(join $(foreach lane,0 1 2 3,u_lane$(lane)=$(call check_chains,sge_lane)$(eco_comma)),6 10 14 18)
 
 check-flat: $(CHECK_NETLISTS)
 	@mkdir -p $(CHECKS_DIR)/flat
@@ -184,6 +205,7 @@ HIERARCHY_SDC_dir := constraints/sge_dir_func.sdc
 HIERARCHY_SDC_spare := constraints/sge_spare_func.sdc
 HIERARCHY_SDC_key := constraints/sge_key_func.sdc
 HIERARCHY_SDC_ready := constraints/sge_ready_func.sdc
+HIERARCHY_SDC_tall := constraints/sge_tall_func.sdc
 HIERARCHY_SIGNOFF_TIMER ?= openroad -exit -no_init -threads $(CHECK_THREADS)
 hierarchy_view_875 = $(BUILD)/$(1)/signoff_views/875/$(1)_{role}.lib
 hierarchy_view_910 = $(BUILD)/$(1)/signoff_views/910/$(1)_{role}.lib
@@ -192,6 +214,7 @@ hierarchy_view_dir = $(BUILD)/$(1)/signoff_views/dir/$(1)_{role}.lib
 hierarchy_view_spare = $(BUILD)/$(1)/signoff_views/spare/$(1)_{role}.lib
 hierarchy_view_key = $(BUILD)/$(1)/signoff_views/key/$(1)_{role}.lib
 hierarchy_view_ready = $(BUILD)/$(1)/signoff_views/ready/$(1)_{role}.lib
+hierarchy_view_tall = $(BUILD)/$(1)/signoff_views/tall/$(1)_{role}.lib
 
 flat-hierarchy:
 	@mkdir -p $(CHECKS_DIR)/flat_hierarchy
@@ -207,10 +230,13 @@ flat-hierarchy:
 	  --timers layout='$(CHECK_PNR)' signoff='$(HIERARCHY_SIGNOFF_TIMER)' --out $(CHECKS_DIR)/flat_hierarchy | tee $(CHECKS_DIR)/flat_hierarchy.rpt; $(CHECK_TOTAL) $(CHECKS_DIR)/flat_hierarchy.rpt
 
 # 910 MHz and derated-SRAM estimates, and clock arrival, each level by itself
+# Derivative tall has the 875 MHz targets in its own constraints.
+level_sdc = $(if $(filter tall,$(CHECK_REVISION)),--sdc constraints/$(1)_tall.sdc,--sdc constraints/$(1).sdc --sdc-910 constraints/$(1)_910.sdc)
+
 define level_timing
 	@mkdir -p $(CHECKS_DIR)/$(1)
 	@$(TIMING_RUN) $(1) --level $(2) $(call TIMING_INPUTS_LEVEL,$(2)) \
-	  --sdc constraints/$(2).sdc --sdc-910 constraints/$(2)_910.sdc \
+	  $(call level_sdc,$(2)) \
 	  --macros $(CHECK_MACROS_$(2)) --out $(CHECKS_DIR)/$(1)/$(2) | tee $(CHECKS_DIR)/$(1)/$(2).rpt
 
 endef
@@ -243,11 +269,24 @@ check-eco:
 	  $(if $(ECO_PATCHES),--patch $(ECO_PATCHES)) $(if $(ECO_TAKEN_$(CHECK_REVISION)),--same $(ECO_TAKEN_$(CHECK_REVISION))) \
 	  | tee $(CHECKS_DIR)/eco.rpt; $(CHECK_TOTAL) $(CHECKS_DIR)/eco.rpt
 
+# Floorplan and scan targets of LEVEL on the routed layout or the ECO result,
+# with the spare cells' share of the utilization where a patch added them
+check-floorplan-routed:
+	python3 scripts/check_floorplan.py --level $(LEVEL) --def $(call check_def,$(LEVEL)) --routed \
+	  $(if $(filter tall,$(CHECK_REVISION)),--portrait) --settings flow/common.mk flow/$(call check_layout,$(LEVEL))/config.mk \
+	  --chains $(call check_chains,$(LEVEL)) --lef $(call check_lefs,$(LEVEL)) \
+	  $(if $(call patch_file,$(LEVEL),patch_cells.tsv),--spares $(call patch_file,$(LEVEL),patch_cells.tsv)) \
+	  $(if $(filter sge,$(LEVEL)),--routed-def $(call check_def,$(LEVEL)))
+
 # Partition utilization and the channels at the top, from the floorplan check
+# Derivative tall is held to the targets on the routed result of its spare
+# stage, every other revision on its placed layout.
+CHANNEL_FLOORPLAN = $(if $(filter tall,$(CHECK_REVISION)),check-floorplan-routed,check-floorplan)
+
 check-channels:
 	@mkdir -p $(CHECKS_DIR)
 	@for level in $(CHECK_LEVELS); do \
-	  echo "== $$level"; $(MAKE) --no-print-directory check-floorplan LEVEL=$$level > $(CHECKS_DIR)/floorplan_$$level.log 2>&1; \
+	  echo "== $$level"; $(MAKE) --no-print-directory $(CHANNEL_FLOORPLAN) LEVEL=$$level > $(CHECKS_DIR)/floorplan_$$level.log 2>&1; \
 	  grep -E 'utilization|channels|outline|passed' $(CHECKS_DIR)/floorplan_$$level.log; \
 	done | tee $(CHECKS_DIR)/channels.rpt
 	@python3 -c 'import re, sys; counts = [tuple(map(int, m)) for m in re.findall(r"(\d+) passed, (\d+) failed", open(sys.argv[1]).read())]; \
@@ -257,7 +296,8 @@ check-channels:
 # Every check, each to its own report, then one count
 # The ECO keeps the clock tree and the outline, which sign-off's frozen check
 # compares, so clock arrival and channels are not run again at 910 MHz,
-# 1 GHz and in revisions dir, spare, key and ready.
+# 1 GHz and in revisions dir, spare, key and ready. Derivative tall has a
+# layout of its own, so both run on it.
 CHECK_TARGETS_875 := check-scan check-reset check-flat check-910 check-slvt check-clock check-channels check-budgets flat-hierarchy
 CHECK_TARGETS_910 := check-eco check-scan check-reset check-flat check-slvt check-budgets flat-hierarchy
 CHECK_TARGETS_1000 := check-eco check-scan check-reset check-flat check-slvt check-budgets flat-hierarchy
@@ -265,6 +305,7 @@ CHECK_TARGETS_dir := check-eco check-scan check-reset check-flat check-slvt chec
 CHECK_TARGETS_spare := $(CHECK_TARGETS_dir)
 CHECK_TARGETS_key := $(CHECK_TARGETS_dir)
 CHECK_TARGETS_ready := $(CHECK_TARGETS_dir)
+CHECK_TARGETS_tall := check-eco check-scan check-reset check-flat check-slvt check-clock check-channels check-budgets flat-hierarchy
 CHECK_TARGETS := $(CHECK_TARGETS_$(CHECK_REVISION))
 
 checks:
@@ -328,6 +369,7 @@ budget_view_lef_dir = $(BUILD)/$(1)/ecodir/views/$(1).lef
 budget_view_lef_spare = $(BUILD)/$(1)/ecospare/views/$(1).lef
 budget_view_lef_key = $(BUILD)/$(1)/ecokey/views/$(1).lef
 budget_view_lef_ready = $(BUILD)/$(1)/ecoready/views/$(1).lef
+budget_view_lef_tall = $(BUILD)/$(1)/ecotall/views/$(1).lef
 budget_lefs = $(filter-out $(CHECK_VIEW_LEFS),$(call check_lefs,$(1))) \
   $(if $(filter sge,$(1)),$(foreach part,sge_lane sge_ingress,$(call budget_view_lef_$(CHECK_REVISION),$(part))))
 budget_views = $(if $(filter sge,$(1)),--views $(foreach part,sge_lane sge_ingress,$(call hierarchy_view_$(CHECK_REVISION),$(part))))

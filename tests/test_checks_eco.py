@@ -174,3 +174,44 @@ def test_level_taken_as_it_is_with_a_change_fails(tmp_path):
     assert status == 0 and "PASS eco: taken as it is, 0 changes against its start" in output
     status, output = check(tmp_path, moved(START, "u9", 54), ["--same", "eco"])
     assert status == 1 and "FAIL eco: taken as it is, 1 changes against its start" in output
+
+
+# Derivative tall: each level's spare stage against its own routed layout
+SPARES = [("spare_grid_0_0_tie", "TIELOx1_ASAP7_75t_L", 4000, 1080), ("spare_grid_0_0_0", "NAND2x1_ASAP7_75t_L", 4216, 1080)]
+
+
+def tall_build(tmp_path, eco_of_level):
+    build = tmp_path / "build"
+    for level in ("sge_lane", "sge_ingress", "sge"):
+        layout = build / f"{level}_tall/layout/results/asap7/{level}_tall/base"
+        rounds = build / level / "ecotall/round1"
+        layout.mkdir(parents=True)
+        rounds.mkdir(parents=True)
+        write_def(layout / "6_final.def", START)
+        write_def(build / level / "ecotall" / f"{level}.def", eco_of_level(level))
+        (rounds / "patch_cells.tsv").write_text(
+            "".join(f"{name}\t{master}\t{x / 1000:.3f}\t{y / 1000:.3f}\n" for name, master, x, y in SPARES))
+        (rounds / "patch_removed.txt").write_text("")
+    result = subprocess.run(["make", "-s", f"BUILD={build}", "check-eco", "REVISION=tall"], cwd=ROOT,
+                            capture_output=True, text=True)
+    return result.returncode, result.stdout + result.stderr
+
+
+def test_tall_spare_stage_against_its_layout_passes(tmp_path):
+    status, output = tall_build(tmp_path, lambda level: START + [(*cell, "PLACED") for cell in SPARES] + buffers(1))
+    assert status == 0, output
+    assert f"sge_ingress_tall/layout/results/asap7/sge_ingress_tall/base/6_final.def -> {tmp_path}/build/sge_ingress/ecotall/sge_ingress.def" in output
+    assert "PASS sge: 2 of the patch's 2 cells are new in the ECO database" in output
+
+
+def test_tall_spare_missing_from_a_level_fails(tmp_path):
+    status, output = tall_build(tmp_path, lambda level: START + [(*cell, "PLACED") for cell in SPARES[:1 if level == "sge_lane" else 2]])
+    assert status != 0, output
+    assert "FAIL sge_lane: 1 of the patch's 2 cells are new in the ECO database (spare_grid_0_0_0)" in output
+    assert "PASS sge_ingress: 2 of the patch's 2 cells are new in the ECO database" in output
+
+
+def test_tall_spare_stage_moving_a_cell_fails(tmp_path):
+    status, output = tall_build(tmp_path, lambda level: moved(START, "u7", 5400) + [(*cell, "PLACED") for cell in SPARES])
+    assert status != 0, output
+    assert "FAIL sge_ingress: largest move 5.400 um, limit 5 um (u7)" in output
