@@ -60,7 +60,9 @@ reason = "the flops are swapped for scan flops after the floorplan and the chain
 # grid at (49.20 + 50i, 50 + 50j), each on an M9 strap of its rail. A bump's
 # 16 um pad touches its strap along 16 um, so it feeds three points 7 um apart.
 # On the portrait die that is five columns by seven rows of VDD bumps and
-# four by seven of VSS. The partitions' power comes from their own sign-off
+# four by seven of VSS. The VSS pads of the top row reach past the core's
+# north edge at 356.4 um, where the straps end, so their upper point is
+# 356.0 um. The partitions' power comes from their own sign-off
 # runs.
 [power]
 sources.VDD = [
@@ -79,7 +81,7 @@ sources.VSS = [
   ["M9", 49.20, 193.0], ["M9", 49.20, 200.0], ["M9", 49.20, 207.0], ["M9", 99.20, 193.0], ["M9", 99.20, 200.0], ["M9", 99.20, 207.0], ["M9", 149.20, 193.0], ["M9", 149.20, 200.0], ["M9", 149.20, 207.0], ["M9", 199.20, 193.0], ["M9", 199.20, 200.0], ["M9", 199.20, 207.0],
   ["M9", 49.20, 243.0], ["M9", 49.20, 250.0], ["M9", 49.20, 257.0], ["M9", 99.20, 243.0], ["M9", 99.20, 250.0], ["M9", 99.20, 257.0], ["M9", 149.20, 243.0], ["M9", 149.20, 250.0], ["M9", 149.20, 257.0], ["M9", 199.20, 243.0], ["M9", 199.20, 250.0], ["M9", 199.20, 257.0],
   ["M9", 49.20, 293.0], ["M9", 49.20, 300.0], ["M9", 49.20, 307.0], ["M9", 99.20, 293.0], ["M9", 99.20, 300.0], ["M9", 99.20, 307.0], ["M9", 149.20, 293.0], ["M9", 149.20, 300.0], ["M9", 149.20, 307.0], ["M9", 199.20, 293.0], ["M9", 199.20, 300.0], ["M9", 199.20, 307.0],
-  ["M9", 49.20, 343.0], ["M9", 49.20, 350.0], ["M9", 49.20, 357.0], ["M9", 99.20, 343.0], ["M9", 99.20, 350.0], ["M9", 99.20, 357.0], ["M9", 149.20, 343.0], ["M9", 149.20, 350.0], ["M9", 149.20, 357.0], ["M9", 199.20, 343.0], ["M9", 199.20, 350.0], ["M9", 199.20, 357.0],
+  ["M9", 49.20, 343.0], ["M9", 49.20, 350.0], ["M9", 49.20, 356.0], ["M9", 99.20, 343.0], ["M9", 99.20, 350.0], ["M9", 99.20, 356.0], ["M9", 149.20, 343.0], ["M9", 149.20, 350.0], ["M9", 149.20, 356.0], ["M9", 199.20, 343.0], ["M9", 199.20, 350.0], ["M9", 199.20, 356.0],
 ]
 
 # The bench again with the monitors of tb/sge_watch.sv, which check from
