@@ -982,7 +982,10 @@ chain end deep in the strip.
 Every lane chain is two flops longer than released, 1,089, 1,090, 1,089 and
 1,090 flops, and the chain list written after the stage has them at both
 ends. Because each SDFH inverts, the two added stages leave the inversion of
-a shifted pattern as it was. The ingress and top chains are as released.
+a shifted pattern as it was. The ingress and top chains are stitched by the
+released stage with no retiming flop, and their lengths follow their own
+synthesis and placement: 1,151, 1,152, 1,152 and 1,152 flops in the ingress
+and 267 and 268 at the top (run tall-1).
 
 Spans of the first placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

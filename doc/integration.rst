@@ -39,6 +39,11 @@ themselves (clock arrival, scan chains, IR drop, power, latency) are the
 same in these runs, and where a section below names clean-3, clean-4 or
 clean-5 its figures hold for clean-7 as well.
 
+Derivative ``tall`` is revision ``ready``'s function laid out afresh at
+875 MHz in a portrait die, with its own outline, pin positions and clock
+tree. It is described apart from the seven (Derivative tall below), with
+the figures of development run tall-1.
+
 The port protocol is in the interface specification and is not repeated
 here, apart from what the chip's reset, credit and drain logic must do.
 
@@ -1103,6 +1108,269 @@ FF, on ``scan_in[3]`` into the ingress, is 0.6 ps under revision
 much at FF. It stays over zero and under the 10 ps that the layout repairs
 to. Power at TT on the workload is 174.18 mW and the static drop 1.451% at
 the top.
+
+Derivative tall
+---------------
+
+Derivative ``tall`` has revision ``ready``'s function in a portrait die.
+Its RTL is revision ``ready``'s, synthesized and laid out afresh at
+875 MHz, and its spare cells go in by revision ``spare``'s stage. It is a
+new layout, not an ECO on a released database, so it shares no layers with
+the released revisions and a floorplan made for them does not take it. The
+figures below are from run tall-1, a development layout and sign-off of
+every level. The floorplan (section Derivative tall) derives the outline
+and the pin order.
+
+The die is the released one turned a quarter, long from south to north.
+Every port keeps its edge and its layer, but the positions along the edges
+are new, and the south edge, where the clock, reset and scan ports enter,
+is now the short one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - block
+     - released (um)
+     - ``tall`` (um)
+   * - die
+     - 359.424 x 239.76, 86,176 um2
+     - 239.76 x 358.56, 85,968 um2
+   * - ``u_ingress``
+     - 54.864 x 235.44
+     - 36.72 x 354.24
+   * - ``u_lane0`` to ``u_lane3``
+     - 257.04 x 54.0
+     - 168.912 x 82.08
+
+Pins
+~~~~
+
+The table gives the pin centres on the routed top of run tall-1, from
+south to north on the west and east edges and from west to east on the
+south edge. No pin is on the north edge.
+
+.. figure-source: tall-1, PINS of build/sge/ecotall/sge.def
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports, in order along the edge
+     - edge, layer
+     - span (um)
+   * - ``w_valid``, ``w_ready``, ``w_data[128]`` to ``w_data[255]``
+     - west, M4
+     - y 3.180 to 91.260
+   * - ``w_data[0]`` to ``w_data[127]``
+     - west, M4
+     - y 267.276 to 355.404
+   * - ``e_rg_data[96]`` to ``[127]``, ``e_cg_data[96]`` to ``[127]`` (lane 3)
+     - east, M4
+     - y 10.620 to 88.716
+   * - ``e_rg_data[64]`` to ``[95]``, ``e_cg_data[64]`` to ``[95]`` (lane 2)
+     - east, M4
+     - y 99.180 to 177.276
+   * - ``e_rg_valid``, ``e_rg_credit``, ``e_cg_valid``
+     - east, M4
+     - y 181.500, 182.508, 183.516
+   * - ``e_rg_data[32]`` to ``[63]``, ``e_cg_data[32]`` to ``[63]`` (lane 1)
+     - east, M4
+     - y 187.740 to 265.836
+   * - ``e_rg_data[0]`` to ``[31]``, ``e_cg_data[0]`` to ``[31]`` (lane 0)
+     - east, M4
+     - y 276.300 to 354.396
+   * - ``scan_in[0]`` to ``scan_in[21]``
+     - south, M5
+     - x 42.300 to 49.164
+   * - ``scan_en``, ``rst_n``, ``clk``
+     - south, M5
+     - x 49.500, 49.836, 50.124
+   * - ``scan_out[0]`` to ``scan_out[21]``
+     - south, M5
+     - x 50.460 to 57.324
+
+Each lane's slice of the east words leaves level with its lane, and the
+valids and the credit sit in the channel between lanes 1 and 2.
+
+Abstract and power
+~~~~~~~~~~~~~~~~~~
+
+``make handoff REVISION=tall`` writes the same set of views as for the
+released revisions (Hand-off views), from the final databases and the
+sign-off runs' extraction, into ``build/handoff/tall/``. Run tall-1 did not
+build them, so no figure here comes from them and their checks have not
+run. The top's LEF holds the outline, every signal pin in its own window,
+M1 to M7 blocked over the whole outline, M8 blocked everywhere, and M9
+blocked apart from the supply straps. On the routed top of run tall-1
+those are 18 VDD straps at x = 17.95 + 12.5 i um (i = 0 to 17) and 19 VSS
+straps at x = 11.70 + 12.5 i um (i = 0 to 18), 3.2 um wide and running
+from y = 2.151 to 356.409 um, where the released top has 28 of each. The
+M8 straps under them run east to west, 2.0 um wide at 7.2 um.
+
+The drop is computed with the released bump grids on the new die, each
+bump on an M9 strap of its rail and fed at three points 7 um apart along
+it:
+
+.. figure-source: power.sources of signoff/sge_tall.toml
+
+* VDD bumps at (30.45 + 50 i, 25 + 50 j) um, for i = 0 to 4 and j = 0 to
+  6, 35 in all;
+* VSS bumps at (49.20 + 50 i, 50 + 50 j) um, for i = 0 to 3 and j = 0 to
+  6, 28 in all.
+
+That is the released count, with the columns and rows swapped. In run
+tall-1 the static drop on VDD at the top is 0.605% (4.23 mV) against 1.6%,
+worst in lane 0 on the lanes' centre line at (133.272, 315.386) um. The
+drop on VSS at the top was not computed. The upper feed point of each bump
+in the top row of VSS bumps, at y = 357.0 um, lay 0.6 um beyond the north
+end of the VSS straps, where the pads reach past the core, and sign-off
+stopped the analysis there. The sign-off configuration now feeds that row
+at 343, 350 and 356 um, and run tall-1 has no VSS figure for the top.
+The partitions' drop, on the worse rail, is 0.230% in the lane and 0.212%
+in the ingress, against 0.4% each. Power at TT on the workload is
+158.2 mW for the whole block.
+
+.. figure-source: tall-1, items drop/VDD and drop/VSS of the ir check of sge_tall, figures ir_drop_pct of sge_lane_tall and sge_ingress_tall, figure power_mw of sge_tall
+
+Scan
+~~~~
+
+There are 22 chains, mapped to the ports as released. The lane's scan
+stage adds a scan-only retiming flop at both ends of every lane chain,
+beside the lane's ``scan_in`` and ``scan_out`` pins, so every lane chain is
+two flops longer than released. The ingress, synthesized afresh from
+revision ``ready``'s RTL, has four flops more than the released 875 MHz
+ingress, as revisions ``dir`` to ``ready`` have, spread over its chains
+differently. The top's chains are as released.
+
+.. figure-source: tall-1, build/<level>/ecotall/round1/scan_chains.txt and the project's scan check (build/checks_tall/scan/sge.rpt)
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain (``scan_in`` / ``scan_out`` bit)
+     - registers of
+     - flops
+   * - 0, 1
+     - the top
+     - 267, 268
+   * - 2 to 5
+     - ``u_ingress``
+     - 1,151, 1,152, 1,152, 1,152
+   * - 6 to 9
+     - ``u_lane0``
+     - 1,089, 1,090, 1,089, 1,090
+   * - 10 to 13
+     - ``u_lane1``
+     - 1,089, 1,090, 1,089, 1,090
+   * - 14 to 17
+     - ``u_lane2``
+     - 1,089, 1,090, 1,089, 1,090
+   * - 18 to 21
+     - ``u_lane3``
+     - 1,089, 1,090, 1,089, 1,090
+
+The longest chain has 1,152 flops, so a full load takes 1,152 shift
+cycles (11.5 us at 100 MHz). Every stage still inverts, so chains 0, 2, 6, 8, 10, 12, 14, 16,
+18 and 20, which have an odd number of flops, return a pattern
+bit-inverted. The project's scan check shifted all 22 chains through the
+top's ports of run tall-1 and found every length and inversion as listed.
+
+Timing
+~~~~~~
+
+The clock, uncertainty and port budgets are those of the 875 MHz
+revision in Ports and budgets. Every input but ``e_rg_credit`` has 570 ps,
+``e_rg_credit`` and every output but the drain stream 515 ps, and
+``e_cg_valid`` and ``e_cg_data`` 455 ps, with 5 ns each way in shift mode.
+A partition port has 685.7 ps outside the partition.
+
+The clock tree is new. Arrival after the ``clk`` pin in ps, midway between
+early and late, on the final top of run tall-1 and its sign-off
+extraction:
+
+.. figure-source: tall-1, figures clock_arrival_clk_func_{SS,TT,FF}_ns of sge_tall, sge_lane_tall and sge_ingress_tall, and the arrival at each partition's clock pin on build/sge/ecotall/sge.odb with build/signoff/sge_tall/parasitics, read as make handoff reads it
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - SS
+     - TT
+     - FF
+   * - top's own registers (mean), the budgets' reference
+     - 446.1
+     - 326.5
+     - 257.3
+   * - lane clock pins ``u_lane0/clk`` to ``u_lane3/clk``
+     - 174.3 to 192.0
+     - 121.6 to 144.6
+     - 91.9 to 116.5
+   * - ingress clock pin ``u_ingress/clk``
+     - 198.1
+     - 142.2
+     - 110.7
+   * - registers inside a lane, from its own pin (mean)
+     - 261.5
+     - 186.7
+     - 144.8
+   * - registers inside the ingress, from its own pin (mean)
+     - 287.1
+     - 210.4
+     - 166.3
+
+Lane 2's pin is reached first and lane 0's last. The mean arrival at the
+top's own registers is within 2.2 ps of the released block's at every
+corner, so the chip's tree can treat ``clk`` as it does there. The ingress's
+registers now see the clock about 485 ps after the pin at SS and a lane's
+about 436 to 454 ps. The layout's final report of the top gives the
+earliest sink, ``u_lane2/clk``, at 152.5 ps and the latest register at
+489.0 ps at SS (79.5 and 272.8 ps at FF), on the layout's own extraction
+with the derates.
+
+.. figure-source: tall-1, build/sge_tall/layout/reports/asap7/sge_tall/base/6_final_summary.rpt
+
+In run tall-1 the sign-off runs give setup at SS of +75.3 ps in the lane,
++66.8 ps in the ingress and +73.3 ps at the top, and hold at FF of +14.7,
++14.1 and +15.6 ps. The top's worst setup is ``scan_in[8]`` into
+``u_lane0`` and its worst hold ``scan_in[3]`` into the ingress. Flat timing
+across the hierarchy gives +70.9 ps of setup at SS, on ``scan_in[8]`` into
+lane 0's retiming flop about 280 um from the port, and +9.0 ps of hold at
+FF, on ``e_rg_credit`` into ``u_egress.credit_q``, which is under the 10 ps
+that the layout repairs to but over zero. From the top's ``w_valid`` pin it
+gives +185.0 ps of setup into ``ready_body`` and +58.0 ps of hold.
+
+On the strict reading of the output budgets (``make check-budgets``) the
+closest output is the top's ``scan_out[9]``, launched by lane 0's retiming
+flop, at +130.2 ps of setup, where sign-off reads 41.2 ps more. On the
+released block at 875 MHz it was +16.3 ps. Every output of every level keeps 29.8 ps
+or more of hold on that reading, the least at the lane's ``scan_out[0]``.
+The project's own checks of run tall-1 passed, nine checks with 319 items.
+
+.. figure-source: tall-1, report.json of each level's sign-off run, build/checks_tall/flat.rpt, build/checks_tall/budgets/*.rpt and build/checks_tall/checks.rpt
+
+Function
+~~~~~~~~
+
+The function is revision ``ready``'s, so a stream written for revision
+``ready`` or ``key`` runs unchanged. A direction packet needs both halves
+of the key, ``0x0D1EC7ED`` in bits 63:32 and ``0x64C0DE64`` in bits 95:64,
+as in revision ``key``. Idle rows keep their full rate after a source
+gap, as in revision ``ready``. The inputs read ahead of their pin
+registers are the same, with their own depths and distances (interface
+specification, section Ports).
+
+What tall-1 did not measure
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The hand-off views and their checks were not built.
+* The sign-off runs are development runs without ``--record``, so every
+  level's verdict fails on its missing record. The lane and the ingress
+  passed their other 28 checks. The top passed 27 and also failed its
+  ``levels`` check, which reads the partitions' verdicts, and its ``ir``
+  check, on the VSS feed points above. The release bars (``--release``)
+  were not applied.
+* The other limits of What was not checked hold for tall as for the
+  released revisions.
 
 What was not checked
 --------------------

@@ -79,12 +79,43 @@ logic between its register and its pin.
      - ``ready_body``, ``w_ready``
      - 1, 2
      - 177, 178
+   * - ``tall``
+     - ``w_data[3:0]``, ``w_data[63:32]``
+     - ``header_unkeyed_q``
+     - 3 to 6
+     - 4 to 29
+   * - ``tall``
+     - ``w_data[95:64]``
+     - ``header_unkeyed_q``
+     - 3 to 8
+     - 24 to 45
+   * - ``tall``
+     - ``w_valid``
+     - ``ready_body``, ``w_ready``
+     - 3, 3
+     - 236, 234
 
 Gates count every cell on the longest path from the input buffer to the
 register, buffers left out, and distances are Manhattan from the pin to
-the register, on each revision's routed ingress. The first two rows are
-the direction key's compare, which the key register takes a cycle early
-so that the header decode does not wait for it.
+the register, on each revision's routed ingress. The rows of
+``header_unkeyed_q`` are the direction key's compare, which the key
+register takes a cycle early so that the header decode does not wait for
+it. The ``tall`` rows come from synthesis of revision ``ready``'s RTL in
+the portrait ingress (run tall-1). There ``w_valid`` has no input buffer.
+Its first cells are four inverters that the timing repair put in as two
+repeater pairs, and they are left out like buffers. The compare's own
+inverters, for the key's zero bits and between its AND and OR stages,
+count as gates.
+
+In ``tall`` these paths keep at least +67.8 ps of setup at SS and
++39.7 ps of hold at FF into ``header_unkeyed_q``. ``w_valid`` has
++99.6 ps of setup into ``ready_body`` and +100.5 ps into ``w_ready``, and
++76.8 and +77.9 ps of hold. These are the ingress's own readings against
+its partition budget (60% of the period outside it), on the extraction of
+its sign-off run in tall-1. Flat timing of the same run from the top's
+``w_valid`` pin, against the chip's 570 ps budget, gives +185.0 and
++185.9 ps of setup and +58.0 and +59.2 ps of hold into the same two
+registers.
 
 West stream
 -----------

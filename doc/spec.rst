@@ -85,6 +85,16 @@ it, a listed miss of those revisions. Its RTL change is a third patch,
 applied after dir's and key's, and its clock, uncertainty and budgets are
 revision 1000's.
 
+Derivative ``tall`` is revision ``ready``'s RTL synthesized and laid out
+afresh in a portrait outline, the released die turned a quarter
+(239.76 x 358.56 um), with every pin on its released edge. It is a new
+layout, not an ECO on a released database. Its clock, uncertainty and
+budgets are those of the 875 MHz revision. Since its RTL is revision
+``ready``'s, it has that revision's function, and every cycle figure of
+this document holds for it too. The lane's layout adds a scan-only
+retiming flop at both ends of each lane chain, which lengthens those
+chains by two flops and leaves the function as it is.
+
 .. list-table::
    :header-rows: 1
 
@@ -144,6 +154,13 @@ revision 1000's.
      - 455
      - 400
      - 455
+   * - 875 MHz in the portrait outline (derivative ``tall``)
+     - 1.1428
+     - 35
+     - 570
+     - 515
+     - 455
+     - 515
 
 The port columns are the top's budgets in ``func`` mode, counted from the
 mean clock arrival at the port registers, with a BUFx4_ASAP7_75t_R driver
