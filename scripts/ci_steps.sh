@@ -3,7 +3,8 @@
 # testbench and its mutants at every level and on the patched ingress of
 # revisions dir, key and ready with the proofs of their RTL, the lane through
 # global placement with its equivalence proofs, early sign-off of every level
-# and the floorplan check. Each step logs to build/ci/NAME.log.
+# and the floorplan check, and derivative tall's lane through global
+# placement with its floorplan check. Each step logs to build/ci/NAME.log.
 
 threads=${THREADS:-3}
 signoff_jobs=${SIGNOFF_JOBS:-$threads}
@@ -33,6 +34,9 @@ layout_chain() {
   step equiv_placed_sge_lane make equiv LEVEL=sge_lane THREADS="$threads"
   step early_sge_lane make early LEVEL=sge_lane THREADS="$threads"
   step floorplan_sge_lane make check-floorplan LEVEL=sge_lane THREADS="$threads"
+  # Derivative tall's lane: the portrait strip with its scan retiming flops
+  step gpl_sge_lane_tall make gpl LEVEL=sge_lane REVISION=tall THREADS="$threads" LAYOUT_THREADS="$threads"
+  step floorplan_sge_lane_tall make check-floorplan LEVEL=sge_lane REVISION=tall THREADS="$threads"
 }
 layout_chain &
 chain=$!
