@@ -639,6 +639,36 @@ ideal clocks and wire loads by fan-out, before any repair.
      - 0
      - 609
      - 5,334
+   * - tall-1 lane
+     - 0205e45
+     - portrait layout, spare stage, sign-off but record
+     - 75.3
+     - 0
+     - 14.7
+     - 0
+     - 0
+     - 3,963
+     - 27,625
+   * - tall-1 ingress
+     - 0205e45
+     - portrait layout, spare stage, sign-off but record
+     - 66.8
+     - 0
+     - 14.1
+     - 0
+     - 0
+     - 4,026
+     - 27,717
+   * - tall-1 top
+     - 6355143
+     - portrait layout, spare stage, sign-off but record, levels and ir
+     - 73.3
+     - 0
+     - 15.6
+     - 0
+     - 0
+     - 631
+     - 5,609
 
 Records
 -------
@@ -717,8 +747,8 @@ Records
   in full from a fresh clone, the older revisions' extraction with their
   eighteen DEFs compared with ``released_defs.txt``, hand-off and the
   release runs.
-- ``released_defs.txt``: the DEFs of revisions 875, 910, 1000, dir, spare
-  and key as released, written by ``make released-defs``.
+- ``released_defs.txt``: the DEFs of revisions 875, 910, 1000, dir, spare,
+  key and ready as released, written by ``make released-defs``.
 - ``random_gap.rst``: the random gap run, its stream, the idle rows with a
   gap before their last beat, and the misses by kind on the frozen, dir,
   key and ready RTL (run random-1).
@@ -727,3 +757,8 @@ Records
 - ``eco_ready.rst``: revision ready's metal-only change, the spares used,
   the ``w_valid`` tap, the new path's timing and the frozen items (run
   ready-1).
+- ``tall.rst``: derivative tall in the portrait outline (run tall-1), its
+  synthesis, first placement and spans, the closure by class with the scan
+  retiming flops, sign-off and own checks, and pictures of every level
+  from the merged GDS (``tall_top.png``, ``tall_lane.png``,
+  ``tall_ingress.png``).
