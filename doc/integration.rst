@@ -1115,8 +1115,8 @@ Derivative tall
 Derivative ``tall`` has revision ``ready``'s function in a portrait die.
 Its RTL is revision ``ready``'s, synthesized and laid out afresh at
 875 MHz, and its spare cells go in by revision ``spare``'s stage. It is a
-new layout, not an ECO on a released database, so it shares no layers with
-the released revisions and a floorplan made for them does not take it. The
+new layout, not an ECO on a released database, and a chip floorplan made
+for the released landscape outline does not take it. The
 figures below are from run tall-1, a development layout and sign-off of
 every level. The floorplan (section Derivative tall) derives the outline
 and the pin order.
