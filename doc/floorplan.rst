@@ -933,6 +933,13 @@ early as lane 3's over 266 um more of trunk. The span report gives the late
 arrival at every partition's clock pin once the tree is built (``make
 spans REVISION=tall SPAN_STAGE=4_cts``).
 
+On run tall-1's tree (``4_cts.odb`` of the top) the late arrival at SS, on
+placement parasitics, is 206.6 ps at the ingress's pin and 195.5, 189.5,
+181.7 and 194.7 ps at lanes 0 to 3, so the 276 um to lane 0 cost the
+builder no skew: the four lanes' taps lie within 13.8 ps of one another.
+The lane scan ports of lane 0 read +63.5 ps of setup there at the least,
+where the ideal clock of the placement read them short.
+
 Spare clusters
 ~~~~~~~~~~~~~~
 
