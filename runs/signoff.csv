@@ -164,6 +164,21 @@ sge_ingress_spare,setup_slack_ns,0.016353
 sge_ingress_spare,synth_cells,22453
 sge_ingress_spare,timed_endpoints,24395
 sge_ingress_spare,wire_length_um,152560
+sge_ingress_tall,bench_block_change_cycles,1048
+sge_ingress_tall,bench_drain_latency,8
+sge_ingress_tall,bench_row_cycles,256
+sge_ingress_tall,cell_area_um2,4025.83
+sge_ingress_tall,core_area_um2,13007.7
+sge_ingress_tall,die_area_um2,13007.7
+sge_ingress_tall,excepted_endpoints,0
+sge_ingress_tall,exceptions,1
+sge_ingress_tall,hold_slack_ns,0.014083
+sge_ingress_tall,period_ns,1.1428
+sge_ingress_tall,power_mw,19.6246
+sge_ingress_tall,setup_slack_ns,0.066761
+sge_ingress_tall,synth_cells,22705
+sge_ingress_tall,timed_endpoints,24395
+sge_ingress_tall,wire_length_um,170742
 sge_key,bench_block_change_cycles,1048
 sge_key,bench_drain_latency,8
 sge_key,bench_row_cycles,256
@@ -284,6 +299,21 @@ sge_lane_spare,setup_slack_ns,0.013035
 sge_lane_spare,synth_cells,24165
 sge_lane_spare,timed_endpoints,22810
 sge_lane_spare,wire_length_um,176614
+sge_lane_tall,bench_block_change_cycles,1048
+sge_lane_tall,bench_drain_latency,8
+sge_lane_tall,bench_row_cycles,256
+sge_lane_tall,cell_area_um2,3963.02
+sge_lane_tall,core_area_um2,13864.3
+sge_lane_tall,die_area_um2,13864.3
+sge_lane_tall,excepted_endpoints,0
+sge_lane_tall,exceptions,1
+sge_lane_tall,hold_slack_ns,0.014723
+sge_lane_tall,period_ns,1.1428
+sge_lane_tall,power_mw,34.1888
+sge_lane_tall,setup_slack_ns,0.07533
+sge_lane_tall,synth_cells,24165
+sge_lane_tall,timed_endpoints,22850
+sge_lane_tall,wire_length_um,155127
 sge_ready,bench_block_change_cycles,1048
 sge_ready,bench_drain_latency,8
 sge_ready,bench_row_cycles,256
@@ -314,3 +344,18 @@ sge_spare,setup_slack_ns,0.037322
 sge_spare,synth_cells,1077
 sge_spare,timed_endpoints,5394
 sge_spare,wire_length_um,65381.3
+sge_tall,bench_block_change_cycles,1048
+sge_tall,bench_drain_latency,8
+sge_tall,bench_row_cycles,256
+sge_tall,cell_area_um2,631.314
+sge_tall,core_area_um2,83402.3
+sge_tall,die_area_um2,85968.3
+sge_tall,excepted_endpoints,0
+sge_tall,exceptions,1
+sge_tall,hold_slack_ns,0.015622
+sge_tall,period_ns,1.1428
+sge_tall,power_mw,158.205
+sge_tall,setup_slack_ns,0.073333
+sge_tall,synth_cells,1077
+sge_tall,timed_endpoints,5394
+sge_tall,wire_length_um,82072.8
