@@ -669,6 +669,36 @@ ideal clocks and wire loads by fan-out, before any repair.
      - 0
      - 631
      - 5,609
+   * - clean-10 lane, tall
+     - 6355143
+     - portrait layout, spare stage, full sign-off, PASS
+     - 75.3
+     - 0
+     - 14.7
+     - 0
+     - 0
+     - 3,963
+     - 27,625
+   * - clean-10 ingress, tall
+     - 6355143
+     - portrait layout, spare stage, full sign-off, PASS
+     - 66.8
+     - 0
+     - 14.1
+     - 0
+     - 0
+     - 4,026
+     - 27,717
+   * - clean-10 top, tall
+     - 6355143
+     - portrait layout, spare stage, full sign-off, PASS
+     - 73.3
+     - 0
+     - 15.6
+     - 0
+     - 0
+     - 631
+     - 5,609
 
 Records
 -------
@@ -762,3 +792,7 @@ Records
   retiming flops, sign-off and own checks, and pictures of every level
   from the merged GDS (``tall_top.png``, ``tall_lane.png``,
   ``tall_ingress.png``).
+- ``release_15.rst``: run clean-10, release 1.5, derivative tall signed off
+  in full from a fresh clone, the older revisions' extraction with their
+  twenty-one DEFs compared with ``released_defs.txt``, hand-off, the
+  release runs and CI.
