@@ -1196,9 +1196,9 @@ Abstract and power
 
 ``make handoff REVISION=tall`` writes the same set of views as for the
 released revisions (Hand-off views), from the final databases and the
-sign-off runs' extraction, into ``build/handoff/tall/``. Run tall-1 did not
-build them, so no figure here comes from them and their checks have not
-run. The top's LEF holds the outline, every signal pin in its own window,
+sign-off runs' extraction, into ``build/handoff/tall/``. In run clean-10
+of release 1.5, whose DEFs equal tall-1's, it passed its 6 input checks and
+78 output checks. The top's LEF holds the outline, every signal pin in its own window,
 M1 to M7 blocked over the whole outline, M8 blocked everywhere, and M9
 blocked apart from the supply straps. On the routed top of run tall-1
 those are 18 VDD straps at x = 17.95 + 12.5 i um (i = 0 to 17) and 19 VSS
@@ -1219,17 +1219,19 @@ it:
 
 That is the released count, with the columns and rows swapped. In run
 tall-1 the static drop on VDD at the top is 0.605% (4.23 mV) against 1.6%,
-worst in lane 0 on the lanes' centre line at (133.272, 315.386) um. The
-drop on VSS at the top was not computed. The upper feed point of each bump
-in the top row of VSS bumps, at y = 357.0 um, lay 0.6 um beyond the north
-end of the VSS straps, where the pads reach past the core, and sign-off
-stopped the analysis there. The sign-off configuration now feeds that row
-at 343, 350 and 356 um, and run tall-1 has no VSS figure for the top.
+worst in lane 0 on the lanes' centre line at (133.272, 315.386) um. In its
+first sign-off the upper feed point of each bump in the top row of VSS
+bumps, at y = 357.0 um, lay 0.6 um beyond the north end of the VSS straps,
+where the pads reach past the core, and sign-off stopped the analysis
+there. The sign-off configuration now feeds that row at 343, 350 and
+356 um, and the drop on VSS is 0.823% (5.76 mV), worst in lane 3 at
+(133.272, 49.678) um, in run tall-1's run of the drop check alone and in
+run clean-10.
 The partitions' drop, on the worse rail, is 0.230% in the lane and 0.212%
 in the ingress, against 0.4% each. Power at TT on the workload is
 158.2 mW for the whole block.
 
-.. figure-source: tall-1, items drop/VDD and drop/VSS of the ir check of sge_tall, figures ir_drop_pct of sge_lane_tall and sge_ingress_tall, figure power_mw of sge_tall
+.. figure-source: tall-1 and clean-10, items drop/VDD and drop/VSS of the ir check of sge_tall, figures ir_drop_pct of sge_lane_tall and sge_ingress_tall, figure power_mw of sge_tall
 
 Scan
 ~~~~
@@ -1362,13 +1364,12 @@ specification, section Ports).
 What tall-1 did not measure
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The hand-off views and their checks were not built.
-* The sign-off runs are development runs without ``--record``, so every
-  level's verdict fails on its missing record. The lane and the ingress
-  passed their other 28 checks. The top passed 27 and also failed its
-  ``levels`` check, which reads the partitions' verdicts, and its ``ir``
-  check, on the VSS feed points above. The release bars (``--release``)
-  were not applied.
+* Run tall-1's sign-off runs are development runs without ``--record``,
+  and its top failed ``ir`` on the VSS feed points above. Run clean-10
+  (``runs/release_15.rst``) signed off all three levels with ``--record``
+  on the same DEFs, with the hand-off and the release bars
+  (``SIGNOFF PASS``, 29, 29 and 30 checks passed), so the figures above
+  stand for the release.
 * The other limits of What was not checked hold for tall as for the
   released revisions.
 
