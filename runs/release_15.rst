@@ -174,7 +174,9 @@ CI
 ``bash .ci/run`` on a fresh clone of commit 47cf5e2 with an empty
 ``HOME``, beside the release run at ``THREADS=3``: 25 passed, 0 failed in
 about 23 min. The two new steps take derivative tall's lane through global
-placement, with its scan retiming flops, and through its floorplan check.
+placement, with its scan retiming flops, and through its floorplan check. On commit 9d7ce23, with
+the records of this release, alone on the machine at ``THREADS=4``: 25
+passed, 0 failed in 21 min.
 
 What was left out
 -----------------
