@@ -1,10 +1,11 @@
 #!/bin/bash
 # CI steps: the model's and the own checks' tests, the adder's proofs, the
-# testbench and its mutants at every level and on the patched ingress of
-# revisions dir, key and ready with the proofs of their RTL, the lane through
-# global placement with its equivalence proofs, early sign-off of every level
-# and the floorplan check, and derivative tall's lane through global
-# placement with its floorplan check. Each step logs to build/ci/NAME.log.
+# testbench with its mutants and coverage at every level and on the patched
+# ingress of revisions dir, key and ready with the proofs of their RTL, the
+# lane through global placement with its equivalence proofs, early sign-off
+# of every level and the floorplan check, and derivative tall's lane through
+# global placement with its floorplan check. Each step logs to
+# build/ci/NAME.log.
 
 threads=${THREADS:-3}
 signoff_jobs=${SIGNOFF_JOBS:-$threads}
@@ -44,23 +45,23 @@ chain=$!
 step pytest /usr/bin/python3 -m pytest -q tests
 step proofs_fp32_add sby -f --prefix build/unit/fp32_add tests/unit/fp32_add.sby
 for level in sge sge_ingress sge_lane; do
-  step "bench_$level" signoff run "signoff/$level.toml" --only lock,design,bench,mutants \
+  step "bench_$level" signoff run "signoff/$level.toml" --only lock,design,bench,mutants,coverage \
     --out "build/signoff/$level.bench" -j "$signoff_jobs"
 done
-# Revision dir's bench, mutants included, on the patched RTL
+# Revision dir's bench, mutants and coverage included, on the patched RTL
 step patch_dir make build/source_dir/applied REVISION=dir
 step equiv_dir_rtl make equiv-dir-rtl REVISION=dir THREADS="$threads"
-step bench_sge_ingress_dir signoff run signoff/sge_ingress_dir.toml --only lock,design,bench,mutants \
+step bench_sge_ingress_dir signoff run signoff/sge_ingress_dir.toml --only lock,design,bench,mutants,coverage \
   --out build/signoff/sge_ingress_dir.bench -j "$signoff_jobs"
 # Revision key's, on eco/dir and eco/key applied in turn
 step patch_key make build/source_key/applied REVISION=key
 step equiv_key_rtl make equiv-key-rtl REVISION=key THREADS="$threads"
-step bench_sge_ingress_key signoff run signoff/sge_ingress_key.toml --only lock,design,bench,mutants \
+step bench_sge_ingress_key signoff run signoff/sge_ingress_key.toml --only lock,design,bench,mutants,coverage \
   --out build/signoff/sge_ingress_key.bench -j "$signoff_jobs"
 # Revision ready's, on eco/dir, eco/key and eco/ready applied in turn
 step patch_ready make build/source_ready/applied REVISION=ready
 step equiv_ready_rtl make equiv-ready-rtl REVISION=ready THREADS="$threads"
-step bench_sge_ingress_ready signoff run signoff/sge_ingress_ready.toml --only lock,design,bench,mutants \
+step bench_sge_ingress_ready signoff run signoff/sge_ingress_ready.toml --only lock,design,bench,mutants,coverage \
   --out build/signoff/sge_ingress_ready.bench -j "$signoff_jobs"
 for level in sge sge_ingress; do
   step "early_$level" make early LEVEL="$level" THREADS="$threads"
