@@ -394,8 +394,8 @@ in the last column.
        behind the rows ahead of it and break the 256-cycle row pace, and
        random filler bits would set the direction half the time.
      - The packet acts only with a 32-bit key (chance 2^-32 for a random
-       beat). An unkeyed type-5 packet is an ignored packet taken at once,
-       and only a keyed one waits.
+       beat). An unkeyed type-5 packet is an ignored packet and does not
+       wait for rows in flight; only a keyed one does.
      - The direction run, which sends unkeyed type-5 packets between rows
        at full rate and checks the row pace, on every level's bench.
    * - D4

@@ -308,7 +308,7 @@ The reset must be sampled low at 8 consecutive edges at least. Call the
 first edge that samples it low ``e`` and the first that samples it high
 again ``R``. Then:
 
-.. figure-source: interface specification, section Reset, at commit fab91c8, with every cycle below asserted by the testbench, whose reset and credit runs pass in all six sign-off runs of clean-3
+.. figure-source: interface specification, section Reset, at commit fab91c8, with every cycle below asserted by the testbench, whose source offers a packet from edge R, and whose reset and credit runs pass in all six sign-off runs of clean-3
 
 .. list-table::
    :header-rows: 1
@@ -322,14 +322,16 @@ again ``R``. Then:
      - ``e_rg_valid`` and ``e_cg_valid`` are low until new work arrives
    * - ``R + 16``
      - the first cycle in which a credit pulse on ``e_rg_credit`` counts
-   * - ``R + 140`` to ``R + 160``
-     - ``w_ready`` first rises
+   * - ``R + 140`` or later
+     - ``w_ready`` rises only for an offered packet: in cycle ``R + 140``
+       or later, and no later than ``R + 160`` or two cycles after the
+       packet is first offered, whichever is later
 
 The cluster staging buffer that drives the west stream must share this
 reset. It drops ``w_valid`` from cycle ``e`` and restarts at a packet
-boundary, with a config packet and a block packet, because reset keeps the
-stationary buffers' stale contents and the stream has no start-of-packet
-marker.
+boundary, with a block packet first, because reset keeps the stationary
+buffers' stale contents and the stream has no start-of-packet marker. The
+reset configuration applies until the first config packet.
 
 The project's own reset check runs the testbench's reset case in four
 states, from an unknown start and from random ones, and requires every
@@ -1042,8 +1044,8 @@ type-5 packet acts only when bits 63:32 hold ``0x0D1EC7ED`` and bits 95:64
 hold ``0x64C0DE64``, so a random type-5 beat sets it with a chance of 2^-64
 in place of 2^-32. A stream written for revision ``dir`` must add the second
 half to its direction packets, or the engine ignores them and stays at both
-sides. A packet with either half alone is ignored and taken at once, as an
-unkeyed one is. Streams that send no direction packet run unchanged.
+sides. A packet with either half alone is ignored, as an unkeyed one is.
+Streams that send no direction packet run unchanged.
 
 The lane and the top of revision ``key`` are revision ``spare``'s, byte for
 byte in the DEF, and the ingress differs from revision ``spare``'s in its

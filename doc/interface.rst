@@ -123,9 +123,10 @@ West stream
 A beat moves at a clock edge at which ``w_valid`` and ``w_ready`` are both
 high. Once ``w_valid`` is raised, it and ``w_data`` must hold until the
 beat has moved. ``w_ready`` comes from a register and does not depend on
-``w_valid`` in the same cycle. The first beat of every packet is held for at least two cycles
-while its type is decoded and its barrier is checked (the specification's
-barriers), so a packet is accepted or waits as a whole.
+``w_valid`` in the same cycle. The source raises ``w_valid`` without
+waiting for ``w_ready``. The first beat of every packet is held for at
+least two cycles while its type is decoded and its barrier is checked (the
+specification's barriers), so a packet is accepted or waits as a whole.
 
 Revisions ``dir``, ``spare``, ``key`` and ``ready`` add a one-beat loss-direction
 packet, type 5 with the key in bits 63:32 and the direction code in bits
@@ -148,8 +149,8 @@ config packet. The key depends on the revision:
      - none, type 5 is always ignored
      - ignored
 
-A type-5 packet without its revision's key is an ignored packet and is
-taken at once, as every type 5 was up to release 1.1 and still is in
+A type-5 packet without its revision's key is an ignored packet, as
+every type 5 was up to release 1.1 and still is in
 revisions 875, 910 and 1000. In revisions ``key`` and ``ready`` that
 includes a packet with only one of the two halves. A stream written for
 revision ``dir`` must therefore add ``0x64C0DE64`` in bits 95:64 of its
@@ -216,6 +217,9 @@ to ``32k``. The first beat is on the port exactly 8 cycles after the cycle
 in which the drain beat was transferred at west. There is no backpressure.
 ``e_cg_data`` is zero when ``e_cg_valid`` is low.
 
+A drain sends and clears the sums of the present width. Sums above it, left
+by rows of a wider width, stay until a drain at that width.
+
 Where requests meet
 -------------------
 
@@ -249,7 +253,9 @@ Where requests meet
      - held as a config is, so the new direction applies to every later
        row and to none before
    * - an unkeyed or half-keyed type-5 packet, or any other ignored packet
-     - taken at once, so rows behind it keep their pace
+     - held exactly two cycles, then taken, so rows behind it keep their
+       pace (behind a config packet, see the specification's Barriers;
+       before ``w_ready`` first rises after reset, see Reset)
    * - a stream that stops without a drain
      - the engine runs phase-B-only passes for the last two rows once their
        coefficients are ready, so every row's gradient leaves
@@ -264,11 +270,12 @@ it low edge ``e``, and the first edge that samples it high again edge ``R``.
 The minimum length is 8 edges sampled low.
 
 * ``w_ready`` is low from cycle ``e + 1`` and stays low through reset and
-  the accumulator clearing that follows. It first rises in cycle
-  ``R + 140`` or later, and no later than cycle ``R + 160``.
+  the accumulator clearing that follows. ``w_ready`` rises only for an
+  offered packet: in cycle ``R + 140`` or later, and no later than
+  ``R + 160`` or two cycles after the packet is first offered, whichever is
+  later.
 * The source shares the reset: it drops ``w_valid`` from cycle ``e`` and
-  restarts at a packet boundary, with a config packet and a block packet,
-  once reset has ended.
+  restarts at a packet boundary once reset has ended.
 * ``e_rg_valid`` and ``e_cg_valid`` are low from cycle ``e + 8`` until new
   work arrives after reset. A row or drain in flight when reset starts is
   cut off, and its beats up to then are as they would have been.
@@ -277,5 +284,5 @@ The minimum length is 8 edges sampled low.
   cycle ``R + 16`` on. Pulses before cycle ``R + 16`` are not counted.
 * The configuration returns to its reset values, and in revisions
   ``dir``, ``spare``, ``key`` and ``ready`` the loss direction to both sides (code 0). The stationary buffers and row
-  staging keep stale data, so the stream must start with a config and a
-  block.
+  staging keep stale data, so the stream must start with a block. The
+  reset configuration applies until the first config packet.

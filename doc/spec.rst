@@ -338,7 +338,8 @@ body beat ``b`` (``b = 0`` to ``D / 16 - 1``) holds ``I[16b + e]`` in bits
 After reset the configuration is ``D = 1,024``, ``N = 1``, ``s = 1.0``,
 ``c = 0.5``, both index bases 0 and, in revisions ``dir``, ``spare``,
 ``key`` and ``ready``, direction code 0. Reset does not clear the stationary buffers, so
-a block must be loaded after reset before rows are sent.
+a block must be loaded after reset and after a config that widens ``D``
+before rows are sent.
 
 Global indices
 ~~~~~~~~~~~~~~
@@ -377,13 +378,13 @@ and a type-5 packet without the key still is one.
      - 2^-64
 
 In revisions ``key`` and ``ready`` a type-5 packet with either half alone, or with
-neither, is an ignored packet like any other packet without the key, and
-is taken at once.
+neither, is an ignored packet like any other packet without the key.
 
 A keyed packet waits at the config packet's barrier, until no row, block
 load or drain is in flight, and is then taken in one beat. The ingress
-samples the barrier a cycle late for this packet, so it is taken one cycle
-after a config packet would be. The new code
+samples the barrier a cycle late for this packet, so when it has waited at
+the barrier it is taken one cycle after a config packet would be, and with
+the barrier already clear it is taken as a config packet would be. The new code
 therefore applies to every later row and to none before. Reset returns the
 code to 0, as released, and a config packet leaves it as it is.
 
@@ -587,7 +588,12 @@ low) until its barrier clears:
 * A keyed loss-direction packet (revisions ``dir``, ``spare``, ``key`` and ``ready``)
   waits as a config packet does, and is taken one cycle after the barrier
   clears. Ignored packets, an unkeyed or half-keyed type-5 packet among
-  them, are taken without waiting.
+  them, are taken without waiting, except behind a config packet.
+* Every packet behind a config packet is held while ``c`` is formed. Its
+  first beat moves no earlier than cycle ``T + 37 + z``, where ``T`` is the
+  config's transfer cycle and ``z`` the number of leading zeros of ``N``.
+  With ``N = 0``, or ``s`` zero, subnormal, infinite or NaN, ``c`` is set
+  at once and nothing is held.
 
 Row history
 ~~~~~~~~~~~

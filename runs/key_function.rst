@@ -5,7 +5,7 @@ Revision ``key`` widens the loss-direction key of revision ``dir`` from 32
 to 64 bits (specification, section Loss direction). A type-5 packet now
 sets the direction only with ``0x0D1EC7ED`` in bits 63:32 and
 ``0x64C0DE64`` in bits 95:64. With one half alone, or neither, it is an
-ignored packet and is taken at once. The RTL change is
+ignored packet. The RTL change is
 ``eco/key/key.patch``, which make applies after ``eco/dir/direction.patch``
 to the copy ``build/source_key``. This record covers the function, its
 cases, simulation, mutants and proofs. The netlist change on revision
