@@ -55,8 +55,8 @@ barrier logic in front of the decode and missed setup by 360 ps
 on the way into the pin register and sampling the barrier a cycle late
 leave one gate in the decode's path. The barrier cannot fall in the cycle
 that it lags, because a header never shows within two cycles of a take, so
-only the keyed packet's own timing changes: it is taken one cycle after a
-config packet would be.
+only the keyed packet's own timing changes: when it has waited at the
+barrier, it is taken one cycle after a config packet would be.
 
 The netlist patch
 -----------------
