@@ -329,9 +329,9 @@ again ``R``. Then:
 
 The cluster staging buffer that drives the west stream must share this
 reset. It drops ``w_valid`` from cycle ``e`` and restarts at a packet
-boundary, with a block packet first, because reset keeps the stationary
-buffers' stale contents and the stream has no start-of-packet marker. The
-reset configuration applies until the first config packet.
+boundary, and sends a block before its first row, because reset keeps the
+stationary buffers' stale contents and the stream has no start-of-packet
+marker. The reset configuration applies until the first config packet.
 
 The project's own reset check runs the testbench's reset case in four
 states, from an unknown start and from random ones, and requires every

@@ -284,5 +284,5 @@ The minimum length is 8 edges sampled low.
   cycle ``R + 16`` on. Pulses before cycle ``R + 16`` are not counted.
 * The configuration returns to its reset values, and in revisions
   ``dir``, ``spare``, ``key`` and ``ready`` the loss direction to both sides (code 0). The stationary buffers and row
-  staging keep stale data, so the stream must start with a block. The
-  reset configuration applies until the first config packet.
+  staging keep stale data, so a block must be sent before the first row.
+  The reset configuration applies until the first config packet.
